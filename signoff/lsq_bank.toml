@@ -1,0 +1,30 @@
+# Bank partition, as built by this repository's flow
+include = "signoff/lsq_bank.limits.toml"
+design = "designs/lsq_bank.json"
+
+[files]
+synth = "build/lsq_bank/1_synth.v"
+def = "build/lsq_bank/8_final.def"
+gds = "build/lsq_bank/8_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/lsq_bank.sdc"]
+
+[[mode]]
+name = "func_fresh"
+sdc = ["constraints/lsq_bank.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/lsq_bank.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["sim/models/fakeregfile_128x64.v"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and stitched after global placement"
