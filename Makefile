@@ -17,8 +17,7 @@ include tools/tools.mk
 
 RTL_WRAPPERS := rtl/lsq_sram_128x64.sv rtl/lsq_sram_64x64.sv rtl/lsq_clock_gate.sv rtl/lsq_sync.sv rtl/lsq_reset_sync.sv
 RTL_BANK := $(RTL_WRAPPERS) rtl/lsq_bank.sv
-RTL_TOP_UNITS := rtl/lsq_alloc.sv rtl/lsq_route.sv rtl/lsq_sdq.sv rtl/lsq_forward.sv rtl/lsq_replay.sv rtl/lsq_commit.sv rtl/lsq_apb.sv
-RTL_TOP := $(RTL_BANK) $(RTL_TOP_UNITS) rtl/lsq_top.sv
+RTL_TOP := $(sort $(wildcard rtl/lsq_*.sv))
 
 FLOW_COMMON := flow/common/setup.tcl
 SDC_lsq_bank := constraints/lsq_bank.sdc
@@ -49,6 +48,7 @@ define pnr_stage
 $(B)/$1/$3: $(B)/$1/$2.stamp
 	mkdir -p $(B)/$1/logs
 	LEVEL=$1 BUILD_DIR=$(B)/$1 KIT_DIR=$(KIT) THREADS=$(THREADS) BANK_DIR=$(B)/lsq_bank \
+	  ABSTRACT_SOURCE=$(BANK_ABSTRACT_SOURCE) \
 	  $$(call PNR_RUN,$4,$(B)/$1/logs/$2.log)
 
 $(B)/$1/$2.stamp: $5 FORCE

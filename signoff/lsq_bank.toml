@@ -7,6 +7,24 @@ synth = "build/lsq_bank/1_synth.v"
 def = "build/lsq_bank/8_final.def"
 gds = "build/lsq_bank/8_final.gds"
 
+# Port budgets: every bank input is launched by a top register and every bank output
+# is a bank register captured at the top, so the cycle is split between the levels.
+[[timing.port]]
+name = ["*"]
+modes = ["func", "func_fresh"]
+input_ns = [0.0, 0.412]
+output_ns = [0.0, 0.706]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[timing.port]]
+name = ["*"]
+modes = ["shift"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
 [[mode]]
 name = "func"
 sdc = ["constraints/lsq_bank.sdc"]

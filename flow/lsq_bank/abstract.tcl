@@ -1,0 +1,152 @@
+# Bank abstract: LEF and one timing view a corner
+
+set repo [file normalize [file join [file dirname [info script]] .. ..]]
+set build_dir $::env(BUILD_DIR)
+set abstract_dir [file join $build_dir abstract]
+set source_db [file join $build_dir 5_place.odb]
+if {[info exists ::env(ABSTRACT_SOURCE)] && $::env(ABSTRACT_SOURCE) ne ""} {
+    set source_db [file join $build_dir $::env(ABSTRACT_SOURCE)]
+}
+file mkdir $abstract_dir
+
+# Timing view of one corner
+# A session that holds several corners gives the fast view the slow clock to
+# output, so each corner is written in a session of its own with only its own
+# libraries. The SDC leaves out the driving cell, which would otherwise be
+# counted into every arc of the view.
+if {[info exists ::env(ABSTRACT_CORNER)]} {
+    set corner $::env(ABSTRACT_CORNER)
+    source [file join $::env(KIT_DIR) kit.tcl]
+    if {[info exists ::env(THREADS)]} {
+        set_thread_count $::env(THREADS)
+    }
+    define_corners $corner
+    foreach lib [concat $kit_cell_libs($corner) $kit_macro_libs] {
+        read_liberty -corner $corner $lib
+    }
+    read_db $source_db
+    set ::env(SDC_DRIVERS) 0
+    read_sdc [file join $repo constraints lsq_bank.sdc]
+    source $kit_rc
+
+    set block [ord::get_db_block]
+    set routed 0
+    foreach net [$block getNets] {
+        if {[$net getWire] ne "NULL"} {
+            set routed 1
+            break
+        }
+    }
+    # Stages from the clock tree on time the clock as propagated
+    regexp {^([0-9]+)_} [file tail $source_db] -> stage
+    set clock_tree [expr {$stage >= 6}]
+    if {$clock_tree} {
+        set ::clock_tree_built 1
+        read_sdc [file join $repo constraints lsq_bank.sdc]
+        set_propagated_clock [all_clocks]
+    }
+    # The view holds plain corner delays. The top's SDC derates the bank's
+    # arcs with its own OCV and aging, which would otherwise count twice.
+    unset_timing_derate
+
+    if {$routed} {
+        extract_parasitics -ext_model_file $kit_extraction_rules
+    } else {
+        estimate_parasitics -placement
+    }
+
+    write_timing_model -corner $corner -library_name lsq_bank_$corner -cell_name lsq_bank \
+        [file join $abstract_dir lsq_bank_$corner.lib]
+    exit 0
+}
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+read_db $source_db
+
+set block [ord::get_db_block]
+set tech [ord::get_db_tech]
+set dbu [$block getDbUnitsPerMicron]
+set m6 [$tech findLayer M6]
+
+# Reserved M6 tracks
+# The routing blockages on the top's tracks are the bank's own. They come out
+# of the view, and the M6 obstruction that the abstract grows around the
+# bank's wires is cut back to the spacing around each reserved track.
+set reserved_bands {}
+set clearance [expr {[$m6 getWidth] / 2 + [$m6 getSpacing]}]
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m6} {
+        set center [expr {([$box yMin] + [$box yMax]) / 2}]
+        lappend reserved_bands [list [expr {$center - $clearance}] [expr {$center + $clearance}]]
+        odb::dbObstruction_destroy $obstruction
+    }
+}
+set reserved_bands [lsort -integer -index 0 $reserved_bands]
+puts "abstract: [llength $reserved_bands] reserved M6 tracks left open"
+
+set raw_lef [file join $abstract_dir lsq_bank.raw.lef]
+write_abstract_lef $raw_lef
+
+# Cut one obstruction rectangle, in microns, around the reserved bands
+proc open_reserved {x1 y1 x2 y2} {
+    set dbu $::dbu
+    set low [expr {round($y1 * $dbu)}]
+    set high [expr {round($y2 * $dbu)}]
+    set pieces {}
+    foreach band $::reserved_bands {
+        lassign $band band_low band_high
+        if {$band_high <= $low || $band_low >= $high} {
+            continue
+        }
+        if {$band_low > $low} {
+            lappend pieces [list $low $band_low]
+        }
+        set low [expr {max($low, $band_high)}]
+    }
+    if {$low < $high} {
+        lappend pieces [list $low $high]
+    }
+    set rects {}
+    foreach piece $pieces {
+        lassign $piece piece_low piece_high
+        lappend rects [format "     RECT  %s %.4f %s %.4f ;" $x1 [expr {$piece_low / double($dbu)}] \
+            $x2 [expr {$piece_high / double($dbu)}]]
+    }
+    return $rects
+}
+
+set in [open $raw_lef]
+set lines [split [read $in] \n]
+close $in
+set section ""
+set layer ""
+set output {}
+foreach line $lines {
+    if {[regexp {^\s*OBS\s*$} $line]} {
+        set section obs
+    } elseif {[regexp {^\s*END\s*$} $line]} {
+        set section ""
+    } elseif {$section eq "obs" && [regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+    } elseif {$section eq "obs" && $layer eq "M6" &&
+              [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
+        lappend output {*}[open_reserved $x1 $y1 $x2 $y2]
+        continue
+    }
+    lappend output $line
+}
+set out [open [file join $abstract_dir lsq_bank.lef] w]
+puts -nonewline $out [join $output \n]
+close $out
+file delete $raw_lef
+
+# Timing views
+foreach corner {SS FF TT} {
+    set log [file join $build_dir logs abstract_$corner.log]
+    if {[catch {exec env ABSTRACT_CORNER=$corner [info nameofexecutable] -exit -no_init \
+            [file normalize [info script]] > $log 2>@1} message]} {
+        puts stderr "abstract: the $corner view failed, see $log"
+        exit 1
+    }
+    puts "abstract: lsq_bank_$corner.lib written"
+}

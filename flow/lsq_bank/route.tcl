@@ -1,0 +1,37 @@
+# Bank routing on M2 to M6
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+set repo [file normalize [file join [file dirname [info script]] .. ..]]
+set sdc [file join $repo constraints lsq_bank.sdc]
+
+read_db [file join $build_dir 6_cts.odb]
+set ::clock_tree_built 1
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set_layer_settings
+
+set reports [file join $build_dir reports]
+file mkdir $reports
+unset_dont_use {SDFHx1_* SDFHx2_* SDFHx3_* SDFHx4_*}
+unset_dont_use $kit_hold_cells
+
+# Global route and repair on its wires
+global_route -congestion_report_file [file join $reports route_congestion.rpt]
+estimate_parasitics -global_routing
+repair_design
+repair_timing -setup
+# Hold keeps 15 ps in hand on these estimates, about what the register file
+# inputs lose to detailed routing and extraction.
+repair_timing -hold -hold_margin 15
+detailed_placement
+check_placement
+
+global_route -congestion_report_file [file join $reports route_congestion.rpt]
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# Detailed route
+detailed_route -output_drc [file join $reports route_drc.rpt]
+
+write_db [file join $build_dir 7_route.odb]
