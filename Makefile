@@ -135,9 +135,13 @@ ci-flow: gplace-lsq_bank synth-lsq_top equiv-lsq_bank floorplan-check
 
 # The check must also be seen to fail: the same layout against rules with the pin
 # edges turned round has to be rejected.
+KIT_LEF_DIR := $(FLOW_HOME)/platforms/asap7/lef
+FLOORPLAN_LEFS := --lef $(KIT_LEF_DIR)/asap7_tech_1x_201209.lef $(wildcard $(KIT_LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) \
+  $(KIT_LEF_DIR)/fakeregfile_128x64.lef $(KIT_LEF_DIR)/fakeregfile_64x64.lef
+
 floorplan-check: gplace-lsq_bank
-	python3 scripts/check_floorplan.py --def $(B)/lsq_bank/4_gplace.def $(FLOORPLAN_LEFS) \
-	  --rules scripts/targets/lsq_bank.rules --chains $(B)/lsq_bank/scan_chains.txt
+	python3 scripts/check_floorplan.py --def $(B)/lsq_bank/4_gplace.def --floorplan-def $(B)/lsq_bank/2_floorplan.def \
+	  $(FLOORPLAN_LEFS) --rules scripts/targets/lsq_bank.rules --chains $(B)/lsq_bank/scan_chains.txt
 	if python3 scripts/check_floorplan.py --def $(B)/lsq_bank/4_gplace.def $(FLOORPLAN_LEFS) \
 	  --rules tests/cases/floorplan_wrong_edges.rules --chains $(B)/lsq_bank/scan_chains.txt; then \
 	  echo "floorplan check passed a layout it must reject"; exit 1; fi

@@ -29,7 +29,10 @@ def parse_def(path):
         raise CheckError("no DIEAREA")
     design["die"] = [int(value) / scale for value in die.groups()]
 
-    design["rows"] = len(re.findall(r"^ROW ", text, re.M))
+    design["rows"] = []
+    for row in re.finditer(r"^ROW \S+ (\S+) (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        site, x, y, count_x, count_y, step_x, step_y = row.groups()
+        design["rows"].append((site, int(x) / scale, int(y) / scale, int(count_x) * int(step_x) / scale))
 
     section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
     if not section:
@@ -110,8 +113,10 @@ def read_rules(path):
             rules["pin_edge"].append((words[1], words[2]))
         elif words[0] == "macro" and len(words) == 4:
             rules["macro"].append((words[1], words[2], words[3]))
+        elif words[0] == "pin_at" and len(words) == 5:
+            rules.setdefault("pin_at", []).append((words[1], float(words[2]), float(words[3]), float(words[4])))
         elif words[0] in ("utilization", "halo_um", "chains", "max_chain_flops", "aspect",
-                          "max_layer", "flow_file", "die_width_um", "die_height_um"):
+                          "max_layer", "flow_file", "width_minus_twice_height_um"):
             rules["settings"][words[0]] = words[1:]
         else:
             raise CheckError(f"{path}:{number}: cannot read rule '{line}'")
@@ -122,7 +127,7 @@ def glob_match(pattern, name):
     return re.fullmatch(re.escape(pattern).replace(r"\*", ".*"), name) is not None
 
 
-def check(design, sizes, rules, chains_path):
+def check(design, sizes, rules, chains_path, legal, start):
     failures = []
     notes = []
     settings = rules["settings"]
@@ -136,6 +141,11 @@ def check(design, sizes, rules, chains_path):
         if abs(width / height - aspect) > tolerance:
             failures.append(f"outline {width:.1f} x {height:.1f} um has aspect {width / height:.3f}, target {aspect} +- {tolerance}")
         notes.append(f"outline {width:.2f} x {height:.2f} um")
+
+    if "width_minus_twice_height_um" in settings:
+        target, tolerance = (float(v) for v in settings["width_minus_twice_height_um"])
+        if abs(width - 2 * height - target) > tolerance:
+            failures.append(f"width {width:.2f} um is {width - 2 * height:.2f} um over twice the height, target {target} +- {tolerance}")
 
     # macros: placed, inside, orientation, halo kept clear of cells
     macro_boxes = []
@@ -174,6 +184,18 @@ def check(design, sizes, rules, chains_path):
 
     halo = float(settings.get("halo_um", ["0"])[0])
     if halo > 0:
+        # rows are cut out of every macro's keep-out
+        row_height = 0.27
+        for name, master, orient, box in macro_boxes:
+            grown = (box[0] - halo + 0.01, box[1] - halo + 0.01, box[2] + halo - 0.01, box[3] + halo - 0.01)
+            for site, x, y, length in design["rows"]:
+                if x < grown[2] and x + length > grown[0] and y < grown[3] and y + row_height > grown[1]:
+                    failures.append(f"a row at y {y:.3f} runs into the {halo} um keep-out of {name}")
+                    break
+        if not design["rows"]:
+            failures.append("no rows in the layout")
+
+    if halo > 0 and legal:
         intruders = 0
         example = None
         for name, master, orient, box in macro_boxes:
@@ -187,13 +209,26 @@ def check(design, sizes, rules, chains_path):
         if intruders:
             failures.append(f"{intruders} cells inside the {halo} um keep-out of macros, e.g. {example}")
 
-    # utilization of the placeable area
+    # starting utilization of the placeable area, from the floorplan
     if "utilization" in settings:
+        cell_boxes_start = []
+        for name, (master, location) in start["components"].items():
+            if master not in sizes:
+                raise CheckError(f"no LEF size for master {master} of {name}")
+            if sizes[master][2] == "BLOCK":
+                continue
+            w, h, _ = sizes[master]
+            cell_boxes_start.append((name, master, (0, 0, w, h)))
         target, tolerance = float(settings["utilization"][0]), float(settings["utilization"][1])
-        cell_area = sum((b[2] - b[0]) * (b[3] - b[1]) for _, m, b in cell_boxes
+        cell_area = sum((b[2] - b[0]) * (b[3] - b[1]) for _, m, b in cell_boxes_start
                         if "FILLER" not in m.upper() and "DECAP" not in m.upper())
         blocked = sum((b[2] - b[0] + 2 * halo) * (b[3] - b[1] + 2 * halo) for _, _, _, b in macro_boxes)
-        placeable = width * height - blocked
+        rows = start["rows"]
+        if not rows:
+            raise CheckError("no rows to give the core area")
+        core_width = max(x + length for _, x, _, length in rows) - min(x for _, x, _, _ in rows)
+        core_height = max(y for _, _, y, _ in rows) + 0.27 - min(y for _, _, y, _ in rows)
+        placeable = core_width * core_height - blocked
         utilization = 100.0 * cell_area / placeable
         notes.append(f"utilization {utilization:.1f}% of {placeable:.0f} um2 placeable")
         if abs(utilization - target) > tolerance:
@@ -201,7 +236,8 @@ def check(design, sizes, rules, chains_path):
 
     # pins by edge
     for pattern, edge in rules["pin_edge"]:
-        matched = [n for n in design["pins"] if glob_match(pattern, n)]
+        matched = [n for n in design["pins"] if glob_match(pattern, n)
+                   and design["pins"][n]["use"] not in ("POWER", "GROUND")]
         if not matched:
             failures.append(f"pin rule {pattern}: no pin matches")
         for name in matched:
@@ -212,6 +248,13 @@ def check(design, sizes, rules, chains_path):
             actual = edge_of(pin["location"], design["die"])
             if actual != edge:
                 failures.append(f"pin {name} on the {actual} edge, expected {edge}")
+
+    for name, x, y, tolerance in rules.get("pin_at", []):
+        pin = design["pins"].get(name)
+        if pin is None or pin["location"] is None:
+            failures.append(f"pin {name} missing or unplaced")
+        elif abs(pin["location"][0] - x) > tolerance or abs(pin["location"][1] - y) > tolerance:
+            failures.append(f"pin {name} at {pin['location']}, expected ({x}, {y}) +- {tolerance}")
 
     # pin layers
     if "max_layer" in settings:
@@ -237,6 +280,7 @@ def check(design, sizes, rules, chains_path):
         expected = int(settings["chains"][0])
         limit = int(settings.get("max_chain_flops", ["1000"])[0])
         chains = {}
+        placed_names = {name.replace("\\", "") for name in design["components"]}
         try:
             lines = open(chains_path).read().splitlines()
         except OSError as error:
@@ -253,7 +297,7 @@ def check(design, sizes, rules, chains_path):
         for chain, flops in chains.items():
             if len(flops) > limit:
                 failures.append(f"chain {chain} has {len(flops)} flops, limit {limit}")
-            missing = [f for f in flops if f not in design["components"]]
+            missing = [f for f in flops if f not in placed_names]
             if missing:
                 failures.append(f"chain {chain}: {len(missing)} flops not in the layout, e.g. {missing[0]}")
         notes.append("chains " + " ".join(f"{c}:{len(f)}" for c, f in sorted(chains.items())))
@@ -263,9 +307,11 @@ def check(design, sizes, rules, chains_path):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--lef", nargs="+", action="extend", default=[])
     parser.add_argument("--rules", required=True)
     parser.add_argument("--chains")
+    parser.add_argument("--floorplan-def", help="layout at the floorplan, for the starting utilization")
+    parser.add_argument("--legal", action="store_true", help="cells are legalized, so hold them to the keep-outs too")
     args = parser.parse_args()
     try:
         design = parse_def(args.def_path)
@@ -273,7 +319,8 @@ def main():
         rules = read_rules(args.rules)
         if "chains" in rules["settings"] and not args.chains:
             raise CheckError("the rules ask for scan chains but no chain file was given")
-        failures, notes = check(design, sizes, rules, args.chains)
+        start = parse_def(args.floorplan_def) if args.floorplan_def else design
+        failures, notes = check(design, sizes, rules, args.chains, args.legal, start)
     except CheckError as error:
         print(f"FLOORPLAN CHECK ERROR: {error}")
         return 2
