@@ -76,8 +76,8 @@ $(eval $(call synth_stage,lsq_bank,$(RTL_BANK)))
 $(eval $(call synth_stage,lsq_top,$(RTL_TOP)))
 
 # layout stages; the top also reads the bank's abstract
-# Until the bank is routed, the top is placed against an abstract of the placed bank.
-BANK_ABSTRACT_SOURCE ?= 5_place.odb
+# Until the bank is routed, the top is placed against an abstract of the bank after its tree.
+BANK_ABSTRACT_SOURCE ?= 6_cts.odb
 BANK_VIEWS := $(B)/lsq_bank/abstract/lsq_bank.lef $(B)/lsq_bank/abstract/lsq_bank_SS.lib $(B)/lsq_bank/abstract/lsq_bank_FF.lib $(B)/lsq_bank/abstract/lsq_bank_TT.lib
 
 $(eval $(call pnr_stage,lsq_bank,floorplan,2_floorplan.odb,flow/lsq_bank/floorplan.tcl,$(B)/lsq_bank/1_synth.v $(SDC_lsq_bank) flow/common/scan_swap.tcl))
@@ -98,6 +98,8 @@ $(eval $(call pnr_stage,lsq_top,route,7_route.odb,flow/lsq_top/route.tcl,$(B)/ls
 $(eval $(call pnr_stage,lsq_top,final,8_final.odb,flow/lsq_top/final.tcl,$(B)/lsq_top/7_route.odb))
 
 # the abstract's timing views are written by the same stage as the LEF
+# and the bank's GDS by the final stage
+$(B)/lsq_bank/8_final.gds: $(B)/lsq_bank/8_final.odb
 $(filter-out %.lef,$(BANK_VIEWS)): $(B)/lsq_bank/abstract/lsq_bank.lef
 
 synth: synth-lsq_bank synth-lsq_top

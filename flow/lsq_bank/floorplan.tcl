@@ -59,10 +59,14 @@ set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 
 # Die size
 # The placeable area is the core less the three macros with their halos, and the
-# cells and taps fill 52% of it. The die keeps width = 2 * height + 31 um so that
-# two banks, the channel and the spine make a 2:1 outline. With a core margin m,
-# the core height h solves 2h^2 + (31 + 2m)h = placeable / 0.52 + halo area.
+# cells and taps fill 52% of it. The die keeps width = 2 * height + spine + 1 um so
+# that two banks, the channel and the spine make a 2:1 outline. The top's own cells
+# fill a 46 um spine to half its rows, not the 30 um first planned, so the offset
+# is 47 um. With a core margin m, the core height h solves
+# 2h^2 + (offset + 2m)h = placeable / 0.52 + halo area.
 set utilization 0.52
+set spine 46.0
+set width_offset [expr {$spine + 1.0}]
 set halo 2.0
 set table_gap 10.0
 set margin 1.08
@@ -86,16 +90,16 @@ set macro_rows [expr {int(($macro_height + 2 * $halo) / $row_height)}]
 set core_height 50.0
 for {set pass 0} {$pass < 4} {incr pass} {
     set rows [expr {$core_height / $row_height}]
-    set core_width [expr {2 * $core_height + 31.0 + 2 * $margin}]
+    set core_width [expr {2 * $core_height + $width_offset + 2 * $margin}]
     set taps [expr {int($rows * (2 + $core_width / 100.0) + 4 * $macro_rows)}]
     set placeable [expr {($cell_area + $taps * $tap_area) / $utilization}]
-    set b [expr {31.0 + 2 * $margin}]
+    set b [expr {$width_offset + 2 * $margin}]
     set core_height [expr {(-$b + sqrt($b * $b + 8 * ($placeable + $keepout_area))) / 4.0}]
 }
 set rows [expr {int(round($core_height / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
-set sites [expr {int(round((2 * $die_height + 31.0 - 2 * $margin) / $site_width))}]
+set sites [expr {int(round((2 * $die_height + $width_offset - 2 * $margin) / $site_width))}]
 set core_width [expr {$sites * $site_width}]
 set die_width [expr {$core_width + 2 * $margin}]
 

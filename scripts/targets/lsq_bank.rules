@@ -1,7 +1,7 @@
 # Floorplan and scan targets of the bank partition
 
-# outline: width is twice the height plus 31 um, so the top stays 2:1
-width_minus_twice_height_um 31 0.5
+# outline: width is twice the height plus the spine and 1 um, so the top stays 2:1
+width_minus_twice_height_um 47 0.5
 utilization 52 3
 halo_um 2
 

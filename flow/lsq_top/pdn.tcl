@@ -1,0 +1,146 @@
+# Top level power grid: M8/M9 mesh fed from bumps, down to the banks' M6 straps and the spine's rails
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+read_db [file join $build_dir 2_floorplan.odb]
+
+set block [ord::get_db_block]
+proc microns {dbu} { ord::dbu_to_microns $dbu }
+set die [$block getDieArea]
+set die_width [microns [$die xMax]]
+set die_height [microns [$die yMax]]
+
+# Supply nets
+add_global_connection -net VDD -inst_pattern .* -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -inst_pattern .* -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -name CORE -power VDD -ground VSS
+
+# Bumps
+# VDD bumps sit on a 40 um grid and VSS bumps on the same grid moved 20 um in x
+# and y. Each pad is 16 um wide and feeds the M9 straps under it.
+set bump_pitch 40.0
+set pad_size 16.0
+set bump_origin(VDD) {12.0 36.0}
+set bump_origin(VSS) {32.0 16.0}
+set bumps {}
+foreach net {VDD VSS} {
+  lassign $bump_origin($net) x0 y0
+  for {set x $x0} {$x + $pad_size / 2 <= $die_width} {set x [expr {$x + $bump_pitch}]} {
+    for {set y $y0} {$y + $pad_size / 2 <= $die_height} {set y [expr {$y + $bump_pitch}]} {
+      lappend bumps [list $net $x $y]
+    }
+  }
+}
+
+# Straps
+# M8 and M9 straps are 1.6 um wide and 4 um apart at the least, since the grid
+# generator drops wide straps that stand closer. Two M9 straps run under each
+# column of pads, and four at the west end of the spine, where the drain copy of
+# the SDQ is read and written every cycle. The spine gets M8 at twice the density
+# used over the banks.
+set wide 1.6
+set west_end 100.0
+set spine_bottom 0
+set spine_top $die_height
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lsq_bank"} continue
+  set box [$inst getBBox]
+  if {[microns [$box yMin]] > $die_height / 2} {
+    set spine_top [expr {min($spine_top, [microns [$box yMin]])}]
+  } else {
+    set spine_bottom [expr {max($spine_bottom, [microns [$box yMax]])}]
+  }
+}
+
+define_pdn_grid -name top -voltage_domains CORE -pins M9
+add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.2
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -extend_to_boundary
+set m8_pitch 16.0
+set m8_spacing [expr {$m8_pitch / 2 - $wide}]
+add_pdn_stripe -grid top -layer M8 -width $wide -spacing $m8_spacing -pitch $m8_pitch -offset 1.0 \
+  -extend_to_boundary
+set spine_first [expr {5.0 + $m8_pitch * ceil(($spine_bottom - 5.0) / $m8_pitch)}]
+set spine_sets [expr {int(ceil(($spine_top - $spine_first) / $m8_pitch))}]
+add_pdn_stripe -grid top -layer M8 -width $wide -spacing $m8_spacing -pitch $m8_pitch -offset $spine_first \
+  -number_of_straps $spine_sets -extend_to_boundary
+
+set m9_spacing [expr {$bump_pitch / 2 - $wide}]
+set m9_first [lindex $bump_origin(VDD) 0]
+foreach offset {-2.0 2.0} {
+  add_pdn_stripe -grid top -layer M9 -width $wide -spacing $m9_spacing -pitch $bump_pitch \
+    -offset [expr {$m9_first + $offset}] -starts_with POWER -extend_to_boundary
+}
+set west_columns [expr {int(ceil($west_end / $bump_pitch))}]
+foreach offset {-6.0 6.0} {
+  add_pdn_stripe -grid top -layer M9 -width $wide -spacing $m9_spacing -pitch $bump_pitch \
+    -offset [expr {$m9_first + $offset}] -starts_with POWER -extend_to_boundary -number_of_straps $west_columns
+}
+
+add_pdn_connect -grid top -layers {M1 M2}
+add_pdn_connect -grid top -layers {M2 M5}
+add_pdn_connect -grid top -layers {M5 M6}
+add_pdn_connect -grid top -layers {M6 M7} -cut_pitch 0.078
+add_pdn_connect -grid top -layers {M7 M8}
+add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
+
+# Banks
+define_pdn_grid -name bank -macro -cells lsq_bank -voltage_domains CORE -grid_over_boundary
+add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
+
+# Store data queue
+# Each SRAM gets M5 straps at a fine pitch across its M4 supply pins.
+define_pdn_grid -name sdq -macro -cells fakeregfile_64x64 -voltage_domains CORE -halo {2 2 2 2}
+add_pdn_stripe -grid sdq -layer M5 -width 0.504 -spacing 0.576 -pitch 2.16 -offset 0.6
+add_pdn_connect -grid sdq -layers {M4 M5}
+add_pdn_connect -grid sdq -layers {M5 M6}
+
+pdngen
+
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# Layer resistance
+# The kit's setup gives M8 and M9 the resistance of the extraction rules, which
+# the platform leaves at zero (IR analysis stops at PSM-0021 without it). The
+# values are kept in the database.
+set_layer_settings
+
+# Feed points for sign-off
+# Every M9 strap under a pad gets four points within the pad, for the [power]
+# sources of the sign-off configuration.
+set m9_straps {}
+foreach net {VDD VSS} {
+  foreach wire [[$block findNet $net] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+      lappend m9_straps [list $net [microns [expr {([$box xMin] + [$box xMax]) / 2}]] \
+        [microns [$box yMin]] [microns [$box yMax]]]
+    }
+  }
+}
+set sources [open [file join $build_dir bumps.toml] w]
+puts $sources "# Bump feed points of lsq_top: layer, x and y in um"
+puts $sources "\[power.sources\]"
+foreach net {VDD VSS} {
+  set points {}
+  foreach bump $bumps {
+    lassign $bump bump_net bump_x bump_y
+    if {$bump_net ne $net} continue
+    foreach strap $m9_straps {
+      lassign $strap strap_net x low high
+      if {$strap_net ne $net || abs($x - $bump_x) > $pad_size / 2} continue
+      foreach dy {-6 -2 2 6} {
+        set y [expr {$bump_y + $dy}]
+        if {$y > $low && $y < $high} { lappend points [format {["M9", %.3f, %.3f]} $x $y] }
+      }
+    }
+  }
+  puts $sources "$net = \[\n  [join $points ",\n  "],\n\]"
+  puts "$net: [llength $points] feed points"
+}
+close $sources
+
+write_db [file join $build_dir 3_pdn.odb]

@@ -1,0 +1,83 @@
+# Top level repair and detailed placement
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+set repo [file normalize [file join [file dirname [info script]] .. ..]]
+
+read_db [file join $build_dir 4_gplace.odb]
+read_sdc [file join $repo constraints lsq_top.sdc]
+set_layer_settings
+
+set block [ord::get_db_block]
+set reports [file join $build_dir reports]
+file mkdir $reports
+
+# Repair
+estimate_parasitics -placement
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+improve_placement
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 0
+
+# Timing repair can leave a few nets just over the 70 ps limit, so the limits are
+# repaired once more before the cells are legalized.
+repair_design -slew_margin 10 -cap_margin 10
+detailed_placement
+check_placement -verbose
+global_connect
+foreach net_name {VDD VSS} {
+  check_power_grid -net $net_name
+}
+
+# Timing at the slow corner
+set slow SS
+estimate_parasitics -placement
+set report [open [file join $reports place_timing.txt] w]
+puts $report "lsq_top after placement, corner $slow, placement parasitics"
+puts $report ""
+foreach {label command} [list \
+  "worst slack" [list report_worst_slack -max -digits 1] \
+  "total negative slack" [list report_tns -max -digits 1] \
+  "design area" [list report_design_area] \
+  "limits" [list report_check_types -max_slew -max_capacitance -max_fanout -violators -scenes $slow] \
+  "paths" [list report_checks -path_delay max -scenes $slow -group_path_count 30 -endpoint_path_count 1 \
+             -sort_by_slack -fields {slew capacitance fanout} -digits 1]] {
+  with_output_to_variable text { {*}$command }
+  puts $report "== $label"
+  puts $report $text
+}
+close $report
+report_worst_slack -max -digits 1
+report_tns -max -digits 1
+report_failing_paths -format tsv -slack_max 100 -max_count 200 -scene $slow \
+  -file [file join $reports place_failing.tsv]
+
+# Congestion
+check_routability -report_file [file join $reports place_congestion.rpt]
+
+write_db [file join $build_dir 5_place.odb]
+write_def [file join $build_dir 5_place.def]
+write_verilog [file join $build_dir 5_place.v]
+
+# Picture
+# The router draws nothing, so OpenROAD draws the DEF, without the supply nets.
+set views [file join $reports views]
+file mkdir $views
+write_lef [file join $views cells.lef]
+set die [$block getDieArea]
+set area [lmap side {xMin yMin xMax yMax} { ord::dbu_to_microns [$die $side] }]
+set draw [open [file join $views draw.tcl] w]
+puts $draw "foreach lef \[lsort \[glob [file normalize $views]/cells*.lef\]\] { read_lef \$lef }"
+puts $draw "read_def [file normalize [file join $build_dir 5_place.def]]"
+foreach control {Nets/Power Nets/Ground Tracks/* Misc/Instances/*} {
+  puts $draw "gui::set_display_controls [list $control] visible false"
+}
+puts $draw "gui::set_display_controls Misc/Instances/Pins visible true"
+puts $draw "save_image -area [list $area] -width 2400 [file normalize [file join $reports place.png]]"
+puts $draw "exit"
+close $draw
+set ::env(QT_QPA_PLATFORM) offscreen
+if {[catch {exec openroad -no_init -no_splash -gui [file join $views draw.tcl] \
+        > [file join $views draw.log] 2>@1}]} {
+  puts stderr "place: no picture, see [file join $views draw.log]"
+}
