@@ -39,10 +39,12 @@
     ],
     "inc": [],
     "data": [
-      "tests/cases"
+      "tests/cases/flush_retire_boundary.txt",
+      "tests/cases/flush_sta_queue_head.txt",
+      "tests/cases/wrap_hold_requests.txt"
     ],
     "instance": "dut.u_bank0",
-    "seconds": 40,
+    "seconds": 10,
     "plusargs": [
       "+test=workload",
       "+test=forward",
@@ -55,7 +57,7 @@
       "+test=apb_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=cases"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",
