@@ -53,3 +53,17 @@ proc set_layer_settings {} {
         set_max_transition -clock_path $::kit_max_slew_clock $clocks
     }
 }
+
+# Tool hooks
+# Reports that only the present place-and-route tool gives live in tools/hooks,
+# so that a change of tools touches that folder alone. The flow runs from the
+# repository's root.
+proc run_hook {name args} {
+    set script [file join [pwd] tools hooks $name.tcl]
+    if {![file exists $script]} {
+        puts "hook $name: none for these tools, report not written"
+        return
+    }
+    set ::hook_args $args
+    uplevel #0 [list source $script]
+}

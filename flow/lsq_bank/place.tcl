@@ -79,7 +79,7 @@ puts $out $mix
 close $out
 
 # Routability of a copy; nothing is kept
-check_routability -report_file [file join $reports place_congestion.rpt]
+run_hook congestion_report [file join $reports place_congestion.rpt]
 
 write_db [file join $build_dir 5_place.odb]
 write_def [file join $build_dir 5_place.def]

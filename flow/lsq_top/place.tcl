@@ -49,11 +49,10 @@ foreach {label command} [list \
 close $report
 report_worst_slack -max -digits 1
 report_tns -max -digits 1
-report_failing_paths -format tsv -slack_max 100 -max_count 200 -scene $slow \
-  -file [file join $reports place_failing.tsv]
+run_hook failing_paths $slow [file join $reports place_failing.tsv]
 
 # Congestion
-check_routability -report_file [file join $reports place_congestion.rpt]
+run_hook congestion_report [file join $reports place_congestion.rpt]
 
 write_db [file join $build_dir 5_place.odb]
 write_def [file join $build_dir 5_place.def]
