@@ -11,8 +11,14 @@ and in "Lavatera-LSQ interface", and the test or run that covers it. Tests are
 runs of the testbench (``+test=NAME``), and the models are the two protocol
 models run by ``make model``.
 
-Nothing in the "covered by" column has been run yet: the testbench, the
-models, synthesis, layout and sign-off are all still to be run.
+The two protocol models have been run and pass. The testbench has run on the
+RTL but has not yet passed all its runs, and sign-off has not run at either
+level, so a row whose cover is a test or a sign-off check is not closed yet.
+Runs named B, T and S are layout and synthesis runs, recorded in ``runs/``.
+
+DR-13 records a later change, made when the first synthesis and placement of
+the top showed that its cells did not fit the planned spine. It changes the
+floorplan of both levels and has not yet had an independent review.
 
 .. list-table::
    :header-rows: 1
@@ -35,7 +41,7 @@ models, synthesis, layout and sign-off are all still to be run.
        for drains, so the answer is back before the next store is needed.
      - ``+test=check`` (load, store, load sequences with flagged loads; no
        younger store drains before the flagged load is resolved), message
-       model; to be run
+       model
    * - DR-2
      - Three shared lanes carried both retires and checks, so three loads
        and one store a cycle needed four. A check waited for every older
@@ -46,7 +52,7 @@ models, synthesis, layout and sign-off are all still to be run.
        for older store addresses and is answered from the filter and an
        entry search. The workload sends each cycle's loads to three banks.
      - ``+test=workload`` FIGURE lines against 2.97, 1.97 and 0.97, pipeline
-       model; to be run
+       model
    * - DR-3
      - Stores 40 and 41 reach bank 2 in one cycle, 41 waits in the address
        queue, both retire, and 41's drain searches the bank before its entry
@@ -57,7 +63,7 @@ models, synthesis, layout and sign-off are all still to be run.
        waits for data and address, checks wait for the address pointer,
        and the address queue is served oldest first.
      - ``+test=conflict`` (both store pipes to one bank, immediate retire),
-       pipeline model; to be run
+       pipeline model
    * - DR-4
      - An SRAM read on the edge that writes the same row returns X: (a) store
        data for slot s lands on the edge of a load's slot read and the load
@@ -71,7 +77,7 @@ models, synthesis, layout and sign-off are all still to be run.
        takes the writes a load in flight could not see.
      - ``+test=conflict`` and ``+test=replay`` (a collision for each SRAM),
        the four-state simulation with no unknown control output, pipeline
-       model; to be run
+       model
    * - DR-5
      - Load L (``ssn`` 40) forwards from store 40 with ``svw`` 35. Store 40
        drains, its filter entry becomes 40, which is above 35, and L is
@@ -79,7 +85,7 @@ models, synthesis, layout and sign-off are all still to be run.
      - medium
      - A FWD or WAIT result returns the candidate's SSN as ``svw``.
      - ``+test=forward`` (forwarded loads with no later store at their
-       doubleword are not flagged); to be run
+       doubleword are not flagged)
    * - DR-6
      - ``flush_ssn`` 35 arrives in the cycle that data for store 37 is
        captured. Allocation rewinds to 36, the pending write marks slot 37
@@ -90,7 +96,7 @@ models, synthesis, layout and sign-off are all still to be run.
        presented up to cycle f+1, and the execute unit sends none for a
        squashed store after that.
      - ``+test=flush`` (flushes in every stage of every pipe, the store data
-       port included), message model; to be run
+       port included), message model
    * - DR-7
      - The last store before a wrap has SSN 65535. A load dispatched during
        the clear carries ``ssn`` 65535, is sent again after the restart and
@@ -101,7 +107,7 @@ models, synthesis, layout and sign-off are all still to be run.
        to the restart, and a load dispatched after the restart carries
        ``ssn`` 0.
      - ``+test=wrap`` with a low ``WRAP`` value and loads offered during the
-       hold; to be run
+       hold
    * - DR-8
      - ``rst_n`` falls in cycle k while the registered ``lsq_ready`` and
        ``sta_ready`` still read 1, so a request in cycle k completes its
@@ -112,7 +118,7 @@ models, synthesis, layout and sign-off are all still to be run.
        asserted local reset.
      - ``+test=core_reset`` and ``+test=apb_reset`` (each reset alone in
        mid-traffic, nothing taken during reset, an access in the first
-       cycle after it); to be run
+       cycle after it)
    * - DR-9
      - Clock slew was planned at TT. BUFx12f reaches 40 ps at 49.7 fF at TT
        but at 32.5 fF at SS, and an SRAM's two clock pins (50 fF) are more
@@ -121,7 +127,7 @@ models, synthesis, layout and sign-off are all still to be run.
      - The tree is sized and checked at SS, with leaves of about 32 fF at
        most and a driver for each SRAM clock pin.
      - sign-off electrical check of both levels at every corner, the clock
-       net report; to be run
+       net report
    * - DR-10
      - The fakeregfile Liberty gives 1.345 pJ an edge, 2.29 mW for a
        free-running clock pin at 850 MHz, on top of the 3 mW that the
@@ -130,25 +136,38 @@ models, synthesis, layout and sign-off are all still to be run.
      - medium
      - Each SRAM port clock is gated by its enable, and the west end of the
        spine gets twice the M8 and M9 straps.
-     - sign-off IR drop of both levels against the 1.5% and 0.5% shares; to
-       be run
+     - sign-off IR drop of both levels against the 1.5% and 0.5% shares
    * - DR-11
      - Halos, two 57 um banks and a 30 um spine stack to 152 um, but two
        139 um banks, the channel and halos make 292 um, a 1.92:1 outline.
        Reaching 2:1 needed a 22 um channel, over the 12 um limit.
      - medium
      - The bank is 31 um wider than twice its height (145 x 57 um), for an
-       outline of 304 x 152 um.
-     - the floorplan check in CI (outline ratio, channel widths) and the
-       RTL freeze run; to be run
+       outline of 304 x 152 um. Replaced by DR-13.
+     - the floorplan check in CI (outline ratio, channel widths)
    * - DR-12
      - The top's own storage counts about 4,600 flops, more than four chains
        of 1,000 can hold.
      - low
-     - Six chains in the top's core logic, 23 in all, with the count fixed
-       at the first synthesis.
+     - Eight chains in the top's core logic, 25 in all, since the first
+       synthesis gave 7,547 core-domain scan flops (run S5).
      - the scan check in CI and the scan shift simulation through every
-       chain; to be run
+       chain, and run T4, which stitched eight chains of 928 flops
+   * - DR-13
+     - The top's own logic synthesizes to about 36,000 cells (35,964 in run
+       T4), 2.2 times the estimate, and they take 5,631 um² after scan swap
+       (run T1). The planned 30 um spine would
+       be 97% full before any repair (run T1), and placement adds about 35%
+       of cell area in buffers (run T3).
+     - high
+     - The spine is about 46 um. The bank is drawn 47 um wider than twice
+       its height (about 141 x 47 um at the same area and 52%), so the
+       outline stays 2:1 at about 296 x 148 um. The top floorplan sets the
+       die height to half its width, gives the spine what the two bank rows
+       leave, and stops if the spine's rows would be over 56% full.
+     - the floorplan check in CI and the top placement run. Runs T1 to T6
+       placed a 1.75:1 outline with a 49.5 um spine, and the 2:1 outline
+       has not been placed yet.
    * - R2-1
      - With addresses free to arrive out of order across the two pipes,
        store 45's address waits in the queue for room in bank 2, which is
@@ -159,7 +178,7 @@ models, synthesis, layout and sign-off are all still to be run.
        into the banks in that order, up to two a cycle. A full bank then
        holds only stores older than the waiting one, and they can drain.
      - ``+test=conflict`` (one bank filled with pending checks), random
-       seeds, pipeline model; to be run
+       seeds, pipeline model
    * - R2-2
      - A flush arrives while a load is in stages 3 to 6. Its result or a
        replay comes after the core has squashed or resent the load, and the
@@ -169,7 +188,7 @@ models, synthesis, layout and sign-off are all still to be run.
      - A flush cancels every load in stages 0 to 6: no result in cycles f+2
        to f+7, the replay queue emptied, and the core resends surviving
        loads that had no final result.
-     - ``+test=flush`` and ``+test=replay``; to be run
+     - ``+test=flush`` and ``+test=replay``
    * - R2-3
      - A flush arrives while a check is in its bank. The answer for a
        squashed load comes back later, and a new check with the same tag
@@ -177,8 +196,7 @@ models, synthesis, layout and sign-off are all still to be run.
      - high
      - A flush drops every unanswered check, in the banks too, and returns
        its credit. The core resends surviving checks in order.
-     - ``+test=flush`` and ``+test=check`` (credits after a flush); to be
-       run
+     - ``+test=flush`` and ``+test=check`` (credits after a flush)
    * - R2-4
      - Store 30 drains in the cycle of a load's request, and the data cache
        read for that load does not see it. A stamp taken after that edge
@@ -189,7 +207,7 @@ models, synthesis, layout and sign-off are all still to be run.
        drains of earlier cycles, and the data cache shows a drain to every
        request from the next cycle on.
      - ``+test=check`` (a drain in the request cycle of a load at its
-       address), message model; to be run
+       address), message model
    * - R2-5
      - The execute unit sends a byte mask narrower than the store's address
        and size. The entry's mask says the store covers the load, so the
@@ -199,4 +217,4 @@ models, synthesis, layout and sign-off are all still to be run.
      - ``std_req_mask`` must equal the mask of the store's address and size.
        The entry mask serves forwarding and the data queue mask the drain,
        and by this rule they agree.
-     - a testbench assertion in every run, random seeds; to be run
+     - a testbench assertion in every run, random seeds

@@ -2,7 +2,7 @@
 Lavatera-LSQ integration
 =========================
 
-Lavatera-LSQ is one hard macro, ``lsq_top``, of about 304 x 152 um on ASAP7,
+Lavatera-LSQ is one hard macro, ``lsq_top``, of about 296 x 148 um on ASAP7,
 with four bank partitions and the store data queue inside. It sits in each of
 the twelve vector engines of the processor, between the access unit (north
 edge), the execute unit (south), the data cache (west) and the commit unit
@@ -68,15 +68,15 @@ profile through the aging derate of ``func``.
 Scan
 ====
 
-The macro has full scan with 23 chains of at most 1,000 flops, each in one
+The macro has full scan with 25 chains of at most 1,000 flops, each in one
 clock domain, and no compression. ``scan_in[15:0]`` and ``scan_out[15:0]``
-carry the bank chains (bank k on bits 4k+3 to 4k), bits 21 to 16 the top's
-core chains and bit 22 the APB chain. Shift runs at 100 MHz with ``scan_en``
-at 1. Clock gates take ``scan_en`` on their test enable, and the two reset
+carry the bank chains (bank k on bits 4k+3 to 4k), which are wired through
+the bank instances. Bits 23 to 16 are the top's eight core chains and bit 24
+the APB chain. The first synthesis of the top gave about 7,500 core-domain
+flops, hence eight core chains. Shift runs at 100 MHz with ``scan_en`` at 1.
+Clock gates take ``scan_en`` on their test enable, and the two reset
 synchronizers stay outside the chains. In functional use ``scan_en`` and
-``scan_in`` must be held at 0. The chain count is fixed by the first
-synthesis and may grow to 25 if the top has more flops than planned; the
-hand-off netlist and LEF give the final widths.
+``scan_in`` must be held at 0.
 
 Power and bumps
 ===============
@@ -98,7 +98,8 @@ that matter most at integration are these: a store is retired only after
 every older load has committed, store addresses come in SSN order, the data
 cache shows a drained store to every later load, a flagged load is
 re-executed only once ``cmt_ssn`` has reached its ``ssn``, and nothing is
-dispatched while ``disp_hold`` is high.
+dispatched while ``disp_hold`` is high, though work dispatched before the
+hold goes on to completion.
 
 Estimates and status
 ====================
@@ -108,6 +109,17 @@ for the slow and fast corners, and their power and the IR drop use the added
 3 mW, so every timing, power and IR figure that involves an SRAM is an
 estimate, and the Liberty model inherits this.
 
-The macro is not signed off. No synthesis, layout or sign-off run has been
-made yet, and the README's table of targets against measured results says
-what has been reached.
+The kit's fakeregfile LEFs place the M4 supply bars 0.024 um from the ends of
+the signal pins, so every wire or via onto a pin broke M4 spacing to a bar,
+and the bank's first route kept 1,349 violations (run B4). The flow therefore
+uses run-time copies of both register file LEFs, written by the technology
+setup, with the M4 bars pulled back to x 0.120 to 8.240 um. Size, pins and
+obstructions are the kit's, and the M5 straps still land on the bars. Every
+layout stage and the GDS are made against these copies, so a chip-level check
+of the macros must read them too.
+
+The macro is not signed off. Synthesis has run on both levels and the bank
+has been routed, but the top has only been placed and given its clock tree,
+in a 1.75:1 outline from before the bank was redrawn to keep 2:1. The run
+table in ``runs/`` and the README's table of targets against measured results
+say what has been reached.

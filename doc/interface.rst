@@ -190,9 +190,13 @@ port                  dir  width  meaning
 ``apb_pclk``          in   1      APB clock, 10 ns, asynchronous to ``clk``
 ``apb_presetn``       in   1      APB reset, asynchronous, active low
 ``scan_en``           in   1      scan shift; held at 0 in functional use
-``scan_in``           in   23     chain inputs; held at 0 in functional use
-``scan_out``          out  23     chain outputs
+``scan_in``           in   25     chain inputs; held at 0 in functional use
+``scan_out``          out  25     chain outputs
 ====================  ===  =====  ===================================================
+
+Bits [15:0] of ``scan_in`` and ``scan_out`` are the bank chains (bank k on
+[4k+3:4k]), bits [23:16] the eight chains of the top's core domain and bit 24
+the chain of the APB domain.
 
 A transfer is taken as follows. Nothing else applies back-pressure.
 
@@ -365,9 +369,8 @@ its slot) at the edge that ends c+1. With an empty queue this is the edge that
 ends s+2.
 
 A bank has room in cycle c when at least three of its entries were free after
-the edge that ended c-1. A bank holds ``ENTRIES`` stores (24 planned, 16 to 32
-accepted). A testbench must not depend on the exact number, because it is
-fixed only after trial synthesis.
+the edge that ended c-1. A bank holds ``ENTRIES`` stores (32). A testbench must
+not depend on the exact number, because it is a parameter of the bank.
 
 ``sta_ready`` is high in cycle c when the queue held at most 6 addresses after
 the edge that ended c-1, and ``lsq_ready`` is high.
@@ -508,7 +511,10 @@ cycle f+1 stand. At that edge:
 * every store with an SSN above ``flush_ssn`` is dropped wherever it is: its
   entry, its slot's data-valid and address-present bits, and its address or
   data in flight, including addresses and data presented in cycles f and f+1.
-  The address pointer is set to ``flush_ssn`` when it was above it;
+  An address or data that moves between stages on the edge itself (from the
+  address queue into a bank's input register, or from the store data register
+  to the data queue write) is dropped too. The address pointer is set to
+  ``flush_ssn`` when it was above it;
 * every check presented in cycle f or earlier and not answered by cycle f+1 is
   dropped, in the banks too, and its credit returns. The core sends the
   surviving checks again, in order.
@@ -581,8 +587,9 @@ them with assertions.
 
 * A store is retired only after every older load has committed, its check
   answered and any re-execution done. Retired stores are never squashed, so
-  ``flush_ssn`` is at least the SSN of the youngest retired store and at most
-  the last SSN allocated before cycle f.
+  ``flush_ssn`` is at least the SSN of every store retired up to and including
+  cycle f, and at most the last SSN allocated before cycle f. In cycles f and
+  f+1 no store above ``flush_ssn`` is retired.
 * Store addresses are presented in SSN order across both pipes. In one cycle
   ``sta0`` holds the older address, and ``sta1`` is valid only when ``sta0``
   is. Every dispatched, surviving store's address and data are presented
@@ -592,10 +599,12 @@ them with assertions.
   presented.
 * Accesses are naturally aligned. ``disp_st_count`` is 0 unless dispatch is
   allowed, and a load's ``ssn`` is the SSN of its youngest older store.
-* No load or store is dispatched while ``disp_hold`` is high. Requests, data,
-  retires and checks of earlier loads and stores go on until they are done.
-  From the cycle in which ``cmt_idle`` is high until ``disp_hold`` falls, no
-  request, store data, check, retire or flush is presented.
+* No load or store is dispatched while ``disp_hold`` is high. The hold stops
+  dispatch only, and work dispatched before it completes normally: load
+  requests, store addresses, store data, checks and retires go on until every
+  store has drained and ``cmt_idle`` is high. From the cycle in which
+  ``cmt_idle`` is high until ``disp_hold`` falls, no request, store data,
+  check, retire or flush is presented.
 * A load tag is not reused while the load waits for a result or a replay.
   A RETRY or a cancelled load is sent again with the same ``ssn``.
 * The data cache shows a store whose drain transfer came in cycle x to every

@@ -59,7 +59,11 @@ Units
      - 16-entry replay queue for loads whose store has no data yet
    * - ``lsq_commit``
      - top
-     - retire count, drain sequencer and buffer, the 16-entry check queue
+     - commit port registers, retire count, drain sequencer and buffer, the
+       commit SSN
+   * - ``lsq_check``
+     - top
+     - the 16-entry check queue, issue on the address pointer, answers
    * - ``lsq_apb``
      - top
      - APB3 registers on ``apb_pclk``, with a four-phase handshake to the
@@ -152,7 +156,7 @@ requirements fix it.
        address written at the same edge (bypass or RETRY)
    * - 3
      - bank
-     - table data, pointer test, 24-to-1 read of the candidate entry; the
+     - table data, pointer test, 32-to-1 read of the candidate entry; the
        candidate's slot is registered to the top
    * - 4
      - bank and top
@@ -241,9 +245,15 @@ Bank partition
 
 A bank owns the stores whose doubleword hashes to it. An entry holds valid,
 ``addr[39:3]``, the byte mask and the SSN, and nothing else, since the slot is
-``ssn[5:0]``. ``ENTRIES`` is 24, and 16 to 32 are accepted after trial
-synthesis. With 64 live stores spread over four banks a bank holds 16 on
-average, so 24 leave room for a 50% skew before store addresses stall.
+``ssn[5:0]``. ``ENTRIES`` is 32. The requirements planned 24 and accepted
+16 to 32 after trial synthesis, and we took the value nearest the estimate of
+24,000 cells. An entry costs about 430 cells and 63 flops on top of about
+2,600 fixed cells (runs S1 and S2), so no allowed value reaches 24,000
+synthesized cells. The largest, 32, is nearest, with 16,485 cells after
+synthesis (run S4) and 24,380 after placement (run B3), where the buffers for
+the slew limit and the ``scan_en`` tree come in. With 64 live stores spread
+over four banks a bank holds 16 on average, so 32 entries leave room for
+twice that before store addresses stall.
 
 The table and the filter each hold 512 sixteen-bit entries, four to a 64-bit
 row of a 128x64 SRAM, written through the bit mask. A table entry is
@@ -368,22 +378,21 @@ first global placement, at most 1,000 flops a chain and each chain in one
 clock domain. Clock gates take ``scan_en`` on SE, and the reset synchronizer
 flops stay plain.
 
-A bank has about 1,500 flops in its entries (24 x 62 bits) and about 900 in
-its pipelines, so four chains of about 600 each leave room for 32 entries.
-The top's queues and state come to about 4,800 flops (replay 1,600, checks
-1,300, data queue masks and bits 640, drain buffer 440, address queue 470,
-counters and pointers 350), and its pipeline and port registers to about
-3,000 more. Six core chains hold 6,000 flops, so this count is tight: if the
-first synthesis gives more than 6,000 top core flops, the top gets eight core
-chains. The APB domain has under 200 flops and one chain.
+A bank of 32 entries has 2,583 flops (run S4), which run B3 stitched into
+four chains of 645 or 646. The top was planned with six core chains, and
+eight if its first synthesis gave more than 6,000 core-domain flops. It gave
+about 7,500 (7,547 core scan flops in run S5), so the top has eight core
+chains of at most 1,000, and run T4 stitched them at 928 flops each. The APB domain has 72 flops (run S5) and
+one chain. The bank chains are wired through the bank instances, and the
+top's own chains are stitched after its global placement.
 
 ========================  ======  ====================
 chains                    count   ``scan_in`` bits
 ========================  ======  ====================
 bank k (k = 0 to 3)       4 each  [4k+3:4k]
-top core                  6       [21:16]
-APB                       1       [22]
-total                     23
+top core                  8       [23:16]
+APB                       1       [24]
+total                     25
 ========================  ======  ====================
 
 Floorplan
@@ -394,35 +403,85 @@ Outline
 
 The outline is 2:1, with the access unit on the north edge, the execute unit
 on the south, the data cache on the west, and commit and APB on the east. The
-top's own cells and the data queue SRAMs form a spine 30 um tall across the
-whole width, between two rows of two banks. The only channels are the 10 um
-gap between the two banks of a row and the banks' 2 um halos to the spine and
-to the die edge.
+top's own cells and the data queue SRAMs form a spine across the whole width,
+between two rows of two banks. The only channels are the 10 um gap between
+the two banks of a row and the banks' 2 um halos to the spine and to the die
+edge. The channel between the north banks takes the clock trunk and its
+buffers.
 
-With bank width w and height h, the outline is
+With bank width w, bank height h and spine height s, the outline is
 
-* height 2 + h + 2 + 30 + 2 + h + 2 = 2h + 38,
+* height 2 + h + 2 + s + 2 + h + 2 = 2h + s + 8,
 * width 2 + w + 10 + w + 2 = 2w + 14.
 
-A 2:1 outline needs 2w + 14 = 2(2h + 38), so w = 2h + 31: the bank is 31 um
-wider than twice its height. With h = 57 um the bank is 145 x 57 um and the
-outline 304 x 152 um. At RTL freeze the bank height is set from the first
-synthesis at 52% utilization and the width follows from this rule.
+A 2:1 outline needs 2w + 14 = 2(2h + s + 8), so w = 2h + s + 1. The plan
+first had a 30 um spine and a bank 31 um wider than twice its height. The
+top's cells need a spine of about 46 um (see `Top area`_), so the bank is now
+drawn 47 um wider than twice its height. The top floorplan takes the die
+width from the two banks and the channel, sets the die height to half of it
+and gives the spine whatever the two bank rows leave. It stops if the top's
+cells would fill more than 56% of the spine's rows.
 
 Bank area
 ---------
 
-A bank of 145 x 57 um is 8,265 um². Its three SRAMs with 1 um halos take
-3 x 10.36 x 35.6 = 1,106 um², which leaves 7,159 um², or 3,720 um² of cells
-at 52%. That is 24,000 cells at 0.155 um² each. We expect about 0.13 um² a
-cell (2,400 scan flops at 0.36 um² and the rest at about 0.1 um²), so the
-bank has about 20% margin, and 32 entries still fit.
+The bank's die is sized from its own netlist, with every flop counted as its
+scan twin. In run B1 the 32-entry bank had 2,471 to 2,512 um² of cells and
+about 1,158 taps (34 um²), which need about 4,900 um² of rows at 52%. The
+three register files with 2 um halos keep out 3 x 12.36 x 37.6 = 1,394 um².
+With the first 31 um offset run B1 drew a die of 131.4 x 50.2 um, or
+6,601 um². At the same area and utilization, w = 2h + 47 gives
 
-The spine offers about 300 x 30 um, of which the four data queue SRAMs with
-their pin-access gaps take about 1,700 um². The top's own logic comes to some
-8,000 flops (2,900 um²) and 12,000 other cells (1,200 um²), more than the
-16,000 cells first estimated, and the spine still holds it at about 56%. The
-channel between the north banks takes the clock trunk and its buffers.
+    2h² + 47h = 6,601 um², so h = 46.9 um and w = 140.8 um.
+
+The bank is therefore about 141 x 47 um, and the outline is
+2 x 140.8 + 14 = 295.6 um wide and 2 x 46.9 + 46 + 8 = 147.8 um tall, about
+296 x 148 um. These sizes follow from run B1's area. No bank has been placed
+in this shape yet.
+
+Placement adds buffers for the 70 ps slew limit on the high-fanout compare
+inputs and the ``scan_en`` tree. Run B3 placed 24,380 cells in 4,056 um², 65%
+of the core with its macros.
+
+Top area
+--------
+
+The top's own logic synthesizes to about 36,000 cells (35,964 in the netlist
+of run T4), 2.2 times the 16,000 that the requirements estimated. Run T1
+measured the units after synthesis:
+
+===============  ========
+unit             area um²
+===============  ========
+``lsq_check``    1,263
+``lsq_replay``   1,221
+``lsq_route``    921
+``lsq_sdq``      455
+``lsq_forward``  439
+``lsq_commit``   374
+``lsq_apb``      227
+top glue         125
+``lsq_alloc``    56
+===============  ========
+
+The check queue and the replay queue are 16 entries each, written by three
+lanes a cycle, and the write multiplexers of every bit dominate them. The
+route holds the 8-entry address queue and the three load pipes' registers.
+
+In plain terms the top is more than twice the size we planned for, and a
+30 um spine cannot hold it (run T1). We kept the logic as specified and gave
+it room instead. After scan swap the top's cells take 5,631 um² (run T1). In
+a 296 um die the four data queue SRAM columns of 12.36 um leave 246.6 um of
+row length, so at 50% of the rows the cells need
+
+    5,631 um² / (0.50 x 246.6 um) = 45.7 um,
+
+about 46 um of spine. Run T3 chose 50% over 58% because placement adds about
+35% of cell area for the slew limit (4,800 buffers on the synchronous reset
+tree alone), and at 58% the rows were 81% full after placement. The floorplan
+stops at 56%, which is a spine of 40.8 um. The sign-off limits give the top
+32,000 cells, and 35,964 is 1.12 times that, within the 1.5 times that the
+size check accepts.
 
 Placement
 ---------
@@ -437,11 +496,14 @@ spine's west end beside the data cache pins, and the check queue, the drain
 sequencer and the APB block at its east end.
 
 The four data queue SRAMs stand at the west end of the spine, side by side in
-R0 with their pin edges west and about 6 um apart for pin access, 28 um tall
-in the 30 um spine. In a bank the two table copies are mirrored about a 10 um
-gap near the middle of the spine-facing edge (copy 0 in MY, copy 1 in R0), so
-both pin edges face the lookup logic between them, and the filter is at the
-east end in R0, its pins facing west to the drain and check logic. The bank's
+R0 with their pin edges west, each behind a 12 um column for its pipe
+registers and the hold buffers of its inputs, 28 um tall in the middle of the
+46 um spine. The drain copy stands first, nearest the drain port.
+
+In a bank the two table copies are mirrored about a 10 um gap near the middle
+of the spine-facing edge (copy 0 in MY, copy 1 in R0), so both pin edges face
+the lookup logic between them, and the filter is at the east end in R0, its
+pins facing west to the drain and check logic. The bank's
 pins lie on its spine-facing edge, with the lookup ports near the middle and
 the drain and check ports toward the east, and its clock pin in the middle.
 
@@ -451,27 +513,29 @@ Pins
 =======  =============================================  ====  ===================
 edge     interfaces                                     pins  layers
 =======  =============================================  ====  ===================
-north    dispatch, loads, store addresses, ``clk``,      364  M5, M7
+north    dispatch, loads, store addresses, ``clk``,      366  M5, M7
          ``rst_n``, ``scan_en``, ``scan_in``
 south    store data                                       89  M5, M7
 west     load results, replay, drain                     453  M4, M6
-east     commit, checks, answers, APB, ``scan_out``      405  M4, M6
+east     commit, checks, answers, APB, ``scan_out``      407  M4, M6
 =======  =============================================  ====  ===================
 
 North and south pins sit over the banks and reach the spine on M7, with
-thousands of free M7 tracks along 304 um. West and east pins go in the 34 um
-band of the spine and its halos, where M4 and M6 give about 1,240 tracks, so
-a pin every second track gives 620 places for at most 453 pins. A bank has
-about 410 pins along its 145 um spine-facing edge on M5.
+thousands of free M7 tracks along 296 um. West and east pins go in the 50 um
+band of the spine and its halos, where M4 and M6 give about 1,820 tracks, so
+a pin every second track gives 910 places for at most 453 pins. A bank has
+about 410 pins along its 141 um spine-facing edge on M5.
 
 Routing layers
 --------------
 
-Banks route on M1 to M6 and leave a third of their M6 tracks free for the
-top. The reserved tracks are three horizontal bands of 6.4 um (100 tracks)
-centred at a sixth, a half and five sixths of the bank's height, 300 of its
-890 tracks, covered by routing blockages in the bank and left open in its
-abstract. The top routes on M1 to M7 and uses these bands to cross the banks.
+Banks route on M1 to M6 and leave M6 tracks free for the top. Every third
+M6 track of the bank's grid is covered by a one-wire-wide routing blockage in
+the bank and left open in its abstract, except where it lies within 0.072 um
+of an M6 supply strap. In the bank of run B6 that reserved 216 tracks, and 45
+more of that set lay by the straps. Spreading the reserved tracks over the
+whole height keeps them clear of the bank's pin columns. The top routes on M1
+to M7 and uses these tracks to cross the banks.
 
 Clock tree
 ==========
@@ -585,26 +649,60 @@ estimate.
 
 Maximum transition is 70 ps on data nets and 40 ps on clock nets at every
 corner. SLVT cells are allowed for at most 28% of the cells at each level, and
-LVT is unrestricted. Synthesis maps to RVT and LVT, and SLVT is used only to
-repair failing paths, with the share counted by our own script.
+LVT is unrestricted. Synthesis reads LVT, RVT and SLVT together and comes out
+at about 5 to 6% SLVT (5.7% in the bank in run S4, 4.4% at the top in run S5).
+Placement repair brought the bank to 8.6% (run B3). The synthesis report
+counts the share and warns above 28%.
 
 Protocol models
 ===============
 
-The ordering and replay rules are the main job of this block, so they are
+The ordering and replay rules are the main job of this block, so they were
 model-checked before the RTL. ``make model`` runs two small Murphi models in
 ``model/``: one of the messages at the ports (dispatch, address, data, load,
 check, retire, drain, flush, wrap), and one of the pipeline cycle by cycle with
-its tables, at the smallest size at which requests collide (one bank with two
-entries, two indexes in one table row, a data queue of four slots). They check
-forwarded data, re-execution of every wrong load, drain order and deadlock.
-They have not been run yet, and their results, the decisions they force and
-what they leave out will be added here, with each counterexample kept as a
-test case in ``tests/cases/``.
+its tables, at the smallest size at which requests collide (one bank, two
+indexes in one table row, a data queue of two or four slots). They check
+forwarded data, re-execution of every wrong load, drain order, ownership and
+deadlock. Both pass, the message model in 199 s and the pipeline model in
+148 s on four threads. Their sizes, what they leave out and every
+counterexample met while they were built are listed in the README of
+``model/`` ("Protocol models").
 
-What has not been run
-=====================
+Three counterexamples changed the rules, and the interface now states each:
 
-No synthesis, placement or timing run exists yet, so every size, area and
-margin above is derived from cell and macro dimensions, not measured. The
-protocol models and the testbench runs are still to be run.
+* ``disp_hold`` stops dispatch only. A wrap that also stopped the requests and
+  checks of loads dispatched before it deadlocked, because the last stores
+  could not retire (``wrap_hold_requests.txt``).
+* A flush drops a squashed store's address or data that moves between stages
+  on the flush edge. The address queue's head, moved into a bank's input
+  register on that edge, was otherwise written into an entry after its slot
+  was freed (``flush_sta_queue_head.txt``).
+* In cycles f and f+1 the core retires no store above ``flush_ssn``, and
+  ``flush_ssn`` covers every store retired up to cycle f
+  (``flush_retire_boundary.txt``).
+
+The counterexamples are kept as testbench cases in ``tests/cases/``.
+
+What has been run
+=================
+
+Synthesis has run on both levels, the bank's flow has reached a routed and
+extracted database (run B6, with the register file views that the technology
+setup now writes), and the top has been placed and given its clock tree. The
+protocol models pass. The testbench has run on the RTL but has not yet passed
+all twelve of its runs. The
+run table and a record of each run that decided something are in ``runs/``.
+Sizes above that name a run were measured there, and the rest are derived
+from cell and macro dimensions.
+
+These are not done yet:
+
+* The bank has not been placed in its 141 x 47 um shape, and runs T1 to T6
+  placed the top with a 49.5 um spine in a 1.75:1 outline. The 2:1 outline of
+  this plan has not been placed.
+* The top has not been routed, and its GDS has not been merged.
+* After the top's clock tree the registers were 103.7 ps apart through the
+  hierarchy (run T6), over the 100 ps skew limit.
+* IR drop has only a placement estimate (run T5).
+* Sign-off has not run at either level.

@@ -1,0 +1,359 @@
+====
+Runs
+====
+
+Every run below was made on 2026-12-21, the layout runs with four threads.
+Timing is at SS in ``func`` (OCV, the 1.092 aging derate and the register
+files' extra 10%) unless the record says otherwise, and synthesis slack is
+the synthesis estimate of the layout. Overflow is the share of the die above
+100% routing demand after placement, DRC the detailed route's violations,
+and area the standard cells after the stage reached. An empty cell was not
+measured.
+
+The top runs, B6 and some of the bank variants were made in scratch build
+folders. T0 used a stand-in netlist and bank. The second route of B4 and
+all of B6 used a scratch copy of the kit with the register file LEF copies. The bank runs used the 131.4 x 50.2 um die, and the top
+runs T2 to T6 a spine of 42.7 or 49.5 um in an outline of 1.83:1 or 1.75:1.
+All of them came before the 2:1 outline of the plan was settled.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - date
+     - level
+     - variant
+     - stage reached
+     - WNS ps
+     - TNS ps
+     - hold ps
+     - overflow
+     - DRC
+     - cells
+     - area um²
+     - record
+   * - S1
+     - 2026-12-21
+     - bank
+     - ENTRIES 24, sweep 16 to 32
+     - synthesis
+     - +4 (estimate)
+     -
+     -
+     -
+     -
+     - 12,811
+     -
+     - ``s1_s5_synthesis.rst``
+   * - S2
+     - 2026-12-21
+     - bank
+     - ENTRIES 24 after an RTL change, sweep
+     - synthesis
+     - +36 (estimate)
+     -
+     -
+     -
+     -
+     - 12,690
+     -
+     - ``s1_s5_synthesis.rst``
+   * - S3
+     - 2026-12-21
+     - top
+     - each unit alone, not the top's SDC
+     - synthesis
+     - +1 (estimate)
+     -
+     -
+     -
+     -
+     - 34,479 (sum)
+     -
+     - ``s1_s5_synthesis.rst``
+   * - S4
+     - 2026-12-21
+     - bank
+     - ENTRIES 32, budgets 412 / 706 ps
+     - synthesis
+     - +13 (estimate)
+     -
+     -
+     -
+     -
+     - 16,485
+     -
+     - ``s1_s5_synthesis.rst``
+   * - S5
+     - 2026-12-21
+     - top
+     - first whole top
+     - synthesis
+     - +5 (estimate)
+     -
+     -
+     -
+     -
+     - 35,955
+     -
+     - ``s1_s5_synthesis.rst``
+   * - B1
+     - 2026-12-21
+     - bank
+     - die sized from the netlist
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     -
+     - 2,471 to 2,512
+     - ``b1_bank_floorplan.rst``
+   * - B2
+     - 2026-12-21
+     - bank
+     - repair in global placement (kept)
+     - placement
+     - +60.2
+     -
+     -
+     - 6%
+     -
+     - 25,301
+     - 4,107
+     - ``b2_b3_bank_placement.rst``
+   * - B2
+     - 2026-12-21
+     - bank
+     - repair after global placement
+     - placement
+     - +56.0
+     -
+     -
+     - 11%
+     -
+     - 23,664
+     - 4,104
+     - ``b2_b3_bank_placement.rst``
+   * - B3
+     - 2026-12-21
+     - bank
+     - CI flow
+     - placement
+     - +54.2
+     - 0
+     -
+     - 6%
+     -
+     - 24,380
+     - 4,056
+     - ``b2_b3_bank_placement.rst``
+   * - B4
+     - 2026-12-21
+     - bank
+     - kit register file LEF
+     - detailed route, failed
+     -
+     -
+     -
+     -
+     - 1,349
+     -
+     -
+     - ``b4_bank_route.rst``
+   * - B4
+     - 2026-12-21
+     - bank
+     - LEF copy in a scratch kit
+     - detailed route
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``b4_bank_route.rst``
+   * - B5
+     - 2026-12-21
+     - bank
+     - shift hold pass last
+     - clock tree
+     - -53.5 (build), -17.2 (scratch)
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b5_bank_clock_tree.rst``
+   * - B5
+     - 2026-12-21
+     - bank
+     - shift hold pass first (kept)
+     - clock tree
+     - +9.6
+     -
+     - +10.6
+     -
+     -
+     -
+     -
+     - ``b5_bank_clock_tree.rst``
+   * - B6
+     - 2026-12-21
+     - bank
+     - scratch kit, route hold margin 15 ps (kept)
+     - final, extracted
+     - +21.6
+     - 0
+     - +9.9
+     -
+     - 0
+     -
+     - 4,181
+     - ``b6_bank_final.rst``
+   * - B6
+     - 2026-12-21
+     - bank
+     - scratch kit, route hold margin 30 ps
+     - final, extracted
+     - +8.8
+     - 0
+     - +25.5
+     -
+     -
+     -
+     - 4,276
+     - ``b6_bank_final.rst``
+   * - T0
+     - 2026-12-21
+     - top
+     - stand-in netlist and bank
+     - placement
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``t0_top_stand_in.rst``
+   * - T1
+     - 2026-12-21
+     - top
+     - 30 um spine
+     - floorplan, spine too small
+     -
+     -
+     -
+     -
+     -
+     - 35,928
+     - 5,631
+     - ``t1_top_spine.rst``
+   * - T2
+     - 2026-12-21
+     - top
+     - unit regions
+     - global placement, detailed placement failed
+     - -26.2
+     - -268
+     -
+     -
+     -
+     -
+     -
+     - ``t2_t3_top_placement_settings.rst``
+   * - T3
+     - 2026-12-21
+     - top
+     - no regions, 58%, spine 42.7 um
+     - placement
+     - +59.0
+     - 0
+     -
+     - 2%
+     -
+     -
+     -
+     - ``t2_t3_top_placement_settings.rst``
+   * - T3
+     - 2026-12-21
+     - top
+     - no regions, 50%, spine 49.5 um (kept)
+     - placement
+     - +57.7
+     - 0
+     -
+     - 1%
+     -
+     -
+     -
+     - ``t2_t3_top_placement_settings.rst``
+   * - T4
+     - 2026-12-21
+     - top
+     - spine 49.5 um, outline 1.75:1
+     - placement
+     - +28.2
+     - 0
+     -
+     - 1%
+     -
+     - 35,964
+     -
+     - ``t4_t5_top_placement.rst``
+   * - T5
+     - 2026-12-21
+     - top
+     - IR estimate on T4
+     - placement
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``t4_t5_top_placement.rst``
+   * - T6
+     - 2026-12-21
+     - top
+     - bank view from its placement
+     - clock tree
+     - -97
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``t6_top_clock_tree.rst``
+   * - T6
+     - 2026-12-21
+     - top
+     - skew target 60 ps
+     - clock tree
+     - +3.2
+     - 0
+     - +10.0
+     -
+     -
+     -
+     -
+     - ``t6_top_clock_tree.rst``
+   * - T6
+     - 2026-12-21
+     - top
+     - skew target 40 ps (kept)
+     - clock tree
+     - +2.4
+     - 0
+     - +10.0
+     -
+     -
+     -
+     -
+     - ``t6_top_clock_tree.rst``
