@@ -19,6 +19,8 @@ RTL_WRAPPERS := rtl/lsq_sram_128x64.sv rtl/lsq_sram_64x64.sv rtl/lsq_clock_gate.
 RTL_BANK := $(RTL_WRAPPERS) rtl/lsq_bank.sv
 RTL_TOP := $(sort $(wildcard rtl/lsq_*.sv))
 
+include scripts/checks.mk
+
 FLOW_COMMON := flow/common/setup.tcl
 SDC_lsq_bank := constraints/lsq_bank.sdc
 SDC_lsq_top := constraints/lsq_top.sdc
@@ -125,7 +127,7 @@ clean:
 # and the floorplan and scan targets.
 SIGNOFF_OUT := $(B)/signoff
 
-ci: ci-signoff ci-flow
+ci: ci-signoff ci-flow check-selftest check-xprop-lsq_top
 
 ci-signoff:
 	signoff run signoff/lsq_bank.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_lsq_bank
