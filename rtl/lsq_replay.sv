@@ -1,0 +1,251 @@
+// Replay queue for loads whose forwarding store has no data yet
+//
+// A WAIT load enters the entry chosen for it in cycle 5, taking any data
+// written to its slot from its cycle 4 on, and then watches the write bus of
+// the store data queue. Ready entries leave one a cycle, lowest index first,
+// with the data right-aligned on the replay port. A flush empties the queue.
+module lsq_replay (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             flush_valid,
+
+  input  logic [2:0]       insert_valid,
+  input  logic [2:0][3:0]  insert_index,
+  input  logic [2:0][6:0]  insert_tag,
+  input  logic [2:0][5:0]  insert_slot,
+  input  logic [2:0][1:0]  insert_size,
+  input  logic [2:0][2:0]  insert_offset,
+
+  input  logic             write_valid,
+  input  logic [5:0]       write_slot,
+  input  logic [63:0]      write_data,
+
+  output logic [2:0][3:0]  free_index,
+  output logic [2:0]       free_available,
+
+  output logic             rpl_valid,
+  output logic [6:0]       rpl_tag,
+  output logic [63:0]      rpl_data,
+  output logic [4:0]       occupancy
+);
+
+  function automatic logic [63:0] align_load(input logic [63:0] data, input logic [1:0] size, input logic [2:0] offset);
+    logic [63:0] shifted;
+    logic [63:0] keep;
+    shifted = data >> {offset, 3'b000};
+    case (size)
+      2'd0:    keep = 64'h0000_0000_0000_00ff;
+      2'd1:    keep = 64'h0000_0000_0000_ffff;
+      2'd2:    keep = 64'h0000_0000_ffff_ffff;
+      default: keep = 64'hffff_ffff_ffff_ffff;
+    endcase
+    return shifted & keep;
+  endfunction
+
+  function automatic logic [1:0] saturated_sum(input logic [1:0] a, input logic [1:0] b);
+    logic [2:0] sum;
+    sum = 3'(a) + 3'(b);
+    return (sum > 3'd3) ? 2'd3 : sum[1:0];
+  endfunction
+
+  logic [15:0]       entry_valid;
+  logic [15:0]       entry_ready;
+  logic [15:0][6:0]  entry_tag;
+  logic [15:0][5:0]  entry_slot;
+  logic [15:0][1:0]  entry_size;
+  logic [15:0][2:0]  entry_offset;
+  logic [15:0][63:0] entry_data;
+
+  // Write bus of the last two cycles
+  logic [1:0]       history_valid;
+  logic [1:0][5:0]  history_slot;
+  logic [1:0][63:0] history_data;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      history_valid <= '0;
+    end else begin
+      history_valid <= {history_valid[0], write_valid};
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    history_slot <= {history_slot[0], write_slot};
+    history_data <= {history_data[0], write_data};
+  end
+
+  // Data written since the load's cycle 4
+  logic [2:0]       insert_ready;
+  logic [2:0][63:0] insert_data;
+
+  always_comb begin
+    for (int p = 0; p < 3; p++) begin
+      insert_ready[p] = 1'b1;
+      if (write_valid & (write_slot == insert_slot[p])) begin
+        insert_data[p] = write_data;
+      end else if (history_valid[0] & (history_slot[0] == insert_slot[p])) begin
+        insert_data[p] = history_data[0];
+      end else if (history_valid[1] & (history_slot[1] == insert_slot[p])) begin
+        insert_data[p] = history_data[1];
+      end else begin
+        insert_ready[p] = 1'b0;
+        insert_data[p] = write_data;
+      end
+    end
+  end
+
+  // Free entries for cycle 5, not counting those being filled this cycle
+  logic [15:0] reserved;
+  logic [15:0] free;
+
+  always_comb begin
+    reserved = '0;
+    for (int p = 0; p < 3; p++) begin
+      if (insert_valid[p]) begin
+        reserved[insert_index[p]] = 1'b1;
+      end
+    end
+  end
+
+  assign free = ~entry_valid & ~reserved;
+
+  // Number of free entries below each one, saturated at three, by a
+  // logarithmic prefix sum.
+  logic [4:0][15:0][1:0] free_below;
+
+  assign free_below[0][0] = 2'd0;
+
+  for (genvar i = 1; i < 16; i++) begin : g_free_first
+    assign free_below[0][i] = 2'(free[i - 1]);
+  end
+
+  for (genvar level = 0; level < 4; level++) begin : g_free_level
+    for (genvar i = 0; i < 16; i++) begin : g_free_entry
+      if (i >= (1 << level)) begin : g_sum
+        assign free_below[level + 1][i] = saturated_sum(free_below[level][i], free_below[level][i - (1 << level)]);
+      end else begin : g_copy
+        assign free_below[level + 1][i] = free_below[level][i];
+      end
+    end
+  end
+
+  always_comb begin
+    free_index = '0;
+    free_available = '0;
+    for (int k = 0; k < 3; k++) begin
+      for (int i = 0; i < 16; i++) begin
+        if (free[i] & (free_below[4][i] == 2'(k))) begin
+          free_index[k] = free_index[k] | 4'(i);
+          free_available[k] = 1'b1;
+        end
+      end
+    end
+  end
+
+  // Lowest ready entry
+  logic [15:0] ready_entries;
+  logic [15:0] ready_below;
+  logic [15:0] leaving;
+  logic [6:0]  leaving_tag;
+  logic [1:0]  leaving_size;
+  logic [2:0]  leaving_offset;
+  logic [63:0] leaving_data;
+
+  assign ready_entries = entry_valid & entry_ready;
+
+  always_comb begin
+    ready_below = ready_entries << 1;
+    ready_below = ready_below | (ready_below << 1);
+    ready_below = ready_below | (ready_below << 2);
+    ready_below = ready_below | (ready_below << 4);
+    ready_below = ready_below | (ready_below << 8);
+  end
+
+  assign leaving = ready_entries & ~ready_below;
+
+  always_comb begin
+    leaving_tag = '0;
+    leaving_size = '0;
+    leaving_offset = '0;
+    leaving_data = '0;
+    for (int i = 0; i < 16; i++) begin
+      if (leaving[i]) begin
+        leaving_tag = leaving_tag | entry_tag[i];
+        leaving_size = leaving_size | entry_size[i];
+        leaving_offset = leaving_offset | entry_offset[i];
+        leaving_data = leaving_data | entry_data[i];
+      end
+    end
+  end
+
+  // Entry state
+  logic [15:0] captured;
+
+  always_comb begin
+    for (int i = 0; i < 16; i++) begin
+      captured[i] = entry_valid[i] & !entry_ready[i] & write_valid & (write_slot == entry_slot[i]);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entry_valid <= '0;
+      entry_ready <= '0;
+    end else if (flush_valid) begin
+      entry_valid <= '0;
+    end else begin
+      for (int i = 0; i < 16; i++) begin
+        if (leaving[i]) begin
+          entry_valid[i] <= 1'b0;
+        end
+        if (captured[i]) begin
+          entry_ready[i] <= 1'b1;
+        end
+      end
+      for (int p = 0; p < 3; p++) begin
+        if (insert_valid[p]) begin
+          entry_valid[insert_index[p]] <= 1'b1;
+          entry_ready[insert_index[p]] <= insert_ready[p];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 16; i++) begin
+      if (captured[i]) begin
+        entry_data[i] <= write_data;
+      end
+    end
+    for (int p = 0; p < 3; p++) begin
+      if (insert_valid[p]) begin
+        entry_tag[insert_index[p]] <= insert_tag[p];
+        entry_slot[insert_index[p]] <= insert_slot[p];
+        entry_size[insert_index[p]] <= insert_size[p];
+        entry_offset[insert_index[p]] <= insert_offset[p];
+        entry_data[insert_index[p]] <= insert_data[p];
+      end
+    end
+  end
+
+  // Replay port registers
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rpl_valid <= 1'b0;
+      rpl_tag <= '0;
+      rpl_data <= '0;
+    end else begin
+      rpl_valid <= (leaving != 16'd0) & !flush_valid;
+      rpl_tag <= leaving_tag;
+      rpl_data <= align_load(leaving_data, leaving_size, leaving_offset);
+    end
+  end
+
+  always_comb begin
+    occupancy = '0;
+    for (int i = 0; i < 16; i++) begin
+      occupancy = occupancy + 5'(entry_valid[i]);
+    end
+  end
+
+endmodule
