@@ -63,7 +63,8 @@
   "spec": "doc/interface.rst",
   "model": "tb/lsq_ref_pkg.sv",
   "macros": [
-    "fakeregfile_128x64"
+    "fakeregfile_128x64",
+    "fakeregfile_64x64"
   ],
   "platform": "asap7",
   "flow": {

@@ -41,6 +41,11 @@ sdc = ["constraints/lsq_bank.sdc"]
 name = "fakeregfile_128x64"
 model = ["sim/models/fakeregfile_128x64.v"]
 
+# The bank is tested where it stands, in the top's bench, which also needs the data queue's macro
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["sim/models/fakeregfile_64x64.v"]
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

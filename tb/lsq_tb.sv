@@ -1642,7 +1642,8 @@ module lsq_tb;
     for (int i = 0; i < text.len(); i++) begin
       byte ch = text.getc(i);
       if (ch == "#") break;
-      if (ch == " " || ch == "\t" || ch == "\n" || ch == "\r") begin
+      // Whitespace by code, because one simulator reads the escape for a carriage return as the letter r
+      if (ch == " " || ch == 8'd9 || ch == 8'd10 || ch == 8'd13) begin
         if (word.len() > 0) words.push_back(word);
         word = "";
       end else begin
@@ -1962,9 +1963,11 @@ module lsq_tb;
              ref_model.stat_rpl, ref_model.stat_checks, ref_model.stat_rex, ref_model.stat_golden,
              ref_model.stat_drains, core.cnt_flushes, core.wraps, ref_model.stat_loose_cycles);
     $display("FIGURE cycles %0d", cycle);
+    // One simulator goes on past $finish inside a function, so each verdict returns
     if (total == 0) begin
       $display("BENCH PASS");
       $finish;
+      return;
     end
     $display("BENCH FAIL");
     $error("%0d errors", total);
