@@ -78,8 +78,8 @@ $(eval $(call synth_stage,lsq_bank,$(RTL_BANK)))
 $(eval $(call synth_stage,lsq_top,$(RTL_TOP)))
 
 # layout stages; the top also reads the bank's abstract
-# Until the bank is routed, the top is placed against an abstract of the bank after its tree.
-BANK_ABSTRACT_SOURCE ?= 6_cts.odb
+# The top is placed and routed against the routed bank's abstract.
+BANK_ABSTRACT_SOURCE ?= 8_final.odb
 BANK_VIEWS := $(B)/lsq_bank/abstract/lsq_bank.lef $(B)/lsq_bank/abstract/lsq_bank_SS.lib $(B)/lsq_bank/abstract/lsq_bank_FF.lib $(B)/lsq_bank/abstract/lsq_bank_TT.lib
 
 $(eval $(call pnr_stage,lsq_bank,floorplan,2_floorplan.odb,flow/lsq_bank/floorplan.tcl,$(B)/lsq_bank/1_synth.v $(SDC_lsq_bank) flow/common/scan_swap.tcl))
@@ -88,7 +88,7 @@ $(eval $(call pnr_stage,lsq_bank,gplace,4_gplace.odb,flow/lsq_bank/gplace.tcl,$(
 $(eval $(call pnr_stage,lsq_bank,place,5_place.odb,flow/lsq_bank/place.tcl,$(B)/lsq_bank/4_gplace.odb))
 $(eval $(call pnr_stage,lsq_bank,cts,6_cts.odb,flow/lsq_bank/cts.tcl,$(B)/lsq_bank/5_place.odb))
 $(eval $(call pnr_stage,lsq_bank,route,7_route.odb,flow/lsq_bank/route.tcl,$(B)/lsq_bank/6_cts.odb))
-$(eval $(call pnr_stage,lsq_bank,final,8_final.odb,flow/lsq_bank/final.tcl,$(B)/lsq_bank/7_route.odb))
+$(eval $(call pnr_stage,lsq_bank,final,8_final.odb,flow/lsq_bank/final.tcl,$(B)/lsq_bank/7_route.odb flow/common/gds_merge.py))
 $(eval $(call pnr_stage,lsq_bank,abstract,abstract/lsq_bank.lef,flow/lsq_bank/abstract.tcl,$(B)/lsq_bank/$(BANK_ABSTRACT_SOURCE)))
 
 $(eval $(call pnr_stage,lsq_top,floorplan,2_floorplan.odb,flow/lsq_top/floorplan.tcl,$(B)/lsq_top/1_synth.v $(SDC_lsq_top) $(BANK_VIEWS) flow/common/scan_swap.tcl))
@@ -97,7 +97,7 @@ $(eval $(call pnr_stage,lsq_top,gplace,4_gplace.odb,flow/lsq_top/gplace.tcl,$(B)
 $(eval $(call pnr_stage,lsq_top,place,5_place.odb,flow/lsq_top/place.tcl,$(B)/lsq_top/4_gplace.odb))
 $(eval $(call pnr_stage,lsq_top,cts,6_cts.odb,flow/lsq_top/cts.tcl,$(B)/lsq_top/5_place.odb))
 $(eval $(call pnr_stage,lsq_top,route,7_route.odb,flow/lsq_top/route.tcl,$(B)/lsq_top/6_cts.odb))
-$(eval $(call pnr_stage,lsq_top,final,8_final.odb,flow/lsq_top/final.tcl,$(B)/lsq_top/7_route.odb))
+$(eval $(call pnr_stage,lsq_top,final,8_final.odb,flow/lsq_top/final.tcl,$(B)/lsq_top/7_route.odb $(B)/lsq_bank/8_final.odb flow/common/gds_merge.py))
 
 # the abstract's timing views are written by the same stage as the LEF
 # and the bank's GDS by the final stage

@@ -53,10 +53,59 @@ foreach corner $corners {
 # units from the first library must read it last.
 set macros {fakeregfile_128x64 fakeregfile_64x64}
 set macro_libs {}
-set macro_lefs {}
 foreach macro $macros {
     lappend macro_libs [need [file join $lib_dir $macro.lib]]
-    lappend macro_lefs [need [file join $lef_dir $macro.lef]]
+}
+
+# Register file LEF copies
+# The platform's M4 VDD/VSS bars run across the macro, level with some of
+# the M4 signal pins at x 0 to 0.024. In 128x64 they start at x 0.048, so a
+# wire or V4 enclosure on such a pin breaks M4 end-of-line, keep-out and
+# corner spacing to the bar (1,349 router violations in the bank). In 64x64
+# they start at 0.096, which clears the keep-out by 1 nm. The copies clip
+# every M4 supply rectangle to x 0.120 .. width - 0.120 (0.048..8.312 and
+# 0.096..8.264 both become 0.120..8.240), inside the M4 obstruction, which
+# starts at x 0.1, and the M5 straps still land on the bars. The macros have
+# no GDS, so only the views change, and sign-off must be given these copies.
+set bar_margin 0.120
+set macro_lefs {}
+foreach macro $macros {
+    set source [open [need [file join $lef_dir $macro.lef]]]
+    set lines [split [read $source] \n]
+    close $source
+
+    set width ""
+    set pin ""
+    set layer ""
+    set clipped 0
+    set output {}
+    foreach line $lines {
+        if {[regexp {^\s*SIZE\s+(\S+)\s+BY} $line -> size_x]} {
+            set width $size_x
+        } elseif {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+        } elseif {[regexp {^\s*END\s+(\S+)} $line -> name] && $name eq $pin} {
+            set pin ""
+        } elseif {[regexp {^\s*LAYER\s+(\S+)} $line -> layer]} {
+        } elseif {$pin in {VDD VSS} && $layer eq "M4" &&
+                  [regexp {^(\s*)RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line \
+                       -> indent x1 y1 x2 y2]} {
+            set x1 [expr {max($x1, $bar_margin)}]
+            set x2 [expr {min($x2, $width - $bar_margin)}]
+            set line [format "%sRECT %.3f %s %.3f %s ;" $indent $x1 $y1 $x2 $y2]
+            incr clipped
+        }
+        lappend output $line
+    }
+    if {$width eq "" || $clipped == 0} {
+        puts stderr "technology.tcl: no M4 supply bars found in $macro.lef"
+        exit 1
+    }
+
+    set copy [file join $kit_dir $macro.lef]
+    set out [open $copy w]
+    puts -nonewline $out [join $output \n]
+    close $out
+    lappend macro_lefs $copy
 }
 
 # LEF
@@ -65,6 +114,13 @@ set cell_lefs {}
 foreach vt $flavours {
     lappend cell_lefs [need [file join $lef_dir asap7sc7p5t_28_$suffix($vt)_1x_220121a.lef]]
 }
+
+# Cell layout and the GDS layer map
+set cell_gds {}
+foreach vt $flavours {
+    lappend cell_gds [need [file join $platform gds asap7sc7p5t_28_$suffix($vt)_220121a.gds]]
+}
+set layer_map [need [file join $platform KLayout asap7.lyt]]
 
 # Filler and decap cells
 set fill_cells {}
@@ -167,6 +223,8 @@ puts $out ""
 puts $out "set kit_tech_lef [list $tech_lef]"
 puts $out "set kit_cell_lefs [list $cell_lefs]"
 puts $out "set kit_macro_lefs [list $macro_lefs]"
+puts $out "set kit_cell_gds [list $cell_gds]"
+puts $out "set kit_layer_map [list $layer_map]"
 puts $out ""
 puts $out "set kit_dont_use [list [string trim [join $dont_use " "]]]"
 puts $out "set kit_hold_cells [list $hold_cells]"

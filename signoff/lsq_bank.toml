@@ -37,13 +37,17 @@ sdc = ["constraints/lsq_bank.sdc"]
 name = "shift"
 sdc = ["constraints/lsq_bank.sdc"]
 
+# The layout uses a run-time copy of the kit's abstract with the M4 supply bars pulled
+# back from the signal pins (see the integration notes), so sign-off reads the same copy.
 [[macro]]
 name = "fakeregfile_128x64"
+lef = "build/kit/fakeregfile_128x64.lef"
 model = ["sim/models/fakeregfile_128x64.v"]
 
 # The bank is tested where it stands, in the top's bench, which also needs the data queue's macro
 [[macro]]
 name = "fakeregfile_64x64"
+lef = "build/kit/fakeregfile_64x64.lef"
 model = ["sim/models/fakeregfile_64x64.v"]
 
 [[inserted]]

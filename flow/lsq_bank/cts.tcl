@@ -12,11 +12,28 @@ set reports [file join $build_dir reports]
 file mkdir $reports
 unset_dont_use {SDFHx1_* SDFHx2_* SDFHx3_* SDFHx4_*}
 
+# Port buffers
+# Every port that switches gets a buffer of its own, so the top sees one
+# known input pin and the bank's logic one known driver. The clock and
+# scan_en (held by case analysis) are left as they are. The nets between
+# port and buffer are kept from later repair, which would otherwise move
+# loads back onto a port net when it rebuffers.
+buffer_ports -inputs -outputs
+foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni {clk scan_en}} {
+        [$bterm getNet] setDoNotTouch 1
+    }
+}
+detailed_placement
+
 # Tree
 # The skew limit leaves most of the 100 ps through the hierarchy to the top's
-# trunk. Slew is held to 40 ps at SS by the SDC's clock path limit.
+# trunk. Slew is held to 40 ps at SS by the SDC's clock path limit. The trunk
+# gets no double-spacing rule: beside the blocked reserved M6 tracks the
+# router cannot keep it on M6 and drops it to M4 (up to 40 um a net), while
+# the trunk must stay on M5 and M6.
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 30
+clock_tree_synthesis -max_skew 30 -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean clock arrival, so the SDC is read again
@@ -26,7 +43,13 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_layer_settings
 
+# Scan enable slew
+# Case analysis holds scan_en in every mode, and the repair passes no
+# constant net, but sign-off holds the scan_en tree to the 70 ps limit too.
+# It is repaired here with the case analysis lifted, which the next read of
+# the SDC puts back.
 estimate_parasitics -placement
+unset_case_analysis [get_ports scan_en]
 repair_design
 
 # Hold

@@ -34,6 +34,25 @@ write_def [file join $build_dir 8_final.def]
 write_verilog [file join $build_dir 8_final.v]
 write_verilog -include_pwr_gnd [file join $build_dir 8_final_pg.v]
 
+# GDS
+# Streamed from the DEF with the cells' own layout and the platform's layer
+# map. The register files have no layout and stay empty cells.
+set python python3
+if {[info exists ::env(PYTHON_EXE)]} {
+    set python $::env(PYTHON_EXE)
+}
+set gds_log [file join $build_dir logs gds_merge.log]
+if {[catch {exec $python [file join $repo flow common gds_merge.py] \
+        --def [file join $build_dir 8_final.def] \
+        --lyt $kit_layer_map \
+        --lef $kit_tech_lef {*}$kit_cell_lefs {*}$kit_macro_lefs \
+        --gds {*}$kit_cell_gds \
+        --empty {^fakeregfile_} \
+        --out [file join $build_dir 8_final.gds] > $gds_log 2>@1} message]} {
+    puts stderr "final: GDS stream failed, see $gds_log"
+    exit 1
+}
+
 # Extraction and timing
 extract_parasitics -ext_model_file $kit_extraction_rules
 write_spef [file join $build_dir 8_final.spef]

@@ -18,7 +18,15 @@ unset_dont_use $kit_hold_cells
 # Global route and repair on its wires
 global_route -congestion_report_file [file join $reports route_congestion.rpt]
 estimate_parasitics -global_routing
+unset_case_analysis [get_ports scan_en]
 repair_design
+
+# The scan enable tree was repaired above with its case analysis lifted,
+# as at the clock tree stage.
+read_sdc $sdc
+set_propagated_clock [all_clocks]
+set_layer_settings
+estimate_parasitics -global_routing
 repair_timing -setup
 # Hold keeps 15 ps in hand on these estimates, about what the register file
 # inputs lose to detailed routing and extraction.
@@ -26,7 +34,8 @@ repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement
 
-global_route -congestion_report_file [file join $reports route_congestion.rpt]
+# The log keeps this route's usage and overflow by layer
+global_route -verbose -congestion_report_file [file join $reports route_congestion.rpt]
 estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

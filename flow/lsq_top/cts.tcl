@@ -13,16 +13,44 @@ set reports [file join $build_dir reports]
 file mkdir $reports
 unset_dont_use {SDFHx1_* SDFHx2_* SDFHx3_* SDFHx4_*}
 
+# SDQ clock gates
+# Each wrapper gate drives one register file clock pin of 25 fF. Behind an
+# ICGx1 the tree builder needs three more stages to meet the clock slew limit,
+# which made the register file pins the latest sinks and set the insertion
+# delay of the whole tree. An ICGx5 needs one stage less, which takes about
+# 20 ps and one level off the tree.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" &&
+      [string match u_sdq_*.u_*_gate.u_icg [$inst getName]]} {
+    $inst swapMaster $gate_master
+  }
+}
+detailed_placement
+
 # Tree
 # The clock pin stands above the north channel, so the trunk comes down the
 # channel to the spine and branches along it to the top's registers, the SDQ
 # clock gates and the banks' clock pins. The banks' models carry their own
-# insertion delay, which the tree balances against. With the banks' own 30 ps,
-# a 40 ps limit here keeps the skew through the hierarchy near 100 ps once the
-# derates are counted (60 ps gave 115 ps).
+# insertion delay, which the tree balances against.
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew 40
 set_propagated_clock [all_clocks]
+
+# Bank clock pins
+# The tree builder balances a bank at its latest register, but the bank's
+# own registers spread over about 45 ps behind its pin (the min and max clock
+# tree paths of its model), so its earliest registers came 25 ps ahead of the
+# top's and set the skew through the hierarchy. One buffer in front of each
+# bank pin centers the bank's registers on the top's. It is kept from repair,
+# which would otherwise take it out again.
+foreach bank [get_cells -filter "ref_name == lsq_bank" *] {
+  set name [get_name $bank]
+  insert_buffer -buffer_cell BUFx6f_ASAP7_75t_R -load_pins [get_pins $name/clk] \
+    -buffer_name ${name}_clock_delay -net_name ${name}_clock
+  set_dont_touch [get_cells ${name}_clock_delay*]
+}
+detailed_placement
 
 # Port budgets count from the mean clock arrival, so the SDC is read again
 # once the tree stands.

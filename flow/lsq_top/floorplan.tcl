@@ -84,8 +84,21 @@ if {[llength $banks] != 4} {
 }
 set west_x [snap $halo $site_width]
 set east_x [snap [expr {$die_width - $halo - $bank_width}] $site_width]
-set north_y [snap [expr {$die_height - $halo - $bank_height}] $row_height]
-set south_y [snap_up $halo $row_height]
+# The router lands on the banks' M5 pins from M6 tracks. The rows are placed
+# so that a track crosses the middle of the pins, because from a track nearer
+# the pin's inner end the via's M5 end reaches into the bank's obstruction.
+set m6_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M6]]
+lassign [$m6_grid getGridPatternY 0] track_origin track_count track_step
+set track_origin [microns $track_origin]
+set track_step [microns $track_step]
+set bank_pin [lindex [[lindex [[$bank_master findMTerm clk] getMPins] 0] getGeometry] 0]
+set pin_middle [expr {[microns [expr {[$bank_pin yMax] - [$bank_pin yMin]}]] / 2}]
+set north_track [expr {$track_origin + $track_step *
+  floor(($die_height - $halo - $bank_height + $pin_middle - $track_origin) / $track_step)}]
+set north_y [format %.3f [expr {$north_track - $pin_middle}]]
+set south_track [expr {$track_origin + $track_step *
+  ceil(($halo + $bank_height - $pin_middle - $track_origin) / $track_step)}]
+set south_y [format %.3f [expr {$south_track + $pin_middle - $bank_height}]]
 foreach name $banks place [list \
     [list $west_x $north_y R0] [list $east_x $north_y R0] \
     [list $west_x $south_y MX] [list $east_x $south_y MX]] {

@@ -1,0 +1,87 @@
+"""Stream a routed DEF to GDS with the cells' own layout."""
+
+import argparse
+import re
+import sys
+
+import klayout.db as db
+
+
+def parse_arguments():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--lyt", required=True, help="KLayout technology with the layer map")
+    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
+    parser.add_argument("--gds", nargs="+", required=True, help="cell libraries")
+    parser.add_argument("--empty", default="^$",
+                        help="cells that have no layout and stay empty (regular expression)")
+    parser.add_argument("--out", required=True)
+    return parser.parse_args()
+
+
+def main():
+    arguments = parse_arguments()
+
+    # Layer map and reader settings from the kit's technology. The LEF list is
+    # given in full with absolute paths, because the .lyt's own paths count from
+    # the DEF's folder and a miss only drops the vias with a warning.
+    technology = db.Technology()
+    technology.load(arguments.lyt)
+    options = technology.load_layout_options
+    options.lefdef_config.lef_files = arguments.lef
+    options.lefdef_config.read_lef_with_def = False
+
+    layout = db.Layout()
+    layout.read(arguments.def_file, options)
+    top = layout.top_cell()
+    design = top.name
+
+    library_cells = set()
+    for path in arguments.gds:
+        library = db.Layout()
+        library.read(path)
+        library_cells.update(cell.name for cell in library.each_cell())
+
+    # Cell views from the LEF give way to the libraries' layout
+    macros = set()
+    for path in arguments.lef:
+        with open(path) as lef:
+            macros.update(re.findall(r"^\s*MACRO\s+(\S+)", lef.read(), re.MULTILINE))
+    empty = re.compile(arguments.empty)
+    missing = []
+    left_empty = []
+    for cell in layout.each_cell():
+        if cell.name not in macros:
+            continue
+        if cell.name in library_cells:
+            cell.clear()
+        elif empty.search(cell.name):
+            cell.clear()
+            left_empty.append(cell.name)
+        else:
+            missing.append(cell.name)
+    if missing:
+        print("gds_merge: no layout for " + " ".join(sorted(missing)), file=sys.stderr)
+        return 1
+
+    for path in arguments.gds:
+        layout.read(path)
+
+    # Library cells that the design doesn't use
+    for cell in list(layout.top_cells()):
+        if cell.name != design:
+            cell.prune_cell()
+
+    if len(layout.top_cells()) != 1:
+        print("gds_merge: more than one top cell left", file=sys.stderr)
+        return 1
+
+    layout.write(arguments.out)
+    print(f"gds_merge: {design} written to {arguments.out}")
+    for name in sorted(left_empty):
+        print(f"gds_merge: {name} has no layout and is left empty")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
