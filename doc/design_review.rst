@@ -18,7 +18,9 @@ Runs named B, T and S are layout and synthesis runs, recorded in ``runs/``.
 
 DR-13 records a later change, made when the first synthesis and placement of
 the top showed that its cells did not fit the planned spine. It changes the
-floorplan of both levels and has not yet had an independent review.
+floorplan of both levels, so the changed plan went to a reviewer who had no
+part in it and saw only the requirements and the plan. Those findings are the
+R3 rows. Where a row says "open", the fix has not been made yet.
 
 .. list-table::
    :header-rows: 1
@@ -218,3 +220,62 @@ floorplan of both levels and has not yet had an independent review.
        The entry mask serves forwarding and the data queue mask the drain,
        and by this rule they agree.
      - a testbench assertion in every run, random seeds
+   * - R3-1
+     - The tree plan puts every sink between 495 and 565 ps, yet run T6
+       measured 103.7 ps of spread through the hierarchy. The banks' own
+       trees add about 43 ps of on-chip variation between early and late
+       paths, and the new die is 19 um wider.
+     - high
+     - The top's tree balances against each bank's measured pin-to-register
+       delay, with a buffer before each bank clock pin and larger gates on
+       the data queue SRAM clocks. The limits are read at SS with the
+       derates on. Skew came to 93.7 ps in a scratch build; a fixed buffer
+       per bank is not yet robust, so this stays open.
+     - the project's clock tree check through the hierarchy
+   * - R3-2
+     - M6 and M8 are both horizontal, so the top's M8 straps join the
+       banks' M6 straps only where M9 crosses, leaving 32 um of each bank
+       strap unfed against the bank's 0.5% share.
+     - medium
+     - Open: M7 stripes over the banks that join M8 and the bank's M6 at
+       each crossing, or M8 straps lined up with the bank's M6 straps.
+     - sign-off's drop check on both levels and the project's IR sum
+   * - R3-3
+     - The extra straps at the spine's west end cover the first 40 um, but
+       the four data queue copies span about 100 um from the west edge.
+     - medium
+     - Open: the extra straps extended over the whole SRAM group.
+     - sign-off's drop check at the top
+   * - R3-4
+     - The requirements count placed cells, and the top's placed count
+       grows well past its synthesized 35,964 (4,800 reset buffers alone).
+     - medium
+     - The size bar of sign-off counts the synthesized netlist, and the
+       placed count is reported beside it in the run table. The locked
+       planned size is listed as a pending item.
+     - the run table
+   * - R3-5
+     - Drain answers of the east banks travel 250 to 310 um to the west
+       end, and flush and clear reach the west banks over about 245 um,
+       more than the plan's 220 um. Both still fit their budgets.
+     - low
+     - Open: the bank's flush and clear pins toward its east end.
+     - the top's timing at sign-off
+   * - R3-6
+     - The two north banks are not on the top's M5 and M6 track grid, so
+       their pins and reserved M6 tracks miss the top's tracks.
+     - low
+     - The top places both bank rows so that an M6 track crosses the middle
+       of the bank pins. The reserved M6 tracks still miss the top's grid.
+     - the top's routing check
+   * - R3-7
+     - Utilization was quoted on two bases, the whole core and the rows
+       outside the SRAM keep-outs.
+     - low
+     - The floorplan check and the plan use the rows outside the keep-outs.
+     - the floorplan check in CI
+   * - R3-8
+     - The plan quoted 7,547 scan flops but eight chains of 928 hold 7,424.
+     - low
+     - Both figures are quoted with their runs (synthesis S5, layout T4).
+     - the scan check
