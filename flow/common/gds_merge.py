@@ -1,8 +1,10 @@
 """Stream a routed DEF to GDS with the cells' own layout."""
 
 import argparse
+import os
 import re
 import sys
+import tempfile
 
 import klayout.db as db
 
@@ -13,6 +15,8 @@ def parse_arguments():
     parser.add_argument("--lyt", required=True, help="KLayout technology with the layer map")
     parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--gds", nargs="+", required=True, help="cell libraries")
+    parser.add_argument("--blocks", nargs="*", default=[],
+                        help="GDS of hardened blocks placed in the design")
     parser.add_argument("--empty", default="^$",
                         help="cells that have no layout and stay empty (regular expression)")
     parser.add_argument("--out", required=True)
@@ -42,6 +46,12 @@ def main():
         library.read(path)
         library_cells.update(cell.name for cell in library.each_cell())
 
+    blocks = {}
+    for path in arguments.blocks:
+        block = db.Layout()
+        block.read(path)
+        blocks[block.top_cell().name] = path
+
     # Cell views from the LEF give way to the libraries' layout
     macros = set()
     for path in arguments.lef:
@@ -53,7 +63,7 @@ def main():
     for cell in layout.each_cell():
         if cell.name not in macros:
             continue
-        if cell.name in library_cells:
+        if cell.name in library_cells or cell.name in blocks:
             cell.clear()
         elif empty.search(cell.name):
             cell.clear()
@@ -66,6 +76,25 @@ def main():
 
     for path in arguments.gds:
         layout.read(path)
+
+    # Blocks
+    # A block's GDS holds the library cells again, and via cells of its own
+    # whose names can clash with the design's. Its own cells are renamed
+    # under the block's name, and the file is read over the design with
+    # OverwriteCell, which fills the block's cell and leaves every library
+    # cell drawn once.
+    for name, path in blocks.items():
+        block = db.Layout()
+        block.read(path)
+        for cell in block.each_cell():
+            if cell.name != name and cell.name not in library_cells and cell.name not in macros:
+                cell.name = f"{name}_{cell.name}"
+        with tempfile.TemporaryDirectory() as folder:
+            renamed = os.path.join(folder, f"{name}.gds")
+            block.write(renamed)
+            overwrite = db.LoadLayoutOptions()
+            overwrite.cell_conflict_resolution = db.LoadLayoutOptions.OverwriteCell
+            layout.read(renamed, overwrite)
 
     # Library cells that the design doesn't use
     for cell in list(layout.top_cells()):

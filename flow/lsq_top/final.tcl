@@ -157,6 +157,53 @@ report_clock_latency -include_internal_latency -scenes SS -digits 1 >> $timing_r
 report_clock_skew -setup -include_internal_latency -scenes SS -digits 1 >> $timing_report
 report_clock_skew -hold -include_internal_latency -scenes SS -digits 1 >> $timing_report
 
+# Registers through the hierarchy
+# As the project's clock tree check reads them: late rise arrivals at SS in
+# func, a bank's registers from its pin over the min and max clock tree paths
+# of its model, derated like any cell.
+proc interpolate {points values x} {
+  set count [llength $points]
+  for {set i 1} {$i < $count - 1 && $x > [lindex $points $i]} {incr i} {}
+  set x0 [lindex $points [expr {$i - 1}]]
+  set x1 [lindex $points $i]
+  set y0 [lindex $values [expr {$i - 1}]]
+  set y1 [lindex $values $i]
+  expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
+}
+set in [open [file join $bank_dir abstract lsq_bank_SS.lib]]
+set bank_model [read $in]
+close $in
+foreach kind {min max} {
+  set pattern [format {timing_type : %s_clock_tree_path;\s*cell_rise\((\w+)\) \{\s*values\("([^"]*)"} $kind]
+  regexp $pattern $bank_model -> template values
+  set pattern [string map [list TEMPLATE $template] {lu_table_template\(TEMPLATE\) \{[^\}]*index_1\("([^"]*)"}]
+  regexp $pattern $bank_model -> index
+  set tree_path($kind) [list [split $index ,] [split $values ,]]
+}
+set first inf
+set last -inf
+set lines {}
+foreach pin [all_registers -clock clk -clock_pins -edge_triggered] {
+  set arrival [get_property $pin arrival_max_rise]
+  if {[get_property [get_cells -of_objects $pin] ref_name] eq "lsq_bank"} {
+    set slew [get_property $pin slew_max_rise]
+    set early [expr {$arrival + $late_cell * [interpolate {*}$tree_path(min) $slew]}]
+    set late [expr {$arrival + $late_cell * [interpolate {*}$tree_path(max) $slew]}]
+    lappend lines [format "%-12s pin %6.1f ps, registers %6.1f-%6.1f ps" [get_full_name $pin] $arrival $early $late]
+  } else {
+    set early $arrival
+    set late $arrival
+  }
+  set first [expr {min($first, $early)}]
+  set last [expr {max($last, $late)}]
+}
+set out [open $timing_report a]
+puts $out "\n==== registers through the hierarchy, late arrivals at SS, mode func"
+puts $out [join $lines \n]
+puts $out [format "skew %.1f ps, insertion %.1f ps" [expr {$last - $first}] $last]
+close $out
+puts [format "final: registers through the hierarchy %.1f ps apart, latest %.1f ps" [expr {$last - $first}] $last]
+
 set out [open $timing_report a]
 puts $out "\n==== limits and area"
 close $out

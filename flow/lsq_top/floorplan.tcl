@@ -86,7 +86,9 @@ set west_x [snap $halo $site_width]
 set east_x [snap [expr {$die_width - $halo - $bank_width}] $site_width]
 # The router lands on the banks' M5 pins from M6 tracks. The rows are placed
 # so that a track crosses the middle of the pins, because from a track nearer
-# the pin's inner end the via's M5 end reaches into the bank's obstruction.
+# the pin's inner end the via's M5 end reaches into the bank's obstruction, and
+# from one nearer the bank's edge it sticks out of the pin, which broke M5
+# spacing to the obstruction at five pins of every bank.
 set m6_grid [$block findTrackGrid [[ord::get_db_tech] findLayer M6]]
 lassign [$m6_grid getGridPatternY 0] track_origin track_count track_step
 set track_origin [microns $track_origin]

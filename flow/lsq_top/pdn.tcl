@@ -35,11 +35,16 @@ foreach net {VDD VSS} {
 # Straps
 # M8 and M9 straps are 1.6 um wide and 4 um apart at the least, since the grid
 # generator drops wide straps that stand closer. Two M9 straps run under each
-# column of pads, and four at the west end of the spine, where the drain copy of
-# the SDQ is read and written every cycle. The spine gets M8 at twice the density
-# used over the banks.
+# column of pads, and four over the data queue SRAMs at the west end of the
+# spine, whose copies are read and written nearly every cycle. The spine gets M8
+# at twice the density used over the banks.
 set wide 1.6
-set west_end 100.0
+set west_end 0.0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
+    set west_end [expr {max($west_end, [microns [[$inst getBBox] xMax]] + 2.0)}]
+  }
+}
 set spine_bottom 0
 set spine_top $die_height
 foreach inst [$block getInsts] {
@@ -57,6 +62,8 @@ add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 1.2
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.2
+# M7 runs over the banks as well. Both M6 and M8 are horizontal, so the M7
+# stripes are what join the top's M8 to the banks' M6 straps, at every crossing.
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -extend_to_boundary
 set m8_pitch 16.0
 set m8_spacing [expr {$m8_pitch / 2 - $wide}]
@@ -74,6 +81,8 @@ foreach offset {-2.0 2.0} {
     -offset [expr {$m9_first + $offset}] -starts_with POWER -extend_to_boundary
 }
 set west_columns [expr {int(ceil($west_end / $bump_pitch))}]
+puts [format "pdn: SDQ SRAMs end at %.1f um, doubled M9 straps up to x %.1f um" $west_end \
+  [expr {$m9_first + 6.0 + $bump_pitch * ($west_columns - 1) + $bump_pitch / 2}]]
 foreach offset {-6.0 6.0} {
   add_pdn_stripe -grid top -layer M9 -width $wide -spacing $m9_spacing -pitch $bump_pitch \
     -offset [expr {$m9_first + $offset}] -starts_with POWER -extend_to_boundary -number_of_straps $west_columns
@@ -87,7 +96,11 @@ add_pdn_connect -grid top -layers {M7 M8}
 add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 
 # Banks
-define_pdn_grid -name bank -macro -cells lsq_bank -voltage_domains CORE -grid_over_boundary
+# The bank's M6 straps are its supply pins, and M7 lands on them. The top's own
+# M5 and M6 keep 2 um from the banks: where a top M6 strap reached into a bank,
+# its via to M7 and the bank's via array stood on one crossing, and their cuts
+# broke V6 spacing.
+define_pdn_grid -name bank -macro -cells lsq_bank -voltage_domains CORE -grid_over_boundary -halo {2 2 2 2}
 add_pdn_connect -grid bank -layers {M6 M7} -cut_pitch 0.078
 
 # Store data queue
@@ -97,7 +110,19 @@ add_pdn_stripe -grid sdq -layer M5 -width 0.504 -spacing 0.576 -pitch 2.16 -offs
 add_pdn_connect -grid sdq -layers {M4 M5}
 add_pdn_connect -grid sdq -layers {M5 M6}
 
+# The grid generator's repair of short rail segments in the channels ignores
+# the halo, so M5 and M6 are blocked over the banks while the grid is built.
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "lsq_bank"} continue
+  set box [$inst getBBox]
+  foreach layer {M5 M6} {
+    lappend keepouts [odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $layer] \
+      [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 pdngen
+foreach keepout $keepouts { odb::dbObstruction_destroy $keepout }
 
 check_power_grid -net VDD
 check_power_grid -net VSS
