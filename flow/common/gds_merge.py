@@ -23,6 +23,62 @@ def parse_arguments():
     return parser.parse_args()
 
 
+# DEF orientation to the matching rotation and mirror
+ORIENTATIONS = {
+    "N": db.Trans.R0, "S": db.Trans.R180, "W": db.Trans.R90, "E": db.Trans.R270,
+    "FN": db.Trans.M90, "FS": db.Trans.M0, "FW": db.Trans.M45, "FE": db.Trans.M135,
+}
+
+
+def block_sizes(lef_paths):
+    sizes = {}
+    for path in lef_paths:
+        with open(path) as lef:
+            text = lef.read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.MULTILINE | re.DOTALL):
+            body = match.group(2)
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if size and re.search(r"CLASS\s+BLOCK", body):
+                sizes[match.group(1)] = (float(size.group(1)), float(size.group(2)))
+    return sizes
+
+
+def place_blocks(layout, top, def_file, sizes):
+    """Sets each block instance from its DEF placement and LEF size.
+
+    The DEF reader takes a block with a FOREIGN statement as an empty cell, so a
+    mirrored or turned copy is placed as if it had no height. Each copy is put
+    back so that its LEF box has its lower-left corner at the DEF location.
+    """
+    with open(def_file) as handle:
+        text = handle.read()
+    units = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.MULTILINE | re.DOTALL).group(1)
+    wanted = []
+    for entry in section.split(";"):
+        words = entry.split()
+        if len(words) < 3 or words[0] != "-" or words[2] not in sizes:
+            continue
+        place = re.search(r"\+ (?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)\s+(\S+)", entry)
+        wanted.append((words[2], int(place.group(1)) / units, int(place.group(2)) / units, place.group(3)))
+    instances = [inst for inst in top.each_inst() if inst.cell.name in sizes]
+    if len(instances) != len(wanted):
+        raise RuntimeError(f"{len(instances)} block copies in the layout, {len(wanted)} in the DEF")
+    scale = 1.0 / layout.dbu
+    for master, x, y, orientation in wanted:
+        width, height = sizes[master]
+        rotation = db.Trans(ORIENTATIONS[orientation], 0, 0)
+        box = rotation * db.Box(0, 0, round(width * scale), round(height * scale))
+        lower_left = db.Point(round(x * scale), round(y * scale))
+        correct = db.Trans(ORIENTATIONS[orientation], lower_left.x - box.left, lower_left.y - box.bottom)
+        matches = [inst for inst in instances if inst.cell.name == master and
+                   (inst.trans.disp == db.Vector(lower_left.x, lower_left.y) or inst.trans == correct)]
+        if len(matches) != 1:
+            raise RuntimeError(f"no single {master} copy at {x} {y}")
+        matches[0].trans = correct
+        instances.remove(matches[0])
+
+
 def main():
     arguments = parse_arguments()
 
@@ -39,6 +95,7 @@ def main():
     layout.read(arguments.def_file, options)
     top = layout.top_cell()
     design = top.name
+    place_blocks(layout, top, arguments.def_file, block_sizes(arguments.lef))
 
     library_cells = set()
     for path in arguments.gds:
