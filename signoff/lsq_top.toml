@@ -42,3 +42,38 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# Structure
+[[allow]]
+what = "unread_input"
+names = ["apb_pwdata[16]", "apb_pwdata[17]", "apb_pwdata[18]", "apb_pwdata[19]", "apb_pwdata[20]", "apb_pwdata[21]", "apb_pwdata[22]", "apb_pwdata[23]", "apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]", "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "every APB register is at most 16 bits wide, so the upper write data bits have no load"
+
+# Clock-domain crossings between clk and apb_pclk, and the two asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb.request", "u_apb.acknowledge", "u_apb.core_in_reset"]
+reason = "the four-phase handshake's request and acknowledge, and the core-in-reset flag, each a level held for many cycles through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.request_addr", "u_apb.request_wdata", "u_apb.request_write"]
+reason = "address and write data are held while the request is high and read in the core domain only after the request synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb.read_data_core", "u_apb.error_core"]
+reason = "read data and error are held while the acknowledge is high and taken in the APB domain only after the acknowledge synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_core_reset.first_stage", "u_core_reset.rst_n_out", "u_ready_reset.first_stage", "u_ready_reset.rst_n_out"]
+reason = "the core reset is asserted asynchronously and released through two-flop synchronizers, one for the core logic and one for the ready and credit outputs"
+
+[[crossing]]
+scheme = "reset"
+from = ["apb_presetn"]
+to = ["u_apb_reset.first_stage", "u_apb_reset.rst_n_out"]
+reason = "the APB reset is asserted asynchronously and released through a two-flop synchronizer"
+

@@ -18,15 +18,16 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Core grid
-# Rails on M1 and M2, and VDD/VSS strap pairs on M5 and M6 every 5.376 um,
-# 84 M6 tracks, so that the straps fall on the same tracks in every period of
-# the reserved pattern below. The M6 straps are the bank's supply pins, where
-# the top's M8/M9 mesh lands by stacked vias.
+# Rails on M1 and M2, and VDD/VSS strap pairs on M6 every 5.376 um (84 M6
+# tracks). The M6 straps are the bank's supply pins, where the top's grid lands.
+# The M5 straps run at half that pitch: at 5.376 um the lane-0 table was crossed
+# by a single VDD strap and dropped 0.52% against the bank's 0.5% share.
 set strap_pitch 5.376
+set m5_strap_pitch 2.688
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 1.2
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $m5_strap_pitch -offset 1.2
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 1.2
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
@@ -42,9 +43,10 @@ add_pdn_connect -grid register_files -layers {M4 M5}
 pdngen
 
 # Reserved M6 tracks
-# Every third M6 track belongs to the top, which routes over the bank on M7
-# with short M6 jogs. A routing blockage one wire wide covers each reserved
-# track that the straps leave free, and the abstract leaves it open.
+# A third of all M6 tracks belong to the top, which routes over the bank on M7
+# with short M6 jogs. They are chosen evenly among the tracks that the straps
+# leave free, so that the straps do not eat into the top's third. A routing
+# blockage one wire wide covers each of them, and the abstract leaves it open.
 set m6 [$tech findLayer M6]
 lassign [[$block findTrackGrid $m6] getGridPatternY 0] track_origin track_count track_step
 set wire_half [expr {[$m6 getWidth] / 2}]
@@ -62,9 +64,9 @@ foreach net_name {VDD VSS} {
     }
 }
 
-set reserved 0
+set free_tracks {}
 set under_straps 0
-for {set index 2} {$index < $track_count} {incr index 3} {
+for {set index 0} {$index < $track_count} {incr index} {
     set y [expr {$track_origin + $index * $track_step}]
     set low [expr {$y - $wire_half}]
     set high [expr {$y + $wire_half}]
@@ -78,12 +80,24 @@ for {set index 2} {$index < $track_count} {incr index 3} {
     }
     if {$blocked} {
         incr under_straps
-        continue
+    } else {
+        lappend free_tracks $y
     }
-    odb::dbObstruction_create $block $m6 [$die xMin] $low [$die xMax] $high
+}
+
+set wanted [expr {($track_count + 2) / 3}]
+set free_count [llength $free_tracks]
+if {$wanted > $free_count} {
+    puts stderr "pdn: $wanted M6 tracks must be reserved but the straps leave $free_count"
+    exit 1
+}
+set reserved 0
+for {set pick 0} {$pick < $wanted} {incr pick} {
+    set y [lindex $free_tracks [expr {($pick * $free_count) / $wanted}]]
+    odb::dbObstruction_create $block $m6 [$die xMin] [expr {$y - $wire_half}] [$die xMax] [expr {$y + $wire_half}]
     incr reserved
 }
-puts "pdn: $reserved reserved M6 tracks blocked for the bank of $track_count, $under_straps more lie by the straps"
+puts "pdn: $reserved of $track_count M6 tracks reserved for the top, $under_straps lie by the straps"
 
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
