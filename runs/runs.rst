@@ -357,3 +357,55 @@ All of them came before the 2:1 outline of the plan was settled.
      -
      -
      - ``t6_top_clock_tree.rst``
+   * - T15
+     - 2026-12-21
+     - top
+     - both levels rebuilt by make in build/, current RTL
+     - final
+     - +15.3
+     - 0
+     - +6.5
+     - 0
+     - 14
+     - 65,485
+     - 
+     - ``t15_f2_top_first_signoff.rst``
+   * - F1
+     - 2026-12-21
+     - bank
+     - whole sign-off of the routed bank
+     - sign-off
+     - +27.1
+     - 0
+     - +13.0
+     - 0
+     - 0
+     - 26,047
+     - 3,336
+     - ``f1_bank_first_signoff.rst``
+   * - F2
+     - 2026-12-21
+     - top
+     - whole sign-off of the routed top (T15)
+     - sign-off
+     - 
+     - 0
+     - 
+     - 
+     - 16
+     - 
+     - 
+     - ``t15_f2_top_first_signoff.rst``
+   * - B15
+     - 2026-12-21
+     - bank
+     - M5 straps at half pitch, a third of M6 reserved
+     - final
+     - +13.5
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 
+     - 
+     - ``f1_bank_first_signoff.rst``
