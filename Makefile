@@ -149,3 +149,14 @@ floorplan-check: gplace-lsq_bank
 	if python3 scripts/check_floorplan.py --def $(B)/lsq_bank/4_gplace.def $(FLOORPLAN_LEFS) \
 	  --rules tests/cases/floorplan_wrong_edges.rules --chains $(B)/lsq_bank/scan_chains.txt; then \
 	  echo "floorplan check passed a layout it must reject"; exit 1; fi
+
+# ---------------------------------------------------------------- sign-off
+# Every level from the checkout to GDS, then the sign-off command on the bank and
+# the top (one at a time: a whole run can take most of the machine's memory), then
+# the project's own checks. A failing level does not stop the others.
+signoff: final abstract-lsq_bank
+	status=0; \
+	signoff run signoff/lsq_bank.toml -j $(THREADS) || status=1; \
+	signoff run signoff/lsq_top.toml -j $(THREADS) || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
