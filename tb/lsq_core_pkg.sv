@@ -430,8 +430,10 @@ package lsq_core_pkg;
         end
       end
 
-      // Restart after the wrap clear
-      if (o.disp_hold === 1'b1 && win.size() == 0) idle_hold = 1;
+      // Restart after the wrap clear, which starts only with the hold high, every store
+      // committed and cmt_idle presented (win empty). A flush under the hold can also empty the
+      // window and lower the hold, and SSNs then go on after flush_ssn.
+      if (o.disp_hold === 1'b1 && win.size() == 0 && o.cmt_ssn == o.disp_ssn - 16'd1) idle_hold = 1;
       if (idle_hold && o.disp_hold === 1'b0) begin
         idle_hold = 0;
         restart_epoch();

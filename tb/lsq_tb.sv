@@ -498,10 +498,12 @@ module lsq_tb;
   // APB master
   // ------------------------------------------------------------------
 
+  // A chained access starts its setup phase right after the previous access phase, with
+  // apb_psel staying high, so it must be called in the cycle the previous access returned.
   task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
-                            output bit [31:0] rdata, output bit err, output int waits);
+                            output bit [31:0] rdata, output bit err, output int waits, input bit chained = 1'b0);
     waits = 0;
-    @(negedge apb_pclk);
+    if (!chained) @(negedge apb_pclk);
     apb_psel = 1'b1;
     apb_penable = 1'b0;
     apb_pwrite = write;
@@ -581,13 +583,39 @@ module lsq_tb;
   endtask
 
   task automatic check_registers_idle();
+    bit [31:0] data;
+    bit err;
+    int waits;
     apb_expect(REG_ID, ID_VALUE);
     apb_expect(REG_STATUS, 32'h1);
-    begin
-      bit [31:0] data;
-      apb_read(12'h100, data, 1'b1);
-      apb_write(12'h104, 32'hFFFF_FFFF, 1'b1);
-    end
+    apb_read(12'h100, data, 1'b1);
+    apb_write(12'h104, 32'hFFFF_FFFF, 1'b1);
+
+    // ID is read-only and answered at once, whatever a write reports
+    apb_access(1'b1, REG_ID, 32'h0, data, err, waits);
+    if (waits != 0) bench_fail($sformatf("ID write took %0d wait states", waits));
+    apb_expect(REG_ID, ID_VALUE);
+
+    // Back-to-back accesses through the handshake
+    apb_access(1'b0, REG_WRAP, 32'h0, data, err, waits);
+    apb_access(1'b0, REG_STATUS, 32'h0, data, err, waits, 1'b1);
+    if (err !== 1'b0 || data !== 32'h1 || waits > 16)
+      bench_fail($sformatf("STATUS read right after another access: %h, pslverr %b, %0d wait states", data, err, waits));
+  endtask
+
+  // An access already in the handshake when rst_n falls may end either way, but it ends
+  task automatic reset_during_access(int low_cycles);
+    bit [31:0] data;
+    bit err;
+    int waits;
+    fork
+      apb_access(1'b0, REG_CTRL, 32'h0, data, err, waits);
+      begin
+        wait (apb_psel === 1'b1);
+        @(posedge apb_pclk);
+        core_reset(low_cycles);
+      end
+    join
   endtask
 
   // ------------------------------------------------------------------
@@ -1005,8 +1033,119 @@ module lsq_tb;
   // Bank conflicts, store-address pairs, full banks
   // ------------------------------------------------------------------
 
+  // Thirty live stores in one bank, looked up on both lanes, checked and drained, so that
+  // every entry up to 29 is used, then four more stores that wait for room. The case needs a
+  // bank of at least 31 entries. Room is not predicted past BANK_SAFE stores, so the addresses
+  // go one every three cycles into an empty queue, and the lane 1 lookups wait until the
+  // checks show every address written.
+  task automatic deep_bank(int bank);
+    localparam int DEPTH = 30;
+    lsq_op stores [DEPTH];
+    lsq_op early [DEPTH];
+    lsq_op prompt [DEPTH];
+    lsq_op waiting [4];
+    int base = cycle + 2;
+    int start = 0;
+    int max_loads = core.max_loads;
+    int max_window = core.max_window;
+
+    // A squashed store leaves its entry free for the fill
+    begin
+      lsq_op squashed = st_op(fresh_dw(bank), 2'd3, "deep store squashed");
+      squashed.disp_at = base;
+      squashed.hold_retire = 1;
+      core.push(squashed);
+      flush_at(base + 8, 0);
+      settle();
+    end
+
+    // Stores, each with a load that runs ahead of its address
+    core.max_loads = 128;
+    core.max_window = 200;
+    base = cycle + 2;
+    for (int k = 0; k < DEPTH; k++) begin
+      bit [39:0] a = fresh_dw(bank);
+      a[39:25] = 15'(core.rng.next());
+      a[32] = 1'b1;
+      a = core.address_in_bank(bank, a);
+      stores[k] = st_op(a, 2'd3, $sformatf("deep store %0d", k));
+      stores[k].disp_at = base;
+      stores[k].addr_at = base + DEPTH / 2 + 1 + 3 * k;
+      stores[k].addr_exact = 1;
+      stores[k].hold_retire = 1;
+      early[k] = ld_op(a, 2'd3, $sformatf("deep load ahead of store %0d", k));
+      early[k].disp_at = base;
+      core.push(stores[k]);
+      core.push(early[k]);
+    end
+
+    // Lane 0 reads each entry right after its address write, before the next one
+    for (int k = 0; k < DEPTH; k++) begin
+      prompt[k] = ld_op(stores[k].addr, 2'd3, $sformatf("deep lookup of store %0d, lane 0", k));
+      prompt[k].disp_at = base;
+      prompt[k].req_at = stores[k].addr_at + 1;
+      prompt[k].req_pipe = 0;
+      prompt[k].req_exact = 1;
+      prompt[k].exp_kind = KIND_FWD;
+      prompt[k].exp_rex = 0;
+      core.push(prompt[k]);
+    end
+    step(DEPTH / 2 + 1);
+    foreach (stores[k]) prompt[k].exp_svw = stores[k].ssn;
+
+    // Every address is in the bank once the youngest check is answered
+    start = cycle;
+    while (early[DEPTH - 1].rex < 0) begin
+      step();
+      if (cycle - start > 2000) begin
+        bench_fail("deep bank: the stores did not reach their bank");
+        break;
+      end
+    end
+    foreach (early[k])
+      if (early[k].first_kind == KIND_NONE && early[k].rex != 1)
+        bench_fail($sformatf("deep bank: load ahead of store %0d answered rex %0d", k, early[k].rex));
+
+    // Pairs of loads, so that each store is also looked up on lane 1
+    base = cycle + 2;
+    for (int k = 0; k < DEPTH; k++) begin
+      for (int lane = 0; lane < 2; lane++) begin
+        int target = (k + lane) % DEPTH;
+        lsq_op l = ld_op(stores[target].addr, 2'd3, $sformatf("deep lookup of store %0d, lane %0d", target, lane));
+        l.disp_at = base;
+        l.req_at = base + 1 + k;
+        l.req_pipe = lane;
+        l.req_exact = 1;
+        l.exp_kind = KIND_FWD;
+        l.exp_svw = stores[target].ssn;
+        l.exp_rex = 0;
+        core.push(l);
+      end
+    end
+
+    // More stores than the bank holds, whose addresses must wait for drains
+    foreach (waiting[k]) begin
+      waiting[k] = st_op(fresh_dw(bank), 2'd3, $sformatf("deep store %0d", DEPTH + k));
+      waiting[k].disp_at = base;
+      waiting[k].addr_at = base + DEPTH + 4;
+      waiting[k].hold_retire = 1;
+      core.push(waiting[k]);
+    end
+    step(DEPTH + 20);
+
+    // Retire and drain them all
+    foreach (stores[k]) stores[k].hold_retire = 0;
+    foreach (waiting[k]) waiting[k].hold_retire = 0;
+    settle();
+    core.max_loads = max_loads;
+    core.max_window = max_window;
+    note($sformatf("deep bank %0d: %0d live stores forwarded on both lanes, checked and drained", bank, DEPTH));
+  endtask
+
   task automatic test_conflict();
     int base = 0;
+
+    for (int bank = 0; bank < 4; bank++) deep_bank(bank);
 
     // Three loads of one bank in one cycle
     for (int k = 0; k < 4; k++) begin
@@ -1148,9 +1287,12 @@ module lsq_tb;
     note("R2-4: a drain in the load's request cycle is not in its stamp, and the load re-executes");
 
     // Checks that meet a drain's filter write on one row (DR-4 c)
-    for (int off = -4; off <= 4; off++) begin
-      check_drain_meet(off, 1'b0);
-      check_drain_meet(off, 1'b1);
+    for (int k = 0; k < 2; k++) begin
+      int bank = (k == 0) ? 3 : 0;
+      for (int off = -4; off <= 4; off++) begin
+        check_drain_meet(bank, off, 1'b0);
+        check_drain_meet(bank, off, 1'b1);
+      end
     end
     note("DR-4: check bank reads met drain filter writes of the same row and index");
 
@@ -1212,8 +1354,8 @@ module lsq_tb;
   endtask
 
   // A load's check reads its bank near the edge at which a drain writes the filter
-  task automatic check_drain_meet(int offset, bit same_index);
-    bit [39:0] a = fresh_dw(3);
+  task automatic check_drain_meet(int bank, int offset, bit same_index);
+    bit [39:0] a = fresh_dw(bank);
     bit [39:0] sa = same_index ? bucket_twin(a) : row_mate(a);
     lsq_op s = st_op(sa, 2'd3, "filter writer");
     lsq_op l = ld_op(a, 2'd3, "check meets drain");
@@ -1486,7 +1628,7 @@ module lsq_tb;
 
   task automatic test_core_reset();
     for (int k = 0; k < 3; k++) begin
-      int low = (k == 0) ? 300 : 6 + 5 * k;
+      int low = (k == 0) ? 300 : (k == 1) ? 40 : 16;
       core.make_pool(6);
       core.gen_mode = GEN_RANDOM;
       core.flush_per_10k = 60;
@@ -1498,7 +1640,8 @@ module lsq_tb;
       // Reset in mid-traffic with requests still offered
       garbage = 1'b1;
       fork
-        core_reset(low);
+        if (k == 1) reset_during_access(low);
+        else core_reset(low);
         if (k == 0) begin
           bit [31:0] data;
           repeat (4) @(posedge apb_pclk);
