@@ -122,7 +122,7 @@ clean:
 	rm -rf $(B)/*
 
 # ---------------------------------------------------------------- continuous integration
-# CI: the bench and mutants on both levels, the bank's flow through global placement
+# CI: the bench, coverage and mutants on both levels, the bank's flow through global placement
 # with its checks, equivalence of that netlist, the early constraint check of both levels
 # and the floorplan and scan targets.
 SIGNOFF_OUT := $(B)/signoff
@@ -130,8 +130,8 @@ SIGNOFF_OUT := $(B)/signoff
 ci: ci-signoff ci-flow check-selftest check-xprop-lsq_top
 
 ci-signoff:
-	signoff run signoff/lsq_bank.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_lsq_bank
-	signoff run signoff/lsq_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_OUT)/ci_lsq_top
+	signoff run signoff/lsq_bank.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_lsq_bank
+	signoff run signoff/lsq_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_OUT)/ci_lsq_top
 
 ci-flow: gplace-lsq_bank synth-lsq_top equiv-lsq_bank floorplan-check
 	signoff run signoff/lsq_bank.toml --early $(B)/lsq_bank/4_gplace.def --out $(SIGNOFF_OUT)/early_lsq_bank
