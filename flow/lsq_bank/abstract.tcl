@@ -66,7 +66,28 @@ read_db $source_db
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]
 set dbu [$block getDbUnitsPerMicron]
+set m5 [$tech findLayer M5]
 set m6 [$tech findLayer M6]
+
+# M5 band
+# The blockage along the pin edge only steered the bank's own router. Left in,
+# it would become the very obstruction beside the pins that it keeps away. The
+# abstract writer also merges the pins into the M5 obstruction, and the top's
+# router marks its end-of-line keep-out against such a shape where it stands
+# alone over a pin. Below the band's depth the bank has no M5 metal but the
+# pins, so the M5 obstruction is cut off there.
+set band 0
+set band_depth 0
+foreach obstruction [$block getObstructions] {
+    set box [$obstruction getBBox]
+    if {[$box getTechLayer] eq $m5} {
+        set band_depth [expr {max($band_depth, [$box yMax])}]
+        odb::dbObstruction_destroy $obstruction
+        incr band
+    }
+}
+set band_depth [expr {$band_depth / double($dbu)}]
+puts "abstract: $band M5 band blockages left out, M5 obstruction from y $band_depth um"
 
 # Reserved M6 tracks
 # The routing blockages on the top's tracks are the bank's own. They come out
@@ -131,6 +152,13 @@ foreach line $lines {
     } elseif {$section eq "obs" && $layer eq "M6" &&
               [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2]} {
         lappend output {*}[open_reserved $x1 $y1 $x2 $y2]
+        continue
+    } elseif {$section eq "obs" && $layer eq "M5" && $band_depth > 0 &&
+              [regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x1 y1 x2 y2] &&
+              $y1 < $band_depth} {
+        if {$y2 > $band_depth} {
+            lappend output [format "     RECT  %s %s %s %s ;" $x1 $band_depth $x2 $y2]
+        }
         continue
     }
     lappend output $line

@@ -193,11 +193,19 @@ tapcell \
 # Pins
 # All pins are on the south edge, which faces the spine. The clock is at the
 # middle with reset and scan beside it, the load ports on either side (lane 0
-# west, lane 1 east), then store address, drain and check toward the filter.
+# west, lane 1 east), then store, drain and check toward the filter. Flush and
+# clear go last, at the east end, where the top keeps its flush and clear
+# registers.
 set edge_margin 2.0
 set mid_um [expr {$mid / double($dbu)}]
 set clock_x [expr {[snap_down $mid $m5_grid] / double($dbu)}]
-place_pin -pin_name clk -layer M5 -location [list $clock_x 0] -force_to_die_boundary
+
+# The pins reach 0.24 um into the die, five M4 tracks, so that the bank's own
+# wiring can leave each pin by a via inside it (see the M5 band below).
+set pin_depth 0.24
+set_pin_length -ver_length $pin_depth
+place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$pin_depth / 2}]] \
+    -pin_size [list 0.024 $pin_depth] -force_to_die_boundary
 
 proc port_names {patterns} {
     set names {}
@@ -212,10 +220,11 @@ proc port_names {patterns} {
 set test_ports [port_names {rst_n scan_en scan_in* scan_out*}]
 set lane0_ports [port_names {lk0_*}]
 set lane1_ports [port_names {lk1_*}]
-set store_ports [port_names {st_* clr_* flush_*}]
+set store_ports [port_names {st_*}]
 set drain_ports [port_names {dr_*}]
 set check_ports [port_names {ck_*}]
-set grouped [concat clk $test_ports $lane0_ports $lane1_ports $store_ports $drain_ports $check_ports]
+set clear_ports [port_names {clr_* flush_*}]
+set grouped [concat clk $test_ports $lane0_ports $lane1_ports $store_ports $drain_ports $check_ports $clear_ports]
 set loose {}
 foreach port [get_ports *] {
     if {[get_full_name $port] ni $grouped} {
@@ -228,16 +237,17 @@ if {[llength $loose]} {
 }
 
 # Pin pitch
-# The east half holds lane 1, store, drain and check, so its pin count sets
-# the pitch, between two and five M5 tracks (0.048 um).
+# The east half holds lane 1, store, drain, check and clear, so its pin count
+# sets the pitch, between two and five M5 tracks (0.048 um).
 set test_half 1.5
-set east_count [expr {[llength $lane1_ports] + [llength $store_ports] + [llength $drain_ports] + [llength $check_ports]}]
+set east_count [expr {[llength $lane1_ports] + [llength $store_ports] + [llength $drain_ports] \
+    + [llength $check_ports] + [llength $clear_ports]}]
 set pitch [expr {($die_width / 2.0 - $test_half - $edge_margin) / $east_count}]
 set pitch [expr {min(5, max(2, int($pitch / 0.048))) * 0.048}]
 puts [format "floorplan: pin pitch %.3f um" $pitch]
 
 set region_start [expr {$mid_um + $test_half}]
-foreach ports [list $lane1_ports $store_ports $drain_ports $check_ports] {
+foreach ports [list $lane1_ports $store_ports $drain_ports $check_ports $clear_ports] {
     set region_end [expr {min($region_start + [llength $ports] * $pitch, $die_width - $edge_margin)}]
     set_io_pin_constraint -pin_names $ports \
         -region [format "bottom:%.3f-%.3f" $region_start $region_end]
@@ -249,9 +259,47 @@ set_io_pin_constraint -pin_names $lane0_ports -region [format "bottom:%.3f-%.3f"
 set_io_pin_constraint -pin_names $test_ports \
     -region [format "bottom:%.3f-%.3f" [expr {$mid_um - $test_half}] [expr {$mid_um + $test_half}]]
 
+# Pins stand at least three M5 tracks apart: at two, the vias by which the
+# bank leaves neighbouring pins broke the cut spacing.
 place_pins -hor_layers M4 -ver_layers M5 \
-    -min_distance 2 -min_distance_in_tracks \
+    -min_distance 3 -min_distance_in_tracks \
     -exclude top:* -exclude left:* -exclude right:*
+
+# Clear band on M5
+# The top lands on each pin straight along M5, and the abstract turns the bank's
+# M5 wires into obstructions. A wire that leaves a pin on M5, or one beside it,
+# puts such an obstruction at the pin's end, inside the top's end-of-line
+# keep-out. The first 0.4 um of the south edge is therefore kept free of M5
+# apart from the pins, and the bank leaves its pins by V4 and M3.
+# The blockage is one track wide on every M5 track: the router spaces a wider
+# blockage from the pins as wide metal (0.072 um). On a pin's own track it
+# starts 0.08 um past the pin's end, clear of the pin's end-of-line rule.
+# abstract.tcl takes the blockage out of the view.
+set band_depth [expr {round(0.4 * $dbu)}]
+set cap_start [expr {round(($pin_depth + 0.08) * $dbu)}]
+set m5 [[ord::get_db_tech] findLayer M5]
+set pin_tracks {}
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            if {[$box getTechLayer] eq $m5 && [$box yMin] == 0} {
+                lappend pin_tracks [expr {([$box xMin] + [$box xMax]) / 2}]
+            }
+        }
+    }
+}
+lassign [[$block findTrackGrid $m5] getGridPatternX 0] track_origin track_count track_step
+set half_width [expr {[$m5 getWidth] / 2}]
+set die [$block getDieArea]
+for {set index 0} {$index < $track_count} {incr index} {
+    set x [expr {$track_origin + $index * $track_step}]
+    if {$x - $half_width < [$die xMin] || $x + $half_width > [$die xMax]} {
+        continue
+    }
+    set bottom [expr {$x in $pin_tracks ? $cap_start : 0}]
+    odb::dbObstruction_create $block $m5 [expr {$x - $half_width}] $bottom [expr {$x + $half_width}] $band_depth
+}
+puts "floorplan: M5 band 0.4 um deep along the south edge, [llength $pin_tracks] pin tracks open"
 
 # Utilization of the placeable area
 set std_area [standard_cell_area]
