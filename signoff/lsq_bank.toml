@@ -55,3 +55,10 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+
+# The bank's own bench drives its ports directly, where the top leaves some outputs
+# unread or shows them only behind its own pipelines
+[[extra_bench]]
+top = "lsq_bank_tb"
+files = ["tb/lsq_bank_ref_pkg.sv", "tb/lsq_bank_tb.sv"]
+plusargs = ["+test=directed", "+test=random +seed=1"]
