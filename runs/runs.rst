@@ -409,3 +409,29 @@ All of them came before the 2:1 outline of the plan was settled.
      - 
      - 
      - ``f1_bank_first_signoff.rst``
+   * - B16
+     - 2026-12-21
+     - bank
+     - B15's scripts rebuilt by make in build/
+     - final
+     - +20.4
+     - 0
+     - +15.4
+     - 0
+     - 0
+     - 
+     - 
+     - ``b15_f3_bank_signed_grid.rst``
+   * - F3
+     - 2026-12-21
+     - bank
+     - whole sign-off of B16
+     - sign-off
+     - +28.9
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 
+     - 3,324
+     - ``b15_f3_bank_signed_grid.rst``
