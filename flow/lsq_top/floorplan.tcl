@@ -153,7 +153,10 @@ place_pin -pin_name clk -layer M7 -location [list [expr {$die_width / 2}] $die_h
 proc port_names {patterns} {
   lsort -unique [lmap port [get_ports -quiet $patterns] { get_name $port }]
 }
-set channel_range [format "%.2f-%.2f" [expr {$channel_left + 0.5}] [expr {$channel_right - 0.5}]]
+# The reset and scan pins reach 2 um over the banks on either side of the
+# channel, because the M7 supply stripes (a rail every 2.7 um) leave the
+# channel alone fewer slots than its 52 pins.
+set channel_range [format "%.2f-%.2f" [expr {$channel_left - 2.0}] [expr {$channel_right + 2.0}]]
 set side_range [format "%.2f-%.2f" [expr {$spine_bottom + 0.5}] [expr {$spine_top - 0.5}]]
 set_io_pin_constraint -region top:$channel_range -pin_names [port_names {rst_n scan_en scan_in* scan_out*}]
 set_io_pin_constraint -region top:* \

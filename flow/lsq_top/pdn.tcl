@@ -17,11 +17,19 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Bumps
 # VDD bumps sit on a 40 um grid and VSS bumps on the same grid moved 20 um in x
-# and y. Each pad is 16 um wide and feeds the M9 straps under it.
+# and y. Each pad is 16 um wide and feeds the M9 straps under it. The grid is
+# centred on the block, so that both rails have a column within 40 um of the
+# west and of the east edge, and a row near each bank row.
 set bump_pitch 40.0
 set pad_size 16.0
-set bump_origin(VDD) {12.0 36.0}
-set bump_origin(VSS) {32.0 16.0}
+proc first_bump {extent pitch pad} {
+  set count [expr {int(floor(($extent - $pad) / $pitch)) + 1}]
+  expr {round(($extent - $pitch * ($count - 1)) / 2 * 1000) / 1000.0}
+}
+set first_x [first_bump $die_width [expr {$bump_pitch / 2}] $pad_size]
+set first_y [first_bump $die_height [expr {$bump_pitch / 2}] $pad_size]
+set bump_origin(VDD) [list $first_x $first_y]
+set bump_origin(VSS) [list [expr {$first_x + $bump_pitch / 2}] [expr {$first_y + $bump_pitch / 2}]]
 set bumps {}
 foreach net {VDD VSS} {
   lassign $bump_origin($net) x0 y0
@@ -34,28 +42,10 @@ foreach net {VDD VSS} {
 
 # Straps
 # M8 and M9 straps are 1.6 um wide and 4 um apart at the least, since the grid
-# generator drops wide straps that stand closer. Two M9 straps run under each
-# column of pads, and four over the data queue SRAMs at the west end of the
-# spine, whose copies are read and written nearly every cycle. The spine gets M8
-# at twice the density used over the banks.
+# generator drops wide straps that stand closer. Four M9 straps run under each
+# column of pads. M9 carries no signals, and with two a column the east banks'
+# VSS current crossed 12 um of M8 to reach one.
 set wide 1.6
-set west_end 0.0
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "fakeregfile_64x64"} {
-    set west_end [expr {max($west_end, [microns [[$inst getBBox] xMax]] + 2.0)}]
-  }
-}
-set spine_bottom 0
-set spine_top $die_height
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] ne "lsq_bank"} continue
-  set box [$inst getBBox]
-  if {[microns [$box yMin]] > $die_height / 2} {
-    set spine_top [expr {min($spine_top, [microns [$box yMin]])}]
-  } else {
-    set spine_bottom [expr {max($spine_bottom, [microns [$box yMax]])}]
-  }
-}
 
 define_pdn_grid -name top -voltage_domains CORE -pins M9
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
@@ -64,28 +54,24 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 2.58 -pitch 5.4 -offset 
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 2.412 -pitch 5.4 -offset 1.2
 # M7 runs over the banks as well. Both M6 and M8 are horizontal, so the M7
 # stripes are what join the top's M8 to the banks' M6 straps, at every crossing.
-add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 2.0 -extend_to_boundary
+# The bank's straps are only 0.288 um wide, so a stripe of each rail comes
+# every 5.4 um. Keep the offset at 2.0 um: with the stripes 1.6 um further
+# east the router left 165 markers at the bank pins instead of about 30.
+add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 2.156 -pitch 5.4 -offset 2.0 -extend_to_boundary
+# M8 carries no signals, so both sets run over the whole die, which puts a
+# strap of each rail every 8 um over the banks as well as over the spine.
 set m8_pitch 16.0
 set m8_spacing [expr {$m8_pitch / 2 - $wide}]
-add_pdn_stripe -grid top -layer M8 -width $wide -spacing $m8_spacing -pitch $m8_pitch -offset 1.0 \
-  -extend_to_boundary
-set spine_first [expr {5.0 + $m8_pitch * ceil(($spine_bottom - 5.0) / $m8_pitch)}]
-set spine_sets [expr {int(ceil(($spine_top - $spine_first) / $m8_pitch))}]
-add_pdn_stripe -grid top -layer M8 -width $wide -spacing $m8_spacing -pitch $m8_pitch -offset $spine_first \
-  -number_of_straps $spine_sets -extend_to_boundary
+foreach offset {1.0 5.0} {
+  add_pdn_stripe -grid top -layer M8 -width $wide -spacing $m8_spacing -pitch $m8_pitch -offset $offset \
+    -extend_to_boundary
+}
 
 set m9_spacing [expr {$bump_pitch / 2 - $wide}]
 set m9_first [lindex $bump_origin(VDD) 0]
-foreach offset {-2.0 2.0} {
+foreach offset {-6.0 -2.0 2.0 6.0} {
   add_pdn_stripe -grid top -layer M9 -width $wide -spacing $m9_spacing -pitch $bump_pitch \
     -offset [expr {$m9_first + $offset}] -starts_with POWER -extend_to_boundary
-}
-set west_columns [expr {int(ceil($west_end / $bump_pitch))}]
-puts [format "pdn: SDQ SRAMs end at %.1f um, doubled M9 straps up to x %.1f um" $west_end \
-  [expr {$m9_first + 6.0 + $bump_pitch * ($west_columns - 1) + $bump_pitch / 2}]]
-foreach offset {-6.0 6.0} {
-  add_pdn_stripe -grid top -layer M9 -width $wide -spacing $m9_spacing -pitch $bump_pitch \
-    -offset [expr {$m9_first + $offset}] -starts_with POWER -extend_to_boundary -number_of_straps $west_columns
 }
 
 add_pdn_connect -grid top -layers {M1 M2}
@@ -146,9 +132,9 @@ foreach net {VDD VSS} {
     }
   }
 }
-set sources [open [file join $build_dir bumps.toml] w]
-puts $sources "# Bump feed points of lsq_top: layer, x and y in um"
-puts $sources "\[power.sources\]"
+set fragment [list \
+  "# Bump feed points of lsq_top (layer, x and y in um), written by flow/lsq_top/pdn.tcl" \
+  "\[power.sources\]"]
 foreach net {VDD VSS} {
   set points {}
   foreach bump $bumps {
@@ -163,9 +149,13 @@ foreach net {VDD VSS} {
       }
     }
   }
-  puts $sources "$net = \[\n  [join $points ",\n  "],\n\]"
+  lappend fragment "$net = \[\n  [join $points ",\n  "],\n\]"
   puts "$net: [llength $points] feed points"
 }
+set sources [open [file join $build_dir bumps.toml] w]
+puts $sources [join $fragment \n]
 close $sources
+puts "pdn: feed points for the sign-off configuration, as written to bumps.toml:"
+puts [join $fragment \n]
 
 write_db [file join $build_dir 3_pdn.odb]

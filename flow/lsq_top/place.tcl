@@ -11,6 +11,21 @@ set block [ord::get_db_block]
 set reports [file join $build_dir reports]
 file mkdir $reports
 
+# Port buffers
+# Every port that switches gets a buffer of its own, so the parent sees one
+# known pin and the logic one known driver. They go in ahead of repair, which
+# then sizes them and rebuffers behind them for the port budgets. The clocks
+# and scan_en (held by case analysis) keep their trees. The nets between port
+# and buffer are kept from later repair, which would otherwise hang loads
+# back on a port net when it rebuffers.
+buffer_ports -inputs -outputs
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] eq "SIGNAL" && [$bterm getName] ni {clk apb_pclk scan_en}} {
+    [$bterm getNet] setDoNotTouch 1
+  }
+}
+detailed_placement
+
 # Repair
 estimate_parasitics -placement
 repair_design -slew_margin 10 -cap_margin 10
