@@ -113,8 +113,8 @@ def read_rules(path):
             rules["pin_edge"].append((words[1], words[2]))
         elif words[0] == "macro" and len(words) == 4:
             rules["macro"].append((words[1], words[2], words[3]))
-        elif words[0] == "pin_at" and len(words) == 5:
-            rules.setdefault("pin_at", []).append((words[1], float(words[2]), float(words[3]), float(words[4])))
+        elif words[0] == "pin_at_middle" and len(words) == 4:
+            rules.setdefault("pin_at_middle", []).append((words[1], words[2], float(words[3])))
         elif words[0] in ("utilization", "halo_um", "chains", "max_chain_flops", "aspect",
                           "max_layer", "flow_file", "width_minus_twice_height_um"):
             rules["settings"][words[0]] = words[1:]
@@ -249,12 +249,15 @@ def check(design, sizes, rules, chains_path, legal, start):
             if actual != edge:
                 failures.append(f"pin {name} on the {actual} edge, expected {edge}")
 
-    for name, x, y, tolerance in rules.get("pin_at", []):
+    for name, edge, tolerance in rules.get("pin_at_middle", []):
         pin = design["pins"].get(name)
         if pin is None or pin["location"] is None:
             failures.append(f"pin {name} missing or unplaced")
-        elif abs(pin["location"][0] - x) > tolerance or abs(pin["location"][1] - y) > tolerance:
-            failures.append(f"pin {name} at {pin['location']}, expected ({x}, {y}) +- {tolerance}")
+            continue
+        middle = (x0 + x1) / 2 if edge in ("north", "south") else (y0 + y1) / 2
+        along = pin["location"][0] if edge in ("north", "south") else pin["location"][1]
+        if edge_of(pin["location"], design["die"]) != edge or abs(along - middle) > tolerance:
+            failures.append(f"pin {name} at {pin['location']}, expected at the middle of the {edge} edge +- {tolerance} um")
 
     # pin layers
     if "max_layer" in settings:

@@ -12,7 +12,7 @@ macro u_filter.u_macro fakeregfile_128x64 N
 
 # every pin on the spine-facing edge, clock in the middle
 pin_edge * south
-pin_at clk 65.7 0 3
+pin_at_middle clk south 1.0
 max_layer M6
 
 # routing layers of the flow
