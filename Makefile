@@ -147,7 +147,7 @@ floorplan-check: gplace-lsq_bank
 	python3 scripts/check_floorplan.py --def $(B)/lsq_bank/4_gplace.def --floorplan-def $(B)/lsq_bank/2_floorplan.def \
 	  $(FLOORPLAN_LEFS) --rules scripts/targets/lsq_bank.rules --chains $(B)/lsq_bank/scan_chains.txt
 	if python3 scripts/check_floorplan.py --def $(B)/lsq_bank/4_gplace.def $(FLOORPLAN_LEFS) \
-	  --rules tests/cases/floorplan_wrong_edges.rules --chains $(B)/lsq_bank/scan_chains.txt; then \
+	  --rules tests/cases/floorplan_wrong_edges.rules --chains $(B)/lsq_bank/scan_chains.txt | tail -n 2; then \
 	  echo "floorplan check passed a layout it must reject"; exit 1; fi
 
 # ---------------------------------------------------------------- sign-off
