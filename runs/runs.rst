@@ -435,3 +435,55 @@ All of them came before the 2:1 outline of the plan was settled.
      - 
      - 3,324
      - ``b15_f3_bank_signed_grid.rst``
+   * - T16
+     - 2026-12-21
+     - top
+     - port buffers, centred bumps, denser grid, new bank abstract; make in build/
+     - final
+     - +43.4
+     - 0
+     - 
+     - 0
+     - 0
+     - 65,733
+     - 
+     - ``f5_top_second_signoff.rst``
+   * - F5
+     - 2026-12-21
+     - top
+     - whole sign-off of T16 with --record
+     - sign-off
+     - +45.9
+     - 0
+     - +1.9
+     - 0
+     - 0
+     - 63,514
+     - 8,374
+     - ``f5_top_second_signoff.rst``
+   * - F4
+     - 2026-12-21
+     - bank
+     - whole sign-off of B16 with --record
+     - sign-off
+     - +28.9
+     - 0
+     - +14.6
+     - 0
+     - 0
+     - 26,569
+     - 3,324
+     - ``b15_f3_bank_signed_grid.rst``
+   * - C1
+     - 2026-12-21
+     - both
+     - the project's own checks on F4 and F5
+     - checks
+     - -12.2 (flat)
+     - -56.7 (flat)
+     - +13.5 (flat)
+     - 
+     - 
+     - 
+     - 
+     - ``f5_top_second_signoff.rst``

@@ -16,3 +16,21 @@ lsq_bank,setup_slack_ns,0.028929
 lsq_bank,synth_cells,16485
 lsq_bank,timed_endpoints,17127
 lsq_bank,wire_length_um,151205
+lsq_top,bench_check_stores_per_cycle,1
+lsq_top,bench_cycles,3265
+lsq_top,bench_loads_per_cycle,3
+lsq_top,bench_store_addresses_per_cycle,2
+lsq_top,bench_store_data_per_cycle,1
+lsq_top,cell_area_um2,8373.92
+lsq_top,core_area_um2,43784.3
+lsq_top,die_area_um2,43784.3
+lsq_top,excepted_endpoints,1968
+lsq_top,exceptions,8
+lsq_top,hold_slack_ns,0.001855
+lsq_top,max_delays_ns,1.176
+lsq_top,period_ns,1.176
+lsq_top,power_mw,114.868
+lsq_top,setup_slack_ns,0.045875
+lsq_top,synth_cells,36125
+lsq_top,timed_endpoints,52542
+lsq_top,wire_length_um,497361
