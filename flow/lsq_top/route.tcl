@@ -27,6 +27,30 @@ proc route_globally {label} {
   puts "route: global route ($label) without overflow"
 }
 
+# Clock nets above the leaves
+# set_routing_layers -clock leaves out every net that reaches a clock pin, the
+# clock gates' included, so the nets that feed only gates and buffers were routed
+# as leaves, on M3 and M4 for up to 7 um. Every clock net that reaches no
+# register, macro or bank clock pin gets the clock layers by name instead.
+set upper_clock_nets {}
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] ne "CLOCK"} continue
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ([regexp {^(DFF|SDF|ASYNC_DFF|DHL|DLL)} [$master getName]]
+                              && [[$iterm getMTerm] getName] eq "CLK")} {
+      set leaf 1
+      break
+    }
+  }
+  if {!$leaf} {
+    lappend upper_clock_nets [$net getName]
+  }
+}
+puts "route: [llength $upper_clock_nets] clock nets above the leaves on $kit_clock_layers($level)"
+run_hook net_layers $kit_clock_layers($level) $upper_clock_nets
+
 # Global route and repair on its wires
 route_globally first
 estimate_parasitics -global_routing
