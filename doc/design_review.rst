@@ -226,25 +226,29 @@ R3 rows. Where a row says "open", the fix has not been made yet.
        trees add about 43 ps of on-chip variation between early and late
        paths, and the new die is 19 um wider.
      - high
-     - The top's tree balances against each bank's measured pin-to-register
-       delay, with a buffer before each bank clock pin and larger gates on
-       the data queue SRAM clocks. The limits are read at SS with the
-       derates on. Skew came to 93.7 ps in a scratch build; a fixed buffer
-       per bank is not yet robust, so this stays open.
+     - The limits are read at SS with the derates on, and the data queue
+       SRAM clocks get larger gates. Delays in front of the bank pins, chosen
+       from the bank model's clock tree paths, set the banks late (94.5 ps
+       in run C1), because the model places the bank's registers about 60 ps
+       earlier than flat timing finds them. The tree now balances the bank
+       pins without them.
      - the project's clock tree check through the hierarchy
    * - R3-2
      - M6 and M8 are both horizontal, so the top's M8 straps join the
        banks' M6 straps only where M9 crosses, leaving 32 um of each bank
        strap unfed against the bank's 0.5% share.
      - medium
-     - Open: M7 stripes over the banks that join M8 and the bank's M6 at
-       each crossing, or M8 straps lined up with the bank's M6 straps.
+     - The top's grid already runs M7 stripes of both rails over every
+       bank, R0 and MX alike, with a via array onto each of the bank's M6
+       straps at every crossing and M7 joined to M8 at every crossing, so
+       no bank strap span is fed from one end only (run T11).
      - sign-off's drop check on both levels and the project's IR sum
    * - R3-3
      - The extra straps at the spine's west end cover the first 40 um, but
        the four data queue copies span about 100 um from the west edge.
      - medium
-     - Open: the extra straps extended over the whole SRAM group.
+     - The doubled straps now follow the data queue SRAMs and reach
+       x 118 um, past the last SRAM's halo at 83.4 um (run T11).
      - sign-off's drop check at the top
    * - R3-4
      - The requirements count placed cells, and the top's placed count
@@ -259,7 +263,8 @@ R3 rows. Where a row says "open", the fix has not been made yet.
        end, and flush and clear reach the west banks over about 245 um,
        more than the plan's 220 um. Both still fit their budgets.
      - low
-     - Open: the bank's flush and clear pins toward its east end.
+     - The bank's clear and flush pins now sit at its east end
+       (127.0 to 130.5 um), after the check pins (run B15).
      - the top's timing at sign-off
    * - R3-6
      - The two north banks are not on the top's M5 and M6 track grid, so

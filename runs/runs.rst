@@ -487,3 +487,42 @@ All of them came before the 2:1 outline of the plan was settled.
      - 
      - 
      - ``f5_top_second_signoff.rst``
+   * - T17
+     - 2026-12-21
+     - top
+     - no delay at the bank clock pins, upper clock nets on M5-M7 by name
+     - final
+     - +20.9
+     - 0
+     - +1.3
+     - 0
+     - 0
+     - 
+     - 
+     - ``t17_f6_top_signoff.rst``
+   * - F6
+     - 2026-12-21
+     - top
+     - whole sign-off of T17 with --record
+     - sign-off
+     - +26.8
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 63,613
+     - 8,382
+     - ``t17_f6_top_signoff.rst``
+   * - C2
+     - 2026-12-21
+     - both
+     - the project's own checks on F4 and F6
+     - checks
+     - +2.45 (flat)
+     - 0 (flat)
+     - +13.34 (flat)
+     - 
+     - 
+     - 
+     - 
+     - ``t17_f6_top_signoff.rst``

@@ -21,16 +21,16 @@ lsq_top,bench_cycles,3265
 lsq_top,bench_loads_per_cycle,3
 lsq_top,bench_store_addresses_per_cycle,2
 lsq_top,bench_store_data_per_cycle,1
-lsq_top,cell_area_um2,8373.92
+lsq_top,cell_area_um2,8382.29
 lsq_top,core_area_um2,43784.3
 lsq_top,die_area_um2,43784.3
 lsq_top,excepted_endpoints,1968
 lsq_top,exceptions,8
-lsq_top,hold_slack_ns,0.001855
+lsq_top,hold_slack_ns,0.011058
 lsq_top,max_delays_ns,1.176
 lsq_top,period_ns,1.176
-lsq_top,power_mw,114.868
-lsq_top,setup_slack_ns,0.045875
+lsq_top,power_mw,114.822
+lsq_top,setup_slack_ns,0.026788
 lsq_top,synth_cells,36125
 lsq_top,timed_endpoints,52542
-lsq_top,wire_length_um,497361
+lsq_top,wire_length_um,493787
