@@ -160,3 +160,17 @@ signoff: final abstract-lsq_bank
 	signoff run signoff/lsq_top.toml -j $(THREADS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
+
+# ---------------------------------------------------------------- hand-off views
+# The views chip integration takes, gathered under build/handoff/: each level's GDS,
+# netlist, parasitics and SDC, and the bank's abstract (LEF and Liberty per corner).
+HANDOFF := $(B)/handoff
+handoff: final abstract-lsq_bank
+	mkdir -p $(HANDOFF)
+	for level in $(LEVELS); do \
+	  for kind in gds v spef sdc; do \
+	    cp $(B)/$$level/8_final.$$kind $(HANDOFF)/$$level.$$kind; \
+	  done; \
+	done
+	cp $(B)/lsq_bank/abstract/lsq_bank.lef $(B)/lsq_bank/abstract/lsq_bank_*.lib $(HANDOFF)/
+.PHONY: handoff

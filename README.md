@@ -86,6 +86,8 @@ Open (each stands in `signoff/pending` with its figure):
   findings are in doc/design_review.rst. One is still open there: the bank's
   reserved M6 tracks do not line up with the top's M6 grid, so the top cannot
   use them yet (it crosses the banks on M7 and does not need them today).
+* The top's own LEF and Liberty are not written yet; `make handoff` gives the top's
+  GDS, netlist, SPEF and SDC and the bank's abstract.
 * The register files have a typical timing view only, so every path through them
   and the drop are estimates; the flow uses a copy of their abstract with the M4
   supply bars pulled back from the pins (doc/integration.rst).
@@ -106,6 +108,7 @@ changes.
 | `make ci` | the test command: bench, coverage and mutants on both levels, the bank through global placement with its checks, equivalence of that netlist, the early constraint check of both levels, the floorplan and scan targets, and the own checks' self-test |
 | `make place` | both levels through placement |
 | `make final` | both levels to routed databases and GDS, the top on the routed bank's abstract |
+| `make handoff` | the hand-off views under `build/handoff/`: GDS, netlist, SPEF and SDC of each level, the bank's LEF and Liberty |
 | `make signoff` | every level from the checkout to GDS, the sign-off command on each level, then the project's own checks (`make checks`) |
 | `make model` | the two Murphi protocol models (needs the `rumur` package; outside CI) |
 
