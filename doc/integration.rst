@@ -74,8 +74,8 @@ carry the bank chains (bank k on bits 4k+3 to 4k), which are wired through
 the bank instances. Bits 23 to 16 are the top's eight core chains and bit 24
 the APB chain. The first synthesis of the top gave about 7,500 core-domain
 flops, hence eight core chains. Shift runs at 100 MHz with ``scan_en`` at 1.
-Clock gates take ``scan_en`` on their test enable, and the two reset
-synchronizers stay outside the chains. In functional use ``scan_en`` and
+Clock gates take ``scan_en`` on their test enable, and the three reset
+synchronizers (core logic, ready outputs and APB) stay outside the chains. In functional use ``scan_en`` and
 ``scan_in`` must be held at 0.
 
 Power and bumps
