@@ -79,7 +79,7 @@ check-m6-tracks-lsq_bank:
 # Static drop of both levels
 check-ir-lsq_top:
 	$(PYTHON) scripts/check_ir_levels.py --block $(CHECK_SIGNOFF)/lsq_bank/report.json \
-	  --top $(CHECK_SIGNOFF)/lsq_top/report.json --block-pct 0.5 --top-pct 1.5 --total-pct 2.0 --name $@
+	  --top $(CHECK_SIGNOFF)/lsq_top/report.json --block-pct 0.3 --top-pct 1.7 --total-pct 2.0 --name $@
 
 # Scan shift through every chain
 check-scan-lsq_bank:

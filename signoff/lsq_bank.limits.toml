@@ -1,6 +1,8 @@
 # Bank partition, from the specification
 kind = "block"
 kit = "asap7"
+# Planned ceiling of the size check, twice the specification's estimate of
+# 24,000 cells a partition
 cells = 48000
 
 [timing]
@@ -20,8 +22,9 @@ modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.035]
 
+# The 2% static drop of each rail is shared: 0.3% in a bank, 1.7% at the top
 [limits]
-ir_drop_pct = 0.5
+ir_drop_pct = 0.3
 clock_slew_ps = 40
 
 [routing]
@@ -30,3 +33,9 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
+
+# Outline at 52% starting utilization, fixed at RTL freeze (140.94 x 46.98 um)
+[[goal]]
+figure = "die_area_um2"
+min = 6555.0
+max = 6690.0

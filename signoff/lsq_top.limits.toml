@@ -1,6 +1,8 @@
 # Top level, from the specification
 kind = "block"
 kit = "asap7"
+# Planned ceiling of the size check, twice the specification's estimate of
+# 16,000 cells of the top's own
 cells = 32000
 
 [timing]
@@ -72,8 +74,9 @@ name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
+# The 2% static drop of each rail is shared: 1.7% at the top, 0.3% in a bank
 [limits]
-ir_drop_pct = 1.5
+ir_drop_pct = 1.7
 clock_slew_ps = 40
 
 [routing]
@@ -95,3 +98,9 @@ min = 1.97
 [[goal]]
 figure = "bench_store_data_per_cycle"
 min = 0.97
+
+# Outline of 2:1 around the four banks, fixed at RTL freeze (295.92 x 147.96 um)
+[[goal]]
+figure = "die_area_um2"
+min = 43340.0
+max = 44230.0
