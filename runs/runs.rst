@@ -526,3 +526,55 @@ All of them came before the 2:1 outline of the plan was settled.
      - 
      - 
      - ``t17_f6_top_signoff.rst``
+   * - B17
+     - 2026-12-21
+     - bank
+     - pins 0.288 um deep (eight threads)
+     - final
+     - +23.5
+     - 0
+     - +14.3
+     - 0
+     - 0
+     - 25,568
+     - 3,319
+     - ``m1_m2_m6_alignment.rst``
+   * - T18
+     - 2026-12-21
+     - top
+     - on B17 (eight threads)
+     - final
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``m1_m2_m6_alignment.rst``
+   * - M1
+     - 2026-12-21
+     - both
+     - previous pins, bank grid and top floorplan only
+     - floorplan
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``m1_m2_m6_alignment.rst``
+   * - M2
+     - 2026-12-21
+     - both
+     - M6 reservation check on B17 and T18
+     - checks
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``m1_m2_m6_alignment.rst``

@@ -49,6 +49,42 @@ def generated_via(statement, layer):
     return boxes
 
 
+def placed_coincidence(args, design, horizontal, axis, open_free, needed, notes):
+    """Free tracks of each placed copy of the partition that fall on a track of the level above."""
+    top = Def(args.top_def)
+    if top.dbu != design.dbu:
+        raise CheckError(f"{args.top_def} has {top.dbu} units a micron, the partition {design.dbu}")
+    grids = [track for track in top.tracks if track[0] == args.layer and track[1] == axis]
+    if not grids:
+        raise CheckError(f"{args.top_def} has no {axis} tracks on {args.layer}")
+    top_tracks = {start + index * step for _, _, start, count, step in grids for index in range(count)}
+    span = design.die[3] - design.die[1] if horizontal else design.die[2] - design.die[0]
+    origin = design.die[1] if horizontal else design.die[0]
+    # orientations that mirror the track coordinate
+    flipped = {"S", "FS"} if horizontal else {"S", "FN"}
+    copies = sorted(name for name, (master, location) in top.components.items() if master == design.design)
+    if not copies:
+        raise CheckError(f"{args.top_def} places no copy of {design.design}")
+    failures = []
+    for name in copies:
+        location = top.components[name][1]
+        if location is None:
+            raise CheckError(f"{name} is not placed in {args.top_def}")
+        x, y, orientation = location
+        if orientation in ("E", "W", "FE", "FW"):
+            raise CheckError(f"{name} is turned ({orientation}), so its {args.layer} tracks cross the top's")
+        base = y if horizontal else x
+        mapped = [base + span - (track - origin) if orientation in flipped else base + track - origin
+                  for track in open_free]
+        hits = sum(1 for track in mapped if track in top_tracks)
+        notes.append(f"{name} ({orientation}): {hits} of {len(open_free)} free tracks on the top's "
+                     f"{args.layer} tracks")
+        if hits < needed:
+            failures.append(f"{hits} free {args.layer} tracks of {name} coincide with the top's tracks, "
+                            f"at least {needed:.0f} are needed")
+    return failures
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_path", required=True, help="routed DEF of the partition")
@@ -56,6 +92,7 @@ def main():
     parser.add_argument("--abstract", help="the partition's LEF view, whose M6 obstructions must leave the tracks open")
     parser.add_argument("--layer", default="M6")
     parser.add_argument("--share", type=float, default=1 / 3, help="least share of the tracks left free")
+    parser.add_argument("--top-def", help="placed DEF of a level that instantiates the partition")
     parser.add_argument("--name", default="m6_tracks")
     args = parser.parse_args()
 
@@ -139,6 +176,8 @@ def main():
         if len(open_free) < needed:
             failures.append(f"{len(open_free)} free {args.layer} tracks of {len(tracks)}, "
                             f"at least {needed:.0f} ({100 * args.share:.1f}%) are needed")
+        if args.top_def:
+            failures += placed_coincidence(args, design, horizontal, axis, open_free, needed, notes)
         return failures, notes
 
     exit_with(run_check(args.name, body))

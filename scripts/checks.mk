@@ -21,6 +21,7 @@ CHECK_TARGETS := \
   check-slvt-lsq_top \
   check-channels-lsq_top \
   check-m6-tracks-lsq_bank \
+  check-m6-tracks-lsq_top \
   check-ir-lsq_top \
   check-scan-lsq_bank \
   check-scan-lsq_top \
@@ -75,6 +76,11 @@ check-channels-lsq_top:
 check-m6-tracks-lsq_bank:
 	$(PYTHON) scripts/check_m6_tracks.py --def $(B)/lsq_bank/8_final.def --tech-lef $(CHECK_TECH_LEF) \
 	  --abstract $(CHECK_BANK_LEF) --layer M6 --name $@
+
+# The same tracks of each placed bank must fall on the top's M6 tracks.
+check-m6-tracks-lsq_top:
+	$(PYTHON) scripts/check_m6_tracks.py --def $(B)/lsq_bank/8_final.def --tech-lef $(CHECK_TECH_LEF) \
+	  --abstract $(CHECK_BANK_LEF) --layer M6 --top-def $(B)/lsq_top/8_final.def --name $@
 
 # Static drop of both levels
 check-ir-lsq_top:
@@ -131,6 +137,9 @@ check-selftest:
 	  $(PYTHON) scripts/check_channels.py --def tests/cases/channels_wide.def --lef tests/cases/channels_bank.lef --name selftest)
 	$(call expect_failure,m6-tracks,free M6 tracks of,\
 	  $(PYTHON) scripts/check_m6_tracks.py --def tests/cases/m6_crowded.def --tech-lef $(CHECK_TECH_LEF) --name selftest)
+	$(call expect_failure,m6-tracks-placed,tracks of u_bank1 coincide,\
+	  $(PYTHON) scripts/check_m6_tracks.py --def tests/cases/m6_bank_small.def \
+	  --top-def tests/cases/m6_top_misaligned.def --tech-lef $(CHECK_TECH_LEF) --name selftest)
 	$(call expect_failure,ir,FAIL: the partition drops,\
 	  $(PYTHON) scripts/check_ir_levels.py --block tests/cases/ir_bank_report.json --top tests/cases/ir_top_report.json --name selftest)
 	$(call expect_failure,scan,shifted bits wrong,\

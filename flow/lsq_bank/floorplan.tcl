@@ -200,9 +200,12 @@ set edge_margin 2.0
 set mid_um [expr {$mid / double($dbu)}]
 set clock_x [expr {[snap_down $mid $m5_grid] / double($dbu)}]
 
-# The pins reach 0.24 um into the die, five M4 tracks, so that the bank's own
-# wiring can leave each pin by a via inside it (see the M5 band below).
-set pin_depth 0.24
+# The pins reach 0.288 um into the die, so that the bank's own wiring can
+# leave each pin by a via inside it (see the M5 band below). The pin's middle
+# then lies on an M6 track, and the top places each bank with a top M6 track
+# through it, so that every M6 track of the bank, the reserved ones included,
+# falls on a top track in both orientations.
+set pin_depth 0.288
 set_pin_length -ver_length $pin_depth
 place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$pin_depth / 2}]] \
     -pin_size [list 0.024 $pin_depth] -force_to_die_boundary
@@ -269,13 +272,13 @@ place_pins -hor_layers M4 -ver_layers M5 \
 # The top lands on each pin straight along M5, and the abstract turns the bank's
 # M5 wires into obstructions. A wire that leaves a pin on M5, or one beside it,
 # puts such an obstruction at the pin's end, inside the top's end-of-line
-# keep-out. The first 0.4 um of the south edge is therefore kept free of M5
+# keep-out. The first 0.448 um of the south edge is therefore kept free of M5
 # apart from the pins, and the bank leaves its pins by V4 and M3.
 # The blockage is one track wide on every M5 track: the router spaces a wider
 # blockage from the pins as wide metal (0.072 um). On a pin's own track it
 # starts 0.08 um past the pin's end, clear of the pin's end-of-line rule.
 # abstract.tcl takes the blockage out of the view.
-set band_depth [expr {round(0.4 * $dbu)}]
+set band_depth [expr {round(($pin_depth + 0.16) * $dbu)}]
 set cap_start [expr {round(($pin_depth + 0.08) * $dbu)}]
 set m5 [[ord::get_db_tech] findLayer M5]
 set pin_tracks {}
@@ -299,7 +302,7 @@ for {set index 0} {$index < $track_count} {incr index} {
     set bottom [expr {$x in $pin_tracks ? $cap_start : 0}]
     odb::dbObstruction_create $block $m5 [expr {$x - $half_width}] $bottom [expr {$x + $half_width}] $band_depth
 }
-puts "floorplan: M5 band 0.4 um deep along the south edge, [llength $pin_tracks] pin tracks open"
+puts "floorplan: M5 band [expr {$band_depth / double($dbu)}] um deep along the south edge, [llength $pin_tracks] pin tracks open"
 
 # Utilization of the placeable area
 set std_area [standard_cell_area]
