@@ -1021,12 +1021,79 @@ module lsq_tb;
     end
     settle();
 
+    replay_full_cases();
+
     // Random traffic with slow store data keeps the replay queue busy
     core.data_delay_max = 40;
     core.pool_pct = 90;
     core.make_pool(6);
     random_traffic(3000, 0, 95);
     core.data_delay_max = 10;
+  endtask
+
+  // Stores whose data waits until the case releases it, each in the bank after the last
+  function automatic void held_data_stores(int count, int base, ref lsq_op s [$]);
+    s.delete();
+    for (int j = 0; j < count; j++) begin
+      lsq_op x = st_op(fresh_dw(j % 4), 2'd3, $sformatf("store with held data %0d", j));
+      x.disp_at = base;
+      x.data_at = 1 << 30;
+      core.push(x);
+      s.push_back(x);
+    end
+  endfunction
+
+  function automatic lsq_op waiting_load(lsq_op s, int req, int pipe, int exp_kind, string name);
+    lsq_op l = ld_op(s.addr, 2'd3, name);
+    l.disp_at = cycle + 2;
+    l.req_at = req;
+    l.req_pipe = pipe;
+    l.req_exact = 1;
+    l.exp_kind = exp_kind;
+    core.push(l);
+    return l;
+  endfunction
+
+  // n loads wait, three a cycle, then three more in one cycle. Entries are taken lowest first
+  // in pipe order, so the last three meet the top entries with the ones below all taken.
+  task automatic replay_fill(int n);
+    lsq_op s [$];
+    int base = cycle + 2;
+    int groups = (n + 2) / 3;
+    held_data_stores(n + 3, base, s);
+    for (int j = 0; j < n + 3; j++) begin
+      int group = (j < n) ? j / 3 : groups + 2;
+      int pipe = (j < n) ? j % 3 : j - n;
+      void'(waiting_load(s[j], base + 20 + group, pipe, (j < REPLAY_ENTRIES) ? KIND_WAIT : KIND_RETRY,
+                         $sformatf("fill %0d, load %0d", n, j)));
+    end
+    step(45);
+    foreach (s[j]) s[j].data_at = cycle + 1;
+    settle();
+  endtask
+
+  // A full queue with one entry freed by its replay, then one more wait and one too many
+  task automatic replay_hole(int hole);
+    lsq_op s [$];
+    int base = cycle + 2;
+    held_data_stores(REPLAY_ENTRIES + 2, base, s);
+    for (int j = 0; j < REPLAY_ENTRIES; j++)
+      void'(waiting_load(s[j], base + 20 + j / 3, j % 3, KIND_WAIT, $sformatf("hole %0d, fill load %0d", hole, j)));
+    void'(waiting_load(s[REPLAY_ENTRIES], base + 50, hole % 3, KIND_WAIT, $sformatf("hole %0d, load into the hole", hole)));
+    void'(waiting_load(s[REPLAY_ENTRIES + 1], base + 54, (hole + 1) % 3, KIND_RETRY,
+                       $sformatf("hole %0d, load past the full queue", hole)));
+    step(38);
+    s[hole].data_at = cycle + 1;
+    step(30);
+    foreach (s[j]) s[j].data_at = cycle + 1;
+    settle();
+  endtask
+
+  task automatic replay_full_cases();
+    for (int n = 10; n < REPLAY_ENTRIES; n++) replay_fill(n);
+    note("replay queue filled to 10 to 15 entries, then three waits in one cycle took the last entries in pipe order");
+    for (int hole = 0; hole < REPLAY_ENTRIES; hole++) replay_hole(hole);
+    note("full replay queue with each entry freed in turn: the freed entry took the next wait, and the one after got RETRY");
   endtask
 
   // ------------------------------------------------------------------
@@ -1550,9 +1617,78 @@ module lsq_tb;
     end
     note("stores dispatched in the flush cycle were dropped and disp_ssn restarted after flush_ssn");
 
+    flush_entry_cases();
+
     // Random traffic with frequent flushes
     core.make_pool(8);
     random_traffic(4000, 150, 85);
+  endtask
+
+  // A squashed store in each entry of one bank in turn. The bank fills its lowest free entry,
+  // and held stores take the entries below, so round k squashes entry k. Once the flush has
+  // released the entry, a new store takes the squashed SSN at another index, and a load at the
+  // squashed doubleword with that SSN must get NONE. An entry that the flush left valid would
+  // still match the old pointer and forward the new store's data, and the drain of the new
+  // store would find both entries.
+  task automatic flush_every_entry(int bank);
+    localparam int LAST = 29;
+    lsq_op kept [$];
+    for (int entry = 0; entry <= LAST; entry++) begin
+      lsq_op squashed [$];
+      int base = cycle + 2;
+      int pos = -1;
+
+      // The last round puts two stores into entries 29 and 30, one cycle apart
+      for (int n = 0; n < ((entry == LAST) ? 2 : 1); n++) begin
+        bit [39:0] a = fresh_dw(bank);
+        lsq_op s;
+        a[37] = 1'b1;
+        s = st_op(a, 2'd3, $sformatf("store squashed in entry %0d of bank %0d", entry + n, bank));
+        s.disp_at = base;
+        s.addr_at = base + 1 + n;
+        s.data_at = base + 1;
+        s.hold_retire = 1;
+        core.push(s);
+        squashed.push_back(s);
+      end
+      step(9);
+      foreach (core.win[i]) if (core.win[i] == squashed[0]) pos = i;
+      if (pos < 0 || squashed[$].addr_cycle < 0) begin
+        bench_fail($sformatf("flush entry case, bank %0d entry %0d: the store to squash is not in place", bank, entry));
+        break;
+      end
+      flush_at(cycle + 1, pos);
+      step(4);
+
+      base = cycle + 2;
+      foreach (squashed[n]) begin
+        lsq_op s = st_op(fresh_dw(bank), 2'd3, $sformatf("store reusing the SSN of entry %0d", entry + n));
+        lsq_op l = ld_op(squashed[n].addr, 2'd3, $sformatf("load at the doubleword squashed in entry %0d of bank %0d",
+                                                           entry + n, bank));
+        s.disp_at = base;
+        s.addr_at = base + 1;
+        s.data_at = base + 1;
+        s.hold_retire = 1;
+        l.disp_at = base;
+        l.req_at = base + 6 + n;
+        l.req_pipe = (entry + n) % 3;
+        l.req_exact = 1;
+        l.exp_kind = KIND_NONE;
+        core.push(s);
+        core.push(l);
+        kept.push_back(s);
+      end
+      step(18);
+    end
+
+    foreach (kept[k]) kept[k].hold_retire = 0;
+    settle(8000);
+    note($sformatf("bank %0d: stores squashed in entries 0 to 30 left no candidate for the stores that took their SSNs",
+                   bank));
+  endtask
+
+  task automatic flush_entry_cases();
+    for (int bank = 0; bank < 4; bank++) flush_every_entry(bank);
   endtask
 
   // ------------------------------------------------------------------
@@ -2135,17 +2271,19 @@ module lsq_tb;
     check_registers_idle();
 
     case (test_name)
-      "workload":   test_workload();
-      "forward":    test_forward();
-      "replay":     test_replay();
-      "conflict":   test_conflict();
-      "check":      test_check();
-      "flush":      test_flush();
-      "wrap":       test_wrap();
-      "core_reset": test_core_reset();
-      "apb_reset":  test_apb_reset();
-      "random":     test_random();
-      default:      bench_fail($sformatf("unknown test %s", test_name));
+      "workload":      test_workload();
+      "forward":       test_forward();
+      "replay":        test_replay();
+      "conflict":      test_conflict();
+      "check":         test_check();
+      "flush":         test_flush();
+      "wrap":          test_wrap();
+      "core_reset":    test_core_reset();
+      "apb_reset":     test_apb_reset();
+      "random":        test_random();
+      "replay_full":   replay_full_cases();
+      "flush_entries": flush_entry_cases();
+      default:         bench_fail($sformatf("unknown test %s", test_name));
     endcase
     settle();
     finish_run();
