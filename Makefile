@@ -25,7 +25,7 @@ FLOW_COMMON := flow/common/setup.tcl
 SDC_lsq_bank := constraints/lsq_bank.sdc
 SDC_lsq_top := constraints/lsq_top.sdc
 
-.PHONY: all FORCE kit synth floorplan pdn gplace place cts route final abstract \
+.PHONY: all FORCE kit synth floorplan pdn gplace place cts route eco final abstract \
         model ci ci-flow ci-signoff signoff clean lint bench-sim
 
 all: final
@@ -88,7 +88,8 @@ $(eval $(call pnr_stage,lsq_bank,gplace,4_gplace.odb,flow/lsq_bank/gplace.tcl,$(
 $(eval $(call pnr_stage,lsq_bank,place,5_place.odb,flow/lsq_bank/place.tcl,$(B)/lsq_bank/4_gplace.odb))
 $(eval $(call pnr_stage,lsq_bank,cts,6_cts.odb,flow/lsq_bank/cts.tcl,$(B)/lsq_bank/5_place.odb))
 $(eval $(call pnr_stage,lsq_bank,route,7_route.odb,flow/lsq_bank/route.tcl,$(B)/lsq_bank/6_cts.odb))
-$(eval $(call pnr_stage,lsq_bank,final,8_final.odb,flow/lsq_bank/final.tcl,$(B)/lsq_bank/7_route.odb flow/common/gds_merge.py))
+$(eval $(call pnr_stage,lsq_bank,eco,7_eco.odb,flow/lsq_bank/eco.tcl,$(B)/lsq_bank/7_route.odb $(SDC_lsq_bank) $(wildcard tools/hooks/*.tcl)))
+$(eval $(call pnr_stage,lsq_bank,final,8_final.odb,flow/lsq_bank/final.tcl,$(B)/lsq_bank/7_eco.odb flow/common/gds_merge.py))
 $(eval $(call pnr_stage,lsq_bank,abstract,abstract/lsq_bank.lef,flow/lsq_bank/abstract.tcl,$(B)/lsq_bank/$(BANK_ABSTRACT_SOURCE)))
 
 $(eval $(call pnr_stage,lsq_top,floorplan,2_floorplan.odb,flow/lsq_top/floorplan.tcl,$(B)/lsq_top/1_synth.v $(SDC_lsq_top) $(BANK_VIEWS) flow/common/scan_swap.tcl))
@@ -97,7 +98,8 @@ $(eval $(call pnr_stage,lsq_top,gplace,4_gplace.odb,flow/lsq_top/gplace.tcl,$(B)
 $(eval $(call pnr_stage,lsq_top,place,5_place.odb,flow/lsq_top/place.tcl,$(B)/lsq_top/4_gplace.odb))
 $(eval $(call pnr_stage,lsq_top,cts,6_cts.odb,flow/lsq_top/cts.tcl,$(B)/lsq_top/5_place.odb))
 $(eval $(call pnr_stage,lsq_top,route,7_route.odb,flow/lsq_top/route.tcl,$(B)/lsq_top/6_cts.odb))
-$(eval $(call pnr_stage,lsq_top,final,8_final.odb,flow/lsq_top/final.tcl,$(B)/lsq_top/7_route.odb $(B)/lsq_bank/8_final.odb flow/common/gds_merge.py))
+$(eval $(call pnr_stage,lsq_top,eco,7_eco.odb,flow/lsq_top/eco.tcl,$(B)/lsq_top/7_route.odb $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl)))
+$(eval $(call pnr_stage,lsq_top,final,8_final.odb,flow/lsq_top/final.tcl,$(B)/lsq_top/7_eco.odb $(B)/lsq_bank/8_final.odb flow/common/gds_merge.py))
 
 # the abstract's timing views are written by the same stage as the LEF
 # and the bank's GDS by the final stage
@@ -111,6 +113,7 @@ gplace: gplace-lsq_bank gplace-lsq_top
 place: place-lsq_bank place-lsq_top
 cts: cts-lsq_bank cts-lsq_top
 route: route-lsq_bank route-lsq_top
+eco: eco-lsq_bank eco-lsq_top
 final: final-lsq_bank final-lsq_top
 
 # ---------------------------------------------------------------- protocol models

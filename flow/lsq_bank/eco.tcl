@@ -1,0 +1,376 @@
+# Bank ECO on the routed design: slew, setup and hold at SS and FF in every mode
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+set repo [file normalize [file join [file dirname [info script]] .. ..]]
+set sdc [file join $repo constraints lsq_bank.sdc]
+set modes {func func_fresh shift}
+set timed_corners {SS FF}
+
+read_db [file join $build_dir 7_route.odb]
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+set reports [file join $build_dir reports]
+file mkdir $reports
+set change_report [file join $reports eco_changes.txt]
+file delete $change_report
+set started [clock seconds]
+
+proc fail {message} {
+    puts stderr "eco: $message"
+    exit 1
+}
+
+proc load_mode {mode} {
+    set ::env(SIGNOFF_MODE) $mode
+    read_sdc $::sdc
+    set_propagated_clock [all_clocks]
+    set_layer_settings
+}
+
+# Extraction, read for each corner
+proc extract_corners {spef} {
+    extract_parasitics -ext_model_file $::kit_extraction_rules
+    write_spef $spef
+    foreach corner $::kit_corners {
+        read_spef -corner $corner $spef
+    }
+    # A driver without parasitics is a fault only where its net has loads
+    with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+    set lines [split $annotation \n]
+    set first [lsearch -regexp $lines {Found \d+ unannotated drivers}]
+    if {$first < 0} {
+        fail "no parasitic annotation report: $annotation"
+    }
+    set loaded {}
+    foreach line [lrange $lines [expr {$first + 1}] end] {
+        set name [string trim $line]
+        if {$name eq "" || [string match Found* $name]} break
+        set slash [string last / $name]
+        if {$slash < 0} {
+            set term [$::block findBTerm $name]
+        } else {
+            set inst [$::block findInst [string range $name 0 [expr {$slash - 1}]]]
+            set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+        }
+        if {$term eq "NULL"} {
+            fail "unknown driver $name in the parasitic annotation report"
+        }
+        set net [$term getNet]
+        if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+            lappend loaded $name
+        }
+    }
+    if {[llength $loaded]} {
+        fail "[llength $loaded] loaded drivers without parasitics after extraction: [lrange $loaded 0 9]"
+    }
+}
+
+# Slack and limits of every mode and corner, as a dict
+# Each mode's SDC is read again here, after the parasitics: the port budgets
+# take their reference register from the clock arrivals as they are when the
+# SDC is read.
+proc measure {} {
+    set figures {}
+    foreach mode $::modes {
+        load_mode $mode
+        foreach corner $::timed_corners {
+            dict set figures $mode $corner [list \
+                [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+                [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+        }
+        dict set figures $mode limits [list [sta::max_slew_violation_count] \
+            [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+    }
+    return $figures
+}
+
+# Cells and nets, to compare before and after
+proc cell_state {} {
+    set state {}
+    foreach inst [$::block getInsts] {
+        dict set state [$inst getName] \
+            [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+proc net_state {} {
+    set state {}
+    foreach net [$::block getNets] {
+        if {[$net isSpecial]} continue
+        set pins {}
+        foreach iterm [$net getITerms] {
+            lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        }
+        foreach bterm [$net getBTerms] {
+            lappend pins [$bterm getName]
+        }
+        set wire [$net getWire]
+        set length [expr {$wire eq "NULL" ? -1 : [$wire getLength]}]
+        dict set state [$net getName] [list [lsort $pins] $length]
+    }
+    return $state
+}
+
+proc obstruction_state {} {
+    set boxes {}
+    foreach obstruction [$::block getObstructions] {
+        set box [$obstruction getBBox]
+        lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+    return [lsort $boxes]
+}
+
+# Before
+load_mode func
+set spef_before [file join $build_dir 7_route.spef]
+extract_corners $spef_before
+set before [measure]
+set cells_before [cell_state]
+set nets_before [net_state]
+set obstructions_before [obstruction_state]
+
+# Repair
+# Shift comes first, because its 10 ns period would otherwise let hold repair
+# take setup slack that func needs, and func last, so that its setup has the
+# last word. Slew is repaired with scan_en free: each mode holds it constant,
+# which hides the enable tree from the repair, but sign-off still limits its
+# slew, and 5% is kept in hand below each limit. Hold repair gets a margin just under zero, which repairs every end that
+# misses and pads no end for coupling, because sign-off does not time coupling
+# and the padding is buffering against crosstalk.
+unset_dont_use {SDFHx1_* SDFHx2_* SDFHx3_* SDFHx4_*}
+unset_dont_use $kit_hold_cells
+run_hook noise_cures off
+global_route -start_incremental
+foreach mode {shift func_fresh func} {
+    load_mode $mode
+    unset_case_analysis [get_ports scan_en]
+    if {[catch {repair_design -slew_margin 5} message]} {
+        fail "slew repair in mode $mode failed: $message"
+    }
+    load_mode $mode
+    if {[catch {
+        repair_timing -setup
+        repair_timing -hold -hold_margin -0.01
+    } message]} {
+        fail "repair in mode $mode failed: $message"
+    }
+}
+
+# Legalization
+# Only new and resized cells may move: every other cell is LOCKED around the
+# placer and set back to PLACED after it.
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+    if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
+if {[catch {detailed_placement} message]} {
+    fail "legalization failed: $message"
+}
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+if {[catch {check_placement} message]} {
+    fail "placement check failed: $message"
+}
+global_connect
+
+# Changes
+set cells_after [cell_state]
+set added {}
+set removed {}
+set resized {}
+set moved {}
+dict for {name state} $cells_after {
+    if {![dict exists $cells_before $name]} {
+        lappend added $name
+        continue
+    }
+    set old [dict get $cells_before $name]
+    if {[lindex $old 0] ne [lindex $state 0]} {
+        lappend resized $name
+    } elseif {$old ne $state} {
+        lappend moved $name
+    }
+}
+dict for {name state} $cells_before {
+    if {![dict exists $cells_after $name]} {
+        lappend removed $name
+    }
+}
+
+# Wires of the nets whose pins changed or moved
+set touched_cells [concat $added $resized $moved]
+set touched_nets {}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set name [$net getName]
+    set pins {}
+    foreach iterm [$net getITerms] {
+        lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    foreach bterm [$net getBTerms] {
+        lappend pins [$bterm getName]
+    }
+    if {![dict exists $nets_before $name] || [lindex [dict get $nets_before $name] 0] ne [lsort $pins]} {
+        lappend touched_nets $net
+    }
+}
+foreach name $touched_cells {
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            lappend touched_nets $net
+        }
+    }
+}
+set touched_nets [lsort -unique $touched_nets]
+set destroyed 0
+foreach net $touched_nets {
+    if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        incr destroyed
+    }
+}
+puts "eco: [llength $added] cells added, [llength $removed] removed, [llength $resized] resized,\
+    [llength $moved] moved; wires of $destroyed nets destroyed"
+
+set unrouted 0
+foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+        incr unrouted
+    }
+}
+
+if {[catch {global_route -end_incremental} message]} {
+    fail "incremental global route failed: $message"
+}
+
+# Detailed route
+# The router can stop with DRT-1231 on a pin that it finds no access to, on a
+# net that the ECO did not touch. That net's wire is destroyed as well and the
+# route is run again.
+set drc_report [file join $reports eco_drc.rpt]
+set access_nets {}
+for {set attempt 1} {1} {incr attempt} {
+    file delete $drc_report
+    if {![catch {detailed_route -output_drc $drc_report} message]} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+    if {![llength $pins] || $attempt == 3} {
+        fail "detailed route failed: $message"
+    }
+    foreach {match pin} $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+        set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+            fail "detailed route failed on pin $pin, which has no net: $message"
+        }
+        set net [$iterm getNet]
+        lappend access_nets [$net getName]
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: DRT-1231 on [llength $pins] pins, their nets' wires destroyed, route again"
+}
+set violations [detailed_route_num_drvs]
+set wiring_faults unchecked
+run_hook wiring_check
+
+# After
+set spef_after [file join $build_dir 7_eco.spef]
+extract_corners $spef_after
+set after [measure]
+set nets_after [net_state]
+set rerouted 0
+dict for {name state} $nets_after {
+    if {![dict exists $nets_before $name] || [lindex [dict get $nets_before $name] 1] != [lindex $state 1]} {
+        incr rerouted
+    }
+}
+set obstructions_kept [expr {[obstruction_state] eq $obstructions_before}]
+
+# Report
+set out [open $change_report w]
+puts $out "$level ECO on 7_route.odb with extracted parasitics, written to 7_eco.odb"
+puts $out ""
+if {[llength $added] + [llength $removed] + [llength $resized] + [llength $moved] == 0} {
+    puts $out "Change: none. No cell was added, removed, resized or moved."
+} else {
+    puts $out "Change: [llength $added] cells added, [llength $removed] removed,\
+        [llength $resized] resized, [llength $moved] moved."
+}
+puts $out "Nets left without wires by the change: $unrouted (destroyed here: $destroyed)"
+puts $out "Nets rerouted for pin access (DRT-1231): [llength [lsort -unique $access_nets]]"
+puts $out "Nets whose routed length changed, new nets included: $rerouted"
+puts $out "Router violations after detailed route: $violations"
+puts $out "Wiring faults: $wiring_faults"
+puts $out "Routing obstructions unchanged: [expr {$obstructions_kept ? "yes" : "no"}]\
+    ([llength $obstructions_before])"
+puts $out "Run time: [expr {[clock seconds] - $started}] s"
+puts $out ""
+puts $out "Slack in ps, worst and total negative"
+puts $out [format "%-11s %-6s %14s %14s %14s %14s %14s %14s %14s %14s" mode corner \
+    "setup before" "after" "setup TNS bef" "after" "hold before" "after" "hold TNS bef" "after"]
+foreach mode $modes {
+    foreach corner $timed_corners {
+        lassign [dict get $before $mode $corner] setup_wns setup_tns hold_wns hold_tns
+        lassign [dict get $after $mode $corner] setup_wns2 setup_tns2 hold_wns2 hold_tns2
+        puts $out [format "%-11s %-6s %14.1f %14.1f %14.1f %14.1f %14.1f %14.1f %14.1f %14.1f" $mode $corner \
+            $setup_wns $setup_wns2 $setup_tns $setup_tns2 $hold_wns $hold_wns2 $hold_tns $hold_tns2]
+    }
+}
+puts $out ""
+puts $out "Limit violations (slew, capacitance, fanout)"
+puts $out [format "%-11s %-16s %-16s" mode before after]
+foreach mode $modes {
+    puts $out [format "%-11s %-16s %-16s" $mode [join [dict get $before $mode limits] /] \
+        [join [dict get $after $mode limits] /]]
+}
+foreach {title names} [list "Cells added" $added "Cells removed" $removed] {
+    if {![llength $names]} continue
+    puts $out "\n$title"
+    foreach name [lsort $names] {
+        set state [expr {[dict exists $cells_after $name] ? [dict get $cells_after $name] : [dict get $cells_before $name]}]
+        puts $out [format "  %-40s %s" $name [lindex $state 0]]
+    }
+}
+if {[llength $resized]} {
+    puts $out "\nCells resized"
+    foreach name [lsort $resized] {
+        puts $out [format "  %-40s %s -> %s" $name [lindex [dict get $cells_before $name] 0] \
+            [lindex [dict get $cells_after $name] 0]]
+    }
+}
+if {[llength $moved]} {
+    puts $out "\nCells moved (um)"
+    set dbu [$block getDbUnitsPerMicron]
+    foreach name [lsort $moved] {
+        lassign [dict get $cells_before $name] master x0 y0
+        lassign [dict get $cells_after $name] master x1 y1
+        puts $out [format "  %-40s %.3f" $name [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]]
+    }
+}
+close $out
+set in [open $change_report]
+puts [read $in]
+close $in
+
+# Verdict
+if {$violations > 0} {
+    fail "$violations router violations left, see $drc_report"
+}
+if {$wiring_faults ne "0"} {
+    fail "wiring faults after the route: $wiring_faults"
+}
+if {!$obstructions_kept} {
+    fail "the routing obstructions changed"
+}
+run_hook noise_cures on
+write_db [file join $build_dir 7_eco.odb]

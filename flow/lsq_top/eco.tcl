@@ -1,0 +1,593 @@
+# Top level ECO on the routed design: slew, setup and hold at SS and FF in every
+# mode, with the banks judged as flat timing through their netlists finds them
+
+source [file join [file dirname [info script]] .. common setup.tcl]
+set repo [file normalize [file join [file dirname [info script]] .. ..]]
+set sdc [file join $repo constraints lsq_top.sdc]
+set modes {func func_fresh shift}
+set timed_corners {SS FF}
+
+set bank_netlist [file join $bank_dir 8_final.v]
+set bank_spef [file join $bank_dir 8_final.spef]
+foreach file [list $bank_netlist $bank_spef] {
+  if {![file exists $file]} {
+    puts stderr "eco: no bank file $file for flat timing"
+    exit 1
+  }
+}
+
+read_db [file join $build_dir 7_route.odb]
+set ::clock_tree_built 1
+set block [ord::get_db_block]
+set reports [file join $build_dir reports]
+file mkdir $reports
+set change_report [file join $reports eco_changes.txt]
+file delete $change_report
+set started [clock seconds]
+
+proc fail {message} {
+  puts stderr "eco: $message"
+  exit 1
+}
+
+proc load_mode {mode} {
+  set ::env(SIGNOFF_MODE) $mode
+  read_sdc $::sdc
+  set_propagated_clock [all_clocks]
+  set_layer_settings
+}
+
+# Extraction, read for each corner
+proc extract_corners {spef} {
+  extract_parasitics -ext_model_file $::kit_extraction_rules
+  write_spef $spef
+  foreach corner $::kit_corners {
+    read_spef -corner $corner $spef
+  }
+  # A driver without parasitics is a fault only where its net has loads
+  with_output_to_variable annotation {report_parasitic_annotation -report_unannotated}
+  set lines [split $annotation \n]
+  set first [lsearch -regexp $lines {Found \d+ unannotated drivers}]
+  if {$first < 0} {
+    fail "no parasitic annotation report: $annotation"
+  }
+  set loaded {}
+  foreach line [lrange $lines [expr {$first + 1}] end] {
+    set name [string trim $line]
+    if {$name eq "" || [string match Found* $name]} break
+    set slash [string last / $name]
+    if {$slash < 0} {
+      set term [$::block findBTerm $name]
+    } else {
+      set inst [$::block findInst [string range $name 0 [expr {$slash - 1}]]]
+      set term [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $name [expr {$slash + 1}] end]]}]
+    }
+    if {$term eq "NULL"} {
+      fail "unknown driver $name in the parasitic annotation report"
+    }
+    set net [$term getNet]
+    if {$net ne "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+      lappend loaded $name
+    }
+  }
+  if {[llength $loaded]} {
+    fail "[llength $loaded] loaded drivers without parasitics after extraction: [lrange $loaded 0 9]"
+  }
+}
+
+# Slack and limits of every mode and corner, as a dict
+# Each mode's SDC is read again here, after the parasitics: the port budgets
+# take their reference register from the clock arrivals as they are when the
+# SDC is read, and an SDC read before the SPEF set setup 5 ps off.
+proc measure {} {
+  set figures {}
+  foreach mode $::modes {
+    load_mode $mode
+    foreach corner $::timed_corners {
+      dict set figures $mode $corner [list \
+        [worst_slack -max -scene $corner] [total_negative_slack -max -scene $corner] \
+        [worst_slack -min -scene $corner] [total_negative_slack -min -scene $corner]]
+    }
+    dict set figures $mode limits [list [sta::max_slew_violation_count] \
+      [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+  }
+  return $figures
+}
+
+# Flat timing
+# The bank views judge two kinds of path otherwise than flat timing does. The
+# port budgets count from the mean clock arrival over the top's own registers,
+# where flat timing counts the banks' registers too, some 200 ps behind the
+# bank clock pins, so the top's input paths have about 11 ps less in flat
+# timing. And the setup arcs at the bank inputs carry no derate and can fall
+# far short of the bank's inner paths (130 ps at one address input). One
+# session a mode and corner, with each bank as its routed netlist and
+# parasitics, gives the slack at each end that the ECO sees. A bank input
+# stands for the paths through it, read at the cell behind it.
+set flat_template {
+  set_thread_count @THREADS@
+  source @KIT@
+  foreach lib [concat $kit_cell_libs(@CORNER@) $kit_macro_libs] {
+    read_liberty $lib
+  }
+  read_verilog @BANK_NETLIST@
+  read_verilog @TOP_NETLIST@
+  link_design lsq_top
+  read_spef @TOP_SPEF@
+  foreach bank [get_cells -filter "ref_name == lsq_bank" *] {
+    read_spef -path [get_full_name $bank] @BANK_SPEF@
+  }
+  set ::env(SIGNOFF_MODE) @MODE@
+  set ::clock_tree_built 1
+  read_sdc @SDC@
+  set_propagated_clock [all_clocks]
+  set in [open @ENDS@]
+  set names [split [string trim [read $in]] \n]
+  close $in
+  set out [open @RESULT@ w]
+  puts $out [list worst [worst_slack -max] [worst_slack -min]]
+  foreach name $names {
+    set pin [sta::find_pin $name]
+    if {$pin eq "" || $pin eq "NULL"} {
+      puts "FLAT ERROR no pin $name"
+      exit 1
+    }
+    set pins $pin
+    if {[get_property $pin is_hierarchical]} {
+      set pins {}
+      foreach load [get_pins -quiet -of_objects [get_nets -quiet $name]] {
+        if {![get_property $load is_hierarchical] && [get_property $load direction] eq "input"} {
+          lappend pins $load
+        }
+      }
+      if {![llength $pins]} {
+        puts "FLAT ERROR no cell behind bank pin $name"
+        exit 1
+      }
+    }
+    set setup inf
+    set hold inf
+    foreach load $pins {
+      foreach {side property} {setup slack_max hold slack_min} {
+        set value [get_property $load $property]
+        if {[string is double -strict $value]} {
+          set $side [expr {min([set $side], $value)}]
+        }
+      }
+    }
+    puts $out [list $name $setup $hold]
+  }
+  close $out
+  puts "FLAT DONE"
+}
+
+# dict mode corner -> {worst setup hold} and mode corner ends -> {name {setup hold}}
+proc flat_timing {label netlist spef} {
+  set results {}
+  foreach mode $::modes {
+    foreach corner $::timed_corners {
+      set stem [file join $::reports eco_flat_${label}_${mode}_$corner]
+      set script [string map [list @THREADS@ $::env(THREADS) @KIT@ [list [file join $::env(KIT_DIR) kit.tcl]] \
+        @CORNER@ $corner @BANK_NETLIST@ [list $::bank_netlist] @TOP_NETLIST@ [list $netlist] \
+        @TOP_SPEF@ [list $spef] @BANK_SPEF@ [list $::bank_spef] @MODE@ $mode @SDC@ [list $::sdc] \
+        @ENDS@ [list $::end_file] @RESULT@ [list $stem.txt]] $::flat_template]
+      set out [open $stem.tcl w]
+      puts $out $script
+      close $out
+      file delete $stem.txt
+      if {[catch {exec [info nameofexecutable] -exit -no_init $stem.tcl > $stem.log 2>@1} message]
+          || ![file exists $stem.txt]} {
+        fail "flat timing of $mode at $corner failed, see $stem.log"
+      }
+      set in [open $stem.log]
+      set log [read $in]
+      close $in
+      if {![regexp {FLAT DONE} $log]} {
+        fail "flat timing of $mode at $corner did not finish, see $stem.log"
+      }
+      set in [open $stem.txt]
+      set lines [split [string trim [read $in]] \n]
+      close $in
+      dict set results $mode $corner worst [lrange [lindex $lines 0] 1 2]
+      set ends {}
+      foreach line [lrange $lines 1 end] {
+        dict set ends [lindex $line 0] [lrange $line 1 2]
+      }
+      dict set results $mode $corner ends $ends
+    }
+  }
+  return $results
+}
+
+# Ends of the view: register and macro data pins, clock gate enables, outputs
+proc timing_ends {} {
+  set pins [concat [all_registers -data_pins] [get_pins -quiet -of_objects \
+    [get_cells -quiet -filter "ref_name =~ ICG*" *] -filter "direction == input"]]
+  set names [lmap pin $pins {get_full_name $pin}]
+  foreach port [all_outputs] {
+    lappend names [get_full_name $port]
+  }
+  return [lsort -unique $names]
+}
+
+# Cells and nets, to compare before and after
+proc cell_state {} {
+  set state {}
+  foreach inst [$::block getInsts] {
+    dict set state [$inst getName] \
+      [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  return $state
+}
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc net_state {} {
+  set state {}
+  foreach net [$::block getNets] {
+    if {[$net isSpecial]} continue
+    set wire [$net getWire]
+    set length [expr {$wire eq "NULL" ? -1 : [$wire getLength]}]
+    dict set state [$net getName] [list [net_pins $net] $length]
+  }
+  return $state
+}
+
+proc obstruction_state {} {
+  set boxes {}
+  foreach obstruction [$::block getObstructions] {
+    set box [$obstruction getBBox]
+    lappend boxes [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return [lsort $boxes]
+}
+
+# Before
+load_mode func
+set spef_before [file join $build_dir 7_route.spef]
+extract_corners $spef_before
+set netlist_before [file join $build_dir 7_route.v]
+write_verilog $netlist_before
+set before [measure]
+set cells_before [cell_state]
+set nets_before [net_state]
+set obstructions_before [obstruction_state]
+
+set end_file [file join $reports eco_ends.txt]
+set ends [timing_ends]
+set out [open $end_file w]
+puts $out [join $ends \n]
+close $out
+set flat_before [flat_timing before $netlist_before $spef_before]
+
+# Flat margins
+# At each end, the margin is the view's slack less the flat slack, taken over
+# SS and FF. Only ends where flat timing finds less slack get one, and only
+# within 50 ps of failing, because sign-off times the top through the views
+# and a relaxed view would let it fail there. The margins go on the view's
+# checks for the mode in force.
+set margin_window 50.0
+set margins {}
+foreach mode $modes {
+  load_mode $mode
+  set mode_margins {}
+  foreach name $ends {
+    set flat_setup inf
+    set flat_hold inf
+    foreach corner $timed_corners {
+      lassign [dict get $flat_before $mode $corner ends $name] setup hold
+      set flat_setup [expr {min($flat_setup, $setup)}]
+      set flat_hold [expr {min($flat_hold, $hold)}]
+    }
+    set pin [sta::find_pin $name]
+    set margin_setup 0.0
+    set margin_hold 0.0
+    set view_setup [get_property $pin slack_max]
+    set view_hold [get_property $pin slack_min]
+    if {$flat_setup < $margin_window && [string is double -strict $view_setup] && $view_setup < 1e20} {
+      set margin_setup [expr {max(0.0, $view_setup - $flat_setup)}]
+    }
+    if {$flat_hold < $margin_window && [string is double -strict $view_hold] && $view_hold < 1e20} {
+      set margin_hold [expr {max(0.0, $view_hold - $flat_hold)}]
+    }
+    if {$margin_setup >= 0.1 || $margin_hold >= 0.1} {
+      lappend mode_margins [list $name $margin_setup $margin_hold]
+    }
+  }
+  dict set margins $mode $mode_margins
+  puts "eco: [llength $mode_margins] flat margins in mode $mode"
+}
+
+proc apply_margins {mode} {
+  set ::path_margins_applied -1
+  run_hook path_margins [expr {$mode eq "" ? {} : [dict get $::margins $mode]}]
+  if {$::path_margins_applied < 0} {
+    fail "the flat margins could not be set"
+  }
+}
+
+# Repair
+# Shift comes first, because its 10 ns period would otherwise let hold repair
+# take setup slack that func needs, and func last, so that its setup has the
+# last word. Slew is repaired with scan_en free: each mode holds it constant,
+# which hides the enable tree from the repair, but sign-off still limits its
+# slew, and 5% is kept in hand below each limit. Hold repair gets a margin just under zero, which repairs every end that
+# misses and pads no end for coupling, because sign-off does not time coupling
+# and the padding is buffering against crosstalk.
+unset_dont_use {SDFHx1_* SDFHx2_* SDFHx3_* SDFHx4_*}
+unset_dont_use $kit_hold_cells
+run_hook noise_cures off
+global_route -start_incremental
+foreach mode {shift func_fresh func} {
+  load_mode $mode
+  unset_case_analysis [get_ports scan_en]
+  if {[catch {repair_design -slew_margin 5} message]} {
+    fail "slew repair in mode $mode failed: $message"
+  }
+  load_mode $mode
+  apply_margins $mode
+  if {[catch {
+    repair_timing -setup
+    repair_timing -hold -hold_margin -0.01
+  } message]} {
+    fail "repair in mode $mode failed: $message"
+  }
+}
+apply_margins ""
+
+# Legalization
+# Only new and resized cells may move: every other cell is LOCKED around the
+# placer and set back to PLACED after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+if {[catch {detailed_placement} message]} {
+  fail "legalization failed: $message"
+}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+if {[catch {check_placement} message]} {
+  fail "placement check failed: $message"
+}
+global_connect
+
+# Changes
+set cells_after [cell_state]
+set added {}
+set removed {}
+set resized {}
+set moved {}
+dict for {name state} $cells_after {
+  if {![dict exists $cells_before $name]} {
+    lappend added $name
+    continue
+  }
+  set old [dict get $cells_before $name]
+  if {[lindex $old 0] ne [lindex $state 0]} {
+    lappend resized $name
+  } elseif {$old ne $state} {
+    lappend moved $name
+  }
+}
+dict for {name state} $cells_before {
+  if {![dict exists $cells_after $name]} {
+    lappend removed $name
+  }
+}
+
+# Wires of the nets whose pins changed or moved
+set touched_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {![dict exists $nets_before $name] || [lindex [dict get $nets_before $name] 0] ne [net_pins $net]} {
+    lappend touched_nets $net
+  }
+}
+foreach name [concat $added $resized $moved] {
+  foreach iterm [[$block findInst $name] getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      lappend touched_nets $net
+    }
+  }
+}
+set destroyed 0
+foreach net [lsort -unique $touched_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
+  }
+}
+puts "eco: [llength $added] cells added, [llength $removed] removed, [llength $resized] resized,\
+  [llength $moved] moved; wires of $destroyed nets destroyed"
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getITermCount] + [$net getBTermCount] > 1} {
+    incr unrouted
+  }
+}
+
+if {[catch {global_route -end_incremental} message]} {
+  fail "incremental global route failed: $message"
+}
+
+# Detailed route
+# The router can stop with DRT-1231 on a pin that it finds no access to, on a
+# net that the ECO did not touch. That net's wire is destroyed as well and the
+# route is run again.
+set drc_report [file join $reports eco_drc.rpt]
+set access_nets {}
+for {set attempt 1} {1} {incr attempt} {
+  file delete $drc_report
+  if {![catch {detailed_route -output_drc $drc_report} message]} break
+  set pins [regexp -all -inline {Pin (\S+) does not have access point} $message]
+  if {![llength $pins] || $attempt == 3} {
+    fail "detailed route failed: $message"
+  }
+  foreach {match pin} $pins {
+    set slash [string last / $pin]
+    set inst [$block findInst [string range $pin 0 [expr {$slash - 1}]]]
+    set iterm [expr {$inst eq "NULL" ? "NULL" : [$inst findITerm [string range $pin [expr {$slash + 1}] end]]}]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      fail "detailed route failed on pin $pin, which has no net: $message"
+    }
+    set net [$iterm getNet]
+    lappend access_nets [$net getName]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  puts "eco: DRT-1231 on [expr {[llength $pins] / 2}] pins, their nets' wires destroyed, route again"
+}
+set violations [detailed_route_num_drvs]
+set wiring_faults unchecked
+run_hook wiring_check
+check_antennas -report_file [file join $reports eco_antenna.rpt]
+
+# After
+set spef_after [file join $build_dir 7_eco.spef]
+extract_corners $spef_after
+set netlist_after [file join $build_dir 7_eco.v]
+write_verilog $netlist_after
+set after [measure]
+set flat_after [flat_timing after $netlist_after $spef_after]
+set nets_after [net_state]
+set rerouted 0
+dict for {name state} $nets_after {
+  if {![dict exists $nets_before $name] || [lindex [dict get $nets_before $name] 1] != [lindex $state 1]} {
+    incr rerouted
+  }
+}
+set obstructions_kept [expr {[obstruction_state] eq $obstructions_before}]
+
+# Report
+set out [open $change_report w]
+puts $out "$level ECO on 7_route.odb with extracted parasitics, written to 7_eco.odb"
+puts $out ""
+if {[llength $added] + [llength $removed] + [llength $resized] + [llength $moved] == 0} {
+  puts $out "Change: none. No cell was added, removed, resized or moved."
+} else {
+  puts $out "Change: [llength $added] cells added, [llength $removed] removed,\
+    [llength $resized] resized, [llength $moved] moved."
+}
+puts $out "Nets left without wires by the change: $unrouted (destroyed here: $destroyed)"
+puts $out "Nets rerouted for pin access (DRT-1231): [llength [lsort -unique $access_nets]]"
+puts $out "Nets whose routed length changed, new nets included: $rerouted"
+puts $out "Router violations after detailed route: $violations"
+puts $out "Wiring faults: $wiring_faults"
+puts $out "Routing obstructions unchanged: [expr {$obstructions_kept ? "yes" : "no"}]\
+  ([llength $obstructions_before])"
+puts $out "Run time: [expr {[clock seconds] - $started}] s"
+
+puts $out ""
+puts $out "Slack in ps through the bank views, worst and total negative"
+puts $out [format "%-11s %-6s %14s %14s %14s %14s %14s %14s %14s %14s" mode corner \
+  "setup before" "after" "setup TNS bef" "after" "hold before" "after" "hold TNS bef" "after"]
+foreach mode $modes {
+  foreach corner $timed_corners {
+    lassign [dict get $before $mode $corner] setup_wns setup_tns hold_wns hold_tns
+    lassign [dict get $after $mode $corner] setup_wns2 setup_tns2 hold_wns2 hold_tns2
+    puts $out [format "%-11s %-6s %14.1f %14.1f %14.1f %14.1f %14.1f %14.1f %14.1f %14.1f" $mode $corner \
+      $setup_wns $setup_wns2 $setup_tns $setup_tns2 $hold_wns $hold_wns2 $hold_tns $hold_tns2]
+  }
+}
+
+puts $out ""
+puts $out "Slack in ps timed flat through the banks' netlists, worst"
+puts $out [format "%-11s %-6s %14s %14s %14s %14s" mode corner "setup before" "after" "hold before" "after"]
+foreach mode $modes {
+  foreach corner $timed_corners {
+    lassign [dict get $flat_before $mode $corner worst] setup_wns hold_wns
+    lassign [dict get $flat_after $mode $corner worst] setup_wns2 hold_wns2
+    puts $out [format "%-11s %-6s %14.2f %14.2f %14.2f %14.2f" $mode $corner \
+      $setup_wns $setup_wns2 $hold_wns $hold_wns2]
+  }
+}
+
+puts $out ""
+puts $out "Flat margins on the view's checks, in ps (ends within $margin_window ps of failing flat)"
+puts $out [format "%-11s %6s %12s %12s" mode ends "worst setup" "worst hold"]
+foreach mode $modes {
+  set mode_margins [dict get $margins $mode]
+  set worst_setup 0.0
+  set worst_hold 0.0
+  foreach item $mode_margins {
+    set worst_setup [expr {max($worst_setup, [lindex $item 1])}]
+    set worst_hold [expr {max($worst_hold, [lindex $item 2])}]
+  }
+  puts $out [format "%-11s %6d %12.2f %12.2f" $mode [llength $mode_margins] $worst_setup $worst_hold]
+}
+set largest [lrange [lsort -real -decreasing -index 1 [dict get $margins func]] 0 9]
+if {[llength $largest]} {
+  puts $out "Largest setup margins in func"
+  foreach item $largest {
+    puts $out [format "  %-48s %6.2f" [lindex $item 0] [lindex $item 1]]
+  }
+}
+
+puts $out ""
+puts $out "Limit violations (slew, capacitance, fanout)"
+puts $out [format "%-11s %-16s %-16s" mode before after]
+foreach mode $modes {
+  puts $out [format "%-11s %-16s %-16s" $mode [join [dict get $before $mode limits] /] \
+    [join [dict get $after $mode limits] /]]
+}
+foreach {title names} [list "Cells added" $added "Cells removed" $removed] {
+  if {![llength $names]} continue
+  puts $out "\n$title"
+  foreach name [lsort $names] {
+    set state [expr {[dict exists $cells_after $name] ? [dict get $cells_after $name] : [dict get $cells_before $name]}]
+    puts $out [format "  %-48s %s" $name [lindex $state 0]]
+  }
+}
+if {[llength $resized]} {
+  puts $out "\nCells resized"
+  foreach name [lsort $resized] {
+    puts $out [format "  %-48s %s -> %s" $name [lindex [dict get $cells_before $name] 0] \
+      [lindex [dict get $cells_after $name] 0]]
+  }
+}
+if {[llength $moved]} {
+  puts $out "\nCells moved (um)"
+  set dbu [$block getDbUnitsPerMicron]
+  foreach name [lsort $moved] {
+    lassign [dict get $cells_before $name] master x0 y0
+    lassign [dict get $cells_after $name] master x1 y1
+    puts $out [format "  %-48s %.3f" $name [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]]
+  }
+}
+close $out
+set in [open $change_report]
+puts [read $in]
+close $in
+
+# Verdict
+if {$violations > 0} {
+  fail "$violations router violations left, see $drc_report"
+}
+if {$wiring_faults ne "0"} {
+  fail "wiring faults after the route: $wiring_faults"
+}
+if {!$obstructions_kept} {
+  fail "the routing obstructions changed"
+}
+run_hook noise_cures on
+write_db [file join $build_dir 7_eco.odb]
