@@ -578,3 +578,42 @@ All of them came before the 2:1 outline of the plan was settled.
      -
      -
      - ``m1_m2_m6_alignment.rst``
+   * - B18
+     - 2026-12-21
+     - bank
+     - 0.24 um pins, M6 track grid from 0.056 um, ECO stage (eight threads)
+     - final
+     - +23.1
+     - 0
+     - +14.6
+     - 0
+     - 0
+     -
+     -
+     - ``m1_m2_m6_alignment.rst``
+   * - T19
+     - 2026-12-21
+     - top
+     - on B18, ECO stage (eight threads)
+     - final
+     - +41.3
+     - 0
+     - +13.7
+     - 0
+     - 0
+     -
+     -
+     - ``m1_m2_m6_alignment.rst``
+   * - M3
+     - 2026-12-21
+     - both
+     - M6 reservation check on B18 and T19
+     - checks
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``m1_m2_m6_alignment.rst``

@@ -114,6 +114,23 @@ initialize_floorplan \
     -site $kit_site
 source $kit_tracks
 
+# M6 tracks through the pin middle
+# The top places each bank with one of its own M6 tracks through the middle of
+# the bank pins. With a bank track there too, and the same pitch, every bank
+# M6 track falls on a top track in both orientations, the reserved ones
+# included.
+set pin_depth 0.24
+set m6 [[ord::get_db_tech] findLayer M6]
+set m6_grid [$block findTrackGrid $m6]
+set m6_columns [$m6_grid getGridPatternX 0]
+set m6_step [lindex [$m6_grid getGridPatternY 0] 2]
+set m6_origin [expr {round($pin_depth / 2.0 * $dbu) % $m6_step}]
+set m6_count [expr {([[$block getDieArea] yMax] - $m6_origin - [$m6 getWidth] / 2) / $m6_step + 1}]
+odb::dbTrackGrid_destroy $m6_grid
+set m6_grid [odb::dbTrackGrid_create $block $m6]
+$m6_grid addGridPatternX {*}$m6_columns
+$m6_grid addGridPatternY $m6_origin $m6_count $m6_step
+
 # Track grids for snapping
 proc track_grid {layer_name direction} {
     set layer [[ord::get_db_tech] findLayer $layer_name]
@@ -200,12 +217,8 @@ set edge_margin 2.0
 set mid_um [expr {$mid / double($dbu)}]
 set clock_x [expr {[snap_down $mid $m5_grid] / double($dbu)}]
 
-# The pins reach 0.288 um into the die, so that the bank's own wiring can
-# leave each pin by a via inside it (see the M5 band below). The pin's middle
-# then lies on an M6 track, and the top places each bank with a top M6 track
-# through it, so that every M6 track of the bank, the reserved ones included,
-# falls on a top track in both orientations.
-set pin_depth 0.288
+# The pins reach 0.24 um into the die, five M4 tracks, so that the bank's own
+# wiring can leave each pin by a via inside it (see the M5 band below).
 set_pin_length -ver_length $pin_depth
 place_pin -pin_name clk -layer M5 -location [list $clock_x [expr {$pin_depth / 2}]] \
     -pin_size [list 0.024 $pin_depth] -force_to_die_boundary
@@ -272,7 +285,7 @@ place_pins -hor_layers M4 -ver_layers M5 \
 # The top lands on each pin straight along M5, and the abstract turns the bank's
 # M5 wires into obstructions. A wire that leaves a pin on M5, or one beside it,
 # puts such an obstruction at the pin's end, inside the top's end-of-line
-# keep-out. The first 0.448 um of the south edge is therefore kept free of M5
+# keep-out. The first 0.4 um of the south edge is therefore kept free of M5
 # apart from the pins, and the bank leaves its pins by V4 and M3.
 # The blockage is one track wide on every M5 track: the router spaces a wider
 # blockage from the pins as wide metal (0.072 um). On a pin's own track it
