@@ -11,6 +11,12 @@ const
   DRAIN_BUFFER: 2;
   SSN_TOP: 7;
 
+  -- age bounds in cycles, and the saturation value above them
+  REPLAY_BOUND: 3;
+  CHECK_BOUND: 4;
+  STORE_BOUND: 8;
+  AGE_TOP: 9;
+
 type
   ssn_t: 0..SSN_TOP;
   store_id: 1..STORES;
@@ -24,6 +30,7 @@ type
   half_t: 0..1;
   mask_t: 1..3;
   stage_t: 0..7;
+  age_t: 0..AGE_TOP;
   kind_t: enum { NONE, FWD, WAIT, RETRY, FWDCAND };
   load_state: enum { L_READY, L_PIPE, L_WAIT, L_DONE, L_CHK, L_ANS, L_GONE };
   value_t: array [half_t] of ssn_t;
@@ -35,6 +42,7 @@ type
     addr_sent: boolean;
     data_sent: boolean;
     retired: boolean;
+    age: age_t;
   end;
 
   load_rec: record
@@ -45,6 +53,7 @@ type
     value: value_t;
     svw: ssn_t;
     rex: boolean;
+    age: age_t;
     cache: value_t;
     -- pipeline registers, valid while state = L_PIPE
     stage: stage_t;
@@ -111,6 +120,7 @@ type
     issued: boolean;
     answered: boolean;
     rex: boolean;
+    age: age_t;
   end;
 
   bank_check_rec: record
@@ -263,6 +273,62 @@ begin
        & (forall s: store_id do !st[s].live endforall);
 end;
 
+function in_drain_buffer(s: store_id): boolean;
+begin
+  for k: 0..DRAIN_BUFFER-1 do
+    if drain_buf[k].valid then
+      if drain_buf[k].ssn = s then return true; endif;
+    endif;
+  endfor;
+  return false;
+end;
+
+function check_ready(k: 0..CHECK_QUEUE-1): boolean;
+var n: ssn_t;
+begin
+  n := ld[check_queue[k].load].ssn;
+  return check_queue[k].issued | n = 0 | address_pointer >= n;
+end;
+
+procedure count_age(var age: age_t; owed: boolean);
+begin
+  if !owed then
+    undefine age;
+  elsif isundefined(age) then
+    age := 0;
+  elsif age < AGE_TOP then
+    age := age + 1;
+  endif;
+end;
+
+-- An age counts the cycles in which its item waits on the unit alone: everything
+-- the item needs from the core has been taken, and the data cache is not holding
+-- it up. Outside those cycles the age is undefined.
+procedure count_ages();
+begin
+  for k: load_id do
+    if ld[k].state = L_WAIT then
+      count_age(ld[k].age, !st[ld[k].svw].live | st[ld[k].svw].data_sent);
+    else
+      undefine ld[k].age;
+    endif;
+  endfor;
+
+  for k: 0..CHECK_QUEUE-1 do
+    if check_queue[k].valid then
+      count_age(check_queue[k].age, check_ready(k));
+    endif;
+  endfor;
+
+  -- The drain buffer holds both stores, so drn_ready never holds up a store
+  -- before it reaches the buffer.
+  for s: store_id do
+    if st[s].live then
+      count_age(st[s].age, st[s].retired & !in_drain_buffer(s));
+    endif;
+  endfor;
+end;
+
 procedure clear_pipe(l: load_id);
 begin
   undefine ld[l].stage;
@@ -372,8 +438,8 @@ assume "program shape"
 ruleset req: 0..LOADS; sta: boolean; std: 0..STORES; ret: boolean; chk: boolean;
         drain: 0..2; fl: 0..STORES do
   rule "cycle"
-    (fl = STORES | (!flushed & fl >= ret_ssn & (!ret | fl > ret_ssn) & fl < last_ssn))
-    & (drain = 0 | (drain_buf[0].valid & (drain = 1 | req < LOADS)))
+    (drain = 0 | ((drain = 1 | req < LOADS) & drain_buf[0].valid))
+    & (fl = STORES | (!flushed & fl >= ret_ssn & (!ret | fl > ret_ssn) & fl < last_ssn))
     & (std = 0 | (st[std].live & !st[std].data_sent & !(flush_reg_valid & std > flush_reg_ssn)))
     & (req = LOADS | (ld[req].state = L_READY & !(flush_reg_valid & ld[req].ssn > flush_reg_ssn)))
     & (!ret | (ret_ssn < STORES & st[ret_ssn + 1].live & st[ret_ssn + 1].addr_sent
@@ -944,6 +1010,8 @@ ruleset req: 0..LOADS; sta: boolean; std: 0..STORES; ret: boolean; chk: boolean;
     else
       undefine flush_reg_ssn;
     endif;
+
+    count_ages();
   endrule;
 endruleset;
 
@@ -974,3 +1042,20 @@ invariant "no younger store drains before an older load commits"
 
 invariant "drain only retired stores"
   cmt_ssn <= drain_launched & drain_launched <= ret_ssn;
+
+-- progress
+
+invariant "waiting load replayed in time"
+  forall l: load_id do
+    isundefined(ld[l].age) | ld[l].age <= REPLAY_BOUND
+  endforall;
+
+invariant "ready check answered in time"
+  forall k: 0..CHECK_QUEUE-1 do
+    !check_queue[k].valid | isundefined(check_queue[k].age) | check_queue[k].age <= CHECK_BOUND
+  endforall;
+
+invariant "retired store reaches the drain buffer in time"
+  forall s: store_id do
+    !st[s].live | isundefined(st[s].age) | st[s].age <= STORE_BOUND
+  endforall;
