@@ -22,46 +22,29 @@
     "sync": true
   },
   "bench": {
-    "top": "lsq_tb",
+    "top": "lsq_bank_tb",
     "files": [
-      "rtl/lsq_alloc.sv",
-      "rtl/lsq_route.sv",
-      "rtl/lsq_sdq.sv",
-      "rtl/lsq_forward.sv",
-      "rtl/lsq_replay.sv",
-      "rtl/lsq_commit.sv",
-      "rtl/lsq_check.sv",
-      "rtl/lsq_apb.sv",
-      "rtl/lsq_top.sv",
-      "tb/lsq_ref_pkg.sv",
-      "tb/lsq_core_pkg.sv",
-      "tb/lsq_tb.sv"
+      "tb/lsq_bank_ref_pkg.sv",
+      "tb/lsq_bank_tb.sv"
     ],
     "inc": [],
-    "data": [
-      "tests/cases/flush_retire_boundary.txt",
-      "tests/cases/flush_sta_queue_head.txt",
-      "tests/cases/wrap_hold_requests.txt"
-    ],
-    "instance": "dut.u_bank0",
+    "data": [],
     "seconds": 10,
     "plusargs": [
-      "+test=workload",
-      "+test=forward",
-      "+test=replay",
-      "+test=conflict",
-      "+test=check",
-      "+test=flush",
-      "+test=wrap",
-      "+test=core_reset",
-      "+test=apb_reset",
+      "+test=directed",
+      "+test=patterns",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=random +seed=4",
+      "+test=random +seed=5",
+      "+test=random +seed=6",
+      "+test=random +seed=7",
+      "+test=random +seed=8"
     ]
   },
-  "spec": "doc/interface.rst",
-  "model": "tb/lsq_ref_pkg.sv",
+  "spec": "doc/bank_interface.rst",
+  "model": "tb/lsq_bank_ref_pkg.sv",
   "macros": [
     "fakeregfile_128x64",
     "fakeregfile_64x64"

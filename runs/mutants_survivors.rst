@@ -274,3 +274,85 @@ Not covered
 * The flush case does not reach entry 31 of a bank, which the top never uses.
 * The survivors marked as changing no output were argued and simulated
   against scratch copies, not proved.
+
+Bank bench at release
+=====================
+
+At a release only the design's own bench counts for the mutant check, and the
+bank's design bench was the top's testbench with the bank in place as
+``dut.u_bank0``. On its own it caught 24 of the 30 mutants and 16 of the 20
+control mutants, so a release run of the bank would have failed both bars:
+
+.. code-block:: text
+
+   note: all: 80.0% by the design's own bench alone, which is what binds at a release
+   note: control: 80.0% by the design's own bench alone, which is what binds at a release
+
+The two benches have therefore swapped places. The bank's own testbench
+(``lsq_bank_tb``) is now the design's bench, with ten runs: ``test=directed``,
+a new ``test=patterns`` and ``test=random`` with seeds 1 to 8. The top's
+testbench stays as an extra bench with its twelve runs and still names the
+top's RTL among its files. The extra bench has no key for an instance, and
+sign-off found the bank in its four places by itself.
+
+With the swap alone (run tb2/mut_bank_1) the bank bench missed one mutant
+that the top's bench caught, a filter write data bit stuck at 0:
+
+.. code-block:: text
+
+   2,all,caught,"lsq_tb.test=random,seed=3",rtl/lsq_sram_128x64.sv:31: u_filter.write_data[12] stuck at 0 at pin wdata_in of u_filter.u_macro
+
+The random test used SSNs below 2048 only, so bits 11 to 15 of an SSN were
+never 1 in the bank bench. Two changes cover them:
+
+* ``test=patterns`` fills all 32 entries four times, with SSNs from two base
+  values and their complements, in indexes of all four lanes. Each entry is
+  looked up and checked one below, at and one above both window edges, and
+  after the drains each filter lane is checked at and below its SSN. Every
+  SSN bit is therefore both 0 and 1 in every entry and every filter lane.
+* ``test=random`` with seed n starts its SSNs at ``((n-1)*5 mod 32)*2048 + 1``
+  and restarts there at a wrap. Seed 1 keeps its old sequence.
+
+The new test catches mutant 2, and mutant 29 (bit 0 of entry 10's SSN in the
+check window compare) as well, which in the swap run only a random run
+caught. The test takes 1,313 cycles, and the ten runs together simulate in
+1.5 s.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - design bench
+     - all, design bench alone
+     - control, design bench alone
+     - all, both benches
+     - control, both benches
+   * - tb/mut_bank_1 (before)
+     - top
+     - 24 of 30, 80.0%
+     - 16 of 20, 80.0%
+     - 28 of 30, 93.3%
+     - 20 of 20, 100%
+   * - tb2/mut_bank_1 (swap)
+     - bank
+     - 27 of 30, 90.0%
+     - 20 of 20, 100%
+     - 28 of 30, 93.3%
+     - 20 of 20, 100%
+   * - tb2/mut_bank_2 (after)
+     - bank
+     - 28 of 30, 93.3%
+     - 20 of 20, 100%
+     - 28 of 30, 93.3%
+     - 20 of 20, 100%
+
+Both runs after the swap used ``--only design,bench,coverage,mutants`` with
+four threads, and all four checks passed. Sign-off drew the same mutants as
+before, and the survivors are still 1 and 30, argued above. Line and branch
+coverage of the bank are 100% (164 lines, 67 branches) by the bank bench
+alone. In run tb2/mut_bank_2 no mutant needed the top's bench.
+
+The swap run was built from the bank bench before the SSN change, which was
+saved 84 s after its build had started, so its ``report.json`` lists the hash
+of the later file. Run tb2/mut_bank_2 used the files as they stand. Gate-level
+simulation of the new runs was not part of either run.

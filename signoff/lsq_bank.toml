@@ -44,7 +44,7 @@ name = "fakeregfile_128x64"
 lef = "build/kit/fakeregfile_128x64.lef"
 model = ["sim/models/fakeregfile_128x64.v"]
 
-# The bank is tested where it stands, in the top's bench, which also needs the data queue's macro
+# The top's bench, run as an extra bench, also needs the data queue's macro
 [[macro]]
 name = "fakeregfile_64x64"
 lef = "build/kit/fakeregfile_64x64.lef"
@@ -56,9 +56,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 
-# The bank's own bench drives its ports directly, where the top leaves some outputs
-# unread or shows them only behind its own pipelines
+# The top's bench, with the bank in place as dut.u_bank0 to dut.u_bank3
 [[extra_bench]]
-top = "lsq_bank_tb"
-files = ["tb/lsq_bank_ref_pkg.sv", "tb/lsq_bank_tb.sv"]
-plusargs = ["+test=directed", "+test=random +seed=1"]
+top = "lsq_tb"
+files = ["rtl/lsq_alloc.sv", "rtl/lsq_route.sv", "rtl/lsq_sdq.sv", "rtl/lsq_forward.sv",
+         "rtl/lsq_replay.sv", "rtl/lsq_commit.sv", "rtl/lsq_check.sv", "rtl/lsq_apb.sv",
+         "rtl/lsq_top.sv", "tb/lsq_ref_pkg.sv", "tb/lsq_core_pkg.sv", "tb/lsq_tb.sv"]
+plusargs = ["+test=workload", "+test=forward", "+test=replay", "+test=conflict", "+test=check",
+            "+test=flush", "+test=wrap", "+test=core_reset", "+test=apb_reset",
+            "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]

@@ -559,6 +559,78 @@ module lsq_bank_tb;
     step(4);
   endtask
 
+  // Every entry and every filter lane sees a 1 and a 0 in each SSN bit over the four passes,
+  // and each compare is tried one below, at and one above the window edges
+  task automatic test_patterns();
+    logic [15:0] bases [2] = '{16'h2C5B, 16'h9A63};
+
+    for (int pass = 0; pass < 4; pass++) begin
+      logic [36:0] addr [ENTRIES];
+      logic [7:0]  mask [ENTRIES];
+      logic [15:0] ssn [ENTRIES];
+
+      for (int k = 0; k < ENTRIES; k++) begin
+        logic [8:0] index = {7'(pass * ENTRIES + k), 2'(k)};
+        logic [14:0] high = pass[0] ? 15'h2AAA ^ 15'(k) : 15'h5555 ^ 15'(k << 3);
+        ssn[k] = bases[pass / 2] ^ 16'(k * 16'h0841);
+        if (pass[0]) ssn[k] = ~ssn[k];
+        mask[k] = 8'h01 << (k % 8);
+        if (pass[0]) mask[k] = ~mask[k];
+        addr[k] = make_addr(index, 9'(k * 7 + pass * 3), 4'(k + pass), high);
+      end
+
+      // Store k takes entry k
+      for (int k = 0; k < ENTRIES; k++) begin
+        set_store(addr[k], mask[k], ssn[k]);
+        step();
+      end
+
+      for (int k = 0; k < ENTRIES; k++) begin
+        set_lookup(k % 2, addr[k], mask[k], ssn[k]);
+        want_kind(k % 2, KIND_FWDCAND, "entry pattern, load at the store's SSN");
+        set_lookup(1 - k % 2, addr[k], mask[k], ssn[k] - 16'd1);
+        want_kind(1 - k % 2, KIND_NONE, "entry pattern, load older than the store");
+        step();
+      end
+
+      for (int k = 0; k < ENTRIES; k++) begin
+        set_check(addr[k], ssn[k], ssn[k] - 16'd1);
+        want_rex(1'b1, "entry pattern at the top of the window");
+        step();
+        set_check(addr[k], ssn[k], ssn[k]);
+        want_rex(1'b0, "entry pattern at svw");
+        step();
+        set_check(addr[k], ssn[k] - 16'd1, 16'd0);
+        want_rex(1'b0, "entry pattern above ssn");
+        step();
+        set_check(addr[k], ssn[k], 16'd0);
+        want_rex(1'b1, "entry pattern inside the window");
+        step();
+      end
+
+      for (int k = 0; k < ENTRIES; k++) begin
+        set_drain(ssn[k]);
+        step();
+      end
+      step(3);
+
+      // The entries are free now, so only the filter answers
+      for (int k = 0; k < ENTRIES; k++) begin
+        set_check(addr[k], 16'hFFFF, ssn[k] - 16'd1);
+        want_rex(1'b1, "filter pattern above svw");
+        step();
+        set_check(addr[k], 16'hFFFF, ssn[k]);
+        want_rex(1'b0, "filter pattern at svw");
+        step();
+      end
+      step(3);
+    end
+
+    if (model.count_drains != 4 * ENTRIES || model.count_entry_hit < 8 * ENTRIES ||
+        model.count_filter_hit < 4 * ENTRIES || model.count_kind[KIND_FWDCAND] < 4 * ENTRIES)
+      fail("pattern test did not reach every case");
+  endtask
+
   task automatic test_directed();
     directed_lookups();
     directed_room();
@@ -597,9 +669,11 @@ module lsq_bank_tb;
     return pool[$urandom_range(pool.size() - 1)];
   endfunction
 
+  // Seeds above 1 start their SSNs in other blocks of 2048, so the upper SSN bits are exercised too
   task automatic test_random(int length);
-    logic [15:0] next_ssn = 1;
-    logic [15:0] drained = 0;
+    logic [15:0] first_ssn = 16'(((seed - 1) * 5 % 32) * 2048 + 1);
+    logic [15:0] next_ssn = first_ssn;
+    logic [15:0] drained = first_ssn - 16'd1;
     int reset_at = length / 2 + $urandom_range(length / 4);
 
     make_pool();
@@ -607,8 +681,8 @@ module lsq_bank_tb;
       int live = model.live_count();
       logic [15:0] draining = 0;
 
-      // Restart the SSNs well before they reach 2048, as a wrap does
-      if (next_ssn > 1900) begin
+      // Restart the SSNs well before 2048 of them are used, as a wrap does
+      if (next_ssn > first_ssn + 16'd1900) begin
         while (model.live_count() > 0) begin
           set_drain(model.records[model.live_ids[0]].ssn);
           if (model.is_draining(drive.dr_ssn)) drive.dr_valid = 1'b0;
@@ -616,8 +690,8 @@ module lsq_bank_tb;
         end
         step(2);
         clear_all_rows();
-        next_ssn = 1;
-        drained = 0;
+        next_ssn = first_ssn;
+        drained = first_ssn - 16'd1;
         continue;
       end
 
@@ -626,8 +700,8 @@ module lsq_bank_tb;
         set_lookup(1, random_addr(), random_mask(), next_ssn);
         reset_bank(2 + $urandom_range(3));
         clear_all_rows();
-        next_ssn = 1;
-        drained = 0;
+        next_ssn = first_ssn;
+        drained = first_ssn - 16'd1;
         continue;
       end
 
@@ -639,7 +713,7 @@ module lsq_bank_tb;
       for (int lane = 0; lane < 2; lane++) begin
         if ($urandom_range(99) < 60) begin
           int back = $urandom_range(6);
-          logic [15:0] ssn = (next_ssn > back) ? next_ssn - 16'(back) : 16'd1;
+          logic [15:0] ssn = (next_ssn > first_ssn + 16'(back)) ? next_ssn - 16'(back) : first_ssn;
           set_lookup(lane, random_addr(), random_mask(), ssn);
         end
       end
@@ -701,6 +775,7 @@ module lsq_bank_tb;
 
     case (test_name)
       "directed": test_directed();
+      "patterns": test_patterns();
       "random":   test_random(6000);
       default:    fail($sformatf("unknown test %s", test_name));
     endcase
