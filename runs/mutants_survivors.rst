@@ -142,7 +142,7 @@ shift check runs the chains.
 A scratch simulation put three register files side by side, with the gates as
 designed, SE tied to 0 and SE tied to 1, and drove random enables, rows, data
 and masks for 200,000 cycles with ``scan_en`` high in a quarter of them. The
-read data never differed, in Verilator and in Poppy:
+read data never differed, in Verilator and in the project simulator:
 
 .. code-block:: text
 
@@ -265,7 +265,7 @@ ones argued above, so its figures do not move.
 
 The new cases lengthen ``test=replay`` from 3,842 to 5,875 cycles (0.41 s to
 0.55 s in Verilator) and ``test=flush`` from 6,331 to 10,233 cycles (0.31 s
-to 0.51 s). Both runs also pass in Poppy.
+to 0.51 s). Both runs also pass in the project simulator.
 
 Not covered
 ===========
