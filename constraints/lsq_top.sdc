@@ -41,9 +41,10 @@ set_timing_derate -early -net_delay 0.95
 set_timing_derate -late -cell_delay $late_cell
 set_timing_derate -late -net_delay 1.05
 
-# The store data queue's register files have a typical view only, so their delays
-# take a further 10% each way on top of the cell derate.
-set register_files [get_lib_cells */fakeregfile_64x64]
+# The register files have a typical view only, so their delays take a further
+# 10% each way on top of the cell derate. The banks' own count only where the
+# top is timed flat through the bank netlists, as their constraints derate them.
+set register_files [get_lib_cells {*/fakeregfile_64x64 */fakeregfile_128x64}]
 set_timing_derate -early -cell_delay [expr {0.95 * 0.90}] $register_files
 set_timing_derate -late -cell_delay [expr {$late_cell * 1.10}] $register_files
 

@@ -49,8 +49,14 @@ if {[info exists ::env(ABSTRACT_CORNER)]} {
     # arcs with its own OCV and aging, which would otherwise count twice.
     unset_timing_derate
 
+    # The extraction reaches the timer only once its SPEF is read back: left in
+    # the database, the view was written without wires, and its clock latency
+    # was 125 ps where the routed bank has 174 ps at SS.
     if {$routed} {
         extract_parasitics -ext_model_file $kit_extraction_rules
+        set spef [file join $abstract_dir lsq_bank_$corner.spef]
+        write_spef $spef
+        read_spef $spef
     } else {
         estimate_parasitics -placement
     }
