@@ -78,7 +78,8 @@ $(eval $(call synth_stage,lsq_bank,$(RTL_BANK)))
 $(eval $(call synth_stage,lsq_top,$(RTL_TOP)))
 
 # layout stages; the top also reads the bank's abstract
-# The top is placed and routed against the routed bank's abstract.
+# The top is placed and routed against the routed bank's abstract, and every top
+# stage times the banks through its views, so they are inputs to each.
 BANK_ABSTRACT_SOURCE ?= 8_final.odb
 BANK_VIEWS := $(B)/lsq_bank/abstract/lsq_bank.lef $(B)/lsq_bank/abstract/lsq_bank_SS.lib $(B)/lsq_bank/abstract/lsq_bank_FF.lib $(B)/lsq_bank/abstract/lsq_bank_TT.lib
 
@@ -93,18 +94,25 @@ $(eval $(call pnr_stage,lsq_bank,final,8_final.odb,flow/lsq_bank/final.tcl,$(B)/
 $(eval $(call pnr_stage,lsq_bank,abstract,abstract/lsq_bank.lef,flow/lsq_bank/abstract.tcl,$(B)/lsq_bank/$(BANK_ABSTRACT_SOURCE)))
 
 $(eval $(call pnr_stage,lsq_top,floorplan,2_floorplan.odb,flow/lsq_top/floorplan.tcl,$(B)/lsq_top/1_synth.v $(SDC_lsq_top) $(BANK_VIEWS) flow/common/scan_swap.tcl))
-$(eval $(call pnr_stage,lsq_top,pdn,3_pdn.odb,flow/lsq_top/pdn.tcl,$(B)/lsq_top/2_floorplan.odb))
-$(eval $(call pnr_stage,lsq_top,gplace,4_gplace.odb,flow/lsq_top/gplace.tcl,$(B)/lsq_top/3_pdn.odb flow/common/scan_stitch.tcl))
-$(eval $(call pnr_stage,lsq_top,place,5_place.odb,flow/lsq_top/place.tcl,$(B)/lsq_top/4_gplace.odb))
-$(eval $(call pnr_stage,lsq_top,cts,6_cts.odb,flow/lsq_top/cts.tcl,$(B)/lsq_top/5_place.odb))
-$(eval $(call pnr_stage,lsq_top,route,7_route.odb,flow/lsq_top/route.tcl,$(B)/lsq_top/6_cts.odb))
-$(eval $(call pnr_stage,lsq_top,eco,7_eco.odb,flow/lsq_top/eco.tcl,$(B)/lsq_top/7_route.odb $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl)))
-$(eval $(call pnr_stage,lsq_top,final,8_final.odb,flow/lsq_top/final.tcl,$(B)/lsq_top/7_eco.odb $(B)/lsq_bank/8_final.odb flow/common/gds_merge.py))
+$(eval $(call pnr_stage,lsq_top,pdn,3_pdn.odb,flow/lsq_top/pdn.tcl,$(B)/lsq_top/2_floorplan.odb $(BANK_VIEWS)))
+$(eval $(call pnr_stage,lsq_top,gplace,4_gplace.odb,flow/lsq_top/gplace.tcl,$(B)/lsq_top/3_pdn.odb flow/common/scan_stitch.tcl $(BANK_VIEWS)))
+$(eval $(call pnr_stage,lsq_top,place,5_place.odb,flow/lsq_top/place.tcl,$(B)/lsq_top/4_gplace.odb $(BANK_VIEWS)))
+$(eval $(call pnr_stage,lsq_top,cts,6_cts.odb,flow/lsq_top/cts.tcl,$(B)/lsq_top/5_place.odb $(BANK_VIEWS)))
+$(eval $(call pnr_stage,lsq_top,route,7_route.odb,flow/lsq_top/route.tcl,$(B)/lsq_top/6_cts.odb $(BANK_VIEWS)))
+$(eval $(call pnr_stage,lsq_top,eco,7_eco.odb,flow/lsq_top/eco.tcl,$(B)/lsq_top/7_route.odb $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
+$(eval $(call pnr_stage,lsq_top,final,8_final.odb,flow/lsq_top/final.tcl,$(B)/lsq_top/7_eco.odb $(B)/lsq_bank/8_final.odb flow/common/gds_merge.py $(BANK_VIEWS)))
 
-# the abstract's timing views are written by the same stage as the LEF
-# and the bank's GDS by the final stage
+# The top's abstract is taken from the routed top with its extracted parasitics.
+TOP_VIEW_NAMES := SS_func SS_func_fresh FF_func TT_func
+TOP_VIEWS := $(B)/lsq_top/abstract/lsq_top.lef $(foreach view,$(TOP_VIEW_NAMES),$(B)/lsq_top/abstract/lsq_top_$(view).lib)
+$(eval $(call pnr_stage,lsq_top,abstract,abstract/lsq_top.lef,flow/lsq_top/abstract.tcl,$(B)/lsq_top/8_final.odb $(B)/lsq_top/8_final.spef $(SDC_lsq_top) $(BANK_VIEWS)))
+
+# the abstracts' timing views are written by the same stage as the LEF,
+# and the GDS, DEF, netlists and parasitics by the final stage
 $(B)/lsq_bank/8_final.gds: $(B)/lsq_bank/8_final.odb
 $(filter-out %.lef,$(BANK_VIEWS)): $(B)/lsq_bank/abstract/lsq_bank.lef
+$(filter-out %.lef,$(TOP_VIEWS)): $(B)/lsq_top/abstract/lsq_top.lef
+$(foreach level,$(LEVELS),$(eval $(addprefix $(B)/$(level)/,8_final.def 8_final.gds 8_final.v 8_final_pg.v 8_final.spef): $(B)/$(level)/8_final.odb))
 
 synth: synth-lsq_bank synth-lsq_top
 floorplan: floorplan-lsq_bank floorplan-lsq_top
@@ -115,6 +123,7 @@ cts: cts-lsq_bank cts-lsq_top
 route: route-lsq_bank route-lsq_top
 eco: eco-lsq_bank eco-lsq_top
 final: final-lsq_bank final-lsq_top
+abstract: abstract-lsq_bank abstract-lsq_top
 
 # ---------------------------------------------------------------- protocol models
 model:
@@ -165,15 +174,142 @@ signoff: final abstract-lsq_bank
 	exit $$status
 
 # ---------------------------------------------------------------- hand-off views
-# The views chip integration takes, gathered under build/handoff/: each level's GDS,
-# netlist, parasitics and SDC, and the bank's abstract (LEF and Liberty per corner).
+# The views chip integration takes, gathered under build/handoff/ with a folder for
+# each level, the technology setup in kit/ and the reports in reports/. README.rst
+# lists every file with its level, corner and mode, and the commit it was built from.
 HANDOFF := $(B)/handoff
-handoff: final abstract-lsq_bank
-	mkdir -p $(HANDOFF)
+HANDOFF_MODES := func func_fresh shift
+REPORTS := $(HANDOFF)/reports
+REPORT_WORK := $(B)/reports
+REPORT_JOBS ?= 3
+
+# Constraints by mode
+# The constraint files need the sign-off helpers for their port budgets, so each
+# mode is resolved against the level's final netlist and written as plain SDC.
+# $(call mode_sdc,LEVEL,MODE,BLOCK_VIEWS,BLOCK_VIEW_PATTERN)
+define mode_sdc
+$(B)/$1/sdc/$1_$2.sdc: $(B)/$1/8_final.v $(B)/$1/8_final.spef $(SDC_$1) scripts/write_mode_sdc.tcl $(KIT)/kit.done $3
+	mkdir -p $(B)/$1/sdc
+	SDC_MODE=$2 SDC_TOP=$1 SDC_KIT=$(KIT)/kit.tcl SDC_NETLIST=$(B)/$1/8_final.v SDC_SPEF=$(B)/$1/8_final.spef \
+	  SDC_SOURCE=$(SDC_$1) SDC_BLOCK_VIEWS=$4 SDC_OUT=$$@ \
+	  $(STA) -no_splash -exit scripts/write_mode_sdc.tcl >$(B)/$1/sdc/$1_$2.log 2>&1 \
+	  && grep -q '^SDC DONE' $(B)/$1/sdc/$1_$2.log || { tail -n 20 $(B)/$1/sdc/$1_$2.log; exit 1; }
+endef
+
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_sdc,lsq_bank,$(mode),,)))
+$(foreach mode,$(HANDOFF_MODES),$(eval $(call mode_sdc,lsq_top,$(mode),$(BANK_VIEWS),$(B)/lsq_bank/abstract/lsq_bank_CORNER.lib)))
+MODE_SDC := $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(B)/$(level)/sdc/$(level)_$(mode).sdc))
+
+# Reports on the final layouts
+# Each fails when an input is missing or cannot be read. Misses are listed, not
+# failed on, since the checks judge them.
+FINAL_TIMING_INPUTS = $(B)/$1/8_final.v $(B)/$1/8_final.spef
+
+reports: $(REPORTS)/timing.txt $(REPORTS)/transition.txt $(REPORTS)/clock_layers.txt
+
+$(REPORTS)/timing.txt: $(call FINAL_TIMING_INPUTS,lsq_top) $(call FINAL_TIMING_INPUTS,lsq_bank) $(SDC_lsq_top) \
+  $(KIT)/kit.done scripts/flat_timing.tcl scripts/report_timing.py scripts/check_flat_timing.py scripts/checklib.py
+	mkdir -p $(REPORTS)
+	$(PYTHON) scripts/report_timing.py --kit $(KIT)/kit.tcl --sta "$(STA)" --sdc $(SDC_lsq_top) \
+	  --top lsq_top --top-netlist $(B)/lsq_top/8_final.v --top-spef $(B)/lsq_top/8_final.spef \
+	  --block lsq_bank --block-netlist $(B)/lsq_bank/8_final.v --block-spef $(B)/lsq_bank/8_final.spef \
+	  --modes func,func_fresh,shift --corners SS,FF --jobs $(REPORT_JOBS) --work $(REPORT_WORK)/timing \
+	  --out $@ --name timing
+
+$(REPORTS)/transition.txt: $(call FINAL_TIMING_INPUTS,lsq_top) $(call FINAL_TIMING_INPUTS,lsq_bank) $(SDC_lsq_top) \
+  $(SDC_lsq_bank) $(BANK_VIEWS) $(KIT)/kit.done scripts/transition.tcl scripts/report_transition.py scripts/checklib.py
+	mkdir -p $(REPORTS)
+	$(PYTHON) scripts/report_transition.py --kit $(KIT)/kit.tcl --sta "$(STA)" --corners SS,FF,TT \
+	  --level lsq_bank $(call FINAL_TIMING_INPUTS,lsq_bank) $(SDC_lsq_bank) \
+	  --level lsq_top $(call FINAL_TIMING_INPUTS,lsq_top) $(SDC_lsq_top) $(B)/lsq_bank/abstract/lsq_bank_CORNER.lib \
+	  --jobs $(REPORT_JOBS) --work $(REPORT_WORK)/transition --out $@ --name transition
+
+$(REPORTS)/clock_layers.txt: $(B)/lsq_bank/8_final.def $(B)/lsq_top/8_final.def \
+  scripts/report_clock_layers.py scripts/check_clock_layers.py scripts/checklib.py
+	mkdir -p $(REPORTS)
+	$(PYTHON) scripts/report_clock_layers.py --level $(B)/lsq_bank/8_final.def M5-M6 \
+	  --level $(B)/lsq_top/8_final.def M5-M7 --out $@ --name clock_layers
+
+# Hand-off
+# The manifest is written from the list below, and the target fails on a listed
+# file that is missing or empty and on a file in the hand-off that is not listed.
+HANDOFF_KIT := flow/technology.tcl $(KIT)/kit.tcl $(KIT)/rc.tcl $(KIT)/fakeregfile_128x64.lef $(KIT)/fakeregfile_64x64.lef
+
+handoff: final abstract reports $(MODE_SDC)
+	rm -rf $(addprefix $(HANDOFF)/,$(LEVELS) kit README.rst)
+	mkdir -p $(addprefix $(HANDOFF)/,$(LEVELS) kit)
 	for level in $(LEVELS); do \
-	  for kind in gds v spef sdc; do \
-	    cp $(B)/$$level/8_final.$$kind $(HANDOFF)/$$level.$$kind; \
+	  for kind in gds odb def v spef; do \
+	    cp $(B)/$$level/8_final.$$kind $(HANDOFF)/$$level/$$level.$$kind; \
 	  done; \
+	  cp $(B)/$$level/8_final_pg.v $(HANDOFF)/$$level/$${level}_pg.v; \
 	done
-	cp $(B)/lsq_bank/abstract/lsq_bank.lef $(B)/lsq_bank/abstract/lsq_bank_*.lib $(HANDOFF)/
-.PHONY: handoff
+	cp $(BANK_VIEWS) $(filter $(B)/lsq_bank/%,$(MODE_SDC)) $(HANDOFF)/lsq_bank/
+	cp $(TOP_VIEWS) $(filter $(B)/lsq_top/%,$(MODE_SDC)) $(HANDOFF)/lsq_top/
+	cp $(HANDOFF_KIT) $(HANDOFF)/kit/
+	manifest=$(HANDOFF)/README.rst; listed=""; \
+	row() { \
+	  test -s "$(HANDOFF)/$$1" || { echo "handoff: $$1 is missing or empty"; exit 1; }; \
+	  listed="$$listed $$1"; \
+	  printf '   "%s", "%s", "%s", "%s", "%s"\n' "$$@" >> $$manifest.rows; \
+	}; \
+	rm -f $$manifest.rows; \
+	for level in $(LEVELS); do \
+	  if [ $$level = lsq_top ]; then merged=" with the four banks merged"; banks=" with the banks as lsq_bank instances"; \
+	  else merged=""; banks=""; fi; \
+	  row $$level/$$level.gds $$level all all "layout$$merged; the register files are empty cells"; \
+	  row $$level/$$level.lef $$level all all "LEF abstract"; \
+	  row $$level/$$level.v $$level all all "gate-level netlist$$banks"; \
+	  row $$level/$${level}_pg.v $$level all all "gate-level netlist with supply pins"; \
+	  row $$level/$$level.spef $$level all all "extracted parasitics; one extraction serves every corner"; \
+	  row $$level/$$level.odb $$level all all "routed database (8_final.odb)"; \
+	  row $$level/$$level.def $$level all all "routed DEF (8_final.def)"; \
+	  for mode in $(HANDOFF_MODES); do \
+	    row $$level/$${level}_$$mode.sdc $$level all $$mode "constraints resolved against the final netlist"; \
+	  done; \
+	done; \
+	for corner in SS FF TT; do \
+	  row lsq_bank/lsq_bank_$$corner.lib lsq_bank $$corner "none" "timing model of cell delays only: no derates and no wire parasitics"; \
+	done; \
+	for view in $(TOP_VIEW_NAMES); do \
+	  corner=$${view%%_*}; mode=$${view#*_}; \
+	  if [ $$mode = func_fresh ]; then holds="no aging"; else holds="late cell delays aged 4%"; fi; \
+	  row lsq_top/lsq_top_$$view.lib lsq_top $$corner $$mode "timing model with extracted wires; $$holds; register files 10% each way; no OCV"; \
+	done; \
+	row kit/technology.tcl both all all "technology setup script"; \
+	row kit/kit.tcl both all all "technology setup as built; paths are those of the build machine"; \
+	row kit/rc.tcl both all all "wire values for estimates"; \
+	row kit/fakeregfile_128x64.lef both all all "register file LEF with its M4 supply bars pulled back; every stage used it"; \
+	row kit/fakeregfile_64x64.lef both all all "register file LEF with its M4 supply bars pulled back; every stage used it"; \
+	row reports/timing.txt both "SS FF" "func func_fresh shift" "worst setup and hold paths timed flat through the banks"; \
+	row reports/transition.txt both "SS FF TT" func "worst data and clock slews against 70 and 40 ps"; \
+	row reports/clock_layers.txt both all all "clock nets above the leaf buffers by layer with their pin-access wires"; \
+	for file in $$(cd $(HANDOFF) && find . -type f ! -name 'README.rst*' | sed 's|^\./||' | sort); do \
+	  case " $$listed " in *" $$file "*) ;; *) echo "handoff: $$file is not in the manifest"; exit 1;; esac; \
+	done; \
+	commit=$$(git rev-parse HEAD); \
+	changes=$$(git status --porcelain); \
+	{ \
+	  echo "Lavatera-LSQ hand-off"; \
+	  echo "====================="; \
+	  echo; \
+	  echo "These files were gathered by \`\`make handoff\`\` from commit $$commit."; \
+	  if [ -z "$$changes" ]; then \
+	    echo "The work tree was clean."; \
+	  else \
+	    echo "The work tree differed from that commit in $$(echo "$$changes" | wc -l) paths:"; \
+	    echo; echo "::"; echo; echo "$$changes" | sed 's/^/   /'; \
+	  fi; \
+	  echo; \
+	  echo "Each level has a folder of its own. The kit folder holds the technology setup that"; \
+	  echo "both levels were built with, and the reports folder the reports on the final layouts."; \
+	  echo "Times are in ps and loads in fF."; \
+	  echo; \
+	  echo ".. csv-table::"; \
+	  echo '   :header: "file", "level", "corner", "mode", "contents"'; \
+	  echo; \
+	  cat $$manifest.rows; \
+	} > $$manifest; \
+	echo "handoff: $$manifest lists $$(wc -l < $$manifest.rows) files"; \
+	rm $$manifest.rows
+.PHONY: handoff reports
