@@ -166,10 +166,11 @@ floorplan-check: gplace-lsq_bank
 # Every level from the checkout to GDS, then the sign-off command on the bank and
 # the top (one at a time: a whole run can take most of the machine's memory), then
 # the project's own checks. A failing level does not stop the others.
+# SIGNOFF_FLAGS passes --record or --release to both runs.
 signoff: final abstract-lsq_bank
 	status=0; \
-	signoff run signoff/lsq_bank.toml -j $(THREADS) || status=1; \
-	signoff run signoff/lsq_top.toml -j $(THREADS) || status=1; \
+	signoff run signoff/lsq_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	signoff run signoff/lsq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) checks || status=1; \
 	exit $$status
 
