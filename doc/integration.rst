@@ -2,56 +2,284 @@
 Lavatera-LSQ integration
 =========================
 
-Lavatera-LSQ is one hard macro, ``lsq_top``, of about 296 x 148 um on ASAP7,
-with four bank partitions and the store data queue inside. It sits in each of
-the twelve vector engines of the processor, between the access unit (north
-edge), the execute unit (south), the data cache (west) and the commit unit
-with the APB bus (east). This document gives what chip integration needs to
-place, connect, time and power it. The behaviour at the ports is specified in
-"Lavatera-LSQ interface", and the design with its budgets in "Lavatera-LSQ
+Lavatera-LSQ is one hard macro, ``lsq_top``, of 295.92 x 147.96 um on ASAP7,
+with four bank partitions (``lsq_bank``) and the store data queue inside. It
+sits in each of the twelve vector engines of the processor, between the access
+unit (north edge), the execute unit (south), the data cache (west) and the
+commit unit with the APB bus (east). The behaviour at the ports is specified
+in "Lavatera-LSQ interface", and the design with its budgets in "Lavatera-LSQ
 plan".
 
-Hand-off views
-==============
+Placement and pins
+==================
 
-The repository's Makefile builds every view from a clean checkout.
+The macro's north edge faces the access unit, and the pin sides below assume
+that orientation. The outline is 2:1 (2.0000 in run C2), and the
+specification's die-area goal holds it within about 1% of its size. The chip may route nothing over the macro on M1
+to M7, and M8 and M9 over it carry the macro's own power mesh. Nothing above
+M9 is used.
 
-==========  ==================================================================
-view        contents
-==========  ==================================================================
-GDS         ``lsq_top`` with the four banks and all SRAMs merged
-LEF         abstract of ``lsq_top``: outline, signal pins on their edges,
-            VDD and VSS on M8 and M9, routing obstructions up to M7
-Liberty     timing model of ``lsq_top`` for ``func``, ``func_fresh`` and
-            ``shift`` at SS, FF and TT
-netlist     Verilog netlist after scan stitching and the last ECO, with
-            ``lsq_bank`` as four instances
-SPEF        extracted parasitics of the top and of the bank, at each corner
-SDC         the constraints of ``lsq_top`` for each mode
-==========  ==================================================================
+=======  =============================================  ====  ======
+edge     interfaces                                     pins  layers
+=======  =============================================  ====  ======
+north    dispatch, loads, store addresses, ``clk``,      391  M7
+         ``rst_n``, ``scan_en``, ``scan_in``,
+         ``scan_out``
+south    store data                                       89  M7
+west     load results, replay, drain                     453  M4, M6
+east     commit, checks, answers, APB with               382  M4, M6
+         ``apb_pclk`` and ``apb_presetn``
+=======  =============================================  ====  ======
 
-Nothing above M9 is used, and M8 and M9 carry power only. Over the macro the
-chip may route nothing on M1 to M7.
+``clk`` is at the middle of the north edge. The 52 reset and scan pins sit
+beside it, over the channel between the north banks and up to 2 um over the
+banks on either side. West and east pins lie in the band of the spine between
+the two bank rows.
 
-Clocks and resets
-=================
+Inside, the banks stand in the four corners with 2 um halos, the north banks
+in R0 with their pins facing south and the south banks in MX with their pins
+facing north, onto the spine. The channel between the banks of a row is
+10.07 um wide (run C2). Each bank leaves a third of its M6 tracks to the top,
+open in its abstract (254 of 734, run C2). The bank's M6 track grid starts at
+0.056 um, so a bank track runs through the middle of its 0.24 um pins, and the
+top places each bank with a top M6 track through the middle of the pins. Since both grids have the
+same pitch, every M6 track of the bank, the reserved ones included, then falls
+on a top track in R0 and MX alike. The M6 reservation check on the placed top
+measures this. The top crosses the banks on M7 today.
 
-``clk`` is the core clock, 1.176 ns (850 MHz), and enters at the middle of the
-north edge. Its tree inside the macro has an insertion delay of at most 595 ps
-and a skew of at most 100 ps, banks included, and the chip's tree should
-balance the macro's clock pin against that insertion. ``apb_pclk`` is 10 ns
-and asynchronous to ``clk``. Every crossing between the two is synchronized
-inside. No port uses a divided clock.
-
-``rst_n`` and ``apb_presetn`` are asynchronous and active low, and each is
-synchronized inside its own domain, so either can be asserted and released at
-any time and in any order. Each must be held low for at least four cycles of
-its running clock. After ``rst_n`` the macro clears its tables and holds
-``lsq_ready`` low for about 130 cycles. An APB reset alone leaves the core
-running. The interface document states what each reset does at the ports.
-
-Modes
+Power
 =====
+
+The macro has one supply, VDD, and ground, VSS. It expects the chip's bumps
+on a 40 um grid for each rail, the VSS grid offset by 20 um in both axes, each
+with a 16 um pad over the macro's M9 straps of the same rail. The macro's grid
+is drawn for the bump grid centred on the block:
+
+=====  ==========================================  ==================
+rail   pad centres in the macro (um)               pads
+=====  ==========================================  ==================
+VDD    x = 17.96 + 40i, y = 13.98 + 40j            28 (7 x 4)
+VSS    x = 37.96 + 40i, y = 33.98 + 40j            21 (7 x 3)
+=====  ==========================================  ==================
+
+Sign-off feeds each pad at 16 points, four on each M9 strap under it (448 VDD
+and 336 VSS points in run F6). The straps are these:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 14 12 64
+
+   * - layer
+     - direction
+     - width
+     - placement
+   * - M9
+     - vertical
+     - 1.6 um
+     - four under each pad column, 4 um apart
+   * - M8
+     - horizontal
+     - 1.6 um
+     - over the whole die, a strap of each rail every 8 um
+   * - M7
+     - vertical
+     - 0.544 um
+     - over the whole die, a stripe of each rail every 5.4 um, with a via
+       array onto each bank M6 strap it crosses
+   * - M6
+     - horizontal
+     - 0.288 um
+     - in the spine at 5.4 um pitch, kept 2 um from the banks; in a bank,
+       the bank's supply pins
+   * - M5
+     - vertical
+     - 0.12 um
+     - in the spine at 5.4 um pitch, and 0.504 um straps at 2.16 um pitch
+       across each data queue SRAM
+
+The specification allows a static drop of 2% per rail from the bumps, with
+3 mW added to each of the 16 SRAMs. The levels' drops add, so the limit is
+shared as 1.7% for the top and 0.3% for each bank, the bank's share set from
+its measured 0.244%.
+
+=============================  ==============  =====
+figure                         value           run
+=============================  ==============  =====
+bank drop, VDD                 0.244%          F4
+top drop, VDD                  1.645%          F6
+top drop, VSS                  within 1.5%     F6
+sum of both levels, VDD        1.889%          C1
+sum of both levels, VSS        1.480%          C1
+power on the workload, a bank  18.36 mW        F4
+power on the workload, macro   114.8 mW        F6
+=============================  ==============  =====
+
+The worst VDD point of the top is in ``u_bank0``, where sign-off feeds the
+bank's power in near its middle, 18 um from the nearest VDD bump (run F5). Run
+F6 judged the top against the earlier share of 1.5%, and no sign-off run has
+used the shares of 1.7% and 0.3% yet. Power is at TT with the activity of the
+testbench's sustained workload.
+
+Clocks
+======
+
+``clk`` is the core clock, 1.176 ns (850 MHz), and enters on M7 at the middle
+of the north edge. ``apb_pclk`` is 10 ns, enters on the east edge and is
+asynchronous to ``clk``. Every crossing between the two is synchronized
+inside, and no port uses a divided clock.
+
+The figures below are from flat timing through the routed banks, in ``func``
+at SS with the derates:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 18 10 10
+
+   * - figure
+     - value
+     - limit
+     - run
+   * - insertion delay, at the latest sink (a bank filter's read clock)
+     - 399.4 ps
+     - 595 ps
+     - C2
+   * - earliest sink (a data queue SRAM's read clock)
+     - 336.6 ps
+     -
+     - C2
+   * - skew through the hierarchy
+     - 62.8 ps
+     - 100 ps
+     - C2
+   * - earliest arrival with the early derate
+     - 273.4 ps
+     -
+     - C2
+   * - bank clock pin to the bank's registers
+     - 205 to 226 ps
+     -
+     - T17
+   * - clock slew at every corner
+     - within the limit
+     - 40 ps
+     - F4, F6
+
+The chip's tree should balance the macro's ``clk`` pin against the 399.4 ps
+insertion. Port budgets count from the mean clock arrival at the macro's
+registers.
+
+Resets
+======
+
+``rst_n`` and ``apb_presetn`` are asynchronous and active low. Each is
+asserted asynchronously and released through a two-flop synchronizer of its
+own domain, so either can be asserted and released at any time and in any
+order. The three synchronizers (core logic, ready outputs, APB) stay out of
+the scan chains.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 12 72
+
+   * - reset
+     - domain
+     - behaviour
+   * - ``rst_n``
+     - ``clk``
+     - Must be low for at least four cycles of a running ``clk``.
+       ``lsq_ready``, ``sta_ready``, ``disp_ready`` and ``chk_credit`` fall
+       as soon as ``rst_n`` falls, and every other output takes its reset
+       value at the first ``clk`` edge with ``rst_n`` low. Work taken before
+       the reset gets no answer. The banks get the synchronized reset and use
+       it synchronously. After the release the tables are cleared in 128
+       cycles, and ``lsq_ready`` rises at most 140 cycles after the first edge
+       with ``rst_n`` high. Meanwhile APB accesses to ``ID`` complete as
+       usual, and the rest complete with ``apb_pslverr``.
+   * - ``apb_presetn``
+     - ``apb_pclk``
+     - Must be low for at least four ``apb_pclk`` cycles. Only the APB
+       interface is reset, with ``apb_pready`` low until it is out of reset.
+       The core keeps running with its settings and counters.
+
+An APB access that overlaps an edge of ``rst_n``, or starts within three
+``apb_pclk`` cycles after one, may complete either way, but it always
+completes. Neither reset has a port budget. The SDC bounds each to its
+synchronizer's clear pins with a maximum delay of 1,176 ps and checks no
+removal, because the synchronizer retimes the release.
+
+Scan
+====
+
+The macro has full scan with muxed scan flops and no compression, in 25
+chains of at most 1,000 flops, each in one clock domain. The bank chains are
+wired through the bank instances.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 12 40 24
+
+   * - chains
+     - count
+     - ``scan_in`` and ``scan_out`` bits
+     - clock
+   * - bank k (0 to 3)
+     - 4 each
+     - [4k+3:4k]
+     - ``clk``
+   * - top core
+     - 8
+     - [23:16]
+     - ``clk``
+   * - APB
+     - 1
+     - [24]
+     - ``apb_pclk``
+
+The chains hold 18,030 flops, the longest 954 (run C2). Shift runs at
+100 MHz with ``scan_en`` at 1, and the clock gates take ``scan_en`` on their
+test enable. In functional use ``scan_en`` and ``scan_in`` must be held at 0.
+
+Port budgets
+============
+
+Every input is driven by BUFx4_ASAP7_75t_R and every output loads 4 fF. In
+``func`` and ``func_fresh`` the outside takes:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - ports
+     - input delay
+     - output delay
+   * - dispatch, load and store-address requests (``disp_st_count``,
+       ``ld*_req_*``, ``sta*_req_*``)
+     - 470 ps
+     -
+   * - store data (``std_req_*``)
+     - 640 ps
+     -
+   * - commit, flush and checks (``cmt_*``, ``flush_*``, ``chk*``)
+     - 590 ps
+     -
+   * - ``drn_ready``
+     - 640 ps
+     -
+   * - core scan ports, held by ``scan_en`` at 0
+     - 640 ps
+     - 530 ps
+   * - every other core output
+     -
+     - 530 ps
+   * - APB ports and the APB scan chain
+     - 5 ns
+     - 5 ns
+
+In ``shift`` every port takes half of its clock's 10 ns period outside.
+Uncertainty is 35 ps for setup and 8 ps for hold on both clocks.
+
+Modes and corners
+=================
 
 ===============  ====================================================
 mode             use
@@ -65,30 +293,6 @@ The corners are SS (0.63 V, 100 C) for setup and hold, FF (0.77 V, 0 C) for
 hold and TT for power. The macro is closed for a 15-year automotive mission
 profile through the aging derate of ``func``.
 
-Scan
-====
-
-The macro has full scan with 25 chains of at most 1,000 flops, each in one
-clock domain, and no compression. ``scan_in[15:0]`` and ``scan_out[15:0]``
-carry the bank chains (bank k on bits 4k+3 to 4k), which are wired through
-the bank instances. Bits 23 to 16 are the top's eight core chains and bit 24
-the APB chain. The first synthesis of the top gave about 7,500 core-domain
-flops, hence eight core chains. Shift runs at 100 MHz with ``scan_en`` at 1.
-Clock gates take ``scan_en`` on their test enable, and the three reset
-synchronizers (core logic, ready outputs and APB) stay outside the chains. In functional use ``scan_en`` and
-``scan_in`` must be held at 0.
-
-Power and bumps
-===============
-
-The macro has one supply, VDD, and ground, VSS, as a mesh on M8 and M9. It
-expects the chip's bumps on a 40 um grid for each rail, the VSS grid offset by
-20 um in both axes, with a 16 um pad over the macro's M9 straps of the same
-rail. The block's static IR drop, at most 2% per rail from the bumps, is
-shared as 1.5% for the top and 0.5% for each bank. The analysis adds 3 mW to
-each of the 16 SRAMs. The west end of the macro, where the store data queue
-is, draws the most current.
-
 What the core must do
 =====================
 
@@ -101,25 +305,117 @@ re-executed only once ``cmt_ssn`` has reached its ``ssn``, and nothing is
 dispatched while ``disp_hold`` is high, though work dispatched before the
 hold goes on to completion.
 
-Estimates and status
-====================
+Hand-off views
+==============
 
-The fakeregfile SRAMs have a typical view only. Their timing is derated by 10%
-for the slow and fast corners, and their power and the IR drop use the added
-3 mW, so every timing, power and IR figure that involves an SRAM is an
-estimate, and the Liberty model inherits this.
+``make handoff`` builds every view from a clean checkout into
+``build/handoff/``: a folder for each level, ``kit/`` with the technology
+setup (``technology.tcl``, the built ``kit.tcl`` and the register-file LEF
+copies that every stage used) and ``reports/``. Its ``README.rst`` lists
+each file with its level, corner and mode, and the commit and work-tree
+state it was gathered from. Times are in ps and loads in fF.
+
+===============  ========================================  =====================
+view             ``lsq_top``                               ``lsq_bank``
+===============  ========================================  =====================
+GDS              banks merged, register files empty        the bank
+LEF abstract     ``lsq_top.lef``                           ``lsq_bank.lef``
+Liberty          ``lsq_top_SS_func``, ``_SS_func_fresh``,  ``lsq_bank_SS``,
+                 ``_FF_func``, ``_TT_func``                ``_FF``, ``_TT``
+netlist          ``lsq_top.v``, ``lsq_top_pg.v``           the same for the bank
+SPEF             one extraction for every corner           the same
+SDC              ``func``, ``func_fresh``, ``shift``       the same
+database         ``lsq_top.odb`` and ``lsq_top.def``       the same
+===============  ========================================  =====================
+
+Timing views
+------------
+
+Each view of ``lsq_top`` is written from the routed top with its extracted
+parasitics, in a session that holds only its own corner's libraries and the
+banks' view of that corner, so each view has its own corner's clock to
+output. The constraints are the top's own without the driving cell on the
+inputs, so no driver delay is counted into the arcs. Each arc has an early
+table (in the group with ``sdf_cond``) and a late one, and a timer that takes
+the worst of parallel arcs uses them as min and max.
+
+=================  ======  ==========================  ================  ====
+view               corner  aging                       register files    OCV
+=================  ======  ==========================  ================  ====
+``SS_func``        SS      late cell delays x 1.04     10% each way      none
+``SS_func_fresh``  SS      none                        10% each way      none
+``FF_func``        FF      late cell delays x 1.04     10% each way      none
+``TT_func``        TT      late cell delays x 1.04     10% each way      none
+=================  ======  ==========================  ================  ====
+
+OCV is left out of every view. Apply the chip's own OCV to the macro's arcs,
+as the top's SDC applies 5% to the banks' views, and do not apply aging again
+with a ``func`` view. Use ``SS_func_fresh`` to time a new part. Aging moves
+only late delays, so the early tables of the FF view, which hold is timed
+with, are those of a new part. The aging is one shift for each table, taken
+at its smallest slew and load. The timer that writes the views drops every
+derate, so the shift is taken from the delays annotated with and without the
+aging derate. The clock tree path arcs give the latency to the top's own
+registers, and the banks' registers sit behind their own trees. The bank's
+views hold plain corner delays with their extracted wires and no derates. There
+are no views for shift: time scan with the netlist and ``lsq_top_shift.sdc``.
+
+Constraints
+-----------
+
+Each SDC is the mode's constraint file resolved against the final netlist.
+Clocks are propagated, and each port delay counts from the register clock
+pin nearest the mean clock arrival (``-reference_pin``), so the files must
+be read with their netlist and SPEF.
+
+LEF abstract
+------------
+
+The outline is 295.92 x 147.96 um. Signal pins lie on M7 at the north and
+south edges and on M4 and M6 at the east and west edges. VDD and VSS are
+pins on the M9 straps. Every layer up to M7 is obstructed over the whole
+outline, and M8 and M9 carry only the supply mesh, given as drawn. Place the
+macro with its origin on a multiple of 0.576 um from the track origin, so
+that the M4, M6 and M7 pins lie on their tracks. Off that grid, 781 of the M6
+and M7 pins had no access in a trial placement. Cell rails, wells and one M5
+strap reach up to 23 nm beyond the outline in the GDS, so keep a halo around
+the macro.
+
+What was checked
+----------------
+
+These checks were run on the top of run T18. The sign-off ``macros`` item
+passed on a scratch wrapper with ``lsq_top``
+placed as a macro: the LEF, the aged and fresh SS views and the RTL agree on
+every signal pin and direction. Its placement, supply and LEF-against-layout
+items hold trivially there, since the wrapper has one instance and no grid
+and was made from this LEF. The sign-off ``lef`` item, which compares a LEF
+with its layout, does not run on ASAP7 ("asap7 has no deck for drawn
+layouts"). In its place a scratch script found every one of the 1,315 LEF
+signal pins in the GDS as a pin shape and a label of its name on the same
+layer, and every M8 and M9 shape of the GDS under a LEF pin or obstruction.
+That script was seen to fail on a LEF with a pin moved and the M9 shapes
+removed, but it is not part of the repository. The wrapper routed to all
+1,315 pins with no router violation. Not checked: the views against flat
+timing at the chip's boundary, DRC and LVS of the macro inside a chip, and
+antennas at the pins (ASAP7 has no rules).
+
+Estimates
+=========
+
+The fakeregfile SRAMs have a typical view only. Their timing is derated by a
+further 10% each way at the slow and fast corners, and their power and the
+drop use the added 3 mW, so every timing, power and drop figure that involves
+an SRAM is an estimate, and the Liberty views inherit this.
 
 The kit's fakeregfile LEFs place the M4 supply bars 0.024 um from the ends of
 the signal pins, so every wire or via onto a pin broke M4 spacing to a bar,
 and the bank's first route kept 1,349 violations (run B4). The flow therefore
-uses run-time copies of both register file LEFs, written by the technology
-setup, with the M4 bars pulled back to x 0.120 to 8.240 um. Size, pins and
+uses run-time copies of both register-file LEFs, written by the technology
+script, with the M4 bars pulled back to x 0.120 to 8.240 um. Size, pins and
 obstructions are the kit's, and the M5 straps still land on the bars. Every
 layout stage and the GDS are made against these copies, so a chip-level check
 of the macros must read them too.
 
-The macro is not signed off. Synthesis has run on both levels and the bank
-has been routed, but the top has only been placed and given its clock tree,
-in a 1.75:1 outline from before the bank was redrawn to keep 2:1. The run
-table in ``runs/`` and the README's table of targets against measured results
-say what has been reached.
+The macro is not signed off. The README's table of targets against measured
+results gives every figure with its run, and what is still open.
