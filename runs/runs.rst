@@ -617,3 +617,107 @@ All of them came before the 2:1 outline of the plan was settled.
      -
      -
      - ``m1_m2_m6_alignment.rst``
+   * - F7
+     - 2026-12-21
+     - bank
+     - whole sign-off of B17
+     - sign-off
+     - +31.9
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 25,568
+     - 3,319
+     - ``m1_m2_m6_alignment.rst``
+   * - F8
+     - 2026-12-21
+     - top
+     - whole sign-off of T18
+     - sign-off
+     - +41.5
+     - 0
+     - +3.2
+     - 0
+     - 0
+     -
+     - 8,405
+     - ``eco_first_effect.rst``
+   * - E1-E5
+     - 2026-12-21
+     - both
+     - ECO stage in scratch builds (four threads)
+     - ECO
+     -
+     -
+     -
+     -
+     - 0 to 2
+     -
+     -
+     - ``eco_first_effect.rst``
+   * - F9
+     - 2026-12-21
+     - bank
+     - whole sign-off of B18, bench swap in progress
+     - sign-off
+     - +34.9
+     - 0
+     - +13.7
+     - 0
+     - 0
+     -
+     - 3,313
+     - ``eco_first_effect.rst``
+   * - T20
+     - 2026-12-21
+     - top
+     - on B18 with bank views that carry wires (eight threads)
+     - final
+     - +12.4
+     - 0
+     - +5.9
+     - 0
+     - 0
+     -
+     -
+     - ``t20_bank_views.rst``
+   * - F10
+     - 2026-12-21
+     - bank
+     - whole sign-off of B18 with --record
+     - sign-off
+     - +34.9
+     - 0
+     - +13.7
+     - 0
+     - 0
+     - 26,322
+     - 3,313
+     - ``t20_bank_views.rst``
+   * - F11
+     - 2026-12-21
+     - top
+     - whole sign-off of T20 with --record
+     - sign-off
+     - +14.0
+     - 0
+     - +4.4
+     - 0
+     - 0
+     - 64,261
+     - 8,344
+     - ``t20_bank_views.rst``
+   * - C3
+     - 2026-12-21
+     - both
+     - the project's own checks on F10 and F11
+     - checks
+     - +16.10 (flat)
+     - 0 (flat)
+     - +3.66 (flat)
+     -
+     -
+     -
+     -
+     - ``t20_bank_views.rst``
