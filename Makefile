@@ -270,7 +270,7 @@ handoff: final abstract reports $(MODE_SDC)
 	  done; \
 	done; \
 	for corner in SS FF TT; do \
-	  row lsq_bank/lsq_bank_$$corner.lib lsq_bank $$corner "none" "timing model of cell delays only: no derates and no wire parasitics"; \
+	  row lsq_bank/lsq_bank_$$corner.lib lsq_bank $$corner "none" "timing model with extracted wires; no derates"; \
 	done; \
 	for view in $(TOP_VIEW_NAMES); do \
 	  corner=$${view%%_*}; mode=$${view#*_}; \
