@@ -11,15 +11,19 @@ fixed before the RTL. DR-13 records a later change, made when the first
 synthesis and placement of the top showed that its cells did not fit the
 planned spine, and the R3 rows are the cases found in that changed plan.
 
-Tests are runs of the testbench (``+test=NAME``). The twelve runs pass on the
-RTL and, as gate-level runs, on the netlists in the whole sign-off of the bank
-(run F4) and of the top (run F6). The models are the two protocol models run
-by ``make model``, which pass. Note that the pipeline model ticks its clock in
-every state, so its deadlock check shows only that a program can finish. Runs
-named S, B and T are synthesis and layout runs, F the sign-off runs and C the
-project's own checks, all in the run table ("Runs", in ``runs/``). A row is
-closed when its cover passes, and open when a figure still misses or has not
-been judged against the locked limits.
+Tests are runs of the top's testbench (``+test=NAME``). Its twelve runs pass
+on the RTL and, as gate-level runs, on the top's synthesized and final
+netlists in the whole sign-off of the top (run F11). The bank signs off on its
+own testbench, whose ten runs pass on the RTL and the bank's netlists in run
+F10, with the top's testbench as an extra bench. The models are the two
+protocol models run by ``make model``, which pass. The pipeline model ticks
+its clock in every state, so its deadlock check cannot fire, and progress is
+checked there by bounded ages of waiting loads, checks and retired stores,
+with a planted stall that is caught. Runs named S, B and T are synthesis and
+layout runs, M the M6 track alignment runs, E the ECO stage runs, F the
+sign-off runs and C the project's own checks, all in the run table ("Runs", in
+``runs/``). A row is closed when its cover passes, and open when a figure
+still misses or has not been judged against the locked limits.
 
 .. list-table::
    :header-rows: 1
@@ -43,7 +47,7 @@ been judged against the locked limits.
      - ``+test=check`` (load, store, load sequences with flagged loads; no
        younger store drains before the flagged load is resolved), message
        model
-     - closed: the test passes on the RTL and the netlists in F4 and F6, and
+     - closed: the test passes on the RTL and the netlists in F11, and
        the model passes
    * - DR-2
      - Three shared lanes carried both retires and checks, so three loads and
@@ -56,7 +60,7 @@ been judged against the locked limits.
        search. The workload sends each cycle's loads to three banks.
      - ``+test=workload`` FIGURE lines against 2.97, 1.97 and 0.97, pipeline
        model
-     - closed: 3, 2 and 1 a cycle in F6 (goals pass), and the model passes
+     - closed: 3, 2 and 1 a cycle in F11 (goals pass), and the model passes
    * - DR-3
      - Stores 40 and 41 reach bank 2 in one cycle, 41 waits in the address
        queue, both retire, and 41's drain searches the bank before its entry
@@ -68,7 +72,7 @@ been judged against the locked limits.
        the address queue is served oldest first.
      - ``+test=conflict`` (both store pipes to one bank, immediate retire),
        pipeline model
-     - closed: the test passes on the RTL and the netlists in F4 and F6, and
+     - closed: the test passes on the RTL and the netlists in F11, and
        the model passes
    * - DR-4
      - An SRAM read on the edge that writes the same row returns X: (a) store
@@ -83,8 +87,8 @@ been judged against the locked limits.
        the writes a load in flight could not see.
      - ``+test=conflict`` and ``+test=replay`` (a collision for each SRAM),
        the four-state run with no unknown control output, pipeline model
-     - closed: the tests passes on the RTL and the netlists in F4 and F6, the
-       four-state run passes in C2, and the model passes
+     - closed: the tests pass on the RTL and the netlists in F11, the
+       four-state run passes in C3, and the model passes
    * - DR-5
      - Load L (``ssn`` 40) forwards from store 40 with ``svw`` 35. Store 40
        drains, its filter entry becomes 40, which is above 35, and L is
@@ -93,7 +97,7 @@ been judged against the locked limits.
      - A FWD or WAIT result returns the candidate's SSN as ``svw``.
      - ``+test=forward`` (forwarded loads with no later store at their
        doubleword are not flagged)
-     - closed: the test passes on the RTL and the netlists in F4 and F6
+     - closed: the test passes on the RTL and the netlists in F11
    * - DR-6
      - ``flush_ssn`` 35 arrives in the cycle that data for store 37 is
        captured. Allocation rewinds to 36, the pending write marks slot 37
@@ -105,7 +109,7 @@ been judged against the locked limits.
        squashed store after that.
      - ``+test=flush`` (flushes in every stage of every pipe, the store data
        port included), message model
-     - closed: the test passes on the RTL and the netlists in F4 and F6, and
+     - closed: the test passes on the RTL and the netlists in F11, and
        the model passes
    * - DR-7
      - The last store before a wrap has SSN 65535. A load dispatched during
@@ -117,7 +121,7 @@ been judged against the locked limits.
        0.
      - ``+test=wrap`` with a low ``WRAP`` value and loads offered during the
        hold
-     - closed: the test passes on the RTL and the netlists in F4 and F6
+     - closed: the test passes on the RTL and the netlists in F11
    * - DR-8
      - ``rst_n`` falls in cycle k while the registered ``lsq_ready`` and
        ``sta_ready`` still read 1, so a request in cycle k completes its
@@ -129,7 +133,7 @@ been judged against the locked limits.
      - ``+test=core_reset`` and ``+test=apb_reset`` (each reset alone in
        mid-traffic, nothing taken during reset, an access in the first cycle
        after it)
-     - closed: both tests pass on the RTL and the netlists in F4 and F6
+     - closed: both tests pass on the RTL and the netlists in F11
    * - DR-9
      - Clock slew was planned at TT. BUFx12f reaches 40 ps at 49.7 fF at TT
        but at 32.5 fF at SS, and an SRAM's two clock pins (50 fF) are more
@@ -138,7 +142,7 @@ been judged against the locked limits.
      - The tree is sized and checked at SS, with leaves of about 32 fF at most
        and a driver for each SRAM clock pin.
      - sign-off's electrical and clock checks of both levels at every corner
-     - closed: both pass in F4 and F6
+     - closed: both pass in F10 and F11
    * - DR-10
      - The fakeregfile Liberty gives 1.345 pJ an edge, 2.29 mW for a
        free-running clock pin at 850 MHz, on top of the 3 mW that the analysis
@@ -150,9 +154,9 @@ been judged against the locked limits.
        (run T16), which replaced the doubled straps at the west end of the
        spine.
      - sign-off's drop check of both levels and the project's IR sum
-     - open: the bank passes in F4 (0.244%); the top's 1.645% in F6 was over
-       the earlier 1.5% share, and no run has judged it against the 1.7% share
-       yet
+     - closed: the bank's drop is 0.244% of its 0.3% share in F10, the top's
+       is 1.647% on VDD and 1.242% on VSS of its 1.7% share in F11, and the sum
+       is 1.891% and 1.477% of 2% in C3
    * - DR-11
      - Halos, two 57 um banks and a 30 um spine stack to 152 um, but two 139
        um banks, the channel and halos make 292 um, a 1.92:1 outline. Reaching
@@ -169,7 +173,7 @@ been judged against the locked limits.
      - Eight chains in the top's core logic, 25 in all, since the first
        synthesis gave 7,547 core-domain scan flops (run S5).
      - the scan check in CI and the scan shift run through every chain
-     - closed: 25 chains and 18,030 flops shift in C2, the longest chain 954
+     - closed: 25 chains and 18,030 flops shift in C3, the longest chain 954
    * - DR-13
      - The top's own logic synthesizes to about 36,000 cells (35,964 in run
        T4), 2.2 times the estimate, and they take 5,631 um² after scan swap
@@ -185,8 +189,8 @@ been judged against the locked limits.
        specification's die-area goals now lock.
      - the floorplan check in CI, sign-off's placement and routing, the
        project's channel check
-     - closed: F6 passes, and C2 measures a 2.0000:1 outline with 10.07 um
-       channels; the die-area goals have not been through a run yet
+     - closed: F10 and F11 pass with the die-area goals, and C3 measures a
+       2.0000:1 outline with 10.07 um channels
    * - R2-1
      - With addresses free to arrive out of order across the two pipes, store
        45's address waits in the queue for room in bank 2, which is full of
@@ -198,7 +202,7 @@ been judged against the locked limits.
        only stores older than the waiting one, and they can drain.
      - ``+test=conflict`` (one bank filled with pending checks), random seeds,
        pipeline model
-     - closed: the tests passes on the RTL and the netlists in F4 and F6, and
+     - closed: the tests pass on the RTL and the netlists in F11, and
        the model passes
    * - R2-2
      - A flush arrives while a load is in stages 3 to 6. Its result or a
@@ -210,7 +214,7 @@ been judged against the locked limits.
        f+7, the replay queue emptied, and the core resends surviving loads
        that had no final result.
      - ``+test=flush`` and ``+test=replay``
-     - closed: both pass on the RTL and the netlists in F4 and F6
+     - closed: both pass on the RTL and the netlists in F11
    * - R2-3
      - A flush arrives while a check is in its bank. The answer for a squashed
        load comes back later, and a new check with the same tag takes it,
@@ -219,7 +223,7 @@ been judged against the locked limits.
      - A flush drops every unanswered check, in the banks too, and returns its
        credit. The core resends surviving checks in order.
      - ``+test=flush`` and ``+test=check`` (credits after a flush)
-     - closed: both pass on the RTL and the netlists in F4 and F6
+     - closed: both pass on the RTL and the netlists in F11
    * - R2-4
      - Store 30 drains in the cycle of a load's request, and the data cache
        read for that load does not see it. A stamp taken after that edge
@@ -231,7 +235,7 @@ been judged against the locked limits.
        from the next cycle on.
      - ``+test=check`` (a drain in the request cycle of a load at its
        address), message model
-     - closed: the test passes on the RTL and the netlists in F4 and F6, and
+     - closed: the test passes on the RTL and the netlists in F11, and
        the model passes
    * - R2-5
      - The execute unit sends a byte mask narrower than the store's address
@@ -243,7 +247,7 @@ been judged against the locked limits.
        The entry mask serves forwarding and the data queue mask the drain, and
        by this rule they agree.
      - a testbench assertion in every run, random seeds
-     - closed: every run passes on the RTL and the netlists in F4 and F6
+     - closed: every run passes on the RTL and the netlists in F11
    * - R3-1
      - The tree plan puts every sink between 495 and 565 ps, yet run T6
        measured 103.7 ps of spread through the hierarchy. The banks' own trees
@@ -257,29 +261,30 @@ been judged against the locked limits.
        than flat timing finds them. The tree now balances the bank pins
        without them (run T17).
      - the project's clock tree check through the hierarchy
-     - closed: 62.8 ps of skew and 399.4 ps of insertion in C2
+     - closed: 23.1 ps of skew and 415.5 ps of insertion in C3
    * - R3-2
      - M6 and M8 are both horizontal, so the top's M8 straps join the banks'
        M6 straps only where M9 crosses, leaving 32 um of each bank strap unfed
-       against the bank's 0.5% share.
+       against the bank's share (0.5% at the time).
      - medium
      - The top's grid runs M7 stripes of both rails over every bank, R0 and MX
        alike, a stripe of each rail every 5.4 um, with a via array onto each
        of the bank's M6 straps at every crossing and M7 joined to M8 at every
        crossing, so no bank strap span is fed from one end only (run T16).
      - sign-off's drop check on both levels and the project's IR sum
-     - open with DR-10: the sum was 1.889% on VDD and 1.480% on VSS in C1, and
-       C2 could not run it while the top's drop was open
+     - closed with DR-10: the sum is 1.891% on VDD and 1.477% on VSS in C3,
+       and each level passes its share in F10 and F11
    * - R3-3
      - The extra straps at the spine's west end cover the first 40 um, but the
        four data queue copies span about 100 um from the west edge.
      - medium
      - The doubled straps are gone. Every pad column now has four M9 straps
        and M8 of both rails runs over the whole die (run T16), so the data
-       queue is fed like the rest of the spine. The worst VDD point of run F6
-       is in ``u_bank0``, not at the data queue.
+       queue is fed like the rest of the spine. The worst VDD point is in
+       ``u_bank0`` (runs F6 and F11), not at the data queue.
      - sign-off's drop check at the top
-     - open with DR-10
+     - closed with DR-10: the worst VSS point of F11 is at the data queue's
+       drain copy, 1.242% against the 1.7% share, and VDD is 1.647%
    * - R3-4
      - The requirements count placed cells, and the top's placed count grows
        well past its synthesized 35,964 (4,800 reset buffers alone).
@@ -289,8 +294,8 @@ been judged against the locked limits.
        synthesized netlist. The plan gives the measured size, placed and
        synthesized, with the stages where layout adds cells.
      - sign-off's size check and the plan's planned size
-     - closed: the size check passes in F4 and F6, and the pending rows of the
-       planned size were removed when the limits were locked
+     - closed: the size check passes in F10 and F11, and the pending rows of
+       the planned size were removed when the limits were locked
    * - R3-5
      - Drain answers of the east banks travel 250 to 310 um to the west end,
        and flush and clear reach the west banks over about 245 um, more than
@@ -299,19 +304,21 @@ been judged against the locked limits.
      - The bank's clear and flush pins now sit at its east end (127.0 to 130.5
        um), after the check pins (run B15).
      - the top's timing at sign-off and the project's flat timing
-     - closed: F6 slack passes, and flat timing passes in C2 (+2.45 ps setup
-       at SS)
+     - closed: F11 slack passes, and flat timing passes in C3 (+16.10 ps
+       setup at SS)
    * - R3-6
      - The two north banks are not on the top's M5 and M6 track grid, so their
        pins and reserved M6 tracks miss the top's tracks.
      - low
      - The bank's M6 track grid starts at 0.056 um, so a track runs through
        the middle of its 0.24 um pins, and the top places each bank with a
-       top M6 track through the pin middle. Every bank M6 track, the reserved ones included, then
-       falls on a top track in R0 and MX alike.
+       top M6 track through the pin middle. Every bank M6 track, the
+       reserved ones included, then falls on a top track in R0 and MX alike.
+       Pins 0.288 um deep aligned the tracks as well (run B17) but left two
+       router violations at the bank's pins, and were reverted.
      - the M6 reservation check on the placed top
-     - fixed in the layout scripts, measured by the M6 reservation check on
-       the placed top (run to be named)
+     - closed: 253 of 253 free tracks of every bank copy lie on the top's M6
+       tracks in run M3, and again in C3
    * - R3-7
      - Utilization was quoted on two bases, the whole core and the rows
        outside the SRAM keep-outs.
@@ -324,4 +331,4 @@ been judged against the locked limits.
      - low
      - Both figures are quoted with their runs (synthesis S5, layout T4).
      - the scan check
-     - closed: C2 quotes 18,030 flops with the longest chain 954
+     - closed: C3 quotes 18,030 flops with the longest chain 954

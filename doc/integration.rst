@@ -14,10 +14,11 @@ Placement and pins
 ==================
 
 The macro's north edge faces the access unit, and the pin sides below assume
-that orientation. The outline is 2:1 (2.0000 in run C2), and the
-specification's die-area goal holds it within about 1% of its size. The chip may route nothing over the macro on M1
-to M7, and M8 and M9 over it carry the macro's own power mesh. Nothing above
-M9 is used.
+that orientation. The outline is 2:1 (2.0000 in run C3), and the
+specification's die-area goal, which holds it within about 1% of its size,
+passes in run F11. The chip may route nothing over the macro on M1 to M7, and
+M8 and M9 over it carry the macro's own power mesh. Nothing above M9 is
+used.
 
 =======  =============================================  ====  ======
 edge     interfaces                                     pins  layers
@@ -39,13 +40,15 @@ the two bank rows.
 Inside, the banks stand in the four corners with 2 um halos, the north banks
 in R0 with their pins facing south and the south banks in MX with their pins
 facing north, onto the spine. The channel between the banks of a row is
-10.07 um wide (run C2). Each bank leaves a third of its M6 tracks to the top,
-open in its abstract (254 of 734, run C2). The bank's M6 track grid starts at
+10.07 um wide (run C3). Each bank leaves a third of its M6 tracks to the top,
+open in its abstract (253 of 733, run C3). The bank's M6 track grid starts at
 0.056 um, so a bank track runs through the middle of its 0.24 um pins, and the
-top places each bank with a top M6 track through the middle of the pins. Since both grids have the
-same pitch, every M6 track of the bank, the reserved ones included, then falls
-on a top track in R0 and MX alike. The M6 reservation check on the placed top
-measures this. The top crosses the banks on M7 today.
+top places each bank with a top M6 track through the middle of the pins.
+Since both grids have the same pitch, every M6 track of the bank, the reserved
+ones included, then falls on a top track in R0 and MX alike. The M6
+reservation check on the placed top finds all 253 free tracks of every bank
+copy on a top M6 track (runs M3 and C3). The top crosses the banks on M7
+today, so no top wire uses them yet.
 
 Power
 =====
@@ -63,7 +66,7 @@ VSS    x = 37.96 + 40i, y = 33.98 + 40j            21 (7 x 3)
 =====  ==========================================  ==================
 
 Sign-off feeds each pad at 16 points, four on each M9 strap under it (448 VDD
-and 336 VSS points in run F6). The straps are these:
+and 336 VSS points in run F11). The straps are these:
 
 .. list-table::
    :header-rows: 1
@@ -105,20 +108,24 @@ its measured 0.244%.
 =============================  ==============  =====
 figure                         value           run
 =============================  ==============  =====
-bank drop, VDD                 0.244%          F4
-top drop, VDD                  1.645%          F6
-top drop, VSS                  within 1.5%     F6
-sum of both levels, VDD        1.889%          C1
-sum of both levels, VSS        1.480%          C1
-power on the workload, a bank  18.36 mW        F4
-power on the workload, macro   114.8 mW        F6
+bank drop, VDD                 0.244%          F10
+bank drop, VSS                 0.235%          F10
+top drop, VDD                  1.647%          F11
+top drop, VSS                  1.242%          F11
+sum of both levels, VDD        1.891%          C3
+sum of both levels, VSS        1.477%          C3
+power, a bank                  18.38 mW        F10
+power, macro                   114.7 mW        F11
 =============================  ==============  =====
 
-The worst VDD point of the top is in ``u_bank0``, where sign-off feeds the
-bank's power in near its middle, 18 um from the nearest VDD bump (run F5). Run
-F6 judged the top against the earlier share of 1.5%, and no sign-off run has
-used the shares of 1.7% and 0.3% yet. Power is at TT with the activity of the
-testbench's sustained workload.
+Both levels pass their shares in F10 and F11, and the sum passes in C3. The
+worst VDD point of the top is in ``u_bank0``, where sign-off feeds the bank's
+power in near its middle, 18 um from the nearest VDD bump (runs F5 and F11).
+The worst VSS point is at the drain copy of the data queue (run F11). Power
+is at TT. The macro's figure takes the activity of the testbench's sustained
+workload, with each bank counted at 18.38 mW. That bank figure comes from the
+directed run of the bank's own testbench, not from the bank's activity under
+the workload.
 
 Clocks
 ======
@@ -139,32 +146,36 @@ at SS with the derates:
      - value
      - limit
      - run
-   * - insertion delay, at the latest sink (a bank filter's read clock)
-     - 399.4 ps
+   * - insertion delay, at the latest sink (a replay queue register)
+     - 415.5 ps
      - 595 ps
-     - C2
-   * - earliest sink (a data queue SRAM's read clock)
-     - 336.6 ps
+     - C3
+   * - earliest sink (a bank's lookup register)
+     - 392.5 ps
      -
-     - C2
+     - C3
    * - skew through the hierarchy
-     - 62.8 ps
+     - 23.1 ps
      - 100 ps
-     - C2
+     - C3
    * - earliest arrival with the early derate
-     - 273.4 ps
+     - 320.8 ps
      -
-     - C2
-   * - bank clock pin to the bank's registers
+     - C3
+   * - bank clock pin to the bank's registers, flat
      - 205 to 226 ps
      -
      - T17
+   * - bank clock pin to the bank's registers, SS timing view
+     - 179.4 to 205.7 ps
+     -
+     - T20
    * - clock slew at every corner
      - within the limit
      - 40 ps
-     - F4, F6
+     - F10, F11
 
-The chip's tree should balance the macro's ``clk`` pin against the 399.4 ps
+The chip's tree should balance the macro's ``clk`` pin against the 415.5 ps
 insertion. Port budgets count from the mean clock arrival at the macro's
 registers.
 
@@ -235,7 +246,7 @@ wired through the bank instances.
      - [24]
      - ``apb_pclk``
 
-The chains hold 18,030 flops, the longest 954 (run C2). Shift runs at
+The chains hold 18,030 flops, the longest 954 (run C3). Shift runs at
 100 MHz with ``scan_en`` at 1, and the clock gates take ``scan_en`` on their
 test enable. In functional use ``scan_en`` and ``scan_in`` must be held at 0.
 
@@ -357,7 +368,8 @@ at its smallest slew and load. The timer that writes the views drops every
 derate, so the shift is taken from the delays annotated with and without the
 aging derate. The clock tree path arcs give the latency to the top's own
 registers, and the banks' registers sit behind their own trees. The bank's
-views hold plain corner delays with their extracted wires and no derates. There
+views hold plain corner delays with their extracted wires (since run T20) and
+no derates. There
 are no views for shift: time scan with the netlist and ``lsq_top_shift.sdc``.
 
 Constraints
@@ -384,7 +396,8 @@ the macro.
 What was checked
 ----------------
 
-These checks were run on the top of run T18. The sign-off ``macros`` item
+These checks were run on the top of run T18 and have not been repeated on
+the signed-off top of run T20. The sign-off ``macros`` item
 passed on a scratch wrapper with ``lsq_top``
 placed as a macro: the LEF, the aged and fresh SS views and the RTL agree on
 every signal pin and direction. Its placement, supply and LEF-against-layout
@@ -417,5 +430,9 @@ obstructions are the kit's, and the M5 straps still land on the bars. Every
 layout stage and the GDS are made against these copies, so a chip-level check
 of the macros must read them too.
 
-The macro is not signed off. The README's table of targets against measured
-results gives every figure with its run, and what is still open.
+Both levels are signed off at commit 12c6d5d: the bank gives SIGNOFF PASS in
+run F10 and the top in run F11, and the project's own checks pass on those
+layouts in run C3. The release run R1 builds the same layouts from a clean
+checkout of that commit. The README gives every target against its measured
+figure ("Targets and results"), and the plan lists what is still open
+("Lavatera-LSQ plan", section "What has been run").

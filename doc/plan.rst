@@ -249,7 +249,7 @@ A bank owns the stores whose doubleword hashes to it. An entry holds valid,
 24,000 cells. An entry costs about 430 cells and 63 flops on top of about
 2,600 fixed cells (runs S1 and S2), so no allowed value reaches 24,000
 synthesized cells. The largest, 32, is nearest, with 16,485 cells after
-synthesis (run S4) and 26,569 in the routed bank (run F4). `Planned size`_
+synthesis (run S4) and 26,322 in the routed bank (run F10). `Planned size`_
 shows where layout adds the difference. With 64 live stores spread
 over four banks a bank holds 16 on average, so 32 entries leave room for
 twice that before store addresses stall.
@@ -359,29 +359,29 @@ the estimate, so we plan with the measured size instead:
    * - bank, ENTRIES = 32
      - 24,000
      - 16,485
-     - 26,569
-     - 1.11
-     - S4, F4
+     - 26,322
+     - 1.10
+     - S4, F10
    * - top's own logic
      - 16,000
      - 36,125
-     - 63,613
-     - 3.98
-     - F6
+     - 64,261
+     - 4.02
+     - F11
    * - block, four banks and the top
      - 112,000
      - 102,065
-     - 169,889
-     - 1.52
-     - F4, F6
+     - 169,549
+     - 1.51
+     - F10, F11
 
 The bank stays below its estimate after synthesis because no accepted
 ``ENTRIES`` value reaches it (see `Bank partition`_), and layout brings it to
-1.11 times. The top's own logic is 2.26 times its estimate straight out of
+1.10 times. The top's own logic is 2.26 times its estimate straight out of
 synthesis, since the check and replay queues are 16 entries written by three
 lanes a cycle (see `Top area`_), and layout adds three quarters again.
 Against the size check's ceiling the bank's netlist stands at 0.34 and the
-top's at 1.13, both within 1.5.
+top's at 1.13, both within 1.5 (runs F10 and F11).
 
 Layout adds cells at these stages, as far as the runs measured them:
 
@@ -417,6 +417,12 @@ Layout adds cells at these stages, as far as the runs measured them:
      - hold repair with a 15 ps margin before the detailed route
      - B6
    * - bank
+     - ECO
+     - none
+     - repair of slew, setup and hold on the extracted route, which found
+       nothing to repair on B18
+     - E6
+   * - bank
      - reset tree
      - not measured
      - the bank takes the top's synchronized reset; no run counts its buffers
@@ -435,12 +441,18 @@ Layout adds cells at these stages, as far as the runs measured them:
      - hold buffers at the data queue SRAM inputs (about 50 ps of hold each)
        and the tree; no run counts them
      -
+   * - top
+     - ECO
+     - none
+     - the same repair, judged also by flat timing through the banks, which
+       found nothing to repair on T19 and T20
+     - E7, E8
 
 Runs B2 to B6 used the earlier 131.4 x 50.2 um bank die and run T3 the 1.75:1
 outline, so these are the shares of those runs and not a split of the counts
-of F4 and F6. The bank's measured shares add up to 24,380 + 160 + 302 + 374 =
-25,216 cells, and no run accounts for the remaining 1,353 of F4's 26,569. At the
-top, no run splits the 63,613 placed cells beyond the buffers of T3.
+of F10 and F11. The bank's measured shares add up to 24,380 + 160 + 302 + 374 =
+25,216 cells, and no run accounts for the remaining 1,106 of F10's 26,322. At
+the top, no run splits the 64,261 placed cells of F11 beyond the buffers of T3.
 
 Clocks, resets and modes
 ========================
@@ -492,7 +504,7 @@ domain has 72 flops (run S5) and one chain. The bank chains are wired through
 the bank instances, and the top's own chains are stitched after its global
 placement. On the routed layouts the scan shift check passes through all 25
 chains, 18,030 flops with the longest chain 954, and through the bank's four
-chains of 2,583 flops, the longest 646 (run C2).
+chains of 2,583 flops, the longest 646 (run C3).
 
 ========================  ======  ====================
 chains                    count   ``scan_in`` bits
@@ -545,20 +557,20 @@ With the first 31 um offset run B1 drew a die of 131.4 x 50.2 um, or
 The bank is therefore about 141 x 47 um, and the outline is
 2 x 140.8 + 14 = 295.6 um wide and 2 x 46.9 + 46 + 8 = 147.8 um tall, about
 296 x 148 um. These sizes follow from run B1's area. The layout draws the
-bank at 140.94 x 46.98 um (6,621.36 um² in run F4) and the outline at
-295.92 x 147.96 um, 2.0000:1 (run C2), and the specification's die-area goals
-now hold both within about 1% of these sizes.
+bank at 140.94 x 46.98 um (6,621.36 um² in run F10) and the outline at
+295.92 x 147.96 um, 2.0000:1 (run C3). The specification's die-area goals hold
+both within about 1% of these sizes, and both pass in F10 and F11.
 
 Placement adds buffers for the 70 ps slew limit on the high-fanout compare
 inputs and the ``scan_en`` tree (see `Planned size`_). The routed bank of run
-F4 has 26,569 cells, 3,324 um² of standard cells in a core of 6,220 um².
+F10 has 26,322 cells, 3,313 um² of standard cells in a core of 6,220 um².
 
 Top area
 --------
 
 The top's own logic synthesizes to about 36,000 cells (35,964 in the netlist
-of run T4, 36,125 in that of run F6), 2.2 to 2.3 times the 16,000 that the
-specification estimated. Run T1 measured the units after synthesis:
+of run T4, 36,125 in that of runs F6 and F11), 2.2 to 2.3 times the 16,000
+that the specification estimated. Run T1 measured the units after synthesis:
 
 ===============  ========
 unit             area um²
@@ -645,10 +657,10 @@ Routing layers
 Banks route on M1 to M6 and leave a third of their M6 tracks to the top. The
 reserved tracks are chosen among those that the M6 supply straps leave free,
 and each is covered by a one-wire-wide routing blockage in the bank and left
-open in its abstract (run B15). In the routed bank 254 of the 734 M6 tracks are
-open in the abstract, 34.6% (run C2). Spreading the reserved tracks over the
-whole height keeps them clear of the bank's pin columns. The top routes on M1
-to M7.
+open in its abstract (run B15). In the routed bank 253 of the 733 M6 tracks are
+open in the abstract, 34.5%, where a third needs 245 (run C3). Spreading the
+reserved tracks over the whole height keeps them clear of the bank's pin
+columns. The top routes on M1 to M7.
 
 The top can use the reserved tracks only where they lie on its own M6 grid,
 and the south banks are mirrored. The bank's M6 track grid starts at 0.056 um
@@ -657,8 +669,15 @@ of its 0.24 um pins, and the top floorplan places
 each bank row with a top M6 track through the middle of the pins. Both grids
 have the same pitch, so once one bank track lies on a top track every other
 one does too, the reserved ones included, whether the bank stands in R0 or in
-MX. The M6 reservation check on the placed top measures this. Today the top
-crosses the banks on M7 and does not need the M6 tracks.
+MX. The M6 reservation check on the placed top finds all 253 free tracks of
+every bank copy on a top M6 track (run M3, and again in C3).
+
+With the kit's grid every bank track sat 24 nm off the top's (run M1). Pins
+0.288 um deep, whose middle fell on the old track at 0.144 um, aligned the
+tracks too (runs B17 and M2), but the bank's router then left two violations
+at two port pins on M5. The pins went back to 0.24 um, and the grid moved
+instead. Today the top crosses the banks on M7 and does not use the M6
+tracks.
 
 Clock tree
 ==========
@@ -684,14 +703,19 @@ limit, and all sinks lie between 495 and 565 ps, 70 ps apart, which leaves
 routed tree.
 
 On the routed layouts, timed flat through the banks in ``func`` at SS with
-the derates (run C2), the sinks lie between 336.6 ps (the read clock of a data
-queue SRAM) and 399.4 ps (the read clock of a bank's filter). That is 62.8 ps
-of skew against 100 ps and 399.4 ps of insertion against 595 ps. Flat timing
+the derates (run C3), the 17,980 sinks on ``clk`` lie between 392.5 ps (a
+lookup register of a bank) and 415.5 ps (a replay queue register). That is
+23.1 ps of skew against 100 ps and 415.5 ps of insertion against 595 ps, and
+with the early derate the earliest sink arrives at 320.8 ps. Flat timing
 finds a bank's registers 205 to 226 ps behind its clock pin at SS (run T17).
 The top's tree balances the bank clock pins directly, with no delay in front
-of them. Delays chosen from the bank's timing view, which places its registers
-116 to 148 ps behind the pin, set the banks late and cost the flat timing of
-four input paths (runs C1 and T17).
+of them. Delays chosen from the bank's timing view, which then placed its
+registers 116 to 148 ps behind the pin, set the banks late and cost the flat
+timing of four input paths (runs C1 and T17). Those views had been written
+without the bank's wires. They carry them since run T20, where the SS view
+places the registers 179.4 to 205.7 ps behind the pin, and the top's tree is
+now balanced against the banks' real clock arrival. The skew was 62.8 ps on
+the earlier layouts (run C2).
 
 The tree is sized at SS, where a buffer reaches the 40 ps clock slew at about
 two thirds of its TT load, so leaves drive about 32 fF at most, and each SRAM
@@ -706,7 +730,7 @@ and each bump feeds the M9 straps under its 16 um pad. The grid stage centres
 the bump grid on the block, so that both rails have a column within 40 um of
 the west and of the east edge and a row near each bank row. In the
 295.92 x 147.96 um outline that gives 28 VDD and 21 VSS pads, which sign-off
-reads as 448 and 336 feed points, four on each M9 strap under a pad (run F6).
+reads as 448 and 336 feed points, four on each M9 strap under a pad (run F11).
 
 Four M9 straps, 1.6 um wide, run under each pad column. M8 straps of both
 rails, 1.6 um wide, run over the whole die, with a strap of each rail every
@@ -721,12 +745,22 @@ sparser one that doubled the M8 and M9 straps over the data queue at the west
 end only.
 
 The 2% static drop allowed to each rail is shared between the levels, since
-their drops add. The bank's share is set from its measured drop, 0.244% in run
+their drops add. The bank's share was set from its measured drop, 0.244% in run
 F4, so a bank gets 0.3% and the top 1.7%. Each SRAM carries 3 mW on top of what
-its Liberty gives for the workload's activity, so every drop figure is an
-estimate. In run F6 the top's VDD drop was 1.645%, at ``u_bank0`` where
-sign-off feeds the bank's power in near its middle, 18 um from the nearest VDD
-bump (run F5). Sign-off judged it then against the earlier share of 1.5%.
+its Liberty gives for the run's activity, so every drop figure is an estimate.
+The signed-off layouts stay within their shares:
+
+=========  =======  =======  =====  =====
+level      VDD      VSS      share  run
+=========  =======  =======  =====  =====
+bank       0.244%   0.235%   0.3%   F10
+top        1.647%   1.242%   1.7%   F11
+sum        1.891%   1.477%   2%     C3
+=========  =======  =======  =====  =====
+
+The top's worst VDD point is in ``u_bank0``, where sign-off feeds the bank's
+power in near its middle, 18 um from the nearest VDD bump (runs F5 and F11).
+Its worst VSS point is at the drain copy of the data queue (run F11).
 
 Timing budgets
 ==============
@@ -777,7 +811,7 @@ uncertainty. A bank output leaves a register directly, so 435 ps covers its
 clock-to-output and pin buffer many times. These delays go into the bank's
 SDC in ``constraints/`` for ``func`` and ``func_fresh``, and the top's flat
 timing across the hierarchy checks that the two halves add up (it passes in
-run C2 with 2.45 ps of setup slack at SS in ``func``).
+run C3 with 16.10 ps of setup slack at SS in ``func``).
 
 Derates and corners
 -------------------
@@ -796,7 +830,7 @@ corner. SLVT cells are allowed for at most 28% of the cells at each level, and
 LVT is unrestricted. Synthesis reads LVT, RVT and SLVT together and comes out
 at about 5 to 6% SLVT (5.7% in the bank in run S4, 4.4% at the top in run S5).
 Placement repair brought the bank to 8.6% (run B3), and the routed levels
-have 10.6% in the bank and 5.2% at the top (run C2). The synthesis report
+have 11.2% in the bank and 5.7% at the top (run C3). The synthesis report
 counts the share and warns above 28%.
 
 Protocol models
@@ -808,12 +842,17 @@ model-checked before the RTL. ``make model`` runs two small Murphi models in
 check, retire, drain, flush, wrap), and one of the pipeline cycle by cycle with
 its tables, at the smallest size at which requests collide (one bank, two
 indexes in one table row, a data queue of two or four slots). They check
-forwarded data, re-execution of every wrong load, drain order, ownership and
-deadlock. Both pass, the message model in 199 s and the pipeline model in
-148 s on four threads. Their sizes, what they leave out and every
-counterexample met while they were built are listed in "Protocol models", the
-notes in ``model/``. Note that the pipeline model ticks its clock in every
-state, so its deadlock check shows only that a program can finish.
+forwarded data, re-execution of every wrong load, drain order, ownership,
+deadlock and progress. The pipeline model ticks its clock in every state, so
+its deadlock check cannot fire there. Instead every waiting load, queued check
+and retired store carries an age, and an invariant bounds it to 3, 4 and 8
+cycles. A copy of the pipeline model with a planted stall, in which the
+youngest retired store is never launched for drain, must then fail on the
+store's age. On four threads the message model passes in 217 s, the pipeline
+model in 154 s, and the planted stall is caught in 98 s. Their sizes, the
+derivation of the bounds, what they leave out and every counterexample met
+while they were built are in "Protocol models", the notes in ``model/``
+(sections "Progress bounds" and "Run times").
 
 Three counterexamples changed the rules, and the interface now states each:
 
@@ -833,30 +872,48 @@ The counterexamples are kept as testbench cases in ``tests/cases/``.
 What has been run
 =================
 
-Both levels have been built from the checkout by make and taken through the
-whole sign-off command. The bank's run F4 gives SIGNOFF PASS on every check
-that applies. The top's run F6 passes 29 checks, and its static drop was open
-against the top's earlier 1.5% share (SIGNOFF OPEN). The project's own checks
-on those layouts (run C2) pass flat timing through the banks in every mode at
-SS and FF, the clock tree through the hierarchy, the clock-net layers of both
-levels, the SLVT share, the channels, the bank's M6 reservation, scan shift
-through every chain and the four-state run. Only the summed drop fails, since
-it cannot run while the top's drop is open. The twelve testbench runs pass on
-the RTL and on the netlists of both levels (runs F4 and F6), and the protocol
-models pass. The run table and a record of each run that decided something
-are in "Runs" in ``runs/``. Sizes above that name a run were measured there,
-and the rest are derived from cell and macro dimensions.
+Both levels were built from the checkout by make at commit 12c6d5d and taken
+through the whole sign-off command with ``--record``. The bank of run B18
+gives SIGNOFF PASS on all 28 checks that apply (run F10), and the top of run
+T20 on all 30 (run F11), both against the limits locked at RTL freeze, the
+drop shares of 0.3% and 1.7% and the die-area goals included. The project's
+own checks on those layouts all pass (run C3): flat timing through the banks
+in every mode at SS and FF, the clock tree through the hierarchy, the
+clock-net layers of both levels, the SLVT share, the channels, the bank's M6
+reservation and its alignment on the placed top, the summed drop, scan shift
+through every chain and the four-state run.
 
-These are not done yet:
+Both levels have an ECO stage between detailed routing and the final stage.
+It repairs slew, setup and hold on the extracted route, routes the changed
+nets again and fails when the router leaves a violation. On B18, T19 and T20
+it found nothing to repair (runs E6 to E8).
 
-* The limits locked at RTL freeze, with the drop shared as 1.7% and 0.3% and
-  the die-area goals, have not been through a sign-off run. F4 and F6 were
-  judged against the earlier shares of 1.5% and 0.5%.
-* The bank's M6 track grid now starts at 0.056 um so that the top's M6 grid
-  meets the bank's reserved tracks. That changes both layouts, so F4 and F6 stand for
-  the layouts before the change, and the M6 reservation check on the placed
-  top has not run yet.
-* Sign-off's DRC ran on a sample of windows and its LVS traced metal to the
-  cell pins only, as the README says.
+The bank signs off on its own testbench, whose ten runs pass on the RTL and on
+the bank's synthesized and final netlists in F10, and the top's testbench is
+kept beside it as an extra bench. The top's twelve runs pass on the RTL and on
+the top's netlists in F11. The mutants that survive, three at the top and two
+in the bank, change no output that the specification constrains, and the
+argument for each is in "Mutant survivors at both levels" in ``runs/``. The
+protocol models pass with their progress bounds, and the planted stall is
+caught.
+
+The release run R1 builds the same layouts from a clean checkout of the same
+commit with an empty build folder, and its record is "R1: release run" in
+``runs/``. The run table and a record of each run that decided something are
+in "Runs" in ``runs/``. Sizes above that name a run were
+measured there, and the rest are derived from cell and macro dimensions.
+
+These points remain open:
+
+* The top crosses the banks on M7, and no run has put a top wire on the
+  reserved M6 tracks.
+* Flat hold at FF is the thinnest margin of the block, +3.66 ps in ``func``
+  and +3.42 ps in ``shift`` (run C3).
+* Sign-off's DRC ran the kit's deck on a sample of windows (36 of the bank's
+  75, 90 of the top's 450), and its LVS traced metal and vias to the cell
+  pins only, because the kit has no LVS deck.
 * The register files have a typical timing view only, so every path through
   them, the power and the drop are estimates.
+* The bank's power is taken on its own testbench's directed run, and the top
+  counts each bank at that figure (18.38 mW in F10) rather than at the bank's
+  activity under the top's workload.

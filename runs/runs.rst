@@ -656,6 +656,19 @@ All of them came before the 2:1 outline of the plan was settled.
      -
      -
      - ``eco_first_effect.rst``
+   * - E6-E8
+     - 2026-12-21
+     - both
+     - the ECO stage inside B18, T19 and T20
+     - ECO
+     -
+     -
+     -
+     -
+     - 0
+     -
+     -
+     - ``eco_first_effect.rst``
    * - F9
      - 2026-12-21
      - bank
@@ -721,3 +734,29 @@ All of them came before the 2:1 outline of the plan was settled.
      -
      -
      - ``t20_bank_views.rst``
+   * - R1
+     - 2026-12-21
+     - both
+     - release run: clean clone of 12c6d5d, make signoff with --release, make handoff (eight threads)
+     - release
+     - +34.9 / +14.0
+     - 0
+     - +13.7 / +4.4
+     - 0
+     - 0
+     - 26,322 / 64,261
+     - 3,313 / 8,344
+     - ``r1_release.rst``
+   * - CI1
+     - 2026-12-21
+     - both
+     - make ci in a clean clone of 12c6d5d with an empty HOME, beside R1's top run
+     - CI
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r1_release.rst``

@@ -13,79 +13,86 @@ registers.
 
 ![The routed top with its four banks](runs/lsq_top_final.png)
 
-**Status: not signed off.** The figures below come from these runs, all on the RTL
-of commit f5337bb and the testbench of d9afc56. The run table and the run records
-are in "Runs" ([runs/](runs/runs.rst)).
+**Status: both levels at SIGNOFF PASS, and the project's own checks pass**, in
+the release run R1: a clean checkout of commit 12c6d5d with an empty build
+folder, `make signoff SIGNOFF_FLAGS=--release`, which builds both levels to GDS
+and runs the sign-off command on each with the release bars, then the own checks,
+and `make handoff`. The RTL is that of commit f5337bb (frozen). Release 1.0 is
+commit 12c6d5d, tagged `v1.0` ("Release 1.0", [doc/release.rst](doc/release.rst)). The run table and
+the run records are in "Runs" ([runs/](runs/runs.rst)).
 
-| run | what ran | layout built at | verdict |
+| run | what ran | commit | verdict |
 |---|---|---|---|
-| F4 | the whole sign-off command on the bank | 666404b | SIGNOFF PASS |
-| F6 | the whole sign-off command on the top | 21d2fcf, on the bank of F4 | SIGNOFF OPEN (`ir`) |
-| C2 | the project's own checks (`make checks`, scripts of c175838) on F4 and F6 | 666404b and 21d2fcf | all pass but the summed drop |
-
-F4 and F6 were judged against the limits before RTL freeze. The locked limits,
-with their new drop shares and die-area goals, and the bank's deeper pins have
-not been through a sign-off run yet.
+| R1 | release run of both levels and the own checks, clean checkout | 12c6d5d | SIGNOFF PASS, SIGNOFF PASS, CHECKS PASS |
+| F10, F11 | the whole sign-off command with `--record` on the same layouts | 12c6d5d | SIGNOFF PASS, SIGNOFF PASS |
+| C3 | the project's own checks (`make checks`) on F10 and F11 | 12c6d5d | CHECKS PASS |
 
 ## Targets and results
 
-| target (the specification's) | limit | bank | top | run, commit |
-|---|---|---|---|---|
-| setup at SS, 0.63 V, 100 C, OCV and 4% aging (`func`) | 1.176 ns | +28.9 ps | +26.8 ps | F4 666404b, F6 21d2fcf |
-| setup without aging (`func_fresh`) | 1.176 ns | passes | passes | F4 666404b, F6 21d2fcf |
-| hold at SS and FF, fresh and aged capture clock | 0 ps | +14.6 ps | +11.1 ps | F4 666404b, F6 21d2fcf |
-| flat timing through the banks | 0 ps | | setup +2.45 ps (`func` SS), +31.33 ps (`func_fresh` SS); hold +13.34 ps (`func` FF) | C2 21d2fcf |
-| APB and scan shift clocks | 100 MHz | passes | passes; flat shift setup +362.57 ps | F4 666404b, F6 and C2 21d2fcf |
-| uncertainty, port budgets, derates | 35 / 8 ps; 470, 640, 590, 530 ps; 5% OCV | passes | passes | F4 666404b, F6 21d2fcf |
-| skew and insertion through the hierarchy | 100 ps, 595 ps | | 62.8 ps, 399.4 ps | C2 21d2fcf |
-| maximum transition, data and clock | 70 ps, 40 ps | passes | passes | F4 666404b, F6 21d2fcf |
-| clock nets above the leaf buffers | M5 and up, pin access aside | 0.38 um below M5 at `clk` | 0.15 um below M5 at `apb_pclk` | C2 666404b, 21d2fcf |
-| SLVT share | at most 28% | 10.6% | 5.2% | C2 666404b, 21d2fcf |
-| starting utilization of a partition | 52% | held by the CI floorplan check, no run record | | CI |
-| partition layers, M6 tracks left to the top | M1 to M6, a third | M6, 254 of 734 open (34.6%) | | F4, C2 666404b |
-| top layers, channel width | M7, at most 12 um | | M7, 10.07 um | F6, C2 21d2fcf |
-| outline | 2:1, die area 6,555 to 6,690 um² (bank), 43,340 to 44,230 um² (top) | 140.94 x 46.98 um, 6,621.36 um² | 295.92 x 147.96 um, 43,784.3 um², 2.0000:1 | F4 666404b, F6 and C2 21d2fcf |
-| static drop per rail, 3 mW added per SRAM (estimate) | 2%, shared 0.3% bank and 1.7% top | 0.244% | VDD 1.645%, VSS within 1.5% | F4 666404b, F6 21d2fcf |
-| load, store-address and store-data rates | 3, 2, 1 a cycle (goals 2.97, 1.97, 0.97) | | 3, 2, 1 | F6 21d2fcf |
-| load request to result | 7 cycles | | held by the testbench in every run | F6 21d2fcf |
-| planned size: `cells` ceiling, synthesized at most 1.5 times | 48,000 a bank, 32,000 top | 16,485 synthesized, 26,569 placed | 36,125 synthesized, 63,613 placed; 169,889 placed in all (about 112,000 estimated) | F4 666404b, F6 21d2fcf |
-| coverage of lines and branches | 90% | 100.0%, 100.0% | passes | F4 666404b, F6 21d2fcf |
-| mutants caught, all and control | 26 of 30, 14 of 20 | 28 of 30, 20 of 20 | 26 of 30, 18 of 20 | F4 666404b, F6 21d2fcf |
-| gate-level runs, equivalence, crossings, LVS, DRC | pass | pass | pass | F4 666404b, F6 21d2fcf |
+Every figure below is from R1 at commit 12c6d5d unless the row says otherwise.
 
-The drop row of the top was judged against the earlier 1.5% share, which it missed.
-No run has judged it against the 1.7% share. The die-area goals were added after
-F4 and F6, so the outline row gives the recorded die areas, not a verdict.
+| target (the specification's) | limit | bank | top |
+|---|---|---|---|
+| setup at SS, 0.63 V, 100 C, OCV and 4% aging (`func`) | 1.176 ns | +34.9 ps | +14.0 ps |
+| setup without aging (`func_fresh`), SS | 1.176 ns | +67.1 ps | +43.0 ps |
+| hold at SS and FF, fresh and aged (worst, FF) | 0 ps | +13.7 ps | +4.4 ps |
+| flat timing through the banks (own check) | 0 ps | | setup +16.10 ps (`func` SS), hold +3.42 ps (`shift` FF) |
+| APB and scan shift clocks, setup in `shift` at SS | 100 MHz | +4270.5 ps | +242.6 ps |
+| uncertainty, port budgets, derates | 35 / 8 ps; 470, 640, 590, 530 ps; 5% OCV, 4% aging | pass | pass |
+| skew and insertion through the hierarchy (own check) | 100 ps, 595 ps | | 23.1 ps, 415.5 ps |
+| maximum transition, data and clock | 70 ps, 40 ps | 63.4 ps data | 63.2 ps data |
+| clock nets above the leaf buffers (own check) | M5 and up, pin access aside | 0.29 um below M5 at a pin | 0.18 um below M5 at a pin |
+| SLVT share (own check) | at most 28% | 11.2% | 5.7% |
+| partition layers, M6 tracks left to the top (own check) | M1 to M6, a third | 253 of 733 open (34.5%), all on the top's grid in every copy | |
+| top layers, channel width (own check) | M7, at most 12 um | | M7, 10.07 um |
+| outline | 2:1; die area 6,555 to 6,690 um² (bank), 43,340 to 44,230 um² (top) | 140.94 x 46.98 um, 6,621.4 um² | 295.92 x 147.96 um, 43,784.3 um² |
+| static drop per rail, 3 mW added per SRAM (estimate) | 2%, shared 0.3% bank and 1.7% top | 0.244% | VDD 1.647%, VSS 1.242%; with the bank 1.891% and 1.477% |
+| load, store-address and store-data rates | 3, 2, 1 a cycle | | 3, 2, 1 |
+| load request to result | 7 cycles | | held by the testbench in every run |
+| planned size: synthesized cells within 1.5 times the `cells` ceiling | 48,000 a bank, 32,000 top | 16,485 synthesized, 26,322 placed | 36,125 synthesized, 64,261 placed; 169,549 placed in all (112,000 estimated) |
+| coverage of lines and branches | 90% | 100%, 100% | 100%, 99.7% |
+| mutants caught, all and control (bank: its own bench alone) | 85%, 70% | 28 of 30, 20 of 20 | 29 of 30, 18 of 20 |
+| gate-level runs, equivalence, crossings, LVS, DRC | pass | pass | pass |
+| protocol models (`make model` at 96b0501, outside CI) | under five minutes | | 217 s and 154 s, planted stall caught |
+
+The surviving mutants change no output that the specification constrains: a
+clock gate's SE pin at both levels (the register file behind every gate ignores
+clock edges while its enable is low), the bank's `rsp_ssn_out` reset (a free
+output), and at the top an extra lookup on an unused bank lane and a bank
+stage-3 cancel that the top repeats itself, which the bank's own bench catches.
+The arguments are in "Mutant survivors at both levels"
+([runs/mutants_survivors.rst](runs/mutants_survivors.rst)).
 
 ## What sign-off covered
 
 | check | what it covered |
 |---|---|
-| DRC | the kit's deck on a sample of windows only: 36 of the bank's 75 (F4) and 90 of the top's 450 (F6). Markers in rules that stock blocks also break are not judged: 20,493 in 12 rules at the bank, 122,782 in 18 rules at the top. |
+| DRC | the kit's deck on a sample of windows only: 36 of the bank's 75 and 90 of the top's 450. Markers in rules that stock blocks also break are not judged: 20,113 in 12 rules at the bank, 121,140 in 18 rules at the top. |
 | LVS | the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted. The register files, and at the top the banks, are taken as their LEF pins. |
-| equivalence | with `scan_en` at 0, and without the `scan_out` bits. At the top 2 of 25,470 compare points rest on 20,000 random cycles. |
+| equivalence | with `scan_en` at 0, and without the `scan_out` bits. |
 | antenna | not judged: the kit has no antenna rules. |
-| top timing | the banks by their abstract timing views, so the top's own slack rests on them. Flat timing through the banks' netlists is the project's own check (C2). |
+| top timing | the banks by their timing views, so the top's own slack rests on them. Flat timing through the banks' netlists is the project's own check. |
 
-The register files have a typical timing view only. Every slack above on a path
+The register files have a typical timing view only. Every slack on a path
 through a register file, every power figure and every drop figure are estimates,
 as the integration notes explain ("Lavatera-LSQ integration", section
 "Estimates").
 
 ## What is open
 
-* Both levels need a sign-off run on the locked limits and on the bank rebuilt
-  with its moved M6 track grid. The pending list (`signoff/pending`) still holds the
-  top's drop against the earlier share.
-* The reserved M6 tracks of the banks and the top's M6 grid: fixed in the layout
-  scripts, to be measured by the M6 reservation check on the placed top.
-* The summed drop of both levels, which the project's check cannot read while the
-  top's `ir` check is open.
-* The mutants that survive at both levels (listed in the sign-off excerpts of F4
-  and F6) need better tests.
-* The protocol models are cut down to stay under five minutes, and the pipeline
-  model's deadlock check cannot fail while its clock ticks ("Protocol models", in
-  `model/`).
+* Flat hold at FF is the thinnest margin of the block (+3.42 ps in `shift`,
+  +3.66 ps in `func`). It passes, but leaves little for a chip-level tree.
+* The top's router does not use the reserved M6 tracks yet: it crosses the banks
+  on M7. The tracks are open and on its grid.
+* The top's abstract was checked with the sign-off `macros` item on a scratch
+  wrapper, and its pins against the GDS by a scratch script, on the top of run
+  T18; neither is a make target. Sign-off's `lef` item does not run on ASAP7.
+* The pipeline model's bounds follow the model's own timing, which differs from
+  the specification in three places (`model/README.rst`), and loads that get
+  RETRY carry no age.
+* The placed total of 169,549 cells is half as much again as the 112,000
+  estimated. The plan gives where the layout adds cells ("Lavatera-LSQ plan",
+  section "Sizes and margins").
 
 ## Building
 
@@ -103,8 +110,9 @@ changes.
 | `make place` | both levels through placement |
 | `make final` | both levels to routed databases and GDS, the top on the routed bank's abstract |
 | `make handoff` | the hand-off views under `build/handoff/`: for each level GDS, LEF abstract, Liberty by corner, netlist, SPEF, SDC by mode and the routed database, with the technology script and a manifest |
-| `make signoff` | every level from the checkout to GDS, the sign-off command on each level, then the project's own checks (`make checks`) |
-| `make model` | the two Murphi protocol models (needs the `rumur` package; outside CI) |
+| `make signoff` | every level from the checkout to GDS, the sign-off command on each level, then the project's own checks (`make checks`); `SIGNOFF_FLAGS=--release` or `--record` is passed to both runs |
+| `make reports` | aged timing, transition and clock-net layer reports of the final layouts under `build/handoff/reports/` |
+| `make model` | the two Murphi protocol models and a planted stall that must be caught (needs the `rumur` package; outside CI) |
 
 ## Repository
 
