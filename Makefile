@@ -231,6 +231,29 @@ $(REPORTS)/clock_layers.txt: $(B)/lsq_bank/8_final.def $(B)/lsq_top/8_final.def 
 	$(PYTHON) scripts/report_clock_layers.py --level $(B)/lsq_bank/8_final.def M5-M6 \
 	  --level $(B)/lsq_top/8_final.def M5-M7 --out $@ --name clock_layers
 
+# Cells by function and power by unit
+# Each level's placed cells must add up to sign-off's placed_cells, and the power of
+# its instances with the locked macro_mw additions (and the banks' own sign-off power
+# at the top) to sign-off's power_mw within 0.5%.
+CENSUS_LEFS := $(wildcard $(KIT_LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) $(CHECK_MACRO_LEFS)
+CENSUS_INPUTS = $(B)/$1/8_final.def $(SIGNOFF_OUT)/$1/report.json $(SIGNOFF_OUT)/$1/power/instances.tsv \
+  signoff/$1.limits.toml scripts/census.py scripts/checklib.py
+CENSUS_ARGS = --level $1 --def $(B)/$1/8_final.def $(addprefix --lef ,$(CENSUS_LEFS)) \
+  --power $(SIGNOFF_OUT)/$1/power/instances.tsv --report $(SIGNOFF_OUT)/$1/report.json \
+  --limits signoff/$1.limits.toml --clock clk --reset-port rst_n --scan-enable scan_en
+
+census: $(REPORT_WORK)/census_lsq_bank.txt $(REPORT_WORK)/census_lsq_top.txt
+
+$(REPORT_WORK)/census_lsq_bank.txt: $(call CENSUS_INPUTS,lsq_bank)
+	mkdir -p $(REPORT_WORK)
+	$(PYTHON) scripts/census.py $(call CENSUS_ARGS,lsq_bank) --out $@
+
+$(REPORT_WORK)/census_lsq_top.txt: $(call CENSUS_INPUTS,lsq_top) $(CHECK_BANK_LEF) $(SIGNOFF_OUT)/lsq_bank/report.json
+	mkdir -p $(REPORT_WORK)
+	$(PYTHON) scripts/census.py $(call CENSUS_ARGS,lsq_top) --lef $(CHECK_BANK_LEF) \
+	  --block lsq_bank=$(SIGNOFF_OUT)/lsq_bank/report.json --clock apb_pclk --reset-port apb_presetn \
+	  --reset-sync u_core_reset --reset-sync u_ready_reset --reset-sync u_apb_reset --by-instance --out $@
+
 # Hand-off
 # The manifest is written from the list below, and the target fails on a listed
 # file that is missing or empty and on a file in the hand-off that is not listed.
@@ -313,4 +336,4 @@ handoff: final abstract reports $(MODE_SDC)
 	} > $$manifest; \
 	echo "handoff: $$manifest lists $$(wc -l < $$manifest.rows) files"; \
 	rm $$manifest.rows
-.PHONY: handoff reports
+.PHONY: handoff reports census

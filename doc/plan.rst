@@ -5,8 +5,8 @@ Lavatera-LSQ plan
 Lavatera-LSQ is the store-to-load disambiguation unit of the access-execute
 vector engine, built on ASAP7 for 850 MHz (1.176 ns). The access unit issues
 loads ahead of older stores whose data the execute unit delivers later. For
-each load we find one candidate store through a last-store table and forward
-its bytes when it is older, at the same doubleword and covers the load.
+each load the unit finds one candidate store through a last-store table and
+forwards its bytes when it is older, at the same doubleword and covers the load.
 Otherwise the load takes the data cache's value. Forwarding is a prediction,
 and a filter of store sequence numbers tells the commit unit which loads must
 be re-executed. This is the store vulnerability window of "Store Vulnerability
@@ -245,8 +245,8 @@ Bank partition
 A bank owns the stores whose doubleword hashes to it. An entry holds valid,
 ``addr[39:3]``, the byte mask and the SSN, and nothing else, since the slot is
 ``ssn[5:0]``. ``ENTRIES`` is 32. The specification planned 24 and accepted
-16 to 32 after trial synthesis, and we took the value nearest the estimate of
-24,000 cells. An entry costs about 430 cells and 63 flops on top of about
+16 to 32 after trial synthesis, and the value nearest the estimate of
+24,000 cells was taken. An entry costs about 430 cells and 63 flops on top of about
 2,600 fixed cells (runs S1 and S2), so no allowed value reaches 24,000
 synthesized cells. The largest, 32, is nearest, with 16,485 cells after
 synthesis (run S4) and 26,322 in the routed bank (run F10). `Planned size`_
@@ -266,8 +266,8 @@ fails the address compare. The slides use the same 512-entry filter size
 Each cycle a bank takes two lookups (one table copy each), one store address
 (written to an entry and both copies), one drain (SSN search, filter write,
 release) and one check (filter read, entry search). The fakeregfile model
-returns X for a read and a write of one row at the same edge, and we never use
-such data: the lookup bypasses or gives RETRY, and the check takes the drain's
+returns X for a read and a write of one row at the same edge, and such data
+is never used: the lookup bypasses or gives RETRY, and the check takes the drain's
 SSN or answers 1.
 
 Memories and wrappers
@@ -290,8 +290,8 @@ Memories and wrappers
      - 4
      - data queue copies for pipes 0, 1, 2 and the drain copy
 
-The kit's behavioural models have the wrong ports, so we write our own in
-``sim/models/``. Reads are synchronous, with data 218 ps after ``rclk``, and
+The kit's behavioural models have the wrong ports, so the project has its own
+in ``sim/models/``. Reads are synchronous, with data 218 ps after ``rclk``, and
 writes take a 64-bit bit mask. A wrapper gates ``rclk`` with its read enable
 and ``wclk`` with its write enable through ``lsq_clock_gate``, because a
 free-running clock pin costs 2.29 mW (1.345 pJ an edge at 850 MHz).
@@ -344,7 +344,7 @@ own, about 112,000 placed cells in all. The locked ``cells`` limit of each
 level is the planned ceiling of sign-off's size check, twice that estimate
 (48,000 a bank and 32,000 for the top), and the check accepts a synthesized
 netlist of up to 1.5 times the ceiling. The sized design does not come out at
-the estimate, so we plan with the measured size instead:
+the estimate, so the plan uses the measured size instead:
 
 .. list-table::
    :header-rows: 1
@@ -424,10 +424,10 @@ Layout adds cells at these stages, as far as the runs measured them:
      - E6
    * - bank
      - reset tree
-     - not measured
-     - the bank takes the top's synchronized reset; no run counts its buffers
-       apart from the rest
-     -
+     - 21 buffers and inverters
+     - the bank takes the top's synchronized reset, which enters the logic
+       after these; the buffers behind the logic gates count as repair
+     - K1
    * - top
      - timing-driven global placement
      - 35% of cell area (5,631 to 7,592 um²)
@@ -437,10 +437,10 @@ Layout adds cells at these stages, as far as the runs measured them:
      - T3
    * - top
      - clock tree, hold and route
-     - not measured
+     - 297 clock tree cells, 2,517 hold buffers
      - hold buffers at the data queue SRAM inputs (about 50 ps of hold each)
-       and the tree; no run counts them
-     -
+       and the tree
+     - K1
    * - top
      - ECO
      - none
@@ -450,9 +450,15 @@ Layout adds cells at these stages, as far as the runs measured them:
 
 Runs B2 to B6 used the earlier 131.4 x 50.2 um bank die and run T3 the 1.75:1
 outline, so these are the shares of those runs and not a split of the counts
-of F10 and F11. The bank's measured shares add up to 24,380 + 160 + 302 + 374 =
-25,216 cells, and no run accounts for the remaining 1,106 of F10's 26,322. At
-the top, no run splits the 64,261 placed cells of F11 beyond the buffers of T3.
+of F10 and F11. Run K1 splits the routed layouts of F10 and F11 by function
+("Release 1.0 baseline: cells by function and power by unit"). Layout added 11,220 of the
+bank's 26,322 cells: 165 clock tree cells, 374 hold buffers, 398 ``scan_en``
+buffers, 21 reset buffers and 9,583 other repair and slew buffers, the rest
+being remapped logic. At the top it added 28,666 of the 64,261: 297 clock
+tree cells, 2,517 hold buffers, 1,389 ``scan_en`` buffers, 1,237 buffers on
+the banks' outputs, 121 reset buffers and 22,345 other repair and slew
+buffers. No flop at either level is behind a clock gate, since the clock
+gates serve the register files alone.
 
 Clocks, resets and modes
 ========================
@@ -590,9 +596,9 @@ The check queue and the replay queue are 16 entries each, written by three
 lanes a cycle, and the write multiplexers of every bit dominate them. The
 route holds the 8-entry address queue and the three load pipes' registers.
 
-In plain terms the top is more than twice the size we planned for, and a
-30 um spine cannot hold it (run T1). We kept the logic as specified and gave
-it room instead. After scan swap the top's cells take 5,631 um² (run T1). In
+In plain terms the top is more than twice its planned size, and a
+30 um spine cannot hold it (run T1). The logic was kept as specified and
+given room instead. After scan swap the top's cells take 5,631 um² (run T1). In
 a 296 um die the four data queue SRAM columns of 12.36 um leave 246.6 um of
 row length, so at 50% of the rows the cells need
 
@@ -690,7 +696,7 @@ outside the reserved bands, and only leaf nets and pin access use lower
 layers.
 
 The whole tree, banks included, must keep skew within 100 ps and insertion
-delay within 595 ps. We split it so:
+delay within 595 ps. The budget is split so:
 
 * each bank's tree has an insertion of 300 ps from its clock pin and 40 ps of
   skew;
@@ -796,7 +802,7 @@ top's registers that drive a bank sit on the spine beside that bank's pins,
 2 um away across the halo, but the flush and clear registers at the east end
 reach the west banks over about 230 um. Bank outputs travel further: the slot
 of a lookup goes to the data queue SRAMs at the west end, and check answers
-to the east end, up to about 220 um. We therefore give the outside more of the
+to the east end, up to about 220 um. The outside therefore gets more of the
 cycle on outputs than on inputs:
 
 =============  =============  ===============  ======================

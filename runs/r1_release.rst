@@ -15,8 +15,8 @@ The first command built both levels from the RTL to GDS, ran the sign-off
 command on the bank and then on the top, each with ``--release`` (every
 check, with the release bars and nothing open), and then the project's own
 checks. ``make handoff`` started once the layouts existed, beside the bank's
-sign-off run, and gathered the hand-off views and the three reports. We ran
-the release bars inside ``make signoff`` rather than in separate
+sign-off run, and gathered the hand-off views and the three reports. The
+release bars were run inside ``make signoff`` rather than in separate
 ``signoff run --release`` calls after it, because a release run already runs
 every check of a plain run and the layouts are the same, so a second pair of
 runs would only have repeated the first.

@@ -760,3 +760,16 @@ All of them came before the 2:1 outline of the plan was settled.
      -
      -
      - ``r1_release.rst``
+   * - K1
+     - 2026-12-21
+     - both
+     - census of the F10 and F11 layouts: cells by function, power by unit
+     - census
+     -
+     -
+     -
+     -
+     -
+     - 26,322 / 64,261
+     -
+     - ``census_1v0.rst``

@@ -112,6 +112,7 @@ changes.
 | `make handoff` | the hand-off views under `build/handoff/`: for each level GDS, LEF abstract, Liberty by corner, netlist, SPEF, SDC by mode and the routed database, with the technology script and a manifest |
 | `make signoff` | every level from the checkout to GDS, the sign-off command on each level, then the project's own checks (`make checks`); `SIGNOFF_FLAGS=--release` or `--record` is passed to both runs |
 | `make reports` | aged timing, transition and clock-net layer reports of the final layouts under `build/handoff/reports/` |
+| `make census` | placed cells by function and workload power by unit of each level's final layout, checked against sign-off's `placed_cells` and `power_mw`, in `build/reports/` |
 | `make model` | the two Murphi protocol models and a planted stall that must be caught (needs the `rumur` package; outside CI) |
 
 ## Repository
