@@ -165,9 +165,10 @@ floorplan-check: gplace-lsq_bank
 # ---------------------------------------------------------------- sign-off
 # Every level from the checkout to GDS, then the sign-off command on the bank and
 # the top (one at a time: a whole run can take most of the machine's memory), then
-# the project's own checks. A failing level does not stop the others.
+# the project's own checks. A failing level does not stop the others. The top's
+# abstract is built too, because one of the own checks reads it.
 # SIGNOFF_FLAGS passes --record or --release to both runs.
-signoff: final abstract-lsq_bank
+signoff: final abstract
 	status=0; \
 	signoff run signoff/lsq_bank.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	signoff run signoff/lsq_top.toml -j $(THREADS) $(SIGNOFF_FLAGS) || status=1; \

@@ -396,22 +396,30 @@ the macro.
 What was checked
 ----------------
 
-These checks were run on the top of run T18 and have not been repeated on
-the signed-off top of run T20. The sign-off ``macros`` item
-passed on a scratch wrapper with ``lsq_top``
-placed as a macro: the LEF, the aged and fresh SS views and the RTL agree on
-every signal pin and direction. Its placement, supply and LEF-against-layout
-items hold trivially there, since the wrapper has one instance and no grid
-and was made from this LEF. The sign-off ``lef`` item, which compares a LEF
-with its layout, does not run on ASAP7 ("asap7 has no deck for drawn
-layouts"). In its place a scratch script found every one of the 1,315 LEF
-signal pins in the GDS as a pin shape and a label of its name on the same
-layer, and every M8 and M9 shape of the GDS under a LEF pin or obstruction.
-That script was seen to fail on a LEF with a pin moved and the M9 shapes
-removed, but it is not part of the repository. The wrapper routed to all
-1,315 pins with no router violation. Not checked: the views against flat
-timing at the chip's boundary, DRC and LVS of the macro inside a chip, and
-antennas at the pins (ASAP7 has no rules).
+``make check-abstract-lsq_top`` checks the abstract as an integrator reads
+it, and runs with the project's own checks. A small wrapper design places
+``lsq_top`` as a macro with its origin on the 0.576 um grid and a 10.368 um
+halo, and joins the M9 supply straps to wrapper ports. The sign-off
+``macros`` item then compares the LEF with the four Liberty views and the RTL
+on every signal pin and direction. Its placement, supply and
+LEF-against-layout items hold trivially there, since the wrapper has one
+instance and is made from the LEF under test.
+
+The sign-off ``lef`` item, which compares a LEF with its layout, does not run
+on ASAP7 ("asap7 has no deck for drawn layouts"), so the same target also
+compares the LEF with the GDS. Every LEF signal pin shape must lie on a GDS
+pin shape with a label of its name on the same layer, and every GDS label on
+a metal layer must lie on a LEF shape of its name. The GDS outline must equal
+the LEF size, and on the layers that the LEF does not block whole (M8 and M9)
+every GDS shape must lie under a LEF pin or obstruction. A LEF statement that
+the comparison does not read makes it fail.
+
+On the release 1.0 views the target passes, with all seven ``macros`` items
+and all 1,315 signal pins. A copy of that LEF with one pin moved and another
+removed fails in both parts. The wrapper is not routed here. A scratch wrapper
+on the top of run T18 routed to all 1,315 pins with no router violation. Not
+checked: the views against flat timing at the chip's boundary, DRC and LVS of
+the macro inside a chip, and antennas at the pins (ASAP7 has no rules).
 
 Estimates
 =========

@@ -25,7 +25,8 @@ CHECK_TARGETS := \
   check-ir-lsq_top \
   check-scan-lsq_bank \
   check-scan-lsq_top \
-  check-xprop-lsq_top
+  check-xprop-lsq_top \
+  check-abstract-lsq_top
 
 .PHONY: checks check-selftest $(CHECK_TARGETS)
 
@@ -107,7 +108,31 @@ XPROP_FILES = $(CHECK_ICG_MODEL) $(wildcard sim/models/*.v) $(RTL_TOP) tests/xch
 check-xprop-lsq_top:
 	$(PYTHON) scripts/check_xprop.py --sim "$(SIM)" --work $(CHECK_DIR)/xprop --name $@ $(XPROP_FILES)
 
-# Each check must reject its bad input in tests/cases, for the reason given.
+# The top's abstract as an integrator reads it
+# The wrapper layout is made from the LEF under test, and sign-off's macros item
+# compares that LEF with the Liberty views and the RTL. The pins, labels and
+# upper metal of the GDS are compared with the LEF by a script of the project, which also
+# reads sign-off's report, so sign-off's exit status is not used and both
+# results are listed. Other views can be checked by setting ABSTRACT_VIEWS and
+# ABSTRACT_GDS.
+ABSTRACT_VIEWS ?= $(B)/lsq_top/abstract
+ABSTRACT_GDS ?= $(B)/lsq_top/8_final.gds
+ABSTRACT_WORK ?= $(CHECK_DIR)/abstract_lsq_top
+ABSTRACT_LYT := $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt
+
+check-abstract-lsq_top: $(B)/kit/kit.done
+	rm -rf $(ABSTRACT_WORK)
+	mkdir -p $(ABSTRACT_WORK)
+	KIT_DIR=$(B)/kit ABSTRACT_LEF=$(ABSTRACT_VIEWS)/lsq_top.lef WRAPPER_NETLIST=tests/abstract/lsq_top_wrapper.v \
+	  WRAPPER_DEF=$(ABSTRACT_WORK)/wrapper.def $(call PNR_RUN,tests/abstract/wrapper_layout.tcl,$(ABSTRACT_WORK)/wrapper.log)
+	signoff run tests/abstract/lsq_top_wrapper.toml --only macros --out $(ABSTRACT_WORK)/signoff \
+	  -D abstract=$(ABSTRACT_VIEWS) -D top_gds=$(ABSTRACT_GDS) -D wrapper_def=$(ABSTRACT_WORK)/wrapper.def \
+	  > $(ABSTRACT_WORK)/signoff.log 2>&1 || true
+	$(PYTHON) scripts/check_abstract_pins.py --lef $(ABSTRACT_VIEWS)/lsq_top.lef --gds $(ABSTRACT_GDS) \
+	  --lyt $(ABSTRACT_LYT) --signoff-report $(ABSTRACT_WORK)/signoff/report.json --name $@
+
+# Each check must reject its bad input in tests/cases or tests/abstract, for the
+# reason given.
 # $(call expect_failure,NAME,PATTERN,COMMAND)
 define expect_failure
 	@mkdir -p $(CHECK_DIR)/selftest
@@ -149,4 +174,7 @@ check-selftest:
 	$(call expect_failure,xprop,unknown control output values,\
 	  $(PYTHON) scripts/check_xprop.py --sim "$(SIM)" --work $(CHECK_DIR)/selftest/xprop --name selftest \
 	  $(filter-out rtl/lsq_reset_sync.sv,$(XPROP_FILES)) tests/cases/xcheck_reset_sync_stuck.sv)
+	$(call expect_failure,abstract-pins,no GDS pin shape under them: b.1. on M7,\
+	  $(PYTHON) scripts/check_abstract_pins.py --lef tests/abstract/abstract_small_moved_pin.lef \
+	  --gds tests/abstract/abstract_small.gds.txt --lyt $(ABSTRACT_LYT) --name selftest)
 	@echo "SELFTEST PASS"

@@ -84,9 +84,10 @@ as the integration notes explain ("Lavatera-LSQ integration", section
   +3.66 ps in `func`). It passes, but leaves little for a chip-level tree.
 * The top's router does not use the reserved M6 tracks yet: it crosses the banks
   on M7. The tracks are open and on its grid.
-* The top's abstract was checked with the sign-off `macros` item on a scratch
-  wrapper, and its pins against the GDS by a scratch script, on the top of run
-  T18; neither is a make target. Sign-off's `lef` item does not run on ASAP7.
+* Sign-off's `lef` item, which compares a LEF with its layout, does not run on
+  ASAP7. The top's abstract is checked instead by `make check-abstract-lsq_top`
+  (part of `make checks`), which runs the sign-off `macros` item on a wrapper
+  that places the top as a macro and compares the LEF's pins with the GDS.
 * The pipeline model's bounds follow the model's own timing, which differs from
   the specification in three places (`model/README.rst`), and loads that get
   RETRY carry no age.
@@ -110,7 +111,7 @@ changes.
 | `make place` | both levels through placement |
 | `make final` | both levels to routed databases and GDS, the top on the routed bank's abstract |
 | `make handoff` | the hand-off views under `build/handoff/`: for each level GDS, LEF abstract, Liberty by corner, netlist, SPEF, SDC by mode and the routed database, with the technology script and a manifest |
-| `make signoff` | every level from the checkout to GDS, the sign-off command on each level, then the project's own checks (`make checks`); `SIGNOFF_FLAGS=--release` or `--record` is passed to both runs |
+| `make signoff` | every level from the checkout to GDS and both abstracts, the sign-off command on each level, then the project's own checks (`make checks`); `SIGNOFF_FLAGS=--release` or `--record` is passed to both runs |
 | `make reports` | aged timing, transition and clock-net layer reports of the final layouts under `build/handoff/reports/` |
 | `make census` | placed cells by function and workload power by unit of each level's final layout, checked against sign-off's `placed_cells` and `power_mw`, in `build/reports/` |
 | `make model` | the two Murphi protocol models and a planted stall that must be caught (needs the `rumur` package; outside CI) |
@@ -130,4 +131,4 @@ changes.
 | `scripts/` | the project's own checks |
 | `doc/` | "Lavatera-LSQ interface", "Lavatera-LSQ bank interface", "Lavatera-LSQ plan", "Lavatera-LSQ integration" and "Lavatera-LSQ design review" |
 | `runs/` | the run table, run records, layout pictures and report excerpts |
-| `tests/` | test inputs written here (`cases/`); nothing is taken from elsewhere |
+| `tests/` | test inputs written here (`cases/`) and the wrapper that checks the top's abstract (`abstract/`); nothing is taken from elsewhere |
