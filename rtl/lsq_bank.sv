@@ -3,6 +3,7 @@
 // its table copy in stage 2, checks the entry the pointer names in stage 3 and compares address,
 // bytes and age in stage 4. A drain finds its entry by SSN, writes the filter and frees the entry,
 // and a check reads the filter and searches the entries for an older store at its doubleword.
+// Entry fields and pipeline stages sit behind clock gates that open only when they load.
 module lsq_bank #(
   parameter int ENTRIES = 32
 ) (
@@ -127,26 +128,37 @@ module lsq_bank #(
   logic [7:0]         d2_mask;
   logic [15:0]        d2_ssn;
 
+  logic d2_clk;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       d2_valid <= 1'b0;
-      d2_entry <= '0;
-      d2_addr <= '0;
-      d2_mask <= '0;
     end else begin
       d2_valid <= dr_valid;
-      d2_entry <= dr_valid ? drain_hit : '0;
-      if (dr_valid) begin
-        d2_addr <= drain_addr;
-        d2_mask <= drain_mask;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (dr_valid) begin
-      d2_ssn <= dr_ssn;
+  // The gate opens in reset too, because the answer outputs reset to zero.
+  lsq_clock_gate u_d2_gate (
+    .clk       (clk),
+    .enable    (dr_valid || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (d2_clk)
+  );
+
+  always_ff @(posedge d2_clk) begin
+    if (!rst_n) begin
+      d2_addr <= '0;
+      d2_mask <= '0;
+    end else begin
+      d2_addr <= drain_addr;
+      d2_mask <= drain_mask;
     end
+  end
+
+  always_ff @(posedge d2_clk) begin
+    d2_entry <= drain_hit;
+    d2_ssn <= dr_ssn;
   end
 
   assign dr_rsp_valid = d2_valid;
@@ -165,7 +177,7 @@ module lsq_bank #(
     for (int i = 0; i < ENTRIES; i++) begin
       if (store_write && free_entry == 5'(i)) begin
         entry_valid_next[i] = 1'b1;
-      end else if (d2_entry[i] || (flush_valid && entry_ssn[i] > flush_ssn)) begin
+      end else if ((d2_valid && d2_entry[i]) || (flush_valid && entry_ssn[i] > flush_ssn)) begin
         entry_valid_next[i] = 1'b0;
       end else begin
         entry_valid_next[i] = entry_valid[i];
@@ -181,13 +193,23 @@ module lsq_bank #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < ENTRIES; i++) begin
-      if (store_write && free_entry == 5'(i)) begin
-        entry_addr[i] <= st_addr;
-        entry_mask[i] <= st_mask;
-        entry_ssn[i] <= st_ssn;
-      end
+  // Entry fields, one gate per entry. The gate leaves out the flush compare to keep
+  // its enable short, so a squashed store still loads the free entry. Its valid bit
+  // stays low, and the fields of an invalid entry are never read.
+  for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
+    logic entry_clk;
+
+    lsq_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (st_valid && free_entry == 5'(i)),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      entry_addr[i] <= st_addr;
+      entry_mask[i] <= st_mask;
+      entry_ssn[i] <= st_ssn;
     end
   end
 
@@ -243,12 +265,15 @@ module lsq_bank #(
 
     // Stage 2: table read and same-row store write
     logic [8:0]  index;
+    logic        live;
     logic        store_same_row;
     logic        bypass;
     logic        retry;
     logic [63:0] table_data;
 
     assign index = table_index(lookup_addr[lane][21:4]);
+    // A flushed lookup neither reads the table nor loads stage 3
+    assign live = lookup_valid[lane] && !flush_valid;
     assign store_same_row = st_valid && (store_index[8:2] == index[8:2]);
     assign bypass = store_same_row && (store_index[1:0] == index[1:0]) && (st_ssn <= lookup_ssn[lane]);
     // A collision that cannot be bypassed leaves the row unknown, so the lookup
@@ -258,7 +283,7 @@ module lsq_bank #(
     lsq_sram_128x64 u_table (
       .clk          (clk),
       .scan_en      (scan_en),
-      .read_enable  (lookup_valid[lane]),
+      .read_enable  (live),
       .read_row     (index[8:2]),
       .read_data    (table_data),
       .write_enable (table_write_enable),
@@ -275,25 +300,31 @@ module lsq_bank #(
     logic [36:0] s3_addr;
     logic [7:0]  s3_mask;
     logic [15:0] s3_ssn;
+    logic        s3_clk;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         s3_valid <= 1'b0;
       end else begin
-        s3_valid <= lookup_valid[lane] && !flush_valid;
+        s3_valid <= live;
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (lookup_valid[lane]) begin
-        s3_lane <= index[1:0];
-        s3_bypass <= bypass;
-        s3_bypass_pointer <= store_pointer;
-        s3_retry <= retry;
-        s3_addr <= lookup_addr[lane];
-        s3_mask <= lookup_mask[lane];
-        s3_ssn <= lookup_ssn[lane];
-      end
+    lsq_clock_gate u_s3_gate (
+      .clk       (clk),
+      .enable    (live),
+      .scan_en   (scan_en),
+      .gated_clk (s3_clk)
+    );
+
+    always_ff @(posedge s3_clk) begin
+      s3_lane <= index[1:0];
+      s3_bypass <= bypass;
+      s3_bypass_pointer <= store_pointer;
+      s3_retry <= retry;
+      s3_addr <= lookup_addr[lane];
+      s3_mask <= lookup_mask[lane];
+      s3_ssn <= lookup_ssn[lane];
     end
 
     // Stage 3: pointer check and candidate read
@@ -330,31 +361,41 @@ module lsq_bank #(
     logic [36:0] s4_addr;
     logic [7:0]  s4_mask;
     logic [15:0] s4_ssn;
+    logic        s4_clk;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         s4_valid <= 1'b0;
         slot_valid_out[lane] <= 1'b0;
-        slot_out[lane] <= '0;
       end else begin
         s4_valid <= s3_valid && !flush_valid;
         slot_valid_out[lane] <= s3_valid && !flush_valid && trusted;
-        if (s3_valid) begin
-          slot_out[lane] <= candidate_ssn[5:0];
-        end
       end
     end
 
-    always_ff @(posedge clk) begin
-      if (s3_valid) begin
-        s4_retry <= s3_retry;
-        s4_candidate_addr <= candidate_addr;
-        s4_candidate_mask <= candidate_mask;
-        s4_candidate_ssn <= candidate_ssn;
-        s4_addr <= s3_addr;
-        s4_mask <= s3_mask;
-        s4_ssn <= s3_ssn;
+    lsq_clock_gate u_s4_gate (
+      .clk       (clk),
+      .enable    (s3_valid || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (s4_clk)
+    );
+
+    always_ff @(posedge s4_clk) begin
+      if (!rst_n) begin
+        slot_out[lane] <= '0;
+      end else begin
+        slot_out[lane] <= candidate_ssn[5:0];
       end
+    end
+
+    always_ff @(posedge s4_clk) begin
+      s4_retry <= s3_retry;
+      s4_candidate_addr <= candidate_addr;
+      s4_candidate_mask <= candidate_mask;
+      s4_candidate_ssn <= candidate_ssn;
+      s4_addr <= s3_addr;
+      s4_mask <= s3_mask;
+      s4_ssn <= s3_ssn;
     end
 
     // Stage 4: compare-forward
@@ -383,17 +424,30 @@ module lsq_bank #(
       end
     end
 
+    logic rsp_clk;
+
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         rsp_valid_out[lane] <= 1'b0;
+      end else begin
+        rsp_valid_out[lane] <= s4_valid && !flush_valid;
+      end
+    end
+
+    lsq_clock_gate u_rsp_gate (
+      .clk       (clk),
+      .enable    (s4_valid || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (rsp_clk)
+    );
+
+    always_ff @(posedge rsp_clk) begin
+      if (!rst_n) begin
         rsp_kind_out[lane] <= KIND_NONE;
         rsp_ssn_out[lane] <= '0;
       end else begin
-        rsp_valid_out[lane] <= s4_valid && !flush_valid;
-        if (s4_valid) begin
-          rsp_kind_out[lane] <= kind;
-          rsp_ssn_out[lane] <= s4_candidate_ssn;
-        end
+        rsp_kind_out[lane] <= kind;
+        rsp_ssn_out[lane] <= s4_candidate_ssn;
       end
     end
 
@@ -412,6 +466,7 @@ module lsq_bank #(
 
   // Check C1: filter read and entry search
   logic [8:0]  check_index;
+  logic        check_live;
   logic        check_entry_hit;
   logic        check_drain_row;
   logic        check_drain_index;
@@ -419,6 +474,8 @@ module lsq_bank #(
   logic [63:0] filter_data;
 
   assign check_index = table_index(ck_addr[21:4]);
+  // A flushed check neither reads the filter nor loads C2
+  assign check_live = ck_valid && !flush_valid;
   assign check_drain_row = d2_valid && (drain_index[8:2] == check_index[8:2]);
   assign check_drain_index = check_drain_row && (drain_index[1:0] == check_index[1:0]);
 
@@ -450,7 +507,7 @@ module lsq_bank #(
   lsq_sram_128x64 u_filter (
     .clk          (clk),
     .scan_en      (scan_en),
-    .read_enable  (ck_valid),
+    .read_enable  (check_live),
     .read_row     (check_index[8:2]),
     .read_data    (filter_data),
     .write_enable (filter_write_enable),
@@ -466,24 +523,30 @@ module lsq_bank #(
   logic [15:0] c2_drain_ssn;
   logic [1:0]  c2_lane;
   logic [15:0] c2_svw;
+  logic        c2_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       c2_valid <= 1'b0;
     end else begin
-      c2_valid <= ck_valid && !flush_valid;
+      c2_valid <= check_live;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (ck_valid) begin
-      c2_entry_hit <= check_entry_hit;
-      c2_drain_index <= check_drain_index;
-      c2_forced <= check_forced;
-      c2_drain_ssn <= d2_ssn;
-      c2_lane <= check_index[1:0];
-      c2_svw <= ck_svw;
-    end
+  lsq_clock_gate u_c2_gate (
+    .clk       (clk),
+    .enable    (check_live),
+    .scan_en   (scan_en),
+    .gated_clk (c2_clk)
+  );
+
+  always_ff @(posedge c2_clk) begin
+    c2_entry_hit <= check_entry_hit;
+    c2_drain_index <= check_drain_index;
+    c2_forced <= check_forced;
+    c2_drain_ssn <= d2_ssn;
+    c2_lane <= check_index[1:0];
+    c2_svw <= ck_svw;
   end
 
   // Check C2: answer
