@@ -8,6 +8,7 @@
 module lsq_apb (
   input  logic            apb_pclk,
   input  logic            apb_rst_n,
+  input  logic            scan_en,
   input  logic            apb_psel,
   input  logic            apb_penable,
   input  logic            apb_pwrite,
@@ -92,7 +93,6 @@ module lsq_apb (
       state <= STATE_IDLE;
       request <= 1'b0;
       apb_pready <= 1'b0;
-      apb_prdata <= '0;
       apb_pslverr <= 1'b0;
     end else begin
       case (state)
@@ -100,12 +100,10 @@ module lsq_apb (
           if (apb_psel) begin
             if (apb_paddr == 12'h000) begin
               apb_pready <= 1'b1;
-              apb_prdata <= apb_pwrite ? 32'd0 : ID_VALUE;
               apb_pslverr <= 1'b0;
               state <= STATE_RESPOND;
             end else if (core_in_reset_apb) begin
               apb_pready <= 1'b1;
-              apb_prdata <= '0;
               apb_pslverr <= 1'b1;
               state <= STATE_RESPOND;
             end else if (!acknowledge_apb) begin
@@ -118,13 +116,11 @@ module lsq_apb (
           if (acknowledge_apb) begin
             request <= 1'b0;
             apb_pready <= 1'b1;
-            apb_prdata <= read_data_core;
             apb_pslverr <= error_core;
             state <= STATE_RESPOND;
           end else if (core_in_reset_apb) begin
             request <= 1'b0;
             apb_pready <= 1'b1;
-            apb_prdata <= '0;
             apb_pslverr <= 1'b1;
             state <= STATE_RESPOND;
           end
@@ -140,13 +136,58 @@ module lsq_apb (
     end
   end
 
-  // Address and write data for the core side, held while the request is high
-  always_ff @(posedge apb_pclk) begin
-    if (state == STATE_IDLE) begin
-      request_addr <= apb_paddr;
-      request_wdata <= apb_pwdata[15:0];
-      request_write <= apb_pwrite;
+  // Read data, loaded with each response and cleared by the APB reset
+  logic        prdata_load;
+  logic [31:0] prdata_next;
+  logic        prdata_clk;
+
+  always_comb begin
+    prdata_load = 1'b0;
+    prdata_next = '0;
+    if (!apb_rst_n) begin
+      prdata_load = 1'b1;
+    end else if (state == STATE_IDLE) begin
+      if (apb_psel & (apb_paddr == 12'h000)) begin
+        prdata_load = 1'b1;
+        prdata_next = apb_pwrite ? 32'd0 : ID_VALUE;
+      end else if (apb_psel & core_in_reset_apb) begin
+        prdata_load = 1'b1;
+      end
+    end else if (state == STATE_BUSY) begin
+      if (acknowledge_apb) begin
+        prdata_load = 1'b1;
+        prdata_next = read_data_core;
+      end else if (core_in_reset_apb) begin
+        prdata_load = 1'b1;
+      end
     end
+  end
+
+  lsq_clock_gate u_prdata_gate (
+    .clk       (apb_pclk),
+    .enable    (prdata_load),
+    .scan_en   (scan_en),
+    .gated_clk (prdata_clk)
+  );
+
+  always_ff @(posedge prdata_clk) begin
+    apb_prdata <= prdata_next;
+  end
+
+  // Address and write data for the core side, held while the request is high
+  logic request_clk;
+
+  lsq_clock_gate u_request_gate (
+    .clk       (apb_pclk),
+    .enable    (state == STATE_IDLE),
+    .scan_en   (scan_en),
+    .gated_clk (request_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    request_addr <= apb_paddr;
+    request_wdata <= apb_pwdata[15:0];
+    request_write <= apb_pwrite;
   end
 
   // Core side registers
@@ -184,23 +225,49 @@ module lsq_apb (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       acknowledge <= 1'b0;
-      read_data_core <= '0;
       error_core <= 1'b0;
       count_enable <= 1'b0;
-      wrap_point <= 16'hffff;
     end else if (access) begin
       acknowledge <= 1'b1;
-      read_data_core <= request_write ? 32'd0 : selected;
       error_core <= unmapped;
       if (request_write & (request_addr == 12'h004)) begin
         count_enable <= request_wdata[0];
       end
-      if (request_write & (request_addr == 12'h00c)) begin
-        wrap_point <= request_wdata[15:0];
-      end
     end else if (!request_core) begin
       acknowledge <= 1'b0;
     end
+  end
+
+  // The read data is taken by the APB side only while the acknowledge is
+  // high, which the same access sets, so it needs no reset.
+  logic read_clk;
+
+  lsq_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (access),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
+    read_data_core <= request_write ? 32'd0 : selected;
+  end
+
+  // WRAP, reset to 0xFFFF through its gate
+  logic wrap_load;
+  logic wrap_clk;
+
+  assign wrap_load = !rst_n | (access & request_write & (request_addr == 12'h00c));
+
+  lsq_clock_gate u_wrap_gate (
+    .clk       (clk),
+    .enable    (wrap_load),
+    .scan_en   (scan_en),
+    .gated_clk (wrap_clk)
+  );
+
+  always_ff @(posedge wrap_clk) begin
+    wrap_point <= rst_n ? request_wdata[15:0] : 16'hffff;
   end
 
   // Event counters: loads other than RETRY, FWD, WAIT, RETRY, drains, REX, flushes
@@ -236,16 +303,27 @@ module lsq_apb (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      counter <= '0;
-    end else if (counter_clear) begin
-      counter <= '0;
-    end else begin
-      for (int i = 0; i < 7; i++) begin
-        counter[i] <= counter[i] + 32'(increment_q[i]);
-      end
+  // Each counter is clocked only in a cycle that adds to it, clears it or
+  // resets it.
+  for (genvar i = 0; i < 7; i++) begin : g_counter
+    logic        counter_load;
+    logic        counter_clk;
+    logic [31:0] count;
+
+    assign counter_load = !rst_n | counter_clear | (increment_q[i] != 2'd0);
+
+    lsq_clock_gate u_counter_gate (
+      .clk       (clk),
+      .enable    (counter_load),
+      .scan_en   (scan_en),
+      .gated_clk (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
+      count <= (!rst_n | counter_clear) ? 32'd0 : count + 32'(increment_q[i]);
     end
+
+    assign counter[i] = count;
   end
 
 endmodule

@@ -4,10 +4,12 @@
 // pointer has reached their SSN. Each cycle up to three consecutive ready
 // checks with different banks are issued, and their answers come back three
 // cycles later in the same order and leave at once on the answer lanes. A
-// flush drops every check already in the queue or in a bank.
+// flush drops every check already in the queue or in a bank, and the entry
+// fields and pipeline data registers load through clock gates.
 module lsq_check (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                lsq_ready,
   input  logic                flush_valid,
   input  logic [15:0]         address_pointer,
@@ -75,11 +77,24 @@ module lsq_check (
 
   always_ff @(posedge clk) begin
     fresh_base <= tail;
-    for (int r = 0; r < 3; r++) begin
-      if (enter[r]) begin
-        fresh_ssn[r] <= check_ssn[r];
-      end
+  end
+
+  for (genvar r = 0; r < 3; r++) begin : g_fresh
+    logic        fresh_clk;
+    logic [15:0] ssn;
+
+    lsq_clock_gate u_fresh_gate (
+      .clk       (clk),
+      .enable    (enter[r]),
+      .scan_en   (scan_en),
+      .gated_clk (fresh_clk)
+    );
+
+    always_ff @(posedge fresh_clk) begin
+      ssn <= check_ssn[r];
     end
+
+    assign fresh_ssn[r] = ssn;
   end
 
   always_comb begin
@@ -135,13 +150,48 @@ module lsq_check (
     end
   end
 
-  always_ff @(posedge clk) begin
-    group_bank <= {group_bank[1:0], candidate_bank};
-    group_tag[2] <= group_tag[1];
-    group_tag[1] <= group_tag[0];
+  // A group stage loads only when it can receive a check. The first stage
+  // takes the waiting bit of the oldest candidate, since every issue needs it.
+  logic [2:0] group_load;
+
+  assign group_load[0] = candidate_waiting[0];
+  assign group_load[1] = group_valid[0] != 3'd0;
+  assign group_load[2] = group_valid[1] != 3'd0;
+
+  logic [2:0][6:0] candidate_tag;
+
+  always_comb begin
     for (int j = 0; j < 3; j++) begin
-      group_tag[0][j] <= entry_tag[candidate_index[j]];
+      candidate_tag[j] = entry_tag[candidate_index[j]];
     end
+  end
+
+  for (genvar stage = 0; stage < 3; stage++) begin : g_group
+    logic            stage_clk;
+    logic [2:0][1:0] bank;
+    logic [2:0][6:0] tag;
+
+    lsq_clock_gate u_group_gate (
+      .clk       (clk),
+      .enable    (group_load[stage]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk)
+    );
+
+    if (stage == 0) begin : g_first
+      always_ff @(posedge stage_clk) begin
+        bank <= candidate_bank;
+        tag <= candidate_tag;
+      end
+    end else begin : g_next
+      always_ff @(posedge stage_clk) begin
+        bank <= group_bank[stage - 1];
+        tag <= group_tag[stage - 1];
+      end
+    end
+
+    assign group_bank[stage] = bank;
+    assign group_tag[stage] = tag;
   end
 
   // Queue state, one option for each number of checks taken
@@ -194,14 +244,64 @@ module lsq_check (
     for (int i = 0; i < 16; i++) begin
       entry_ready[i] <= address_pointer_next >= entry_ssn[i];
     end
+  end
+
+  // Entry fields, one gate an entry
+  logic [15:0] entering;
+
+  always_comb begin
+    entering = '0;
     for (int r = 0; r < 3; r++) begin
       if (enter[r]) begin
-        entry_addr[enter_index[r]] <= check_addr[r];
-        entry_ssn[enter_index[r]] <= check_ssn[r];
-        entry_svw[enter_index[r]] <= check_svw[r];
-        entry_tag[enter_index[r]] <= check_tag[r];
+        entering[enter_index[r]] = 1'b1;
       end
     end
+  end
+
+  for (genvar i = 0; i < 16; i++) begin : g_entry
+    logic        entry_clk;
+    logic [36:0] next_addr;
+    logic [15:0] next_ssn;
+    logic [15:0] next_svw;
+    logic [6:0]  next_tag;
+    logic [36:0] addr;
+    logic [15:0] ssn;
+    logic [15:0] svw;
+    logic [6:0]  tag;
+
+    lsq_clock_gate u_entry_gate (
+      .clk       (clk),
+      .enable    (entering[i]),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_comb begin
+      next_addr = check_addr[0];
+      next_ssn = check_ssn[0];
+      next_svw = check_svw[0];
+      next_tag = check_tag[0];
+      for (int r = 0; r < 3; r++) begin
+        if (enter[r] & (enter_index[r] == 4'(i))) begin
+          next_addr = check_addr[r];
+          next_ssn = check_ssn[r];
+          next_svw = check_svw[r];
+          next_tag = check_tag[r];
+        end
+      end
+    end
+
+    always_ff @(posedge entry_clk) begin
+      addr <= next_addr;
+      ssn <= next_ssn;
+      svw <= next_svw;
+      tag <= next_tag;
+    end
+
+    assign entry_addr[i] = addr;
+    assign entry_ssn[i] = ssn;
+    assign entry_svw[i] = svw;
+    assign entry_tag[i] = tag;
   end
 
   assign occupancy = count;
@@ -219,33 +319,82 @@ module lsq_check (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      for (int j = 0; j < 3; j++) begin
+  // A bank's check fields load only with a check for that bank. The gate
+  // takes the same issue decode as the valid bit.
+  for (genvar k = 0; k < 4; k++) begin : g_bank
+    logic        bank_issue;
+    logic        bank_clk;
+    logic [36:0] next_addr;
+    logic [15:0] next_ssn;
+    logic [15:0] next_svw;
+    logic [36:0] addr;
+    logic [15:0] ssn;
+    logic [15:0] svw;
+
+    assign bank_issue = (issue[0] & (candidate_bank[0] == 2'(k)))
+                      | (issue[1] & (candidate_bank[1] == 2'(k)))
+                      | (issue[2] & (candidate_bank[2] == 2'(k)));
+
+    lsq_clock_gate u_bank_gate (
+      .clk       (clk),
+      .enable    (bank_issue),
+      .scan_en   (scan_en),
+      .gated_clk (bank_clk)
+    );
+
+    always_comb begin
+      next_addr = entry_addr[candidate_index[0]];
+      next_ssn = entry_ssn[candidate_index[0]];
+      next_svw = entry_svw[candidate_index[0]];
+      for (int j = 1; j < 3; j++) begin
         if (issue[j] & (candidate_bank[j] == 2'(k))) begin
-          bank_check_addr[k] <= entry_addr[candidate_index[j]];
-          bank_check_ssn[k] <= entry_ssn[candidate_index[j]];
-          bank_check_svw[k] <= entry_svw[candidate_index[j]];
+          next_addr = entry_addr[candidate_index[j]];
+          next_ssn = entry_ssn[candidate_index[j]];
+          next_svw = entry_svw[candidate_index[j]];
         end
       end
     end
+
+    always_ff @(posedge bank_clk) begin
+      addr <= next_addr;
+      ssn <= next_ssn;
+      svw <= next_svw;
+    end
+
+    assign bank_check_addr[k] = addr;
+    assign bank_check_ssn[k] = ssn;
+    assign bank_check_svw[k] = svw;
   end
 
-  // Answer lanes
+  // Answer lanes. The REX bits keep their reset because they are watched
+  // for unknown values after reset even while the lane is idle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       answer_valid <= '0;
-      answer_tag <= '0;
       answer_rex <= '0;
     end else begin
       for (int j = 0; j < 3; j++) begin
         answer_valid[j] <= group_valid[2][j] & !flush_valid;
         if (group_valid[2][j]) begin
-          answer_tag[j] <= group_tag[2][j];
           answer_rex[j] <= bank_answer_rex[group_bank[2][j]];
         end
       end
     end
+  end
+
+  // The tags of every lane load when any lane answers, since a tag is read
+  // only with its valid bit. The reset goes through the gate.
+  logic answer_clk;
+
+  lsq_clock_gate u_answer_gate (
+    .clk       (clk),
+    .enable    ((group_valid[2] != 3'd0) | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (answer_clk)
+  );
+
+  always_ff @(posedge answer_clk) begin
+    answer_tag <= rst_n ? group_tag[2] : '0;
   end
 
 endmodule

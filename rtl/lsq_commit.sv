@@ -9,6 +9,7 @@
 module lsq_commit (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             restart,
 
   input  logic             flush_valid_in,
@@ -46,21 +47,33 @@ module lsq_commit (
   output logic             drain_done
 );
 
-  // East port registers
+  // East port registers. Every reader of a flush SSN qualifies it with its
+  // valid bit, so the SSNs have no reset.
+  logic flush_clk;
+
+  lsq_clock_gate u_flush_gate (
+    .clk       (clk),
+    .enable    (flush_valid_in),
+    .scan_en   (scan_en),
+    .gated_clk (flush_clk)
+  );
+
+  always_ff @(posedge flush_clk) begin
+    flush_ssn <= flush_ssn_in;
+  end
+
+  always_ff @(posedge clk) begin
+    flush_prev_ssn <= flush_ssn;
+  end
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       flush_valid <= 1'b0;
-      flush_ssn <= '0;
       flush_prev_valid <= 1'b0;
-      flush_prev_ssn <= '0;
       cmt_idle <= 1'b0;
     end else begin
       flush_valid <= flush_valid_in;
-      if (flush_valid_in) begin
-        flush_ssn <= flush_ssn_in;
-      end
       flush_prev_valid <= flush_valid;
-      flush_prev_ssn <= flush_ssn;
       cmt_idle <= cmt_idle_in;
     end
   end
@@ -128,11 +141,18 @@ module lsq_commit (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (launch & (drain_bank == 2'(k))) begin
-        bank_drain_ssn[k] <= next_drain;
-      end
+  for (genvar k = 0; k < 4; k++) begin : bank_drain
+    logic drain_clk;
+
+    lsq_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (launch & (drain_bank == 2'(k))),
+      .scan_en   (scan_en),
+      .gated_clk (drain_clk)
+    );
+
+    always_ff @(posedge drain_clk) begin
+      bank_drain_ssn[k] <= next_drain;
     end
   end
 
@@ -154,9 +174,29 @@ module lsq_commit (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic stage1_clk;
+  logic stage2_clk;
+
+  lsq_clock_gate u_stage1_gate (
+    .clk       (clk),
+    .enable    (launch),
+    .scan_en   (scan_en),
+    .gated_clk (stage1_clk)
+  );
+
+  lsq_clock_gate u_stage2_gate (
+    .clk       (clk),
+    .enable    (stage1_valid),
+    .scan_en   (scan_en),
+    .gated_clk (stage2_clk)
+  );
+
+  always_ff @(posedge stage1_clk) begin
     stage1_slot <= next_drain[5:0];
     stage1_bank <= drain_bank;
+  end
+
+  always_ff @(posedge stage2_clk) begin
     stage2_slot <= stage1_slot;
     stage2_bank <= stage1_bank;
   end
@@ -195,20 +235,34 @@ module lsq_commit (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drn_valid <= 1'b0;
+    end else begin
+      drn_valid <= shifted_valid[0] | write_here[0];
+    end
+  end
+
+  // The port fields keep their reset, so their gate opens during reset
+  logic port_clk;
+
+  lsq_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (!rst_n | write_here[0] | (drain_transfer & hold_valid[0])),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    if (!rst_n) begin
       drn_addr <= '0;
       drn_data <= '0;
       drn_mask <= '0;
+    end else if (write_here[0]) begin
+      drn_addr <= write_addr;
+      drn_data <= drain_read_data;
+      drn_mask <= drain_mask;
     end else begin
-      drn_valid <= shifted_valid[0] | write_here[0];
-      if (write_here[0]) begin
-        drn_addr <= write_addr;
-        drn_data <= drain_read_data;
-        drn_mask <= drain_mask;
-      end else if (drain_transfer & hold_valid[0]) begin
-        drn_addr <= hold_addr[0];
-        drn_data <= hold_data[0];
-        drn_mask <= hold_mask[0];
-      end
+      drn_addr <= hold_addr[0];
+      drn_data <= hold_data[0];
+      drn_mask <= hold_mask[0];
     end
   end
 
@@ -231,16 +285,28 @@ module lsq_commit (
   assign data_above = {hold_data[2], hold_data[2:1]};
   assign mask_above = {hold_mask[2], hold_mask[2:1]};
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 3; i++) begin
-      if (write_here[i + 1]) begin
-        hold_addr[i] <= write_addr;
-        hold_data[i] <= drain_read_data;
-        hold_mask[i] <= drain_mask;
-      end else if (move_down[i]) begin
+  for (genvar i = 0; i < 3; i++) begin : hold_entry
+    logic hold_clk;
+
+    lsq_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (write_here[i + 1] | move_down[i]),
+      .scan_en   (scan_en),
+      .gated_clk (hold_clk)
+    );
+
+    // A write lands only above the last valid entry and a move only below a
+    // valid one, so the two never meet. Selecting on the move leaves the top
+    // entry with no hold path.
+    always_ff @(posedge hold_clk) begin
+      if (move_down[i]) begin
         hold_addr[i] <= addr_above[i];
         hold_data[i] <= data_above[i];
         hold_mask[i] <= mask_above[i];
+      end else begin
+        hold_addr[i] <= write_addr;
+        hold_data[i] <= drain_read_data;
+        hold_mask[i] <= drain_mask;
       end
     end
   end

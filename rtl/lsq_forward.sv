@@ -8,6 +8,7 @@
 module lsq_forward (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   flush_valid,
   input  logic [15:0]            cmt_ssn,
 
@@ -70,14 +71,11 @@ module lsq_forward (
 
   // Window start of NONE and RETRY results: the commit SSN of the request
   // cycle, which is five cycles old in cycle 6.
+  // No reset, since no load reaches cycle 6 within five cycles of a reset
   logic [5:0][15:0] commit_history;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      commit_history <= '0;
-    end else begin
-      commit_history <= {commit_history[4:0], cmt_ssn};
-    end
+    commit_history <= {commit_history[4:0], cmt_ssn};
   end
 
   // Stages 3 and 4
@@ -117,27 +115,83 @@ module lsq_forward (
     end
   end
 
-  always_ff @(posedge clk) begin
-    stage3_retry <= stage2_retry;
-    stage3_tag <= stage2_tag;
-    stage3_size <= stage2_size;
-    stage3_offset <= stage2_offset;
-    stage3_bank <= stage2_bank;
-    stage3_lane <= stage2_lane;
+  // Pipe fields of stages 3 to 5 load only behind a valid load, one gate
+  // for each pipe and stage. The stage 4 read row goes with stage 5.
+  for (genvar p = 0; p < 3; p++) begin : pipe
+    logic stage3_clk;
+    logic stage4_clk;
+    logic stage5_clk;
 
-    stage4_retry <= stage3_retry;
-    stage4_tag <= stage3_tag;
-    stage4_size <= stage3_size;
-    stage4_offset <= stage3_offset;
-    stage4_bank <= stage3_bank;
-    stage4_lane <= stage3_lane;
+    lsq_clock_gate u_stage3_gate (
+      .clk       (clk),
+      .enable    (stage2_valid[p]),
+      .scan_en   (scan_en),
+      .gated_clk (stage3_clk)
+    );
 
-    stage5_retry <= stage4_retry;
-    stage5_tag <= stage4_tag;
-    stage5_size <= stage4_size;
-    stage5_offset <= stage4_offset;
-    stage5_bank <= stage4_bank;
-    stage5_lane <= stage4_lane;
+    lsq_clock_gate u_stage4_gate (
+      .clk       (clk),
+      .enable    (stage3_valid[p]),
+      .scan_en   (scan_en),
+      .gated_clk (stage4_clk)
+    );
+
+    lsq_clock_gate u_stage5_gate (
+      .clk       (clk),
+      .enable    (stage4_valid[p]),
+      .scan_en   (scan_en),
+      .gated_clk (stage5_clk)
+    );
+
+    always_ff @(posedge stage3_clk) begin
+      stage3_tag[p] <= stage2_tag[p];
+      stage3_size[p] <= stage2_size[p];
+      stage3_offset[p] <= stage2_offset[p];
+      stage3_bank[p] <= stage2_bank[p];
+    end
+
+    always_ff @(posedge stage4_clk) begin
+      stage4_tag[p] <= stage3_tag[p];
+      stage4_size[p] <= stage3_size[p];
+      stage4_offset[p] <= stage3_offset[p];
+      stage4_bank[p] <= stage3_bank[p];
+    end
+
+    always_ff @(posedge stage5_clk) begin
+      stage5_tag[p] <= stage4_tag[p];
+      stage5_size[p] <= stage4_size[p];
+      stage5_offset[p] <= stage4_offset[p];
+      stage5_bank[p] <= stage4_bank[p];
+      stage5_slot[p] <= sdq_read_row[p];
+    end
+
+    if (p > 0) begin : lane
+      always_ff @(posedge stage3_clk) begin
+        stage3_lane[p] <= stage2_lane[p];
+      end
+
+      always_ff @(posedge stage4_clk) begin
+        stage4_lane[p] <= stage3_lane[p];
+      end
+
+      always_ff @(posedge stage5_clk) begin
+        stage5_lane[p] <= stage4_lane[p];
+      end
+    end
+
+    if (p == 2) begin : retry
+      always_ff @(posedge stage3_clk) begin
+        stage3_retry <= stage2_retry;
+      end
+
+      always_ff @(posedge stage4_clk) begin
+        stage4_retry <= stage3_retry;
+      end
+
+      always_ff @(posedge stage5_clk) begin
+        stage5_retry <= stage4_retry;
+      end
+    end
   end
 
   // Only the third pipe can lose the bank choice, and the first always
@@ -152,16 +206,14 @@ module lsq_forward (
   assign stage5_lane_of = {stage5_lane, 1'b0};
   assign stage5_retry_of = {stage5_retry, 2'b00};
 
-  // Stage 4: data copy read at the candidate slot
+  // Stage 4: data copy read at the candidate slot. A load that the flush of
+  // this cycle removes never uses the data, so it does not read.
   always_comb begin
     for (int p = 0; p < 3; p++) begin
       sdq_read_row[p] = candidate_slot[stage4_bank[p]][stage4_lane_of[p]];
-      sdq_read_enable[p] = stage4_valid[p] & !stage4_retry_of[p] & candidate_slot_valid[stage4_bank[p]][stage4_lane_of[p]];
+      sdq_read_enable[p] = stage4_valid[p] & !flush_valid & !stage4_retry_of[p]
+                         & candidate_slot_valid[stage4_bank[p]][stage4_lane_of[p]];
     end
-  end
-
-  always_ff @(posedge clk) begin
-    stage5_slot <= sdq_read_row;
   end
 
   // Stage 5: final decision
@@ -238,15 +290,26 @@ module lsq_forward (
     end
   end
 
-  always_ff @(posedge clk) begin
-    stage6_kind <= decided_kind;
-    stage6_tag <= stage5_tag;
-    stage6_size <= stage5_size;
-    stage6_offset <= stage5_offset;
-    stage6_slot <= stage5_slot;
-    stage6_candidate <= candidate_ssn;
-    stage6_index <= wait_index;
-    stage6_data <= sdq_read_data;
+  for (genvar p = 0; p < 3; p++) begin : stage6_pipe
+    logic stage6_clk;
+
+    lsq_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (stage5_valid[p]),
+      .scan_en   (scan_en),
+      .gated_clk (stage6_clk)
+    );
+
+    always_ff @(posedge stage6_clk) begin
+      stage6_kind[p] <= decided_kind[p];
+      stage6_tag[p] <= stage5_tag[p];
+      stage6_size[p] <= stage5_size[p];
+      stage6_offset[p] <= stage5_offset[p];
+      stage6_slot[p] <= stage5_slot[p];
+      stage6_candidate[p] <= candidate_ssn[p];
+      stage6_index[p] <= wait_index[p];
+      stage6_data[p] <= sdq_read_data[p];
+    end
   end
 
   always_comb begin
@@ -265,26 +328,40 @@ module lsq_forward (
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       result_valid <= '0;
-      result_tag <= '0;
-      result_kind <= '0;
-      result_data <= '0;
-      result_svw <= '0;
     end else begin
       result_valid <= stage6_valid & {3{!flush_valid}};
-      for (int p = 0; p < 3; p++) begin
-        if (stage6_valid[p]) begin
-          result_tag[p] <= stage6_tag[p];
-          result_kind[p] <= stage6_kind[p];
-          if ((stage6_kind[p] == KIND_FWD) | (stage6_kind[p] == KIND_WAIT)) begin
-            result_svw[p] <= stage6_candidate[p];
-          end else begin
-            result_svw[p] <= commit_history[5];
-          end
-          if (stage6_kind[p] == KIND_FWD) begin
-            result_data[p] <= align_load(stage6_data[p], stage6_size[p], stage6_offset[p]);
-          end else begin
-            result_data[p] <= '0;
-          end
+    end
+  end
+
+  // The result fields keep their reset, so their gates open during reset
+  for (genvar p = 0; p < 3; p++) begin : result_pipe
+    logic result_clk;
+
+    lsq_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (!rst_n | stage6_valid[p]),
+      .scan_en   (scan_en),
+      .gated_clk (result_clk)
+    );
+
+    always_ff @(posedge result_clk) begin
+      if (!rst_n) begin
+        result_tag[p] <= '0;
+        result_kind[p] <= '0;
+        result_data[p] <= '0;
+        result_svw[p] <= '0;
+      end else begin
+        result_tag[p] <= stage6_tag[p];
+        result_kind[p] <= stage6_kind[p];
+        if ((stage6_kind[p] == KIND_FWD) | (stage6_kind[p] == KIND_WAIT)) begin
+          result_svw[p] <= stage6_candidate[p];
+        end else begin
+          result_svw[p] <= commit_history[5];
+        end
+        if (stage6_kind[p] == KIND_FWD) begin
+          result_data[p] <= align_load(stage6_data[p], stage6_size[p], stage6_offset[p]);
+        end else begin
+          result_data[p] <= '0;
         end
       end
     end

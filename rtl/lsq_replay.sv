@@ -3,10 +3,12 @@
 // A WAIT load enters the entry chosen for it in cycle 5, taking any data
 // written to its slot from its cycle 4 on, and then watches the write bus of
 // the store data queue. Ready entries leave one a cycle, lowest index first,
-// with the data right-aligned on the replay port. A flush empties the queue.
+// with the data right-aligned on the replay port, and a flush empties the
+// queue. Entry fields, history stages and port data load through clock gates.
 module lsq_replay (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             flush_valid,
 
   input  logic [2:0]       insert_valid,
@@ -69,9 +71,35 @@ module lsq_replay (
     end
   end
 
-  always_ff @(posedge clk) begin
-    history_slot <= {history_slot[0], write_slot};
-    history_data <= {history_data[0], write_data};
+  // A stage loads only with a write, and its slot and data are read only
+  // while its valid bit is set.
+  logic [1:0]       history_load;
+  logic [1:0][5:0]  history_slot_next;
+  logic [1:0][63:0] history_data_next;
+
+  assign history_load = {history_valid[0], write_valid};
+  assign history_slot_next = {history_slot[0], write_slot};
+  assign history_data_next = {history_data[0], write_data};
+
+  for (genvar stage = 0; stage < 2; stage++) begin : g_history
+    logic        stage_clk;
+    logic [5:0]  slot;
+    logic [63:0] data;
+
+    lsq_clock_gate u_history_gate (
+      .clk       (clk),
+      .enable    (history_load[stage]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk)
+    );
+
+    always_ff @(posedge stage_clk) begin
+      slot <= history_slot_next[stage];
+      data <= history_data_next[stage];
+    end
+
+    assign history_slot[stage] = slot;
+    assign history_data[stage] = data;
   end
 
   // Data written since the load's cycle 4
@@ -211,34 +239,110 @@ module lsq_replay (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int i = 0; i < 16; i++) begin
-      if (captured[i]) begin
-        entry_data[i] <= write_data;
-      end
-    end
+  // Entry fields, two gates an entry. The load fields change only on an
+  // insert, the data also on a capture from the write bus.
+  logic [15:0] inserted;
+  logic [15:0] data_written;
+
+  always_comb begin
+    inserted = '0;
     for (int p = 0; p < 3; p++) begin
       if (insert_valid[p]) begin
-        entry_tag[insert_index[p]] <= insert_tag[p];
-        entry_slot[insert_index[p]] <= insert_slot[p];
-        entry_size[insert_index[p]] <= insert_size[p];
-        entry_offset[insert_index[p]] <= insert_offset[p];
-        entry_data[insert_index[p]] <= insert_data[p];
+        inserted[insert_index[p]] = 1'b1;
       end
     end
   end
 
-  // Replay port registers
+  assign data_written = inserted | captured;
+
+  for (genvar i = 0; i < 16; i++) begin : g_entry
+    logic        fields_clk;
+    logic        data_clk;
+    logic [6:0]  tag;
+    logic [5:0]  slot;
+    logic [1:0]  size;
+    logic [2:0]  offset;
+    logic [63:0] data;
+    logic [6:0]  next_tag;
+    logic [5:0]  next_slot;
+    logic [1:0]  next_size;
+    logic [2:0]  next_offset;
+    logic [63:0] next_data;
+
+    lsq_clock_gate u_fields_gate (
+      .clk       (clk),
+      .enable    (inserted[i]),
+      .scan_en   (scan_en),
+      .gated_clk (fields_clk)
+    );
+
+    lsq_clock_gate u_data_gate (
+      .clk       (clk),
+      .enable    (data_written[i]),
+      .scan_en   (scan_en),
+      .gated_clk (data_clk)
+    );
+
+    always_comb begin
+      next_tag = insert_tag[0];
+      next_slot = insert_slot[0];
+      next_size = insert_size[0];
+      next_offset = insert_offset[0];
+      next_data = write_data;
+      for (int p = 0; p < 3; p++) begin
+        if (insert_valid[p] & (insert_index[p] == 4'(i))) begin
+          next_tag = insert_tag[p];
+          next_slot = insert_slot[p];
+          next_size = insert_size[p];
+          next_offset = insert_offset[p];
+          next_data = insert_data[p];
+        end
+      end
+    end
+
+    always_ff @(posedge fields_clk) begin
+      tag <= next_tag;
+      slot <= next_slot;
+      size <= next_size;
+      offset <= next_offset;
+    end
+
+    always_ff @(posedge data_clk) begin
+      data <= next_data;
+    end
+
+    assign entry_tag[i] = tag;
+    assign entry_slot[i] = slot;
+    assign entry_size[i] = size;
+    assign entry_offset[i] = offset;
+    assign entry_data[i] = data;
+  end
+
+  // Replay port registers. The tag and data load only when an entry leaves,
+  // and they take their reset through the gate.
+  logic leave_any;
+  logic port_clk;
+
+  assign leave_any = ready_entries != 16'd0;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       rpl_valid <= 1'b0;
-      rpl_tag <= '0;
-      rpl_data <= '0;
     end else begin
-      rpl_valid <= (leaving != 16'd0) & !flush_valid;
-      rpl_tag <= leaving_tag;
-      rpl_data <= align_load(leaving_data, leaving_size, leaving_offset);
+      rpl_valid <= leave_any & !flush_valid;
     end
+  end
+
+  lsq_clock_gate u_port_gate (
+    .clk       (clk),
+    .enable    (leave_any | !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
+    rpl_tag <= rst_n ? leaving_tag : 7'd0;
+    rpl_data <= rst_n ? align_load(leaving_data, leaving_size, leaving_offset) : 64'd0;
   end
 
   always_comb begin

@@ -10,6 +10,7 @@
 module lsq_route (
   input  logic                   clk,
   input  logic                   rst_n,
+  input  logic                   scan_en,
   input  logic                   lsq_ready,
 
   input  logic [2:0]             load_valid,
@@ -82,14 +83,21 @@ module lsq_route (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int p = 0; p < 3; p++) begin
-      if (load_valid[p]) begin
-        port_tag[p] <= load_tag[p];
-        port_addr[p] <= load_addr[p];
-        port_size[p] <= load_size[p];
-        port_ssn[p] <= load_ssn[p];
-      end
+  for (genvar p = 0; p < 3; p++) begin : load_port
+    logic port_clk;
+
+    lsq_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (load_valid[p]),
+      .scan_en   (scan_en),
+      .gated_clk (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      port_tag[p] <= load_tag[p];
+      port_addr[p] <= load_addr[p];
+      port_size[p] <= load_size[p];
+      port_ssn[p] <= load_ssn[p];
     end
   end
 
@@ -148,16 +156,38 @@ module lsq_route (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      for (int l = 0; l < 2; l++) begin
-        for (int p = 0; p < 3; p++) begin
+  // Lookup registers, one gate a lane. At most one port hits a lane.
+  for (genvar k = 0; k < 4; k++) begin : lookup_bank
+    for (genvar l = 0; l < 2; l++) begin : lookup_lane
+      logic        lookup_clk;
+      logic [36:0] addr_next;
+      logic [7:0]  mask_next;
+      logic [15:0] ssn_next;
+
+      always_comb begin
+        addr_next = port_addr[0][39:3];
+        mask_next = port_mask[0];
+        ssn_next = port_ssn[0];
+        for (int p = 1; p < 3; p++) begin
           if (lookup_hit[p][k][l]) begin
-            lookup_addr[k][l] <= port_addr[p][39:3];
-            lookup_mask[k][l] <= port_mask[p];
-            lookup_ssn[k][l] <= port_ssn[p];
+            addr_next = port_addr[p][39:3];
+            mask_next = port_mask[p];
+            ssn_next = port_ssn[p];
           end
         end
+      end
+
+      lsq_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (lookup_hit[0][k][l] | lookup_hit[1][k][l] | lookup_hit[2][k][l]),
+        .scan_en   (scan_en),
+        .gated_clk (lookup_clk)
+      );
+
+      always_ff @(posedge lookup_clk) begin
+        lookup_addr[k][l] <= addr_next;
+        lookup_mask[k][l] <= mask_next;
+        lookup_ssn[k][l] <= ssn_next;
       end
     end
   end
@@ -171,14 +201,36 @@ module lsq_route (
     end
   end
 
-  always_ff @(posedge clk) begin
-    stage2_retry <= port_retry[2];
-    stage2_lane <= port_lane[2:1];
-    stage2_bank <= port_bank;
-    for (int p = 0; p < 3; p++) begin
+  // Held while the pipe is idle, since stage 2 fields are read only behind
+  // their valid bit
+  for (genvar p = 0; p < 3; p++) begin : stage2_pipe
+    logic stage2_clk;
+
+    lsq_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (port_valid[p]),
+      .scan_en   (scan_en),
+      .gated_clk (stage2_clk)
+    );
+
+    always_ff @(posedge stage2_clk) begin
+      stage2_bank[p] <= port_bank[p];
       stage2_tag[p] <= port_tag[p];
       stage2_size[p] <= port_size[p];
       stage2_offset[p] <= port_addr[p][2:0];
+    end
+
+    if (p == 1) begin : lane
+      always_ff @(posedge stage2_clk) begin
+        stage2_lane[1] <= port_lane[1];
+      end
+    end
+
+    if (p == 2) begin : lane_retry
+      always_ff @(posedge stage2_clk) begin
+        stage2_lane[2] <= port_lane[2];
+        stage2_retry <= port_retry[2];
+      end
     end
   end
 
@@ -199,13 +251,20 @@ module lsq_route (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 2; q++) begin
-      if (store_valid[q]) begin
-        store_port_addr[q] <= store_addr[q];
-        store_port_size[q] <= store_size[q];
-        store_port_ssn[q] <= store_ssn[q];
-      end
+  for (genvar q = 0; q < 2; q++) begin : store_port
+    logic port_clk;
+
+    lsq_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (store_valid[q]),
+      .scan_en   (scan_en),
+      .gated_clk (port_clk)
+    );
+
+    always_ff @(posedge port_clk) begin
+      store_port_addr[q] <= store_addr[q];
+      store_port_size[q] <= store_size[q];
+      store_port_ssn[q] <= store_ssn[q];
     end
   end
 
@@ -350,14 +409,28 @@ module lsq_route (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int q = 0; q < 2; q++) begin
-      if (port_enter[q]) begin
-        queue_addr[enter_index[q]] <= store_port_addr[q][39:3];
-        queue_mask[enter_index[q]] <= store_port_mask[q];
-        queue_ssn[enter_index[q]] <= store_port_ssn[q];
-        queue_bank[enter_index[q]] <= store_port_bank[q];
-      end
+  // Queue entries, one gate each. Two entering addresses never share an entry.
+  for (genvar i = 0; i < 8; i++) begin : queue_entry
+    logic       entry_clk;
+    logic [1:0] enter_here;
+    logic       from_second;
+
+    assign enter_here[0] = port_enter[0] & (enter_index[0] == 3'(i));
+    assign enter_here[1] = port_enter[1] & (enter_index[1] == 3'(i));
+    assign from_second = enter_here[1];
+
+    lsq_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (|enter_here),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
+      queue_addr[i] <= store_port_addr[from_second][39:3];
+      queue_mask[i] <= store_port_mask[from_second];
+      queue_ssn[i] <= store_port_ssn[from_second];
+      queue_bank[i] <= store_port_bank[from_second];
     end
   end
 
@@ -404,13 +477,29 @@ module lsq_route (
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int k = 0; k < 4; k++) begin
-      if (send_first & (first_bank == 2'(k))) begin
+  // These enables come through the send choice, which waits for the bank
+  // room inputs, so they are the latest gate enables of the unit.
+  for (genvar k = 0; k < 4; k++) begin : bank_store
+    logic store_clk;
+    logic first_here;
+    logic second_here;
+
+    assign first_here = send_first & (first_bank == 2'(k));
+    assign second_here = send_second & (second_bank == 2'(k));
+
+    lsq_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (first_here | second_here),
+      .scan_en   (scan_en),
+      .gated_clk (store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      if (first_here) begin
         bank_store_addr[k] <= first_addr;
         bank_store_mask[k] <= first_mask;
         bank_store_ssn[k] <= first_ssn;
-      end else if (send_second & (second_bank == 2'(k))) begin
+      end else begin
         bank_store_addr[k] <= second_addr;
         bank_store_mask[k] <= second_mask;
         bank_store_ssn[k] <= second_ssn;
@@ -427,10 +516,29 @@ module lsq_route (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic [1:0] written_clk;
+
+  lsq_clock_gate u_written_gate0 (
+    .clk       (clk),
+    .enable    (send_first),
+    .scan_en   (scan_en),
+    .gated_clk (written_clk[0])
+  );
+
+  lsq_clock_gate u_written_gate1 (
+    .clk       (clk),
+    .enable    (send_second),
+    .scan_en   (scan_en),
+    .gated_clk (written_clk[1])
+  );
+
+  always_ff @(posedge written_clk[0]) begin
     written_ssn[0] <= first_ssn;
-    written_ssn[1] <= second_ssn;
     written_bank[0] <= first_bank;
+  end
+
+  always_ff @(posedge written_clk[1]) begin
+    written_ssn[1] <= second_ssn;
     written_bank[1] <= second_bank;
   end
 

@@ -9,6 +9,7 @@
 module lsq_sdq (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             scan_en,
   input  logic             lsq_ready,
 
   input  logic             std_valid,
@@ -57,12 +58,19 @@ module lsq_sdq (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (std_valid) begin
-      south_ssn <= std_ssn;
-      south_data <= std_data;
-      south_mask <= std_mask;
-    end
+  logic south_clk;
+
+  lsq_clock_gate u_south_gate (
+    .clk       (clk),
+    .enable    (std_valid),
+    .scan_en   (scan_en),
+    .gated_clk (south_clk)
+  );
+
+  always_ff @(posedge south_clk) begin
+    south_ssn <= std_ssn;
+    south_data <= std_data;
+    south_mask <= std_mask;
   end
 
   // Squashed data may still reach the copies, since its slot holds no live
@@ -87,7 +95,16 @@ module lsq_sdq (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic pending_clk;
+
+  lsq_clock_gate u_pending_gate (
+    .clk       (clk),
+    .enable    (south_valid),
+    .scan_en   (scan_en),
+    .gated_clk (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
     pending_ssn <= south_ssn;
   end
 
@@ -121,14 +138,27 @@ module lsq_sdq (
     end
   end
 
+  // Two bank bits a slot are too few to gate
   always_ff @(posedge clk) begin
     for (int j = 0; j < 2; j++) begin
       if (written_valid[j]) begin
         slot_bank[written_slot[j]] <= written_bank[j];
       end
     end
-    if (south_valid) begin
-      slot_mask[south_ssn[5:0]] <= south_mask;
+  end
+
+  for (genvar j = 0; j < 64; j++) begin : mask_slot
+    logic mask_clk;
+
+    lsq_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (south_valid & (south_ssn[5:0] == 6'(j))),
+      .scan_en   (scan_en),
+      .gated_clk (mask_clk)
+    );
+
+    always_ff @(posedge mask_clk) begin
+      slot_mask[j] <= south_mask;
     end
   end
 

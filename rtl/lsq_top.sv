@@ -222,6 +222,7 @@ module lsq_top (
   lsq_commit u_commit (
     .clk                     (clk),
     .rst_n                   (core_rst_n),
+    .scan_en                 (scan_en),
     .restart                 (restart),
     .flush_valid_in          (flush_valid),
     .flush_ssn_in            (flush_ssn),
@@ -300,6 +301,7 @@ module lsq_top (
   lsq_route u_route (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .lsq_ready            (lsq_ready_q),
     .load_valid           ({ld2_req_valid, ld1_req_valid, ld0_req_valid}),
     .load_tag             ({ld2_req_tag, ld1_req_tag, ld0_req_tag}),
@@ -349,6 +351,7 @@ module lsq_top (
   lsq_sdq u_sdq (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .lsq_ready             (lsq_ready_q),
     .std_valid             (std_req_valid),
     .std_ssn               (std_req_ssn),
@@ -448,6 +451,7 @@ module lsq_top (
   lsq_forward u_forward (
     .clk                   (clk),
     .rst_n                 (core_rst_n),
+    .scan_en               (scan_en),
     .flush_valid           (flush_valid_q),
     .cmt_ssn               (cmt_ssn),
     .stage2_valid          (stage2_valid),
@@ -500,6 +504,7 @@ module lsq_top (
   lsq_replay u_replay (
     .clk            (clk),
     .rst_n          (core_rst_n),
+    .scan_en        (scan_en),
     .flush_valid    (flush_valid_q),
     .insert_valid   (insert_valid),
     .insert_index   (insert_index),
@@ -527,6 +532,7 @@ module lsq_top (
   lsq_check u_check (
     .clk                  (clk),
     .rst_n                (core_rst_n),
+    .scan_en              (scan_en),
     .lsq_ready            (lsq_ready_q),
     .flush_valid          (flush_valid_q),
     .address_pointer      (address_pointer),
@@ -562,6 +568,7 @@ module lsq_top (
   lsq_apb u_apb (
     .apb_pclk         (apb_pclk),
     .apb_rst_n        (apb_rst_n),
+    .scan_en          (scan_en),
     .apb_psel         (apb_psel),
     .apb_penable      (apb_penable),
     .apb_pwrite       (apb_pwrite),
