@@ -457,8 +457,9 @@ buffers, 21 reset buffers and 9,583 other repair and slew buffers, the rest
 being remapped logic. At the top it added 28,666 of the 64,261: 297 clock
 tree cells, 2,517 hold buffers, 1,389 ``scan_en`` buffers, 1,237 buffers on
 the banks' outputs, 121 reset buffers and 22,345 other repair and slew
-buffers. No flop at either level is behind a clock gate, since the clock
-gates serve the register files alone.
+buffers. In release 1.0 no flop at either level was behind a clock gate,
+since the clock gates served the register files alone. Release 1.1 gates the
+register arrays (see `Clock gating`_).
 
 Clocks, resets and modes
 ========================
@@ -478,19 +479,230 @@ Clocks, resets and modes
      - the APB registers, asynchronous to ``clk``
 
 ``rst_n`` and ``apb_presetn`` are asynchronous, active low and synchronized in
-their own domains by ``lsq_reset_sync``. Every other flop has a synchronous
-reset, so all of them can be scan flops. The ready and credit outputs are
-ANDed with the synchronized reset, whose assertion is asynchronous, so they
-fall with ``rst_n`` at once. The core registers (``CTRL``, ``WRAP``, the
-counters) live in the core domain, and APB reaches them through a four-phase
-request and acknowledge pair, each crossing through ``lsq_sync``. A
-synchronized copy of the core reset tells the APB side to answer with
-PSLVERR.
+their own domains by ``lsq_reset_sync``. Every other flop that has a reset
+takes it synchronously, so all of them can be scan flops (see `Resets`_). The
+ready and credit outputs are ANDed with the synchronized reset, whose
+assertion is asynchronous, so they fall with ``rst_n`` at once. The core
+registers (``CTRL``, ``WRAP``, the counters) live in the core domain, and APB
+reaches them through a four-phase request and acknowledge pair, each crossing
+through ``lsq_sync``. A synchronized copy of the core reset tells the APB side
+to answer with PSLVERR.
 
 The modes are ``func`` (end-of-life timing), ``func_fresh`` (OCV only) and
 ``shift`` (``scan_en`` at 1, both clocks at 10 ns). Corners are SS (0.63 V,
 100 C) for setup and hold, FF (0.77 V, 0 C) for hold, and TT for power and
 IR drop.
+
+Clock gating
+------------
+
+Every register array and data pipeline stage loads through ``lsq_clock_gate``,
+apart from the small groups listed below. Each gate takes ``scan_en`` on SE,
+so every gate is open in ``shift``. There is one gate per entry, or per group
+of fields written under one enable, and a gate serves about 8 flops or more.
+The flops behind a gate are written with no enable of their own
+(``always_ff @(posedge gated_clk) field <= next;``), so synthesis maps them to
+plain flops without an enable mux. A pipeline stage whose fields are read only while its
+valid bit is set is gated by the valid bit it takes from the stage before, and
+its fields hold their old value while the pipe is idle. A gated register that
+keeps a reset has ``!rst_n`` in its gate's enable (see `Resets`_).
+
+The gates by kind are listed below, with RTL instance names (the cell is
+``u_icg`` inside each) and the total of flops behind the gates of a row.
+
+=============  =========================================  =====  =====  =================================================
+unit           gates                                      count  flops  enable
+=============  =========================================  =====  =====  =================================================
+``lsq_bank``   ``g_entry[i].u_gate``                         32  1,952  ``st_valid`` and ``free_entry`` == i
+``lsq_bank``   ``u_d2_gate``                                  1     93  ``dr_valid`` or ``!rst_n``
+``lsq_bank``   ``g_lookup[l].u_s3_gate``                      2    162  ``lk<l>_valid`` and not ``flush_valid``
+``lsq_bank``   ``g_lookup[l].u_s4_gate``, ``u_rsp_gate``      4    294  ``s3_valid``, ``s4_valid``, each or ``!rst_n``
+``lsq_bank``   ``u_c2_gate``                                  1     37  ``ck_valid`` and not ``flush_valid``
+``lsq_bank``   register files                                 6      0  see `Register-file enables`_
+one bank       all                                           46  2,538  of 2,583 flops
+``u_route``    ``load_port[p]``, ``store_port[q]``            5    311  ``ld<p>_req_valid``, ``sta<q>_req_valid``
+``u_route``    ``lookup_bank[k].lookup_lane[l].u_gate``       8    488  a port hits bank k on lane l
+``u_route``    ``stage2_pipe[p].u_gate``                      3     45  ``port_valid[p]``
+``u_route``    ``queue_entry[i].u_gate``                      8    504  a port address enters entry i
+``u_route``    ``bank_store[k].u_gate``                       4    244  a store is sent to bank k
+``u_route``    ``u_written_gate0``, ``1``                     2     36  ``send_first``, ``send_second``
+``u_sdq``      ``u_south_gate``, ``u_pending_gate``           2    104  ``std_req_valid``, ``south_valid``
+``u_sdq``      ``mask_slot[j].u_gate``                       64    512  ``south_valid`` and ``south_ssn[5:0]`` == j
+``u_commit``   ``u_flush_gate``                               1     16  ``flush_valid`` pin
+``u_commit``   ``bank_drain[k].u_gate``                       4     64  a drain launch to bank k
+``u_commit``   ``u_stage1_gate``, ``u_stage2_gate``           2     16  ``launch``, ``stage1_valid``
+``u_commit``   ``u_port_gate``                                1    109  ``!rst_n``, or ``drn_*`` takes a new store
+``u_commit``   ``hold_entry[i].u_gate``                       3    327  a write into or a move down to entry i
+``u_forward``  ``pipe[p].u_stage3..5_gate``                   9    153  ``stage2_valid[p]`` to ``stage4_valid[p]``
+``u_forward``  ``stage6_pipe[p].u_gate``                      3    312  ``stage5_valid[p]``
+``u_forward``  ``result_pipe[p].u_gate``                      3    267  ``stage6_valid[p]`` or ``!rst_n``
+``u_replay``   ``g_history[s].u_history_gate``                2    140  ``write_valid``, ``history_valid[0]``
+``u_replay``   ``g_entry[i].u_fields_gate``                  16    288  a load is inserted into entry i
+``u_replay``   ``g_entry[i].u_data_gate``                    16  1,024  an insert into, or a capture by, entry i
+``u_replay``   ``u_port_gate``                                1     71  some entry is ready, or ``!rst_n``
+``u_check``    ``g_entry[i].u_entry_gate``                   16  1,216  a check enters entry i
+``u_check``    ``g_fresh[r].u_fresh_gate``                    3     48  ``chk<r>_valid`` and ``lsq_ready``
+``u_check``    ``g_group[s].u_group_gate``                    3     81  the oldest candidate waits (s = 0), else a
+                                                                        check in the stage before
+``u_check``    ``g_bank[k].u_bank_gate``                      4    276  a check issues to bank k
+``u_check``    ``u_answer_gate``                              1     21  an answer on any lane, or ``!rst_n``
+``u_apb``      ``u_request_gate``, ``u_prdata_gate``          2     61  state IDLE, and a response or the APB reset
+                                                                        (both on ``apb_pclk``)
+``u_apb``      ``u_read_gate``, ``u_wrap_gate``               2     48  a core access, and a ``WRAP`` write or ``!rst_n``
+``u_apb``      ``g_counter[i].u_counter_gate``                7    224  ``!rst_n``, a counter clear or an increment
+``lsq_top``    register files                                 8      0  see `Register-file enables`_
+top            all                                          203  7,006  of 7,704 flops
+=============  =========================================  =====  =====  =================================================
+
+The block therefore has 387 gates, with 17,158 of its 18,036 flops behind
+them. The counts are taken from the RTL and agree with the netlists of
+``make synth-lsq_bank`` and ``make synth-lsq_top``, counting a flop as gated
+when its clock pin is on an ICG output. No gated flop is an enable flop there.
+
+The 45 flops of a bank and 698 of the top that stay on the free clock are
+valid bits, pointers, counters, credits and state machines, which change in
+most cycles or need their reset anyway. Registers written in every cycle
+(``commit_history``, ``flush_prev_ssn``, the check queue's ready bits) stay
+there too, as do groups below 8 flops (``ck_rsp_rex``, ``answer_rex``, the
+data-valid, address-present and two bank bits of each data queue slot), all
+of ``u_alloc`` and the synchronizers. ``cmt_ssn`` and ``cmt_ssn_plus`` stay
+because their enable is the drain transfer, which waits for the late
+``drn_ready`` and is kept to a final select. After synthesis a bank keeps one
+enable flop (``ck_rsp_rex``) and the top 357, all on ``clk``.
+
+A gate sits upstream in the clock tree, so its enable has roughly 60 to 80 ps
+less time than a flop's D input. Most enables come from registers through
+little logic. The bank's entry gate takes ``st_valid`` rather than the store
+write, which keeps the 16-bit flush compare out of its enable, so a squashed
+store loads the free entry's fields while the entry stays invalid. Every
+reader of an entry is qualified with ``entry_valid``. These enables must be
+checked after clock tree synthesis:
+
+* from input ports, the route's load and store port gates, the south gate and
+  the flush gate (each the valid pin itself), the check queue's entry and
+  fresh gates (``chk<r>_valid`` with ``lsq_ready`` and the tail decode), the
+  drain port and hold gates (``drn_ready`` through the buffer shift) and
+  ``u_prdata_gate`` (``apb_psel`` and ``apb_paddr``);
+* deep cones from registers, the route's queue entry, bank store and written
+  gates (the send choice, which waits for the banks' ``st_room``), the drain
+  launch gates (two 64:1 selects of the slot bits) and the check queue's bank
+  gates (the three-deep issue chain).
+
+A few outputs now differ from release 1.0 while their valid is low.
+``rpl_tag`` and ``rpl_data`` hold while no replay entry is ready instead of
+going to zero, and the tags of all three answer lanes load when any lane
+answers, so an idle lane's ``chk_rsp<r>_tag`` can change. Values while the
+valid is high are unchanged, and every output keeps its reset value.
+
+Resets
+------
+
+One synchronizer, ``u_core_reset``, drives every synchronous reset of the
+top's units and the ``rst_n`` pins of the four banks. It is not copied per
+unit, since the release 1.0 layouts have only 131 reset tree buffers at the
+top and 21 in a bank (run K1, "Release 1.0 baseline: cells by function and
+power by unit"), and copies would keep the four-state check's self-test, which
+puts in a stuck ``lsq_reset_sync``, from covering the core reset.
+
+A register keeps its reset only where the function needs one. Valid bits,
+pointers, counters, credits, state machines and every output that the
+interface specifications give a reset value keep theirs ("Lavatera-LSQ
+interface", section "Resets", and "Lavatera-LSQ bank interface", section
+"Reset"). A datapath field that is never read while its valid bit is low has
+none. A gated register with a reset has ``!rst_n`` in its gate's enable, so
+that the gate opens at the reset edge. The registers with a reset are these,
+besides the synchronizers:
+
+=============  =================================================================  ==============================
+unit           registers                                                          rule
+=============  =================================================================  ==============================
+``lsq_bank``   ``entry_valid``, ``d2_valid``, ``s3_valid``, ``s4_valid``,         valid bits
+               ``c2_valid``
+``lsq_bank``   ``st_room``, ``slot_out``, ``slot_valid_out``, ``rsp_*_out``,      outputs, 0 after a reset
+               ``d2_addr``, ``d2_mask``, ``ck_rsp_valid``, ``ck_rsp_rex``
+``u_route``    ``port_valid``, ``lookup_valid``, ``stage2_valid``,                valid bits
+               ``store_port_valid``, ``queue_valid``, ``bank_store_valid``,
+               ``written_valid``
+``u_route``    ``queue_head``, ``address_pointer``, ``sta_room`` (1)              pointers and room
+``u_sdq``      ``south_valid``, ``pending_valid``, ``data_valid``,                valid bits
+               ``address_present``
+``u_commit``   ``flush_valid``, ``flush_prev_valid``, ``bank_drain_valid``,       valid bits
+               ``stage1_valid``, ``stage2_valid``, ``drn_valid``, ``hold_valid``
+``u_commit``   ``retired_waiting``, ``next_drain`` (1), ``drain_claimed``,        counters and state
+               ``cmt_ssn_plus`` (1), ``cmt_idle``, ``drain_done``
+``u_commit``   ``cmt_ssn``, ``drn_addr``, ``drn_data``, ``drn_mask``              outputs
+``u_forward``  ``stage3_valid`` to ``stage6_valid``, ``result_valid``             valid bits
+``u_forward``  ``result_tag``, ``result_kind``, ``result_data``,                  outputs
+               ``result_svw``
+``u_replay``   ``history_valid``, ``entry_valid``, ``entry_ready``,               valid bits
+               ``rpl_valid``
+``u_replay``   ``rpl_tag``, ``rpl_data``                                          outputs
+``u_check``    ``fresh_valid``, ``entry_waiting``, ``group_valid``,               valid bits
+               ``bank_check_valid``, ``answer_valid``
+``u_check``    ``tail``, ``issue_index``, ``count``, ``credit`` (16)              pointers, counter, credits
+``u_check``    ``answer_tag``, ``answer_rex``                                     outputs
+``u_alloc``    every register                                                     counters and state
+``u_apb``      ``state``, ``request``, ``apb_pready``, ``apb_pslverr``,           APB state machine, outputs
+               ``apb_prdata``
+``u_apb``      ``acknowledge``, ``error_core``, ``count_enable``,                 handshake, ``CTRL``, ``WRAP``,
+               ``wrap_point`` (0xFFFF), ``increment_q``, the counters             counters
+=============  =================================================================  ==============================
+
+Release 1.1 removes five resets. None of them is an output, and none is read
+before it has been written after a reset:
+
+============================  =====  ====================================================
+register                      flops  why the reset is not needed
+============================  =====  ====================================================
+``lsq_bank`` ``d2_entry``        32  read only as ``d2_valid && d2_entry[i]``
+``u_commit.flush_ssn``           16  read only under ``flush_valid``, in the route, the
+                                     data queue, ``u_alloc`` and the banks
+``u_commit.flush_prev_ssn``      16  read only under ``flush_prev_valid``
+``u_forward.commit_history``     96  follows ``cmt_ssn`` every cycle and is read only in
+                                     cycle 6 of a valid NONE or RETRY result. Loads are
+                                     taken only after the 128 clear cycles, so it holds
+                                     0 by then.
+``u_apb.read_data_core``         32  copied to ``apb_prdata`` only in BUSY with the
+                                     acknowledge high, and the access that raises the
+                                     acknowledge loads it at the same edge
+============================  =====  ====================================================
+
+Register-file enables
+---------------------
+
+A register file reads and writes only on an access that the function uses:
+
+========================  =============================================  =========================================
+port                      enable                                         access
+========================  =============================================  =========================================
+bank table copy l, read   ``lk<l>_valid`` and not ``flush_valid``        a lookup that survives stage 2, the same
+                                                                         signal as ``s3_valid`` (flush term new)
+bank table copies, write  ``clr_valid`` or ``store_write``               every clear and every store that survives
+                                                                         the flush compare
+bank filter, read         ``ck_valid`` and not ``flush_valid``           a check that survives C1 (flush term new)
+bank filter, write        ``clr_valid`` or ``d2_valid``                  every clear and every drain
+forwarding copy p, read   ``stage4_valid[p]``, not ``flush_valid``, not  a load in stage 4 with a candidate that
+                          the third pipe's RETRY, and the slot valid of  the flush of that cycle does not remove
+                          its bank and lane                              (flush term new)
+drain copy, read          ``stage1_valid`` of ``u_commit``               every launch, buffered two cycles later
+all four copies, write    ``south_valid``                                store data taken at the south port
+========================  =============================================  =========================================
+
+The table write keeps the flush compare, because a squashed store must leave
+its index's pointer at the previous store, and this is the deepest enable from
+the bank's ports. A few accesses still move data that is never used, because
+leaving them out would need a deep enable cone or a result that comes later:
+
+* a lookup that bypasses or retries because a store or clear hits its row
+  still reads its table copy (the ``st_addr`` hash and the SSN compare from
+  the ports), and so does a check that is forced by a drain or clear of its
+  row or takes the drain's SSN (the index hash and the D2 compare);
+* the forwarding copies are read for loads that stage 5 turns into NONE or
+  RETRY, which is known only in cycle r+5;
+* a squashed store's data is still written to all four copies, since leaving
+  it out would put two 16-bit compares against the flush registers in front
+  of the four write gates. Its slot's data-valid bit stays clear until the
+  slot is allocated again.
 
 Scan
 ====
