@@ -232,37 +232,26 @@ module lsq_commit (
     end
   end
 
+  // The drain buffer stays on the free clock. Its load condition waits for
+  // drn_ready, the latest input, and as a gate enable it missed setup at
+  // placement by 84 ps.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       drn_valid <= 1'b0;
-    end else begin
-      drn_valid <= shifted_valid[0] | write_here[0];
-    end
-  end
-
-  // The port fields keep their reset, so their gate opens during reset
-  logic port_clk;
-
-  lsq_clock_gate u_port_gate (
-    .clk       (clk),
-    .enable    (!rst_n | write_here[0] | (drain_transfer & hold_valid[0])),
-    .scan_en   (scan_en),
-    .gated_clk (port_clk)
-  );
-
-  always_ff @(posedge port_clk) begin
-    if (!rst_n) begin
       drn_addr <= '0;
       drn_data <= '0;
       drn_mask <= '0;
-    end else if (write_here[0]) begin
-      drn_addr <= write_addr;
-      drn_data <= drain_read_data;
-      drn_mask <= drain_mask;
     end else begin
-      drn_addr <= hold_addr[0];
-      drn_data <= hold_data[0];
-      drn_mask <= hold_mask[0];
+      drn_valid <= shifted_valid[0] | write_here[0];
+      if (write_here[0]) begin
+        drn_addr <= write_addr;
+        drn_data <= drain_read_data;
+        drn_mask <= drain_mask;
+      end else if (drain_transfer & hold_valid[0]) begin
+        drn_addr <= hold_addr[0];
+        drn_data <= hold_data[0];
+        drn_mask <= hold_mask[0];
+      end
     end
   end
 
@@ -285,28 +274,16 @@ module lsq_commit (
   assign data_above = {hold_data[2], hold_data[2:1]};
   assign mask_above = {hold_mask[2], hold_mask[2:1]};
 
-  for (genvar i = 0; i < 3; i++) begin : hold_entry
-    logic hold_clk;
-
-    lsq_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (write_here[i + 1] | move_down[i]),
-      .scan_en   (scan_en),
-      .gated_clk (hold_clk)
-    );
-
-    // A write lands only above the last valid entry and a move only below a
-    // valid one, so the two never meet. Selecting on the move leaves the top
-    // entry with no hold path.
-    always_ff @(posedge hold_clk) begin
-      if (move_down[i]) begin
-        hold_addr[i] <= addr_above[i];
-        hold_data[i] <= data_above[i];
-        hold_mask[i] <= mask_above[i];
-      end else begin
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < 3; i++) begin
+      if (write_here[i + 1]) begin
         hold_addr[i] <= write_addr;
         hold_data[i] <= drain_read_data;
         hold_mask[i] <= drain_mask;
+      end else if (move_down[i]) begin
+        hold_addr[i] <= addr_above[i];
+        hold_data[i] <= data_above[i];
+        hold_mask[i] <= mask_above[i];
       end
     end
   end
