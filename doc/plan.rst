@@ -531,8 +531,6 @@ one bank       all                                           46  2,538  of 2,583
 ``u_commit``   ``u_flush_gate``                               1     16  ``flush_valid`` pin
 ``u_commit``   ``bank_drain[k].u_gate``                       4     64  a drain launch to bank k
 ``u_commit``   ``u_stage1_gate``, ``u_stage2_gate``           2     16  ``launch``, ``stage1_valid``
-``u_commit``   ``u_port_gate``                                1    109  ``!rst_n``, or ``drn_*`` takes a new store
-``u_commit``   ``hold_entry[i].u_gate``                       3    327  a write into or a move down to entry i
 ``u_forward``  ``pipe[p].u_stage3..5_gate``                   9    153  ``stage2_valid[p]`` to ``stage4_valid[p]``
 ``u_forward``  ``stage6_pipe[p].u_gate``                      3    312  ``stage5_valid[p]``
 ``u_forward``  ``result_pipe[p].u_gate``                      3    267  ``stage6_valid[p]`` or ``!rst_n``
@@ -551,15 +549,15 @@ one bank       all                                           46  2,538  of 2,583
 ``u_apb``      ``u_read_gate``, ``u_wrap_gate``               2     48  a core access, and a ``WRAP`` write or ``!rst_n``
 ``u_apb``      ``g_counter[i].u_counter_gate``                7    224  ``!rst_n``, a counter clear or an increment
 ``lsq_top``    register files                                 8      0  see `Register-file enables`_
-top            all                                          203  7,006  of 7,704 flops
+top            all                                          199  6,570  of 7,704 flops
 =============  =========================================  =====  =====  =================================================
 
-The block therefore has 387 gates, with 17,158 of its 18,036 flops behind
+The block therefore has 383 gates, with 16,722 of its 18,036 flops behind
 them. The counts are taken from the RTL and agree with the netlists of
 ``make synth-lsq_bank`` and ``make synth-lsq_top``, counting a flop as gated
 when its clock pin is on an ICG output. No gated flop is an enable flop there.
 
-The 45 flops of a bank and 698 of the top that stay on the free clock are
+The 45 flops of a bank and 1,134 of the top that stay on the free clock are
 valid bits, pointers, counters, credits and state machines, which change in
 most cycles or need their reset anyway. Registers written in every cycle
 (``commit_history``, ``flush_prev_ssn``, the check queue's ready bits) stay
@@ -567,8 +565,11 @@ there too, as do groups below 8 flops (``ck_rsp_rex``, ``answer_rex``, the
 data-valid, address-present and two bank bits of each data queue slot), all
 of ``u_alloc`` and the synchronizers. ``cmt_ssn`` and ``cmt_ssn_plus`` stay
 because their enable is the drain transfer, which waits for the late
-``drn_ready`` and is kept to a final select. After synthesis a bank keeps one
-enable flop (``ck_rsp_rex``) and the top 357, all on ``clk``.
+``drn_ready`` and is kept to a final select. The drain buffer (the ``drn_*``
+port registers and the three hold entries, 436 flops) stays for the same
+reason: behind gates whose enables waited for ``drn_ready``, the top's
+placement missed setup by 84 ps at those enables (run F13). After synthesis a
+bank keeps one enable flop (``ck_rsp_rex``) and the top 793, all on ``clk``.
 
 A gate sits upstream in the clock tree, so its enable has roughly 60 to 80 ps
 less time than a flop's D input. Most enables come from registers through
@@ -580,8 +581,7 @@ checked after clock tree synthesis:
 
 * from input ports, the route's load and store port gates, the south gate and
   the flush gate (each the valid pin itself), the check queue's entry and
-  fresh gates (``chk<r>_valid`` with ``lsq_ready`` and the tail decode), the
-  drain port and hold gates (``drn_ready`` through the buffer shift) and
+  fresh gates (``chk<r>_valid`` with ``lsq_ready`` and the tail decode) and
   ``u_prdata_gate`` (``apb_psel`` and ``apb_paddr``);
 * deep cones from registers, the route's queue entry, bank store and written
   gates (the send choice, which waits for the banks' ``st_room``), the drain

@@ -56,13 +56,35 @@ proc scan_order {flops} {
             lappend down [list [expr {-$row}] $key $flop]
         }
     }
-    set order {}
+    set path {}
     foreach half [list $up $down] {
         foreach entry [lsort -index 0 -integer [lsort -index 1 -integer $half]] {
-            lappend order [lindex $entry 2]
+            lappend path [lindex $entry 2]
         }
     }
+
+    # Flops behind one clock gate stay together
+    # Their clock paths part only below the gate. Next to a flop of another
+    # branch, the OCV derate on the uncommon clock path ate the hold margin of
+    # the bare QN to SI link, and the shift pass put a hold buffer on most of
+    # them. Groups follow the path in the order of their first flop.
+    set groups [dict create]
+    foreach flop $path {
+        dict lappend groups [scan_clock_net $flop] $flop
+    }
+    set order {}
+    dict for {net members} $groups {
+        lappend order {*}$members
+    }
     return $order
+}
+
+proc scan_clock_net {flop} {
+    set term [$flop findITerm CLK]
+    if {$term eq "NULL" || [$term getNet] eq "NULL"} {
+        scan_fail "flop [$flop getName] has no clock net"
+    }
+    return [[$term getNet] getName]
 }
 
 proc scan_must_not_end {flop} {

@@ -26,14 +26,33 @@ foreach bterm [[ord::get_db_block] getBTerms] {
 }
 detailed_placement
 
+# Clock gates
+# Behind an ICGx1 the tree builder needs three more stages to meet the clock
+# slew limit, and every flop was then clocked about 100 ps later than in the
+# ungated tree. An ICGx5 needs one stage less. The register file gates get it
+# too, or their clock pins come last and set the insertion delay.
+set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+    $inst swapMaster $gate_master
+  }
+}
+detailed_placement
+
 # Tree
 # The skew limit leaves most of the 100 ps through the hierarchy to the top's
 # trunk. Slew is held to 40 ps at SS by the SDC's clock path limit. The trunk
 # gets no double-spacing rule: beside the blocked reserved M6 tracks the
 # router cannot keep it on M6 and drops it to M4 (up to 40 um a net), while
-# the trunk must stay on M5 and M6.
+# the trunk must stay on M5 and M6. With the entries behind gates the builder
+# used nearly all of a 30 ps limit, which made the port registers early
+# against the mean arrival that the port budgets count from, so it is held
+# to 10. Each entry's flops are spread over the whole bank, so its gated
+# branch is as wide as the bank, and routed it passed the 40 ps limit on 29
+# pins. At most 40 um between the tree's cells left one pin over it, for
+# 17 ps less insertion delay than a slew aim of 30 ps (runs X5 and V2).
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 30 -apply_ndr none
+clock_tree_synthesis -max_skew 10 -apply_ndr none -distance_between_buffers 40
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean clock arrival, so the SDC is read again

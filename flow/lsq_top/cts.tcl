@@ -13,16 +13,21 @@ set reports [file join $build_dir reports]
 file mkdir $reports
 unset_dont_use {SDFHx1_* SDFHx2_* SDFHx3_* SDFHx4_*}
 
-# SDQ clock gates
-# Each wrapper gate drives one register file clock pin of 25 fF. Behind an
+# SDQ and register clock gates
+# Each SDQ wrapper gate drives one register file clock pin of 25 fF. Behind an
 # ICGx1 the tree builder needs three more stages to meet the clock slew limit,
 # which made the register file pins the latest sinks and set the insertion
 # delay of the whole tree. An ICGx5 needs one stage less, which takes about
-# 20 ps and one level off the tree.
+# 20 ps and one level off the tree. The register gates get it for the same
+# reason.
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" &&
-      [string match u_sdq_*.u_*_gate.u_icg [$inst getName]]} {
+  if {[[$inst getMaster] getName] ne "ICGx1_ASAP7_75t_R"} {
+    continue
+  }
+  set gated_net [[$inst findITerm GCLK] getNet]
+  if {[string match u_sdq_*.u_*_gate.u_icg [$inst getName]] ||
+      ($gated_net ne "NULL" && [llength [$gated_net getITerms]] > 2)} {
     $inst swapMaster $gate_master
   }
 }
@@ -32,9 +37,14 @@ detailed_placement
 # The clock pin stands above the north channel, so the trunk comes down the
 # channel to the spine and branches along it to the top's registers, the SDQ
 # clock gates and the banks' clock pins. The banks' models carry their own
-# insertion delay, which the tree balances against.
+# insertion delay, which the tree balances against. Behind the register gates
+# a limit of 40 ps let the latest top registers reach 611 ps through the
+# hierarchy, over the 595 ps insertion limit, so the skew is held to 20.
+# A limit of 40 um between the tree's cells, as in the bank, lengthened the
+# trunk to the banks by 60 ps and took the latest registers to 626 ps (run
+# F16); the ECO stage splits the few gated branches that end up too long.
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 40
+clock_tree_synthesis -max_skew 20
 set_propagated_clock [all_clocks]
 
 # Bank clock pins

@@ -16,12 +16,21 @@ foreach file [list $bank_netlist $bank_spef] {
   }
 }
 
-read_db [file join $build_dir 7_route.odb]
+# The ECO runs twice: from the route into 7_eco1 and from there into 7_eco.
+# The second round repairs what the first one's new cells show once routed.
+set eco_input 7_eco1
+set eco_output 7_eco
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) eq "1"} {
+    set eco_input 7_route
+    set eco_output 7_eco1
+}
+set eco_tag [expr {$eco_output eq "7_eco" ? "eco" : "eco1"}]
+read_db [file join $build_dir $eco_input.odb]
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 set reports [file join $build_dir reports]
 file mkdir $reports
-set change_report [file join $reports eco_changes.txt]
+set change_report [file join $reports ${eco_tag}_changes.txt]
 file delete $change_report
 set started [clock seconds]
 
@@ -166,7 +175,7 @@ proc flat_timing {label netlist spef} {
   set results {}
   foreach mode $::modes {
     foreach corner $::timed_corners {
-      set stem [file join $::reports eco_flat_${label}_${mode}_$corner]
+      set stem [file join $::reports ${::eco_tag}_flat_${label}_${mode}_$corner]
       set script [string map [list @THREADS@ $::env(THREADS) @KIT@ [list [file join $::env(KIT_DIR) kit.tcl]] \
         @CORNER@ $corner @BANK_NETLIST@ [list $::bank_netlist] @TOP_NETLIST@ [list $netlist] \
         @TOP_SPEF@ [list $spef] @BANK_SPEF@ [list $::bank_spef] @MODE@ $mode @SDC@ [list $::sdc] \
@@ -253,16 +262,16 @@ proc obstruction_state {} {
 
 # Before
 load_mode func
-set spef_before [file join $build_dir 7_route.spef]
+set spef_before [file join $build_dir $eco_input.spef]
 extract_corners $spef_before
-set netlist_before [file join $build_dir 7_route.v]
+set netlist_before [file join $build_dir $eco_input.v]
 write_verilog $netlist_before
 set before [measure]
 set cells_before [cell_state]
 set nets_before [net_state]
 set obstructions_before [obstruction_state]
 
-set end_file [file join $reports eco_ends.txt]
+set end_file [file join $reports ${eco_tag}_ends.txt]
 set ends [timing_ends]
 set out [open $end_file w]
 puts $out [join $ends \n]
@@ -327,6 +336,71 @@ unset_dont_use {SDFHx1_* SDFHx2_* SDFHx3_* SDFHx4_*}
 unset_dont_use $kit_hold_cells
 run_hook noise_cures off
 global_route -start_incremental
+
+# Port nets over the slew limit
+# The port nets are kept from repair so that no load joins them, but a port
+# buffer that the legalizer could only seat far from its pin leaves its net
+# over the limit (run F15). Such a net is opened to the slew repair below.
+load_mode func
+unset_case_analysis [get_ports scan_en]
+with_output_to_variable port_report {report_check_types -max_slew -violators -digits 1}
+foreach line [split $port_report \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    if {$net ne "NULL" && [$net isDoNotTouch] && [$net getBTermCount] > 0} {
+        $net setDoNotTouch 0
+    }
+}
+
+# Clock slew
+# Repair leaves clock nets alone, and a gated branch that spans the block can
+# pass the clock slew limit once it is routed. The driver of each net within 5%
+# of the limit is stepped up one size a round, for up to three rounds, ahead
+# of the timing repair, which then sees the clock as it will be. ICGx8DC
+# tops the gates' ladder, and a net whose driver is already a BUFx24 is left
+# as it is: splitting it loaded the gate in front instead (run F18).
+set clock_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set gate_ladder {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx8DC}
+set clock_upsized {}
+foreach mode $modes {
+    for {set round 1} {$round <= 3} {incr round} {
+        load_mode $mode
+        unset_case_analysis [get_ports scan_en]
+        set_max_transition -clock_path [expr {0.95 * $::kit_max_slew_clock}] [all_clocks]
+        with_output_to_variable slew_report {report_check_types -max_slew -violators -digits 1}
+        set stepped {}
+        foreach line [split $slew_report \n] {
+            if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq ""} continue
+            set net [[sta::sta_to_db_pin $pin] getNet]
+            if {$net eq "NULL"} continue
+            foreach iterm [$net getITerms] {
+                if {![$iterm isOutputSignal]} continue
+                set driver [$iterm getInst]
+                if {[dict exists $stepped [$driver getName]]} continue
+                set master [[$driver getMaster] getName]
+                if {![string match clkbuf_* [$driver getName]] && ![string match ICG* $master]} continue
+                if {![regexp {^((?:BUF|ICG)x[0-9a-zA-Z]+)(_ASAP7_75t_\w+)$} $master -> size suffix]} continue
+                set ladder [expr {[string match ICG* $size] ? $gate_ladder : $clock_ladder}]
+                set step [lsearch -exact $ladder $size]
+                if {$step < 0 || $step == [llength $ladder] - 1} continue
+                set bigger [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]$suffix]
+                if {$bigger eq "NULL"} continue
+                $driver swapMaster $bigger
+                dict set stepped [$driver getName] 1
+                if {![dict exists $clock_upsized [$driver getName]]} {
+                    dict set clock_upsized [$driver getName] $master
+                }
+            }
+        }
+        if {![dict size $stepped]} break
+    }
+}
+puts "eco: [dict size $clock_upsized] clock drivers stepped up for slew"
+
 foreach mode {shift func_fresh func} {
   load_mode $mode
   unset_case_analysis [get_ports scan_en]
@@ -433,7 +507,7 @@ if {[catch {global_route -end_incremental} message]} {
 # The router can stop with DRT-1231 on a pin that it finds no access to, on a
 # net that the ECO did not touch. That net's wire is destroyed as well and the
 # route is run again.
-set drc_report [file join $reports eco_drc.rpt]
+set drc_report [file join $reports ${eco_tag}_drc.rpt]
 set access_nets {}
 for {set attempt 1} {1} {incr attempt} {
   file delete $drc_report
@@ -460,12 +534,12 @@ for {set attempt 1} {1} {incr attempt} {
 set violations [detailed_route_num_drvs]
 set wiring_faults unchecked
 run_hook wiring_check
-check_antennas -report_file [file join $reports eco_antenna.rpt]
+check_antennas -report_file [file join $reports ${eco_tag}_antenna.rpt]
 
 # After
-set spef_after [file join $build_dir 7_eco.spef]
+set spef_after [file join $build_dir $eco_output.spef]
 extract_corners $spef_after
-set netlist_after [file join $build_dir 7_eco.v]
+set netlist_after [file join $build_dir $eco_output.v]
 write_verilog $netlist_after
 set after [measure]
 set flat_after [flat_timing after $netlist_after $spef_after]
@@ -480,7 +554,7 @@ set obstructions_kept [expr {[obstruction_state] eq $obstructions_before}]
 
 # Report
 set out [open $change_report w]
-puts $out "$level ECO on 7_route.odb with extracted parasitics, written to 7_eco.odb"
+puts $out "$level ECO on $eco_input.odb with extracted parasitics, written to $eco_output.odb"
 puts $out ""
 if {[llength $added] + [llength $removed] + [llength $resized] + [llength $moved] == 0} {
   puts $out "Change: none. No cell was added, removed, resized or moved."
@@ -590,4 +664,4 @@ if {!$obstructions_kept} {
   fail "the routing obstructions changed"
 }
 run_hook noise_cures on
-write_db [file join $build_dir 7_eco.odb]
+write_db [file join $build_dir $eco_output.odb]

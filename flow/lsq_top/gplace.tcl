@@ -77,10 +77,12 @@ foreach inst $macros {
 
 # Global placement
 # A first pass without timing lets the pins follow the cells; the timed pass
-# then places with the pins fixed.
+# then places with the pins fixed. The timed pass keeps no buffers of its
+# own: those it kept were 22,700 of the top's cells, where the repair after
+# placement needed 13,500 for a better slack (run G1).
 global_placement -skip_io -density 0.6
 place_pins -hor_layers {M4 M6} -ver_layers {M7} -corner_avoidance 2
-global_placement -timing_driven -routability_driven -density 0.6
+global_placement -timing_driven -routability_driven -density 0.6 -keep_resize_below_overflow 0
 
 # Scan chains
 # The bank chains take scan_in[15:0] through the bank instances and are wired in

@@ -24,6 +24,27 @@ foreach bterm [$block getBTerms] {
     [$bterm getNet] setDoNotTouch 1
   }
 }
+
+# Port buffers at their pins
+# The buffers came in beside their loads, up to 90 um from the pin, and the
+# kept port net then passed the slew limit with no repair allowed on it
+# (run F14). Each goes to the core's edge in front of its pin, and the
+# legalizer finds it a site there.
+set core [$block getCoreArea]
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in {clk apb_pclk scan_en}} {
+    continue
+  }
+  set port_net [$bterm getNet]
+  if {$port_net eq "NULL" || [llength [$port_net getITerms]] != 1} {
+    continue
+  }
+  set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+  set pin_box [$bterm getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [[$port_buffer getMaster] getWidth])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$port_buffer getMaster] getHeight])}]
+  $port_buffer setLocation $x $y
+}
 detailed_placement
 
 # Repair
