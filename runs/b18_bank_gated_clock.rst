@@ -8,7 +8,10 @@ of 2,583 flops). The runs below were made on the bank alone, from the same
 placement of that RTL, to find a tree that meets the 40 ps clock slew limit
 once routed without adding more insertion delay than the hierarchy's 595 ps
 can take. All figures are at SS in ``func`` on the extracted routed bank,
-after the ECO stage unless the table says otherwise. Insertion is the late
+after the ECO stage unless the table says otherwise. Every run here used the
+die that the fill rule gave the smaller gated netlist, 6,002 um² instead of
+the frozen 6,621 um², so their wires are shorter than in the final outline
+(run F16 found the die below its goal, and the outline is fixed since). Insertion is the late
 clock arrival at the bank's registers from its clock pin.
 
 Scan chains first

@@ -359,11 +359,72 @@ foreach line [split $port_report \n] {
 # pass the clock slew limit once it is routed. The driver of each net within 5%
 # of the limit is stepped up one size a round, for up to three rounds, ahead
 # of the timing repair, which then sees the clock as it will be. ICGx8DC
-# tops the gates' ladder, and a net whose driver is already a BUFx24 is left
-# as it is: splitting it loaded the gate in front instead (run F18).
+# tops the gates' ladder. A twin placed among the far loads of a BUFx24 only
+# made the wire in front of it long (run F18), so the split below keeps the
+# twin beside its driver.
 set clock_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 set gate_ladder {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx8DC}
 set clock_upsized {}
+set clock_split {}
+
+# A net whose driver is already a BUFx24 is split by side: a twin of the
+# driver next to it, on the same input, takes the loads on one side of it,
+# so each wire is about half as long. The driver in front, often the gate,
+# gets one more load and steps up one size.
+proc split_clock_net {driver net} {
+    lassign [$driver getLocation] driver_x driver_y
+    set loads {}
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm getInst] eq $driver || ![$iterm isInputSignal]} continue
+        lassign [[$iterm getInst] getLocation] x y
+        lappend loads [list $iterm $x $y]
+        lappend xs $x
+        lappend ys $y
+    }
+    if {[llength $loads] < 2} {
+        return 0
+    }
+    set xs [lsort -integer $xs]
+    set ys [lsort -integer $ys]
+    set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 1 : 2}]
+    set middle [expr {$axis == 1 ? [lindex $xs [expr {[llength $xs] / 2}]] : [lindex $ys [expr {[llength $ys] / 2}]]}]
+    set side {}
+    foreach load $loads {
+        if {[lindex $load $axis] >= $middle} {
+            lappend side [lindex $load 0]
+        }
+    }
+    if {![llength $side] || [llength $side] == [llength $loads]} {
+        return 0
+    }
+    set upstream [[$driver findITerm A] getNet]
+    foreach iterm [$upstream getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set source [$iterm getInst]
+        if {[regexp {^((?:BUF|ICG)x[0-9a-zA-Z]+)(_ASAP7_75t_\w+)$} [[$source getMaster] getName] -> size suffix]} {
+            set ladder [expr {[string match ICG* $size] ? $::gate_ladder : $::clock_ladder}]
+            set step [lsearch -exact $ladder $size]
+            if {$step >= 0 && $step < [llength $ladder] - 1} {
+                $source swapMaster [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]$suffix]
+            }
+        }
+    }
+    set twin [odb::dbInst_create $::block [$driver getMaster] "[$driver getName]_side"]
+    set twin_net [odb::dbNet_create $::block "[$net getName]_side"]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect $upstream
+    [$twin findITerm Y] connect $twin_net
+    foreach iterm $side {
+        $iterm disconnect
+        $iterm connect $twin_net
+    }
+    $twin setLocation $driver_x $driver_y
+    $twin setPlacementStatus PLACED
+    return 1
+}
+
 foreach mode $modes {
     for {set round 1} {$round <= 3} {incr round} {
         load_mode $mode
@@ -386,7 +447,14 @@ foreach mode $modes {
                 if {![regexp {^((?:BUF|ICG)x[0-9a-zA-Z]+)(_ASAP7_75t_\w+)$} $master -> size suffix]} continue
                 set ladder [expr {[string match ICG* $size] ? $gate_ladder : $clock_ladder}]
                 set step [lsearch -exact $ladder $size]
-                if {$step < 0 || $step == [llength $ladder] - 1} continue
+                if {$step < 0} continue
+                if {$step == [llength $ladder] - 1} {
+                    if {![string match ICG* $size] && [split_clock_net $driver $net]} {
+                        dict set stepped [$driver getName] 1
+                        dict set clock_split [$driver getName] $master
+                    }
+                    continue
+                }
                 set bigger [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]$suffix]
                 if {$bigger eq "NULL"} continue
                 $driver swapMaster $bigger
@@ -399,7 +467,7 @@ foreach mode $modes {
         if {![dict size $stepped]} break
     }
 }
-puts "eco: [dict size $clock_upsized] clock drivers stepped up for slew"
+puts "eco: [dict size $clock_upsized] clock drivers stepped up and [dict size $clock_split] clock nets split for slew"
 
 foreach mode {shift func_fresh func} {
   load_mode $mode
