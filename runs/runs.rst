@@ -2,7 +2,9 @@
 Runs
 ====
 
-Every run below was made on 2026-12-21, the layout runs with four threads.
+Every run below was made on 2026-12-21. The layout runs of release 1.0 used
+four threads, those from N1 on eight in the build and three to six in
+scratch folders.
 Timing is at SS in ``func`` (OCV, the 1.092 aging derate and the register
 files' extra 10%) unless the record says otherwise, and synthesis slack is
 the synthesis estimate of the layout. Overflow is the share of the die above
@@ -773,3 +775,185 @@ All of them came before the 2:1 outline of the plan was settled.
      - 26,322 / 64,261
      -
      - ``census_1v0.rst``
+   * - N1 to N3
+     - 2026-12-21
+     - bank
+     - entry gates on ICGx1 (N1), ICGx5 (N2), chains stitched by gate (N3)
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``b19_bank_gated_clock.rst``
+   * - B19
+     - 2026-12-21
+     - bank
+     - first full bank run of the gated RTL
+     - final
+     - +1.8
+     - 0.0
+     - +12.1 (FF)
+     -
+     - 0
+     - 21,882
+     -
+     - ``b19_bank_gated_clock.rst``
+   * - V1 to X7, P1
+     - 2026-12-21
+     - bank
+     - tree settings against routed clock slew, eleven variants
+     - ECO
+     - +1.3 to +22.3
+     -
+     -
+     -
+     - 0
+     - 21,826 to 22,710
+     -
+     - ``b19_bank_gated_clock.rst``
+   * - G1
+     - 2026-12-21
+     - top
+     - 1.0 netlist, global placement keeps no buffers
+     - placement
+     - +61.3
+     - 0.0
+     -
+     -
+     -
+     - 51,121
+     -
+     - ``f12_f20_gated_block.rst``
+   * - F12
+     - 2026-12-21
+     - both
+     - first full run of the gated RTL
+     - final
+     - +0.7
+     - 0.0
+     - +12.6 (FF)
+     -
+     - 0
+     - 53,660 top
+     -
+     - ``f12_f20_gated_block.rst``
+   * - T21
+     - 2026-12-21
+     - top
+     - F12 with a skew limit of 15 ps
+     - ECO
+     - +1.5
+     - 0.0
+     - +8.1 (FF)
+     -
+     - 0
+     - 53,372
+     -
+     - ``f12_f20_gated_block.rst``
+   * - F13
+     - 2026-12-21
+     - both
+     - bank tree at 40 um between cells, top skew 20 ps
+     - ECO
+     - +5.5
+     - 0.0
+     - +13.9 (FF)
+     -
+     - 0
+     - 56,838 top
+     -
+     - ``f12_f20_gated_block.rst``
+   * - F14
+     - 2026-12-21
+     - both
+     - drain buffer on the free clock
+     - final
+     - +0.9
+     - 0.0
+     - +13.8 (FF)
+     -
+     - 0
+     - 57,711 top
+     -
+     - ``f12_f20_gated_block.rst``
+   * - F15
+     - 2026-12-21
+     - top
+     - port buffers at pins, tree cells 40 um apart, lower hold margins
+     - final
+     - +2.6
+     - 0.0
+     - +9.4 (FF)
+     -
+     - 0
+     - 57,845
+     -
+     - ``f12_f20_gated_block.rst``
+   * - F16
+     - 2026-12-21
+     - both
+     - ECO in two rounds; bank sign-off found the die below its goal
+     - sign-off (bank)
+     - +2.2 top, +22.4 bank
+     - 0.0
+     - +9.4 top, +12.1 bank (FF)
+     -
+     - 0
+     - 57,845 top, 22,507 bank
+     -
+     - ``f12_f20_gated_block.rst``
+   * - F17
+     - 2026-12-21
+     - top
+     - tree as F13, hold margins of 1.0, far split of long clock nets
+     - final
+     - +4.9
+     - 0.0
+     - +11.9 (FF)
+     -
+     - 0
+     - 57,778
+     -
+     - ``f12_f20_gated_block.rst``
+   * - F18
+     - 2026-12-21
+     - bank
+     - outline fixed at 140.94 x 46.98 um, far split
+     - ECO
+     - +0.5
+     - 0.0
+     - +2.4 (FF)
+     -
+     - 0
+     -
+     -
+     - ``f12_f20_gated_block.rst``
+   * - D1
+     - 2026-12-21
+     - bank
+     - F18 with placement density 0.72
+     - ECO
+     - +9.6
+     - 0.0
+     - +5.1 (FF)
+     -
+     - 0
+     -
+     -
+     - ``f12_f20_gated_block.rst``
+   * - F19
+     - 2026-12-21
+     - both
+     - F18 without the split
+     - final
+     - +8.0 bank, +6.0 top
+     - 0.0
+     - +6.9 bank, +9.4 top (FF)
+     -
+     - 0
+     - 21,671 bank, 59,039 top
+     -
+     - ``f12_f20_gated_block.rst``

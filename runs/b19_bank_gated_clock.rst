@@ -1,5 +1,5 @@
 =====================================================
-B18 and the clock tree behind the bank's entry gates
+B19 and the clock tree behind the bank's entry gates
 =====================================================
 
 Release 1.1 puts each of the 32 store entries of a bank behind its own clock
@@ -34,7 +34,7 @@ Slew against insertion
 Each entry's flops are spread over the whole bank, because the bank is laid
 out bit by bit, so every gated branch is as wide as the bank. The tree
 builder met the slew limit on its estimate, but the routed branches passed
-it: the first full bank run (B18) had 29 clock pins over 40 ps, on nets of
+it: the first full bank run (B19) had 29 clock pins over 40 ps, on nets of
 55 to 120 um driven by BUFx16f and BUFx24 cells. Aiming at a lower slew or
 capping the distance between tree cells cures that at the price of more
 levels, and every level is about 31 ps.
@@ -49,7 +49,7 @@ levels, and every level is about 31 ps.
      - setup ps
      - hold at FF ps
      - cells
-   * - B18
+   * - B19
      - ICGx5 on register gates, skew 10 ps
      - 292 / 301 / 332 (before ECO)
      - 29
