@@ -1,4 +1,99 @@
+===============
+Release notes
+===============
+
+Release 1.1
 ===========
+
+Release 1.1 of Lavatera-LSQ recovers power and area on the outline, function
+and clock of release 1.0. Every register array and data pipeline stage of
+both levels now loads through a clock gate (``lsq_clock_gate``, SE on
+``scan_en``), resets are kept only where the function needs them, and no
+register file is read for a request that a flush cancels. The plan gives the
+gates, the reset registers and the register-file enables ("Lavatera-LSQ
+plan", section "Clocks, resets and modes"). The release candidate is commit
+89b31e1. Its release run R2, from a clean checkout beside the lock folder, had
+not finished when these notes were written, so the release is not yet tagged
+``v1.1``.
+
+The figures below are from the sign-off runs F21 (bank) and F22 (top) with
+``--record`` and the own checks C4, on the layouts of run F20 at commit
+20b2f13. Commit 89b31e1 differs from it only in the top's ECO stage, which
+now keeps the clock nets that it splits on the clock layers: C4 found two of
+them on M4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+   * - block power on the workload (target at most 100 mW)
+     - 114.67 mW
+     - 95.18 mW
+   * - bank power
+     - 18.38 mW
+     - 14.91 mW
+   * - placed cells in all (target at most 145,000)
+     - 169,549
+     - 143,866
+   * - flops behind a clock gate, bank and top
+     - 0 and 0
+     - 2,538 of 2,583 and 6,570 of 7,704
+   * - bank setup and hold (``func`` SS, worst hold)
+     - +34.9 ps, +13.7 ps
+     - +7.9 ps, +7.5 ps
+   * - top setup and hold
+     - +14.0 ps, +4.4 ps
+     - +11.9 ps, +12.3 ps
+   * - flat setup and hold through the banks
+     - +16.10 ps, +3.42 ps
+     - +7.20 ps, +7.44 ps
+   * - skew and insertion through the hierarchy
+     - 23.1 ps, 415.5 ps
+     - 76.0 ps, 561.1 ps
+   * - sign-off
+     - SIGNOFF PASS at both levels
+     - SIGNOFF PASS at both levels (F21, F22)
+
+Both power and area targets are met. The bank's setup and hold margins and
+the flat setup margin fell: every entry's gated branch spans the bank, which
+raised the insertion delay by about 120 ps, and with it the hold buffering
+at the ports' first registers, which sits on their setup paths. The records
+are "B19 and the clock tree behind the bank's entry gates", "F12 to F20: the
+gated block to the end" and "Release 1.1 against 1.0: cells, power and gated
+flops" in ``runs/``.
+
+Open in release 1.1
+-------------------
+
+* The release run R2 and the tag ``v1.1``.
+* The margins above that fell, and ten mutant survivors without a better
+  test (eight at the top, two at the bank); the top's control score is at its
+  bar of 70% on the locked bench.
+* The ``scan_en`` tree and the bank output buffers were left as they are, and
+  a pipelined ``scan_en`` was not tried.
+* The items still open from release 1.0 below, except the top abstract's
+  check, which is now ``make check-abstract-lsq_top`` and passed on the views
+  of F20.
+
+Building release 1.0
+--------------------
+
+Release 1.0 stays buildable from its tag. Its ``runs/signoff.csv`` holds its
+own figures, so a release run of the tag passes its record check. From a
+clone of this repository::
+
+    git worktree add ../lavatera-1.0 v1.0
+    cd ../lavatera-1.0
+    mkdir -p /var/cache/lavatera/build-1.0
+    ln -s /var/cache/lavatera/build-1.0 build
+    make signoff SIGNOFF_FLAGS=--release THREADS=8
+    make handoff THREADS=8
+
+The build folder must start empty, and the checkout should sit beside the
+lock folder so that ``lock`` is judged.
+
 Release 1.0
 ===========
 
@@ -12,7 +107,7 @@ f5337bb, frozen since. The record of the run is "R1: release run" in ``runs/``, 
 the working copy on the same files.
 
 What is signed off
-==================
+------------------
 
 .. list-table::
    :header-rows: 1
@@ -55,7 +150,7 @@ bank's 75, 90 of the top's 450), its LVS traced metal and vias to the cell
 pins because the kit has no LVS deck, and the kit has no antenna rules.
 
 What is open
-============
+------------
 
 * Flat hold at FF is the thinnest margin (+3.42 ps in ``shift``). It passes,
   but leaves little for a chip-level tree.
@@ -72,7 +167,7 @@ What is open
   ("Protocol models", section "What the models leave out").
 
 How to rebuild
-==============
+--------------
 
 From a clean checkout of the tag, with the tools that the README names
 installed::

@@ -957,3 +957,68 @@ All of them came before the 2:1 outline of the plan was settled.
      - 21,671 bank, 59,039 top
      -
      - ``f12_f20_gated_block.rst``
+   * - F20
+     - 2026-12-21
+     - both
+     - clock nets split by side beside the driver
+     - final
+     - +0.4 bank, +4.7 top
+     - 0.0
+     - +7.9 bank, +12.4 top (FF)
+     -
+     - 0
+     - 21,673 bank, 57,174 top
+     -
+     - ``f12_f20_gated_block.rst``
+   * - F21
+     - 2026-12-21
+     - bank
+     - the whole sign-off command with --record on F20
+     - sign-off: SIGNOFF PASS
+     - +7.9
+     - 0.0
+     - +7.5
+     -
+     - 0
+     - 21,673
+     - 3,143.6
+     - ``f21_lsq_bank.txt``
+   * - F22
+     - 2026-12-21
+     - top
+     - the whole sign-off command with --record on F20
+     - sign-off: SIGNOFF PASS
+     - +11.9
+     - 0.0
+     - +12.3
+     -
+     - 0
+     - 57,174
+     - 7,750.6
+     - ``f22_lsq_top.txt``
+   * - C4
+     - 2026-12-21
+     - both
+     - own checks on F20
+     - checks: FAIL (clock layers at the top)
+     - +7.20 flat
+     - 0.0
+     - +7.44 flat
+     -
+     -
+     -
+     -
+     - ``c4_own_checks.txt``
+   * - K2
+     - 2026-12-21
+     - both
+     - census of F20: cells by function, power by unit
+     - census
+     -
+     -
+     -
+     -
+     -
+     - 143,866 in all
+     -
+     - ``census_1v1.rst``

@@ -13,61 +13,78 @@ registers.
 
 ![The routed top with its four banks](runs/lsq_top_final.png)
 
-**Status: both levels at SIGNOFF PASS, and the project's own checks pass**, in
-the release run R1: a clean checkout of commit 12c6d5d with an empty build
-folder, `make signoff SIGNOFF_FLAGS=--release`, which builds both levels to GDS
-and runs the sign-off command on each with the release bars, then the own checks,
-and `make handoff`. The RTL is that of commit f5337bb (frozen). Release 1.0 is
-commit 12c6d5d, tagged `v1.0` ("Release 1.0", [doc/release.rst](doc/release.rst)). The run table and
-the run records are in "Runs" ([runs/](runs/runs.rst)).
+**Status of release 1.1: both levels at SIGNOFF PASS on the layouts of commit
+20b2f13 (runs F21 and F22, with `--record`); the project's own checks failed one
+check there (C4), which commit 89b31e1 fixes; the release run R2 of 89b31e1 from
+a clean checkout beside the lock is in progress and not recorded yet.** Release
+1.1 clock-gates every register array and data pipeline stage of both levels,
+keeps resets only where the function needs them and reads no register file for
+a request that a flush cancels ("Lavatera-LSQ plan", section "Clocks, resets and
+modes"). Release 1.0 is commit 12c6d5d, tagged `v1.0` ("Release 1.0" and
+"Release 1.1", [doc/release.rst](doc/release.rst)). The run table and the run
+records are in "Runs" ([runs/](runs/runs.rst)).
 
 | run | what ran | commit | verdict |
 |---|---|---|---|
-| R1 | release run of both levels and the own checks, clean checkout | 12c6d5d | SIGNOFF PASS, SIGNOFF PASS, CHECKS PASS |
-| F10, F11 | the whole sign-off command with `--record` on the same layouts | 12c6d5d | SIGNOFF PASS, SIGNOFF PASS |
-| C3 | the project's own checks (`make checks`) on F10 and F11 | 12c6d5d | CHECKS PASS |
+| F21, F22 | the whole sign-off command with `--record` on the layouts of F20 | 20b2f13 | SIGNOFF PASS, SIGNOFF PASS |
+| C4 | the project's own checks (`make checks`) on F20 | 20b2f13 | CHECKS FAIL: `check-clock-layers-lsq_top` (two clock nets that the ECO split, 3.70 and 2.02 um on M4) |
+| F23 | the top rebuilt from its ECO with the split nets kept on the clock layers | 89b31e1 | see the run table |
+| R2 | `make signoff SIGNOFF_FLAGS=--release` from a clean checkout beside the lock | 89b31e1 | in progress |
+| K1, K2 | census of the 1.0 layouts and of F20 | | [runs/census_1v0.rst](runs/census_1v0.rst), [runs/census_1v1.rst](runs/census_1v1.rst) |
 
 ## Targets and results
 
-Every figure below is from R1 at commit 12c6d5d unless the row says otherwise.
+Every figure below is from F21 and F22 (sign-off) and C4 (own checks) at commit
+20b2f13 unless the row says otherwise; release 1.0's figure (R1, 12c6d5d) is in
+brackets where it moved.
 
-| target (the specification's) | limit | bank | top |
+| target | limit | bank | top |
 |---|---|---|---|
-| setup at SS, 0.63 V, 100 C, OCV and 4% aging (`func`) | 1.176 ns | +34.9 ps | +14.0 ps |
-| setup without aging (`func_fresh`), SS | 1.176 ns | +67.1 ps | +43.0 ps |
-| hold at SS and FF, fresh and aged (worst, FF) | 0 ps | +13.7 ps | +4.4 ps |
-| flat timing through the banks (own check) | 0 ps | | setup +16.10 ps (`func` SS), hold +3.42 ps (`shift` FF) |
-| APB and scan shift clocks, setup in `shift` at SS | 100 MHz | +4270.5 ps | +242.6 ps |
-| uncertainty, port budgets, derates | 35 / 8 ps; 470, 640, 590, 530 ps; 5% OCV, 4% aging | pass | pass |
-| skew and insertion through the hierarchy (own check) | 100 ps, 595 ps | | 23.1 ps, 415.5 ps |
-| maximum transition, data and clock | 70 ps, 40 ps | 63.4 ps data | 63.2 ps data |
-| clock nets above the leaf buffers (own check) | M5 and up, pin access aside | 0.29 um below M5 at a pin | 0.18 um below M5 at a pin |
-| SLVT share (own check) | at most 28% | 11.2% | 5.7% |
-| partition layers, M6 tracks left to the top (own check) | M1 to M6, a third | 253 of 733 open (34.5%), all on the top's grid in every copy | |
-| top layers, channel width (own check) | M7, at most 12 um | | M7, 10.07 um |
-| outline | 2:1; die area 6,555 to 6,690 um² (bank), 43,340 to 44,230 um² (top) | 140.94 x 46.98 um, 6,621.4 um² | 295.92 x 147.96 um, 43,784.3 um² |
-| static drop per rail, 3 mW added per SRAM (estimate) | 2%, shared 0.3% bank and 1.7% top | 0.244% | VDD 1.647%, VSS 1.242%; with the bank 1.891% and 1.477% |
+| block power on the workload, banks at their own run | at most 100 mW (1.0: 114.67 mW) | 14.91 mW (18.38) | 95.18 mW for the block |
+| placed cells, four banks and the top | at most 145,000 (1.0: 169,549) | 21,673 (26,322) | 57,174 (64,261); 143,866 in all |
+| flops behind a clock gate (K2) | | 2,538 of 2,583 | 6,570 of 7,704 |
+| setup at SS, OCV and 4% aging (`func`) | 1.176 ns | +7.9 ps (+34.9) | +11.9 ps (+14.0) |
+| setup without aging (`func_fresh`), SS | 1.176 ns | +42.8 ps (+67.1) | +38.1 ps (+43.0) |
+| hold at SS and FF, fresh and aged (worst, FF) | 0 ps | +7.5 ps (+13.7) | +12.3 ps (+4.4) |
+| flat timing through the banks (own check) | 0 ps | | setup +7.20 ps (+16.10), hold +7.44 ps (+3.42) |
+| skew and insertion through the hierarchy (own check) | 100 ps, 595 ps | | 76.0 ps (23.1), 561.1 ps (415.5) |
+| clock nets above the leaf buffers (own check) | M5 and up, pin access aside | pass | fail on F20 (two split nets on M4); fixed in 89b31e1 |
+| static drop per rail, 3 mW added per SRAM (estimate) | 2%, shared 0.3% bank and 1.7% top | 0.244% | VDD 1.337%; with the bank 1.581% VDD, 1.435% VSS |
+| outline | 140.94 x 46.98 um bank, 295.92 x 147.96 um top | 6,621.4 um² | 43,784.3 um² |
 | load, store-address and store-data rates | 3, 2, 1 a cycle | | 3, 2, 1 |
 | load request to result | 7 cycles | | held by the testbench in every run |
-| planned size: synthesized cells within 1.5 times the `cells` ceiling | 48,000 a bank, 32,000 top | 16,485 synthesized, 26,322 placed | 36,125 synthesized, 64,261 placed; 169,549 placed in all (112,000 estimated) |
 | coverage of lines and branches | 90% | 100%, 100% | 100%, 99.7% |
-| mutants caught, all and control (bank: its own bench alone) | 85%, 70% | 28 of 30, 20 of 20 | 29 of 30, 18 of 20 |
-| gate-level runs, equivalence, crossings, LVS, DRC | pass | pass | pass |
-| protocol models (`make model` at 96b0501, outside CI) | under five minutes | | 217 s and 154 s, planted stall caught |
+| mutants caught, all and control, locked bench alone | 85%, 70% | 96.7%, 95% | 93.3%, 70% |
+| gate-level runs, equivalence, crossings, LVS, DRC, electrical | pass | pass | pass |
 
-The surviving mutants change no output that the specification constrains: a
-clock gate's SE pin at both levels (the register file behind every gate ignores
-clock edges while its enable is low), the bank's `rsp_ssn_out` reset (a free
-output), and at the top an extra lookup on an unused bank lane and a bank
-stage-3 cancel that the top repeats itself, which the bank's own bench catches.
-The arguments are in "Mutant survivors at both levels"
-([runs/mutants_survivors.rst](runs/mutants_survivors.rst)).
+Margins that fell below release 1.0's, and why:
+
+* Bank setup (+7.9 ps against +34.9 ps) and flat setup (+7.20 ps against
+  +16.10 ps). Each entry's gated branch spans the whole bank, so the bank's
+  insertion delay rose from about 235 to 330 to 360 ps and the top balances
+  its registers to it. The port budgets count from the mean clock arrival, and
+  the 5% OCV derate on the longer insertion widens the hold window of every
+  port's first register. The hold buffers there sit on setup paths from the
+  same ports ("B19 and the clock tree behind the bank's entry gates",
+  "F12 to F20: the gated block to the end").
+* Bank hold (+7.5 ps against +13.7 ps), for the same reason. Top hold and flat
+  hold rose.
+* Top setup (+11.9 ps against +14.0 ps).
+
+Surviving mutants on the locked bench: at the bank, the `rsp_ssn_out` reset
+(as in 1.0) and a response gate held open (power only). At the top, eight:
+an inverted clock into one entry gate of a bank, one bit of replay insert data
+for entry 5, the reset of `u_commit.cmt_idle` from the APB reset synchronizer,
+the replay port gate's reset term, one bit of the APB address compare, one term
+of a check queue bank gate, and two flush terms of the bank's lookup (`s4_valid`
+and the table read enable) that the top repeats. They have no better test yet,
+and the top's control score sits at its bar of 70%.
 
 ## What sign-off covered
 
 | check | what it covered |
 |---|---|
-| DRC | the kit's deck on a sample of windows only: 36 of the bank's 75 and 90 of the top's 450. Markers in rules that stock blocks also break are not judged: 20,113 in 12 rules at the bank, 121,140 in 18 rules at the top. |
+| DRC | the kit's deck on a sample of windows only: 36 of the bank's 75 and 90 of the top's 450. Markers in rules that stock blocks also break are not judged: 22,754 in 11 rules at the bank, 132,994 in 16 rules at the top (F21, F22). |
 | LVS | the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted. The register files, and at the top the banks, are taken as their LEF pins. |
 | equivalence | with `scan_en` at 0, and without the `scan_out` bits. |
 | antenna | not judged: the kit has no antenna rules. |
@@ -80,20 +97,28 @@ as the integration notes explain ("Lavatera-LSQ integration", section
 
 ## What is open
 
-* Flat hold at FF is the thinnest margin of the block (+3.42 ps in `shift`,
-  +3.66 ps in `func`). It passes, but leaves little for a chip-level tree.
+* The release run R2 (commit 89b31e1, clean checkout beside the lock) had not
+  finished when this README was written, and release 1.1 is not tagged yet.
+* The own clock-layer check failed on the layouts that F21 and F22 signed off
+  (C4); the fix is in 89b31e1 and is judged by R2.
+* Setup margins of the bank and of flat timing are below release 1.0's (see
+  above). Three attempts at the cause (tree settings, the drain buffer back on
+  enable flops, clock nets split by the ECO) are recorded; a gated branch per
+  region of the bank, which would make the entries' branches local, was not
+  tried.
+* The eight top and two bank mutant survivors have no better test yet.
+* The `scan_en` tree and the buffers on the bank outputs were left as they are
+  (census K2); a pipelined `scan_en` was not tried.
 * The top's router does not use the reserved M6 tracks yet: it crosses the banks
   on M7. The tracks are open and on its grid.
 * Sign-off's `lef` item, which compares a LEF with its layout, does not run on
   ASAP7. The top's abstract is checked instead by `make check-abstract-lsq_top`
   (part of `make checks`), which runs the sign-off `macros` item on a wrapper
-  that places the top as a macro and compares the LEF's pins with the GDS.
+  that places the top as a macro and compares the LEF's pins with the GDS. It
+  passed on the views of F20 (C4).
 * The pipeline model's bounds follow the model's own timing, which differs from
   the specification in three places (`model/README.rst`), and loads that get
   RETRY carry no age.
-* The placed total of 169,549 cells is half as much again as the 112,000
-  estimated. The plan gives where the layout adds cells ("Lavatera-LSQ plan",
-  section "Sizes and margins").
 
 ## Building
 
