@@ -366,7 +366,6 @@ set clock_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx
 set gate_ladder {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx8DC}
 set clock_upsized {}
 set clock_split {}
-set split_nets {}
 
 # A net whose driver is already a BUFx24 is split by side: a twin of the
 # driver next to it, on the same input, takes the loads on one side of it,
@@ -423,7 +422,6 @@ proc split_clock_net {driver net} {
     }
     $twin setLocation $driver_x $driver_y
     $twin setPlacementStatus PLACED
-    lappend ::split_nets $net $twin_net
     return 1
 }
 
@@ -471,10 +469,13 @@ foreach mode $modes {
 }
 puts "eco: [dict size $clock_upsized] clock drivers stepped up and [dict size $clock_split] clock nets split for slew"
 
-# Split nets that feed only tree cells keep the clock layers, as the route
-# stage gives them. Left free, two twins of run F20 were rerouted on M4.
-set upper_split_nets {}
-foreach net [lsort -unique $split_nets] {
+# Clock nets that feed only tree cells keep the clock layers, as the route
+# stage gives them. The rule does not stay with the database, so the nets that
+# this stage reroutes lost it: in runs F20 and F23 three split or resized nets
+# came back on M2 and M4.
+set upper_clock_nets {}
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
     set leaf 0
     foreach iterm [$net getITerms] {
         set master [[$iterm getInst] getMaster]
@@ -485,12 +486,10 @@ foreach net [lsort -unique $split_nets] {
         }
     }
     if {!$leaf} {
-        lappend upper_split_nets [$net getName]
+        lappend upper_clock_nets [$net getName]
     }
 }
-if {[llength $upper_split_nets]} {
-    run_hook net_layers $kit_clock_layers($level) $upper_split_nets
-}
+run_hook net_layers $kit_clock_layers($level) $upper_clock_nets
 
 foreach mode {shift func_fresh func} {
   load_mode $mode
