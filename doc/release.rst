@@ -12,15 +12,16 @@ both levels now loads through a clock gate (``lsq_clock_gate``, SE on
 register file is read for a request that a flush cancels. The plan gives the
 gates, the reset registers and the register-file enables ("Lavatera-LSQ
 plan", section "Clocks, resets and modes"). The release candidate is commit
-89b31e1. Its release run R2, from a clean checkout beside the lock folder, had
+8af669e. Its release run R2, from a clean checkout beside the lock folder, had
 not finished when these notes were written, so the release is not yet tagged
 ``v1.1``.
 
 The figures below are from the sign-off runs F21 (bank) and F22 (top) with
 ``--record`` and the own checks C4, on the layouts of run F20 at commit
-20b2f13. Commit 89b31e1 differs from it only in the top's ECO stage, which
-now keeps the clock nets that it splits on the clock layers: C4 found two of
-them on M4.
+20b2f13. Commit 8af669e differs from it only in the top's ECO stage, which
+now gives the clock nets above the leaves the clock layers again: C4 found two
+split nets on M4. One net of 2.16 um on M2 remains (run F23), which the own
+clock-layer check fails and the pending list carries.
 
 .. list-table::
    :header-rows: 1
@@ -68,6 +69,7 @@ Open in release 1.1
 -------------------
 
 * The release run R2 and the tag ``v1.1``.
+* The top's own clock-layer check, on one net (pending list).
 * The margins above that fell, and ten mutant survivors without a better
   test (eight at the top, two at the bank); the top's control score is at its
   bar of 70% on the locked bench.

@@ -184,3 +184,21 @@ hold buffers on those inputs sit on the setup paths from the same ports, and
 the top's worst setup paths run from ``drn_ready`` and ``chk<r>_valid``
 through them. The top's setup margin of release 1.0 (+14.0 ps) was not
 reached in any run.
+
+After F20
+=========
+
+The own checks on F20 (C4) failed the top's clock-layer check: two nets that
+the ECO had split were routed on M4 (3.70 and 2.02 um), because the route
+stage's layer rule for clock nets above the leaves does not stay with the
+database and the ECO's incremental route did not apply it. Run F23 gave the
+split nets the clock layers. It left one net, the output of a resized driver
+(``clknet_0_u_replay__01493_``, 2.16 um on M2 beside a pin, where pin access
+is allowed 1.5 um). Giving every clock net above the leaves the rule in the
+ECO (commit 8af669e) left the layout byte for byte as it was: the router
+reports 13 nets it could not keep on the rule (DRT-9860), and this is one of
+them. The item stands in the pending list.
+
+F23's top: setup +3.6 ps through the views and +0.27 ps flat at SS, hold
++12.4 ps and +7.92 ps at FF, and three pins over a slew limit by the flow's
+own reading, which sign-off judged as passing on F20.

@@ -1022,3 +1022,16 @@ All of them came before the 2:1 outline of the plan was settled.
      - 143,866 in all
      -
      - ``census_1v1.rst``
+   * - F23
+     - 2026-12-21
+     - top
+     - ECO keeps split and then all upper clock nets on the clock layers
+     - final
+     - +3.6
+     - 0.0
+     - +12.4 (FF)
+     -
+     - 0
+     - 57,194
+     -
+     - ``f12_f20_gated_block.rst``

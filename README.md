@@ -15,8 +15,9 @@ registers.
 
 **Status of release 1.1: both levels at SIGNOFF PASS on the layouts of commit
 20b2f13 (runs F21 and F22, with `--record`); the project's own checks failed one
-check there (C4), which commit 89b31e1 fixes; the release run R2 of 89b31e1 from
-a clean checkout beside the lock is in progress and not recorded yet.** Release
+check there (C4), of which one clock net remains in the pending list; the
+release run R2 of commit 8af669e from a clean checkout beside the lock is in
+progress and not recorded yet.** Release
 1.1 clock-gates every register array and data pipeline stage of both levels,
 keeps resets only where the function needs them and reads no register file for
 a request that a flush cancels ("Lavatera-LSQ plan", section "Clocks, resets and
@@ -28,8 +29,8 @@ records are in "Runs" ([runs/](runs/runs.rst)).
 |---|---|---|---|
 | F21, F22 | the whole sign-off command with `--record` on the layouts of F20 | 20b2f13 | SIGNOFF PASS, SIGNOFF PASS |
 | C4 | the project's own checks (`make checks`) on F20 | 20b2f13 | CHECKS FAIL: `check-clock-layers-lsq_top` (two clock nets that the ECO split, 3.70 and 2.02 um on M4) |
-| F23 | the top rebuilt from its ECO with the split nets kept on the clock layers | 89b31e1 | see the run table |
-| R2 | `make signoff SIGNOFF_FLAGS=--release` from a clean checkout beside the lock | 89b31e1 | in progress |
+| F23 | the top rebuilt from its ECO with the clock nets kept on the clock layers | 89b31e1, 8af669e | one clock net still 2.16 um on M2 (pending) |
+| R2 | `make signoff SIGNOFF_FLAGS=--release` from a clean checkout beside the lock | 8af669e | in progress |
 | K1, K2 | census of the 1.0 layouts and of F20 | | [runs/census_1v0.rst](runs/census_1v0.rst), [runs/census_1v1.rst](runs/census_1v1.rst) |
 
 ## Targets and results
@@ -48,7 +49,7 @@ brackets where it moved.
 | hold at SS and FF, fresh and aged (worst, FF) | 0 ps | +7.5 ps (+13.7) | +12.3 ps (+4.4) |
 | flat timing through the banks (own check) | 0 ps | | setup +7.20 ps (+16.10), hold +7.44 ps (+3.42) |
 | skew and insertion through the hierarchy (own check) | 100 ps, 595 ps | | 76.0 ps (23.1), 561.1 ps (415.5) |
-| clock nets above the leaf buffers (own check) | M5 and up, pin access aside | pass | fail on F20 (two split nets on M4); fixed in 89b31e1 |
+| clock nets above the leaf buffers (own check) | M5 and up, pin access aside | pass | fail: two nets on F20, one net of 2.16 um on M2 on F23 (pending) |
 | static drop per rail, 3 mW added per SRAM (estimate) | 2%, shared 0.3% bank and 1.7% top | 0.244% | VDD 1.337%; with the bank 1.581% VDD, 1.435% VSS |
 | outline | 140.94 x 46.98 um bank, 295.92 x 147.96 um top | 6,621.4 um² | 43,784.3 um² |
 | load, store-address and store-data rates | 3, 2, 1 a cycle | | 3, 2, 1 |
@@ -97,10 +98,11 @@ as the integration notes explain ("Lavatera-LSQ integration", section
 
 ## What is open
 
-* The release run R2 (commit 89b31e1, clean checkout beside the lock) had not
+* The release run R2 (commit 8af669e, clean checkout beside the lock) had not
   finished when this README was written, and release 1.1 is not tagged yet.
-* The own clock-layer check failed on the layouts that F21 and F22 signed off
-  (C4); the fix is in 89b31e1 and is judged by R2.
+* The own clock-layer check fails at the top on one clock net above the leaves
+  (2.16 um on M2 beside a pin, 1.5 um allowed), after three attempts in the
+  ECO; it stands in `signoff/pending` with the attempts.
 * Setup margins of the bank and of flat timing are below release 1.0's (see
   above). Three attempts at the cause (tree settings, the drain buffer back on
   enable flops, clock nets split by the ECO) are recorded; a gated branch per
