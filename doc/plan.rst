@@ -783,6 +783,13 @@ Placement adds buffers for the 70 ps slew limit on the high-fanout compare
 inputs and the ``scan_en`` tree (see `Planned size`_). The routed bank of run
 F10 has 26,322 cells, 3,313 um² of standard cells in a core of 6,220 um².
 
+Release 1.1 keeps this outline. Its gated netlist has a quarter fewer cells,
+and sized by the same rule the die shrank to 6,002 um², below the die-area
+goal (run F16), so the floorplan now draws the 166 rows of release 1.0 and
+the starting utilization is about 46% (45.5% in the CI run of commit
+8af669e). The routed bank of run F20 has 21,673 cells, 3,144 um² of standard
+cells in the same core.
+
 Top area
 --------
 
