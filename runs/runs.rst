@@ -1035,3 +1035,29 @@ All of them came before the 2:1 outline of the plan was settled.
      - 57,194
      -
      - ``f12_f20_gated_block.rst``
+   * - CI2
+     - 2026-12-21
+     - both
+     - CI in a clean clone, empty HOME (8af669e)
+     - FAIL: bank utilization 45.5% against the 52% target
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+   * - CI3
+     - 2026-12-21
+     - both
+     - CI in a clean clone, empty HOME, target at 46% (1cdbebd)
+     - PASS in 12 min 44 s
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     -
