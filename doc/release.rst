@@ -11,17 +11,16 @@ both levels now loads through a clock gate (``lsq_clock_gate``, SE on
 ``scan_en``), resets are kept only where the function needs them, and no
 register file is read for a request that a flush cancels. The plan gives the
 gates, the reset registers and the register-file enables ("Lavatera-LSQ
-plan", section "Clocks, resets and modes"). The release candidate is commit
-8af669e. Its release run R2, from a clean checkout beside the lock folder, had
-not finished when these notes were written, so the release is not yet tagged
-``v1.1``.
+plan", section "Clocks, resets and modes"). Release 1.1 is commit 8af669e,
+tagged ``v1.1``.
 
-The figures below are from the sign-off runs F21 (bank) and F22 (top) with
-``--record`` and the own checks C4, on the layouts of run F20 at commit
-20b2f13. Commit 8af669e differs from it only in the top's ECO stage, which
-now gives the clock nets above the leaves the clock layers again: C4 found two
-split nets on M4. One net of 2.16 um on M2 remains (run F23), which the own
-clock-layer check fails and the pending list carries.
+The release run R2 built it from a clean checkout beside the lock folder with
+an empty build folder: ``make signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF
+PASS at both levels with ``lock`` and ``record`` judged, and ``make handoff``
+wrote the 35 hand-off files. The project's own checks passed but one: the
+top's clock-layer check fails on one clock net of 2.16 um on M2 beside a pin,
+which the pending list carries with three attempts. The record is "R2:
+release run" in ``runs/``. The figures below are R2's.
 
 .. list-table::
    :header-rows: 1
@@ -31,13 +30,13 @@ clock-layer check fails and the pending list carries.
      - release 1.1
    * - block power on the workload (target at most 100 mW)
      - 114.67 mW
-     - 95.18 mW
+     - 95.19 mW
    * - bank power
      - 18.38 mW
      - 14.91 mW
    * - placed cells in all (target at most 145,000)
      - 169,549
-     - 143,866
+     - 143,886
    * - flops behind a clock gate, bank and top
      - 0 and 0
      - 2,538 of 2,583 and 6,570 of 7,704
@@ -49,13 +48,16 @@ clock-layer check fails and the pending list carries.
      - +11.9 ps, +12.3 ps
    * - flat setup and hold through the banks
      - +16.10 ps, +3.42 ps
-     - +7.20 ps, +7.44 ps
+     - +7.38 ps, +7.44 ps
    * - skew and insertion through the hierarchy
      - 23.1 ps, 415.5 ps
-     - 76.0 ps, 561.1 ps
-   * - sign-off
-     - SIGNOFF PASS at both levels
-     - SIGNOFF PASS at both levels (F21, F22)
+     - 77.4 ps, 562.5 ps
+   * - sign-off, release bars
+     - SIGNOFF PASS at both levels (R1)
+     - SIGNOFF PASS at both levels (R2)
+   * - own checks
+     - all pass (R1)
+     - all but the top's clock-layer check (R2)
 
 Both power and area targets are met. The bank's setup and hold margins and
 the flat setup margin fell: every entry's gated branch spans the bank, which
@@ -68,8 +70,12 @@ flops" in ``runs/``.
 Open in release 1.1
 -------------------
 
-* The release run R2 and the tag ``v1.1``.
 * The top's own clock-layer check, on one net (pending list).
+* CI on the tagged commit fails the bank's floorplan target of 52%
+  utilization, which the outline of 1.0 no longer reaches with the gated
+  netlist (45.5%). Commit 1cdbebd sets the target to 46% with the plan's
+  reason, and CI passes from there (run CI3). The layouts do not depend on
+  it.
 * The margins above that fell, and ten mutant survivors without a better
   test (eight at the top, two at the bank); the top's control score is at its
   bar of 70% on the locked bench.

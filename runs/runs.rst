@@ -1061,3 +1061,16 @@ All of them came before the 2:1 outline of the plan was settled.
      -
      -
      -
+   * - R2
+     - 2026-12-21
+     - both
+     - release run of 8af669e, clean checkout beside the lock, --release, and make handoff
+     - SIGNOFF PASS, SIGNOFF PASS; checks fail on the top's clock layers
+     - +7.9 bank, +11.9 top
+     - 0.0
+     - +7.5 bank, +12.3 top
+     -
+     - 0
+     - 21,673 bank, 57,194 top
+     - 3,143.6 / 7,752.0
+     - ``r2_release.rst``

@@ -13,45 +13,47 @@ registers.
 
 ![The routed top with its four banks](runs/lsq_top_final.png)
 
-**Status of release 1.1: both levels at SIGNOFF PASS on the layouts of commit
-20b2f13 (runs F21 and F22, with `--record`); the project's own checks failed one
-check there (C4), of which one clock net remains in the pending list; the
-release run R2 of commit 8af669e from a clean checkout beside the lock is in
-progress and not recorded yet.** Release
-1.1 clock-gates every register array and data pipeline stage of both levels,
-keeps resets only where the function needs them and reads no register file for
-a request that a flush cancels ("Lavatera-LSQ plan", section "Clocks, resets and
-modes"). Release 1.0 is commit 12c6d5d, tagged `v1.0` ("Release 1.0" and
-"Release 1.1", [doc/release.rst](doc/release.rst)). The run table and the run
-records are in "Runs" ([runs/](runs/runs.rst)).
+**Status of release 1.1: both levels at SIGNOFF PASS with the release bars in
+the release run R2, from a clean checkout of commit 8af669e beside the lock
+folder with an empty build folder (`lock` and `record` judged); the project's
+own checks pass but one, `check-clock-layers-lsq_top`, on one clock net that
+the pending list carries, so the own checks do not all pass.** Commit 8af669e
+is tagged `v1.1`. Release 1.1 clock-gates every register array and data
+pipeline stage of both levels, keeps resets only where the function needs them
+and reads no register file for a request that a flush cancels ("Lavatera-LSQ
+plan", section "Clocks, resets and modes"). Release 1.0 is commit 12c6d5d,
+tagged `v1.0` ("Release notes", [doc/release.rst](doc/release.rst)). The run
+table and the run records are in "Runs" ([runs/](runs/runs.rst)).
 
 | run | what ran | commit | verdict |
 |---|---|---|---|
 | F21, F22 | the whole sign-off command with `--record` on the layouts of F20 | 20b2f13 | SIGNOFF PASS, SIGNOFF PASS |
 | C4 | the project's own checks (`make checks`) on F20 | 20b2f13 | CHECKS FAIL: `check-clock-layers-lsq_top` (two clock nets that the ECO split, 3.70 and 2.02 um on M4) |
 | F23 | the top rebuilt from its ECO with the clock nets kept on the clock layers | 89b31e1, 8af669e | one clock net still 2.16 um on M2 (pending) |
-| R2 | `make signoff SIGNOFF_FLAGS=--release` from a clean checkout beside the lock | 8af669e | in progress |
+| R2 | `make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout beside the lock | 8af669e | SIGNOFF PASS, SIGNOFF PASS, CHECKS FAIL on `check-clock-layers-lsq_top` (pending); hand-off of 35 files |
 | CI2 | `.ci/run` in a clean clone with an empty HOME | 8af669e | FAIL: the bank's floorplan target of 52% utilization (45.5%) |
 | CI3 | the same, with the target at 46% and the plan's reason | 1cdbebd | PASS in 12 min 44 s, beside R2 |
 | K1, K2 | census of the 1.0 layouts and of F20 | | [runs/census_1v0.rst](runs/census_1v0.rst), [runs/census_1v1.rst](runs/census_1v1.rst) |
 
 ## Targets and results
 
-Every figure below is from F21 and F22 (sign-off) and C4 (own checks) at commit
-20b2f13 unless the row says otherwise; release 1.0's figure (R1, 12c6d5d) is in
-brackets where it moved.
+Every figure below is from the release run R2 at commit 8af669e unless the row
+says otherwise; release 1.0's figure (R1, 12c6d5d) is in brackets where it
+moved. F21, F22 and C4 (commit 20b2f13) gave the same figures but for the top's
+cell count (57,174), power (95.18 mW), flat setup (+7.20 ps), skew (76.0 ps) and
+insertion (561.1 ps).
 
 | target | limit | bank | top |
 |---|---|---|---|
-| block power on the workload, banks at their own run | at most 100 mW (1.0: 114.67 mW) | 14.91 mW (18.38) | 95.18 mW for the block |
-| placed cells, four banks and the top | at most 145,000 (1.0: 169,549) | 21,673 (26,322) | 57,174 (64,261); 143,866 in all |
-| flops behind a clock gate (K2) | | 2,538 of 2,583 | 6,570 of 7,704 |
+| block power on the workload, banks at their own run | at most 100 mW (1.0: 114.67 mW) | 14.91 mW (18.38) | 95.19 mW for the block |
+| placed cells, four banks and the top | at most 145,000 (1.0: 169,549) | 21,673 (26,322) | 57,194 (64,261); 143,886 in all |
+| flops behind a clock gate (K2, on F20) | | 2,538 of 2,583 | 6,570 of 7,704 |
 | setup at SS, OCV and 4% aging (`func`) | 1.176 ns | +7.9 ps (+34.9) | +11.9 ps (+14.0) |
-| setup without aging (`func_fresh`), SS | 1.176 ns | +42.8 ps (+67.1) | +38.1 ps (+43.0) |
+| setup without aging (`func_fresh`), SS | 1.176 ns | +42.8 ps (+67.1) | +37.4 ps (+43.0) |
 | hold at SS and FF, fresh and aged (worst, FF) | 0 ps | +7.5 ps (+13.7) | +12.3 ps (+4.4) |
-| flat timing through the banks (own check) | 0 ps | | setup +7.20 ps (+16.10), hold +7.44 ps (+3.42) |
-| skew and insertion through the hierarchy (own check) | 100 ps, 595 ps | | 76.0 ps (23.1), 561.1 ps (415.5) |
-| clock nets above the leaf buffers (own check) | M5 and up, pin access aside | pass | fail: two nets on F20, one net of 2.16 um on M2 on F23 (pending) |
+| flat timing through the banks (own check) | 0 ps | | setup +7.38 ps (+16.10), hold +7.44 ps (+3.42) |
+| skew and insertion through the hierarchy (own check) | 100 ps, 595 ps | | 77.4 ps (23.1), 562.5 ps (415.5) |
+| clock nets above the leaf buffers (own check) | M5 and up, pin access aside | pass | fail: one net of 2.16 um on M2 (pending) |
 | static drop per rail, 3 mW added per SRAM (estimate) | 2%, shared 0.3% bank and 1.7% top | 0.244% | VDD 1.337%; with the bank 1.581% VDD, 1.435% VSS |
 | outline | 140.94 x 46.98 um bank, 295.92 x 147.96 um top | 6,621.4 um² | 43,784.3 um² |
 | load, store-address and store-data rates | 3, 2, 1 a cycle | | 3, 2, 1 |
@@ -62,7 +64,7 @@ brackets where it moved.
 
 Margins that fell below release 1.0's, and why:
 
-* Bank setup (+7.9 ps against +34.9 ps) and flat setup (+7.20 ps against
+* Bank setup (+7.9 ps against +34.9 ps) and flat setup (+7.38 ps against
   +16.10 ps). Each entry's gated branch spans the whole bank, so the bank's
   insertion delay rose from about 235 to 330 to 360 ps and the top balances
   its registers to it. The port budgets count from the mean clock arrival, and
@@ -101,11 +103,10 @@ as the integration notes explain ("Lavatera-LSQ integration", section
 
 ## What is open
 
-* The release run R2 (commit 8af669e, clean checkout beside the lock) had not
-  finished when this README was written, and release 1.1 is not tagged yet.
 * The own clock-layer check fails at the top on one clock net above the leaves
   (2.16 um on M2 beside a pin, 1.5 um allowed), after three attempts in the
   ECO; it stands in `signoff/pending` with the attempts.
+* The own checks do not all pass: see the clock-layer item above.
 * Setup margins of the bank and of flat timing are below release 1.0's (see
   above). Three attempts at the cause (tree settings, the drain buffer back on
   enable flops, clock nets split by the ECO) are recorded; a gated branch per
@@ -120,7 +121,7 @@ as the integration notes explain ("Lavatera-LSQ integration", section
   ASAP7. The top's abstract is checked instead by `make check-abstract-lsq_top`
   (part of `make checks`), which runs the sign-off `macros` item on a wrapper
   that places the top as a macro and compares the LEF's pins with the GDS. It
-  passed on the views of F20 (C4).
+  passed on the views of R2.
 * The pipeline model's bounds follow the model's own timing, which differs from
   the specification in three places (`model/README.rst`), and loads that get
   RETRY carry no age.
