@@ -3,7 +3,7 @@ B1: bank die sized from the netlist
 ===================================
 
 The plan sized the bank from an estimate of 24,000 cells. Once the bank was
-synthesized, we let the floorplan size the die from the netlist instead. The
+synthesized, the floorplan sized the die from the netlist instead. The
 flops are swapped for their scan twins before sizing, so the area counts
 what will be placed. Taps are estimated, and the three register files with
 2 um halos are taken off. With a core margin m of 1.08 um and the width

@@ -3,7 +3,7 @@ B2 and B3: bank placement
 =========================
 
 Timing-driven global placement adds a quarter of the bank's cell area, and
-we wanted to know whether to let it repair inside placement or leave the
+the question was whether to let it repair inside placement or leave the
 repair to the later stages. Almost all of the added cells are buffers and
 inverters for the 70 ps slew limit at SS. Every ``ck_``, ``st_`` and ``lk_``
 input bit fans out to all the entries, and ``scan_en`` reaches 2,583 scan
@@ -11,7 +11,7 @@ enable pins and gets its tree here. From global placement::
 
     +628 um2, +25.3% cell area during timing-driven global placement
 
-In B2 we ran the same floorplan and netlist with and without the repair
+B2 ran the same floorplan and netlist with and without the repair
 inside global placement (``-keep_resize_below_overflow 0`` for the second),
 followed by the same detailed placement script.
 
@@ -28,7 +28,7 @@ tracks over 115%           10                   71
 
 The area ends the same either way, because the later repair adds 5,634
 buffers instead. Placing them during global placement halves the congestion,
-so we kept it.
+so it was kept.
 
 B3 is the CI flow through placement (``make place-lsq_bank`` in the build
 folder, four threads, 32 s in all) with that choice. From its reports::
@@ -45,7 +45,7 @@ every entry to ``c2_entry_hit``, about 20 gates, and the next from
 the inputs 350 ps outside, before the budgets of the plan (412 ps in, 706 ps
 out) were set, so the margin of these input paths is smaller now.
 
-We also ran the global placement stage on broken copies (a constraint on a
+The global placement stage was also run on broken copies (a constraint on a
 missing port, an output without a delay, overlapping and misplaced register
 files), and each stopped the stage with the expected reasons.
 

@@ -17,7 +17,7 @@ x 0 to 0.024, and several pins lie level with a bar. Any M4 wire or V4 via
 enclosure on such a pin breaks the M4 end-of-line or corner spacing to the
 bar, and the router cannot avoid it.
 
-We routed the same bank again with a copy of the LEF in a scratch kit, its
+The same bank was routed again with a copy of the LEF in a scratch kit, its
 M4 bars pulled back to x 0.120 to 8.240 um. The macro's M4 obstruction
 already starts at x 0.1, and the M5 supply straps still land on the bars, so
 the supply connection is unchanged.

@@ -12,9 +12,9 @@ The shift pass found 434 hold ends, added 302 hold buffers and resized 1,470
 cells. Timed at 10 ns, it spent the ``func`` setup margin. The stage ended at WNS -53.5 ps in the build
 folder and -17.2 ps in a scratch build.
 
-We moved the shift hold pass first, then the ``func`` setup repair, then the
-``func`` hold repair, so that the setup repair sees the cells that the shift
-pass resized.
+The order was changed to the shift hold pass first, then the ``func`` setup
+repair, then the ``func`` hold repair, so that the setup repair sees the cells
+that the shift pass resized.
 
 ===================  ==========================  =========================
 after the tree       shift hold last             shift hold first (kept)

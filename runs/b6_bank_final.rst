@@ -18,7 +18,7 @@ the timer by itself. The final stage now writes the SPEF and reads it back,
 and with real extraction the same database had +45 ps on that path.
 
 The route stage repairs hold on global-route estimates before the detailed
-route, with a margin. We compared 15 and 30 ps.
+route, with a margin. Margins of 15 and 30 ps were compared.
 
 ==========================  ===================  ===================
 final                       margin 15 ps (kept)  margin 30 ps
@@ -29,8 +29,8 @@ hold ``func`` / ``shift``   +9.9 / +9.9 ps       +25.5 / +25.5 ps
 cell area                   4,181 um² (67%)      4,276 um² (69%)
 ==========================  ===================  ===================
 
-We kept 15 ps. The 30 ps margin costs 1,565 more buffers and 13 ps of setup
-for hold slack that the bank does not need. From the kept run::
+The 15 ps margin was kept. The 30 ps margin costs 1,565 more buffers and 13 ps
+of setup for hold slack that the bank does not need. From the kept run::
 
     route: 0 violations, 149,751 um of wire (M2-M6, none above M6)
     no slew, load or fanout violations after extraction

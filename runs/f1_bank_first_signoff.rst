@@ -2,7 +2,7 @@
 F1: first whole sign-off of a bank
 ==================================
 
-We ran the sign-off command once, whole, on the routed bank in ``build/``
+The sign-off command was run once, whole, on the routed bank in ``build/``
 (the bank of run B11, RTL of commit f5337bb with the testbench of fc99114),
 eight cores, about 15 minutes. Twenty-five checks passed, among them every
 timing group (54 slack items over three modes and three corners), electrical,

@@ -14,16 +14,16 @@ a top track through that point then puts every bank track on a top track, in
 both orientations and whatever the bank height, because the two grids share
 their pitch and one track.
 
-We first made the pins 0.288 um deep, so that their middle fell on the
+The pins were first made 0.288 um deep, so that their middle fell on the
 existing track at 0.144 um (run B17, checked as M2). Every free track then
 met a top track, but the bank's router left two violations at the pins of
 ``dr_rsp_addr[26]`` and ``lk1_addr[25]`` on M5 (0.229 um into the die), which
 the new ECO stage rightly refused. The same netlist with 0.24 um pins had
-routed clean. We went back to 0.24 um pins and instead moved the bank's M6
-track grid to start at 0.056 um, so that a track runs through the pin middle
-at 0.12 um (run B18, checked as M3). The bank's routing reads its tracks from
-the grid, and the reserved tracks are chosen from it after the power grid, so
-nothing else changed.
+routed clean. The pins went back to 0.24 um, and the bank's M6 track grid
+was instead moved to start at 0.056 um, so that a track runs through the pin
+middle at 0.12 um (run B18, checked as M3). The bank's routing reads its
+tracks from the grid, and the reserved tracks are chosen from it after the
+power grid, so nothing else changed.
 
 The M6 reservation check now also reads the placed top. For each bank copy it
 maps the bank tracks that are free of the bank's wiring and open in the

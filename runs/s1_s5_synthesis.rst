@@ -13,8 +13,8 @@ Bank size and ENTRIES
 
 The bank was synthesized at its planned 24 entries and swept over the
 accepted range of 16 to 32 with the same script and SDC (S1). After an RTL
-change that takes ``dr_rsp_valid`` straight from the second drain stage we
-did the sweep again (S2), and the equivalence checker proved the 24-entry
+change that takes ``dr_rsp_valid`` straight from the second drain stage, the
+sweep was run again (S2), and the equivalence checker proved the 24-entry
 netlist of S2 equal to its RTL.
 
 =======  ==========  =========  ===========  ==========  =========
@@ -28,8 +28,8 @@ ENTRIES  S1 cells    S1 flops   S1 slack     S2 cells    S2 flops
 =======  ==========  =========  ===========  ==========  =========
 
 An entry costs about 430 cells and 63 flops on top of about 2,600 fixed
-cells. No accepted value reaches the 24,000 cells of the estimate, so we
-took 32, the largest and the nearest. Even with 30% added in layout a
+cells. No accepted value reaches the 24,000 cells of the estimate, so 32,
+the largest and the nearest, was taken. Even with 30% added in layout a
 32-entry bank would stay near 21,500 cells. Run B3 later placed 24,380.
 
 S4 is the 32-entry bank with the bank port budgets of the plan (412 ps on

@@ -2,8 +2,8 @@
 T0: top scripts on a stand-in netlist
 =====================================
 
-Before the top's RTL synthesized, we brought up the top's floorplan, grid
-and placement scripts on a stand-in: a made-up netlist and a 145 x 57 um
+Before the top's RTL synthesized, the top's floorplan, grid and placement
+scripts were brought up on a stand-in: a made-up netlist and a 145 x 57 um
 bank abstract with a matching timing view, kept in a scratch folder and
 never committed. Its figures say nothing about the design. It only shaped
 the scripts. The floorplan, grid, global placement and placement stages all

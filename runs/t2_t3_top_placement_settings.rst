@@ -8,7 +8,7 @@ Regions (T2)
 ============
 
 The plan places the forward muxes, the replay queue and the drain output at
-the spine's west end and the check queue and APB block at its east end. We
+the spine's west end and the check queue and APB block at its east end. T2
 tried to force this with inclusive regions: ``u_forward`` and ``u_replay``
 west of x = 121 um (the last data queue column plus 40 um), ``u_check`` and
 ``u_apb`` in the east 80 um, on the 42.7 um spine.
@@ -25,7 +25,7 @@ east end), ``u_apb`` at 196 to 215, ``u_replay`` at 40 to 114 and the data
 queue's pipe flops in the data queue columns. ``u_forward`` spreads over x 12
 to 158, because its early stages face the banks and only its result stage
 faces the data cache port. ``u_commit`` spans the die as it should, with the
-commit port registers east and the drain buffer west. We use no regions.
+commit port registers east and the drain buffer west. No regions are used.
 
 Utilization (T3)
 ================
@@ -36,7 +36,7 @@ Timing-driven global placement adds about 35% of cell area::
 
 Almost all of it is buffers for the 70 ps slew limit at SS: 4,800 on the
 synchronous reset tree, 1,000 on the banks' outputs, 850 on ``scan_en`` and
-the rest on wide register fanouts in the check and replay queues. We
+the rest on wide register fanouts in the check and replay queues. T3
 compared the spine sized for 58% and for 50% of its rows.
 
 ========================  =====================  ==========================
@@ -49,8 +49,8 @@ die over 100% demand      2%                     1%
 tracks over 115%          126
 ========================  =====================  ==========================
 
-We kept 50%, which leaves room for the clock tree and for the hold buffers
-at the data queue SRAM pins (about 50 ps of hold each).
+The spine sized for 50% was kept, which leaves room for the clock tree and for
+the hold buffers at the data queue SRAM pins (about 50 ps of hold each).
 
 Not checked
 ===========

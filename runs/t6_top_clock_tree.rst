@@ -9,12 +9,12 @@ drive it::
 
     1,160 ps slew at the bank clock pins, top tree 22 levels, 613-635 ps, WNS -97 ps
 
-We rebuilt the bank's views from its database after the clock tree (a
+The bank's views were rebuilt from its database after the clock tree (a
 scratch build of the abstract from the tree stage). The bank's clock pin is
 then 5 fF, with an insertion of 194 to 234 ps inside the view. ``make
 cts-lsq_top`` redid the top from the floorplan against that view (placement
-WNS +66.1 ps, TNS 0) and built the tree, which we tried with a skew target of
-60 and of 40 ps.
+WNS +66.1 ps, TNS 0) and built the tree, which was tried with a skew target
+of 60 and of 40 ps.
 
 .. list-table::
    :header-rows: 1
@@ -44,9 +44,9 @@ The spread of the registers counts the derates and the bank's own insertion.
 The data queue SRAM clock pins, behind the wrapper clock gates, come about
 40 to 50 ps after the top's flops (the drain copy's read clock at 456 ps).
 
-We kept 40 ps. The make flow now builds the bank's views from its database
-after the tree by default, since the top's tree means nothing against a view
-without it.
+The 40 ps target was kept. The make flow now builds the bank's views from
+its database after the tree by default, since the top's tree means nothing
+against a view without it.
 
 Not checked
 ===========
