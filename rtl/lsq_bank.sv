@@ -76,6 +76,35 @@ module lsq_bank #(
     lane_mask = 64'hFFFF << {lane, 4'b0000};
   endfunction
 
+  // Column regions of the floorplan
+  // The bank is laid out bit by bit, so the flops of one entry or stage spread
+  // over the whole bank. Each gate has one copy per region, and every bit takes
+  // its clock from the copy of the region where placement puts its column, so
+  // no gated branch crosses the bank. Regions: 0 south-west, 1 north-west,
+  // 2 by the table gap, 3 east.
+  localparam int REGIONS = 4;
+
+  function automatic int addr_region(input int bit_index);
+    if (bit_index == 0) begin
+      return 2;
+    end else if ((bit_index >= 1 && bit_index <= 8) || (bit_index >= 25 && bit_index <= 32)) begin
+      return 0;
+    end
+    return 1;
+  endfunction
+
+  function automatic int mask_region(input int bit_index);
+    if (bit_index == 0 || bit_index == 6 || bit_index == 7) begin
+      return 0;
+    end else if (bit_index == 3) begin
+      return 2;
+    end
+    return 1;
+  endfunction
+
+  // The SSN compares are per entry, so an entry's SSN bits stand together.
+  localparam int SSN_REGION = 3;
+
   assign scan_out = 4'b0000;
 
   // Entries
@@ -128,7 +157,7 @@ module lsq_bank #(
   logic [7:0]         d2_mask;
   logic [15:0]        d2_ssn;
 
-  logic d2_clk;
+  logic [3:0] d2_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -138,26 +167,46 @@ module lsq_bank #(
     end
   end
 
-  // The gate opens in reset too, because the answer outputs reset to zero.
-  lsq_clock_gate u_d2_gate (
-    .clk       (clk),
-    .enable    (dr_valid || !rst_n),
-    .scan_en   (scan_en),
-    .gated_clk (d2_clk)
-  );
-
-  always_ff @(posedge d2_clk) begin
-    if (!rst_n) begin
-      d2_addr <= '0;
-      d2_mask <= '0;
-    end else begin
-      d2_addr <= drain_addr;
-      d2_mask <= drain_mask;
-    end
+  // The gate opens in reset too, because the answer outputs reset to zero. Its
+  // copies clock the answer by the entry columns of the south-west region (0)
+  // and of the others (3), the hits by the valid bits (1) and the SSN by the
+  // filter (2).
+  for (genvar k = 0; k < 4; k++) begin : g_d2_gate
+    lsq_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (dr_valid || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (d2_clk[k])
+    );
   end
 
-  always_ff @(posedge d2_clk) begin
+  for (genvar b = 0; b < 37; b++) begin : g_d2_addr
+    localparam int GATE = addr_region(b) == 0 ? 0 : 3;
+    logic stored;
+
+    always_ff @(posedge d2_clk[GATE]) begin
+      stored <= rst_n ? drain_addr[b] : 1'b0;
+    end
+
+    assign d2_addr[b] = stored;
+  end
+
+  for (genvar b = 0; b < 8; b++) begin : g_d2_mask
+    localparam int GATE = mask_region(b) == 0 ? 0 : 3;
+    logic stored;
+
+    always_ff @(posedge d2_clk[GATE]) begin
+      stored <= rst_n ? drain_mask[b] : 1'b0;
+    end
+
+    assign d2_mask[b] = stored;
+  end
+
+  always_ff @(posedge d2_clk[1]) begin
     d2_entry <= drain_hit;
+  end
+
+  always_ff @(posedge d2_clk[2]) begin
     d2_ssn <= dr_ssn;
   end
 
@@ -193,23 +242,54 @@ module lsq_bank #(
     end
   end
 
-  // Entry fields, one gate per entry. The gate leaves out the flush compare to keep
-  // its enable short, so a squashed store still loads the free entry. Its valid bit
-  // stays low, and the fields of an invalid entry are never read.
+  // Entry fields, one gate per entry and region. The gate leaves out the flush
+  // compare to keep its enable short, so a squashed store still loads the free
+  // entry. Its valid bit stays low, and the fields of an invalid entry are never read.
   for (genvar i = 0; i < ENTRIES; i++) begin : g_entry
-    logic entry_clk;
+    logic                entry_load;
+    logic [REGIONS-1:0]  entry_clk;
 
-    lsq_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (st_valid && free_entry == 5'(i)),
-      .scan_en   (scan_en),
-      .gated_clk (entry_clk)
-    );
+    assign entry_load = st_valid && free_entry == 5'(i);
 
-    always_ff @(posedge entry_clk) begin
-      entry_addr[i] <= st_addr;
-      entry_mask[i] <= st_mask;
-      entry_ssn[i] <= st_ssn;
+    for (genvar r = 0; r < REGIONS; r++) begin : g_region
+      lsq_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (entry_load),
+        .scan_en   (scan_en),
+        .gated_clk (entry_clk[r])
+      );
+    end
+
+    for (genvar b = 0; b < 37; b++) begin : g_addr
+      localparam int REGION = addr_region(b);
+      logic stored;
+
+      always_ff @(posedge entry_clk[REGION]) begin
+        stored <= st_addr[b];
+      end
+
+      assign entry_addr[i][b] = stored;
+    end
+
+    for (genvar b = 0; b < 8; b++) begin : g_mask
+      localparam int REGION = mask_region(b);
+      logic stored;
+
+      always_ff @(posedge entry_clk[REGION]) begin
+        stored <= st_mask[b];
+      end
+
+      assign entry_mask[i][b] = stored;
+    end
+
+    for (genvar b = 0; b < 16; b++) begin : g_ssn
+      logic stored;
+
+      always_ff @(posedge entry_clk[SSN_REGION]) begin
+        stored <= st_ssn[b];
+      end
+
+      assign entry_ssn[i][b] = stored;
     end
   end
 
@@ -361,7 +441,7 @@ module lsq_bank #(
     logic [36:0] s4_addr;
     logic [7:0]  s4_mask;
     logic [15:0] s4_ssn;
-    logic        s4_clk;
+    logic [2:0]  s4_clk;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
@@ -373,14 +453,19 @@ module lsq_bank #(
       end
     end
 
-    lsq_clock_gate u_s4_gate (
-      .clk       (clk),
-      .enable    (s3_valid || !rst_n),
-      .scan_en   (scan_en),
-      .gated_clk (s4_clk)
-    );
+    // Copies of the gate: the address and mask compare sits by the entry
+    // columns of the south-west region (0) and of the others (2), the SSN
+    // compare toward the filter (1).
+    for (genvar k = 0; k < 3; k++) begin : g_s4_gate
+      lsq_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (s3_valid || !rst_n),
+        .scan_en   (scan_en),
+        .gated_clk (s4_clk[k])
+      );
+    end
 
-    always_ff @(posedge s4_clk) begin
+    always_ff @(posedge s4_clk[1]) begin
       if (!rst_n) begin
         slot_out[lane] <= '0;
       end else begin
@@ -388,13 +473,40 @@ module lsq_bank #(
       end
     end
 
-    always_ff @(posedge s4_clk) begin
+    always_ff @(posedge s4_clk[2]) begin
       s4_retry <= s3_retry;
-      s4_candidate_addr <= candidate_addr;
-      s4_candidate_mask <= candidate_mask;
+    end
+
+    for (genvar b = 0; b < 37; b++) begin : g_s4_addr
+      localparam int GATE = addr_region(b) == 0 ? 0 : 2;
+      logic candidate_stored;
+      logic stored;
+
+      always_ff @(posedge s4_clk[GATE]) begin
+        candidate_stored <= candidate_addr[b];
+        stored <= s3_addr[b];
+      end
+
+      assign s4_candidate_addr[b] = candidate_stored;
+      assign s4_addr[b] = stored;
+    end
+
+    for (genvar b = 0; b < 8; b++) begin : g_s4_mask
+      localparam int GATE = mask_region(b) == 0 ? 0 : 2;
+      logic candidate_stored;
+      logic stored;
+
+      always_ff @(posedge s4_clk[GATE]) begin
+        candidate_stored <= candidate_mask[b];
+        stored <= s3_mask[b];
+      end
+
+      assign s4_candidate_mask[b] = candidate_stored;
+      assign s4_mask[b] = stored;
+    end
+
+    always_ff @(posedge s4_clk[1]) begin
       s4_candidate_ssn <= candidate_ssn;
-      s4_addr <= s3_addr;
-      s4_mask <= s3_mask;
       s4_ssn <= s3_ssn;
     end
 
@@ -523,7 +635,7 @@ module lsq_bank #(
   logic [15:0] c2_drain_ssn;
   logic [1:0]  c2_lane;
   logic [15:0] c2_svw;
-  logic        c2_clk;
+  logic [1:0]  c2_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -533,17 +645,24 @@ module lsq_bank #(
     end
   end
 
-  lsq_clock_gate u_c2_gate (
-    .clk       (clk),
-    .enable    (check_live),
-    .scan_en   (scan_en),
-    .gated_clk (c2_clk)
-  );
+  // Two copies of the gate: the entry search result stands by the entries, the
+  // SSN compare by the filter at the east end.
+  for (genvar k = 0; k < 2; k++) begin : g_c2_gate
+    lsq_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (check_live),
+      .scan_en   (scan_en),
+      .gated_clk (c2_clk[k])
+    );
+  end
 
-  always_ff @(posedge c2_clk) begin
+  always_ff @(posedge c2_clk[0]) begin
     c2_entry_hit <= check_entry_hit;
     c2_drain_index <= check_drain_index;
     c2_forced <= check_forced;
+  end
+
+  always_ff @(posedge c2_clk[1]) begin
     c2_drain_ssn <= d2_ssn;
     c2_lane <= check_index[1:0];
     c2_svw <= ck_svw;
