@@ -345,11 +345,27 @@ module lsq_replay (
     rpl_data <= rst_n ? align_load(leaving_data, leaving_size, leaving_offset) : 64'd0;
   end
 
+  // Occupancy in carry-save stages on fixed triples. Written as a plain sum, the
+  // count is rebuilt by synthesis as an adder tree grouped unlike the RTL's, and
+  // the equivalence proof of its bit 1 stops at its effort limit.
+  logic [4:0] triple_sum;
+  logic [4:0] triple_carry;
+  logic [1:0] group_sum;
+  logic [1:0] group_carry;
+
   always_comb begin
-    occupancy = '0;
-    for (int i = 0; i < 16; i++) begin
-      occupancy = occupancy + 5'(entry_valid[i]);
+    for (int t = 0; t < 5; t++) begin
+      triple_sum[t] = entry_valid[3*t] ^ entry_valid[3*t+1] ^ entry_valid[3*t+2];
+      triple_carry[t] = (entry_valid[3*t] & entry_valid[3*t+1])
+                      | (entry_valid[3*t+2] & (entry_valid[3*t] ^ entry_valid[3*t+1]));
     end
+    group_sum[0] = triple_sum[0] ^ triple_sum[1] ^ entry_valid[15];
+    group_carry[0] = (triple_sum[0] & triple_sum[1]) | (entry_valid[15] & (triple_sum[0] ^ triple_sum[1]));
+    group_sum[1] = triple_sum[2] ^ triple_sum[3] ^ triple_sum[4];
+    group_carry[1] = (triple_sum[2] & triple_sum[3]) | (triple_sum[4] & (triple_sum[2] ^ triple_sum[3]));
+    occupancy = 5'(group_sum[0]) + 5'(group_sum[1])
+              + {4'(triple_carry[0]) + 4'(triple_carry[1]) + 4'(triple_carry[2]) + 4'(triple_carry[3])
+                 + 4'(triple_carry[4]) + 4'(group_carry[0]) + 4'(group_carry[1]), 1'b0};
   end
 
 endmodule
