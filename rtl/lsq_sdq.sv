@@ -58,18 +58,25 @@ module lsq_sdq (
     end
   end
 
-  logic south_clk;
+  // Two copies of the gate: the data stands by the data queue columns at the
+  // west end, the SSN and mask by the slot decode further east.
+  logic [1:0] south_clk;
 
-  lsq_clock_gate u_south_gate (
-    .clk       (clk),
-    .enable    (std_valid),
-    .scan_en   (scan_en),
-    .gated_clk (south_clk)
-  );
+  for (genvar k = 0; k < 2; k++) begin : g_south_gate
+    lsq_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (std_valid),
+      .scan_en   (scan_en),
+      .gated_clk (south_clk[k])
+    );
+  end
 
-  always_ff @(posedge south_clk) begin
-    south_ssn <= std_ssn;
+  always_ff @(posedge south_clk[0]) begin
     south_data <= std_data;
+  end
+
+  always_ff @(posedge south_clk[1]) begin
+    south_ssn <= std_ssn;
     south_mask <= std_mask;
   end
 
