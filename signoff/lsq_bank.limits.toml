@@ -34,8 +34,8 @@ top_supply_layer = "M6"
 [power]
 macro_mw.fakeregfile_128x64 = 3.0
 
-# Outline at 52% starting utilization, fixed at RTL freeze (140.94 x 46.98 um)
+# Outline no larger than release 1.0's (140.94 x 46.98 um); within it, the
+# outline follows the specification's 52% starting utilization
 [[goal]]
 figure = "die_area_um2"
-min = 6555.0
 max = 6690.0

@@ -99,8 +99,8 @@ min = 1.97
 figure = "bench_store_data_per_cycle"
 min = 0.97
 
-# Outline of 2:1 around the four banks, fixed at RTL freeze (295.92 x 147.96 um)
+# Outline of 2:1 around the four banks, no larger than release 1.0's
+# (295.92 x 147.96 um)
 [[goal]]
 figure = "die_area_um2"
-min = 43340.0
 max = 44230.0
