@@ -24,6 +24,7 @@ FAMILIES = [
     ("logic", re.compile(r"^(AND|OR|NAND|NOR|XOR|XNOR|AO|OA|A2O1A1|O2A1O1|MAJ|FA|HA|MUX)")),
 ]
 ENABLE_MUX = re.compile(r"^(AO|OA|MUX)")
+SCAN_FLOP = re.compile(r"^SDFH")
 KIT_SUFFIX = re.compile(r"_ASAP7_75t_(R|L|SL)$")
 
 CLASSES = [
@@ -42,6 +43,7 @@ CLASSES = [
 SHORT = {"flop_plain": "plain", "flop_scan": "scan", "icg": "ICG", "clock": "clock", "reset": "reset",
          "scan_en": "scan_en", "bank_out": "bank out", "hold": "hold", "repair": "repair",
          "enable_mux": "en. mux", "logic": "logic"}
+HOLD_CAUSES = ["scan chain", "input port", "macro", "register to register"]
 POWER_GROUPS = {"flop_plain": "flop", "flop_scan": "flop", "icg": "ICG", "clock": "clock tree",
                 "reset": "buffers", "scan_en": "buffers", "bank_out": "buffers", "hold": "buffers",
                 "repair": "buffers", "enable_mux": "logic", "logic": "logic", "macro": "macro",
@@ -200,6 +202,28 @@ class Layout:
             if instance != "PIN":
                 self.output_nets[instance].append(net)
 
+    def sinks(self, net, buffers):
+        """Pins a net finally feeds after walking forward through buffers and inverters."""
+        pins = []
+        pending = [net]
+        visited = set()
+        while pending:
+            net = pending.pop()
+            if net in visited:
+                raise CheckError(f"net {net} is on a loop of buffers")
+            visited.add(net)
+            if not self.loads.get(net):
+                raise CheckError(f"net {net} feeds nothing")
+            for instance, pin in self.loads[net]:
+                if instance not in buffers:
+                    pins.append((instance, pin))
+                    continue
+                outputs = self.output_nets.get(instance, [])
+                if not outputs:
+                    raise CheckError(f"buffer {instance} drives no net")
+                pending.extend(outputs)
+        return pins
+
     def tree(self, roots, through):
         """Cells of 'through' reached forward from the root nets."""
         reached = set()
@@ -223,6 +247,41 @@ def unit_of(name, layout_cell, level, by_instance):
     if not by_instance or "." not in name:
         return level
     return re.sub(r"\d+$", "", name.split(".", 1)[0])
+
+
+def hold_causes(layout, kinds, buffers, holds):
+    """Count of hold buffers by cause, and of those fed by an input port by port bus."""
+    causes = collections.Counter()
+    buses = collections.Counter()
+    for name in sorted(holds):
+        inputs = layout.inputs(name)
+        outputs = layout.output_nets.get(name, [])
+        if len(inputs) != 1 or len(outputs) != 1:
+            raise CheckError(f"hold buffer {name} has {len(inputs)} input and {len(outputs)} output nets")
+        source, source_pin = layout.source(inputs[0], buffers)
+        if source is None:
+            raise CheckError(f"hold buffer {name}: no source, its input is undriven or on a loop of buffers")
+        try:
+            sinks = layout.sinks(outputs[0], buffers)
+        except CheckError as error:
+            raise CheckError(f"hold buffer {name}: {error}")
+
+        # A hold buffer takes the first cause that fits, in the order of HOLD_CAUSES.
+        if any(pin == "SI" and instance in layout.master
+               and SCAN_FLOP.match(KIT_SUFFIX.sub("", layout.master[instance])) for instance, pin in sinks):
+            cause = "scan chain"
+        elif source == "PIN":
+            cause = "input port"
+            buses[re.sub(r"\[\d+\]$", "", unescape(source_pin))] += 1
+        elif kinds[source] == "macro" or any(kinds.get(instance) == "macro" for instance, _ in sinks):
+            cause = "macro"
+        elif kinds[source] in ("flop", "logic"):
+            cause = "register to register"
+        else:
+            raise CheckError(f"hold buffer {name}: source {source} ({layout.master[source]}) "
+                             "is not a port, flop, logic cell or macro")
+        causes[cause] += 1
+    return causes, buses
 
 
 def table(header, rows, first_width=34):
@@ -383,6 +442,22 @@ def census(args):
     lines += table(["name"] + [SHORT[key] for key in columns] + ["total"],
                    [[prefix] + [f"{origins[prefix][key]:,}" for key in columns] + [f"{sum(origins[prefix].values()):,}"]
                     for prefix in sorted(origins)], first_width=16)
+
+    # hold buffers by cause
+    holds = [name for name in counted if classes[name] == "hold"]
+    causes, buses = hold_causes(layout, kinds, buffers, holds)
+    lines += ["", "Hold buffers by cause, each traced back through buffers and inverters to its source "
+              "and forward to the pins it feeds:", ""]
+    lines += table(["cause", "cells", "share"],
+                   [(cause, f"{causes[cause]:,}", f"{100.0 * causes[cause] / max(len(holds), 1):.1f}%")
+                    for cause in HOLD_CAUSES] + [("total", f"{len(holds):,}", "100.0%")])
+    from_ports = causes["input port"]
+    lines += ["", f"Input port buses with the most hold buffers, top 10 of {len(buses)} "
+              "(share of the input port cause):", ""]
+    lines += table(["port bus", "cells", "share"],
+                   [(bus, f"{number:,}", f"{100.0 * number / from_ports:.1f}%")
+                    for bus, number in sorted(buses.items(), key=lambda item: (-item[1], item[0]))[:10]],
+                   first_width=24) if buses else ["   none"]
 
     failures = []
     if total != expected:
