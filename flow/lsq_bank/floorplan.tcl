@@ -61,11 +61,11 @@ set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
 # The placeable area is the core less the three macros with their halos, and the
 # cells and taps fill 52% of it. The die keeps width = 2 * height + spine + 1 um so
 # that two banks, the channel and the spine make a 2:1 outline. The top's own cells
-# fill a 46 um spine to half its rows, not the 30 um first planned, so the offset
-# is 47 um. With a core margin m, the core height h solves
+# fill a 43.5 um spine to half its rows, so the offset is 44.5 um. With a core
+# margin m, the core height h solves
 # 2h^2 + (offset + 2m)h = placeable / 0.52 + halo area.
 set utilization 0.52
-set spine 46.0
+set spine 43.5
 set width_offset [expr {$spine + 1.0}]
 set halo 2.0
 set table_gap 10.0
@@ -96,12 +96,7 @@ for {set pass 0} {$pass < 4} {incr pass} {
     set b [expr {$width_offset + 2 * $margin}]
     set core_height [expr {(-$b + sqrt($b * $b + 8 * ($placeable + $keepout_area))) / 4.0}]
 }
-# The outline is frozen at 140.94 x 46.98 um (166 rows), the die of release
-# 1.0. Behind the clock gates the bank synthesizes to a quarter fewer cells,
-# and sized by the rule above the die shrank to 6,002 um2, below the die area
-# goal (run F16). The rule now only reports the fill.
-set sized_rows [expr {int(round($core_height / $row_height))}]
-set rows 166
+set rows [expr {int(round($core_height / $row_height))}]
 set core_height [expr {$rows * $row_height}]
 set die_height [expr {$core_height + 2 * $margin}]
 set sites [expr {int(round((2 * $die_height + $width_offset - 2 * $margin) / $site_width))}]
@@ -110,8 +105,8 @@ set die_width [expr {$core_width + 2 * $margin}]
 
 puts [format "floorplan: cells %.1f um2, taps about %d (%.1f um2), macros with halos %.1f um2" \
     $cell_area $taps [expr {$taps * $tap_area}] $keepout_area]
-puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um (%d rows, %d by the fill rule)" \
-    $die_width $die_height $core_width $core_height $rows $sized_rows]
+puts [format "floorplan: die %.3f x %.3f um, core %.3f x %.3f um (%d rows)" \
+    $die_width $die_height $core_width $core_height $rows]
 
 initialize_floorplan \
     -die_area [list 0 0 $die_width $die_height] \

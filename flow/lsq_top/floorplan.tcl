@@ -31,8 +31,8 @@ source [file join $repo flow common scan_swap.tcl]
 
 # Outline
 # Two banks and the 10 um channel set the width, and the height is half of it.
-# The spine takes what the two bank rows leave, and the bank is drawn 47 um
-# wider than twice its height so that this is about 46 um, which the top's
+# The spine takes what the two bank rows leave, and the bank is drawn 44.5 um
+# wider than twice its height so that this is about 43.5 um, which the top's
 # cells fill to about half (their rows less the SDQ columns).
 foreach lib [$db getLibs] {
   set site [$lib findSite $kit_site]

@@ -1,9 +1,8 @@
 # Floorplan and scan targets of the bank partition
 
 # outline: width is twice the height plus the spine and 1 um, so the top stays 2:1
-width_minus_twice_height_um 47 0.5
-# the outline of release 1.0, which the gated netlist fills to about 46%
-utilization 46 3
+width_minus_twice_height_um 44.5 0.5
+utilization 52 3
 halo_um 2
 
 # table copies face each other about the gap, filter at the east end
