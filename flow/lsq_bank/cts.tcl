@@ -47,12 +47,10 @@ detailed_placement
 # the trunk must stay on M5 and M6. With the entries behind gates the builder
 # used nearly all of a 30 ps limit, which made the port registers early
 # against the mean arrival that the port budgets count from, so it is held
-# to 10. Each entry's flops are spread over the whole bank, so its gated
-# branch is as wide as the bank, and routed it passed the 40 ps limit on 29
-# pins. At most 40 um between the tree's cells left one pin over it, for
-# 17 ps less insertion delay than a slew aim of 30 ps (runs X5 and V2).
+# to 10. Each gate copy clocks one region of the bank, so the gated branches
+# stay within about 60 um and the builder's own buffer spacing holds the slew.
 estimate_parasitics -placement
-clock_tree_synthesis -max_skew 10 -apply_ndr none -distance_between_buffers 40
+clock_tree_synthesis -max_skew 10 -apply_ndr none
 set_propagated_clock [all_clocks]
 
 # Port budgets count from the mean clock arrival, so the SDC is read again

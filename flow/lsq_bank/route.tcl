@@ -68,5 +68,6 @@ report_worst_slack -min -digits 1
 
 # Detailed route
 detailed_route -output_drc [file join $reports route_drc.rpt]
+run_hook net_routing_report [file join $reports route_net_routing.rpt]
 
 write_db [file join $build_dir 7_route.odb]

@@ -95,5 +95,6 @@ set in [open [file join $reports route_drc.rpt]]
 set violations [regexp -all -line {^violation type} [read $in]]
 close $in
 puts "route: $violations violations after detailed routing"
+run_hook net_routing_report [file join $reports route_net_routing.rpt]
 
 write_db [file join $build_dir 7_route.odb]
