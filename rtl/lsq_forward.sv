@@ -290,17 +290,25 @@ module lsq_forward (
     end
   end
 
+  // Two copies of each gate: the data stands by the data queue at the west
+  // end, the other fields by the replay queue and commit side further east.
   for (genvar p = 0; p < 3; p++) begin : stage6_pipe
-    logic stage6_clk;
+    logic [1:0] stage6_clk;
 
-    lsq_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (stage5_valid[p]),
-      .scan_en   (scan_en),
-      .gated_clk (stage6_clk)
-    );
+    for (genvar k = 0; k < 2; k++) begin : g_gate
+      lsq_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (stage5_valid[p]),
+        .scan_en   (scan_en),
+        .gated_clk (stage6_clk[k])
+      );
+    end
 
-    always_ff @(posedge stage6_clk) begin
+    always_ff @(posedge stage6_clk[0]) begin
+      stage6_data[p] <= sdq_read_data[p];
+    end
+
+    always_ff @(posedge stage6_clk[1]) begin
       stage6_kind[p] <= decided_kind[p];
       stage6_tag[p] <= stage5_tag[p];
       stage6_size[p] <= stage5_size[p];
@@ -308,7 +316,6 @@ module lsq_forward (
       stage6_slot[p] <= stage5_slot[p];
       stage6_candidate[p] <= candidate_ssn[p];
       stage6_index[p] <= wait_index[p];
-      stage6_data[p] <= sdq_read_data[p];
     end
   end
 
@@ -335,33 +342,41 @@ module lsq_forward (
 
   // The result fields keep their reset, so their gates open during reset
   for (genvar p = 0; p < 3; p++) begin : result_pipe
-    logic result_clk;
+    logic [1:0] result_clk;
 
-    lsq_clock_gate u_gate (
-      .clk       (clk),
-      .enable    (!rst_n | stage6_valid[p]),
-      .scan_en   (scan_en),
-      .gated_clk (result_clk)
-    );
+    for (genvar k = 0; k < 2; k++) begin : g_gate
+      lsq_clock_gate u_gate (
+        .clk       (clk),
+        .enable    (!rst_n | stage6_valid[p]),
+        .scan_en   (scan_en),
+        .gated_clk (result_clk[k])
+      );
+    end
 
-    always_ff @(posedge result_clk) begin
+    always_ff @(posedge result_clk[0]) begin
       if (!rst_n) begin
         result_tag[p] <= '0;
-        result_kind[p] <= '0;
         result_data[p] <= '0;
-        result_svw[p] <= '0;
       end else begin
         result_tag[p] <= stage6_tag[p];
+        if (stage6_kind[p] == KIND_FWD) begin
+          result_data[p] <= align_load(stage6_data[p], stage6_size[p], stage6_offset[p]);
+        end else begin
+          result_data[p] <= '0;
+        end
+      end
+    end
+
+    always_ff @(posedge result_clk[1]) begin
+      if (!rst_n) begin
+        result_kind[p] <= '0;
+        result_svw[p] <= '0;
+      end else begin
         result_kind[p] <= stage6_kind[p];
         if ((stage6_kind[p] == KIND_FWD) | (stage6_kind[p] == KIND_WAIT)) begin
           result_svw[p] <= stage6_candidate[p];
         end else begin
           result_svw[p] <= commit_history[5];
-        end
-        if (stage6_kind[p] == KIND_FWD) begin
-          result_data[p] <= align_load(stage6_data[p], stage6_size[p], stage6_offset[p]);
-        end else begin
-          result_data[p] <= '0;
         end
       end
     end
