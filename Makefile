@@ -90,7 +90,8 @@ $(eval $(call pnr_stage,lsq_bank,place,5_place.odb,flow/lsq_bank/place.tcl,$(B)/
 $(eval $(call pnr_stage,lsq_bank,cts,6_cts.odb,flow/lsq_bank/cts.tcl,$(B)/lsq_bank/5_place.odb))
 $(eval $(call pnr_stage,lsq_bank,route,7_route.odb,flow/lsq_bank/route.tcl,$(B)/lsq_bank/6_cts.odb))
 $(eval $(call pnr_stage,lsq_bank,eco1,7_eco1.odb,flow/lsq_bank/eco1.tcl,$(B)/lsq_bank/7_route.odb flow/lsq_bank/eco.tcl $(SDC_lsq_bank) $(wildcard tools/hooks/*.tcl)))
-$(eval $(call pnr_stage,lsq_bank,eco,7_eco.odb,flow/lsq_bank/eco.tcl,$(B)/lsq_bank/7_eco1.odb $(SDC_lsq_bank) $(wildcard tools/hooks/*.tcl)))
+$(eval $(call pnr_stage,lsq_bank,eco2,7_eco2.odb,flow/lsq_bank/eco2.tcl,$(B)/lsq_bank/7_eco1.odb flow/lsq_bank/eco.tcl $(SDC_lsq_bank) $(wildcard tools/hooks/*.tcl)))
+$(eval $(call pnr_stage,lsq_bank,eco,7_eco.odb,flow/lsq_bank/eco.tcl,$(B)/lsq_bank/7_eco2.odb $(SDC_lsq_bank) $(wildcard tools/hooks/*.tcl)))
 $(eval $(call pnr_stage,lsq_bank,final,8_final.odb,flow/lsq_bank/final.tcl,$(B)/lsq_bank/7_eco.odb flow/common/gds_merge.py))
 $(eval $(call pnr_stage,lsq_bank,abstract,abstract/lsq_bank.lef,flow/lsq_bank/abstract.tcl,$(B)/lsq_bank/$(BANK_ABSTRACT_SOURCE)))
 
@@ -101,7 +102,8 @@ $(eval $(call pnr_stage,lsq_top,place,5_place.odb,flow/lsq_top/place.tcl,$(B)/ls
 $(eval $(call pnr_stage,lsq_top,cts,6_cts.odb,flow/lsq_top/cts.tcl,$(B)/lsq_top/5_place.odb $(BANK_VIEWS)))
 $(eval $(call pnr_stage,lsq_top,route,7_route.odb,flow/lsq_top/route.tcl,$(B)/lsq_top/6_cts.odb $(BANK_VIEWS)))
 $(eval $(call pnr_stage,lsq_top,eco1,7_eco1.odb,flow/lsq_top/eco1.tcl,$(B)/lsq_top/7_route.odb flow/lsq_top/eco.tcl $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
-$(eval $(call pnr_stage,lsq_top,eco,7_eco.odb,flow/lsq_top/eco.tcl,$(B)/lsq_top/7_eco1.odb $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
+$(eval $(call pnr_stage,lsq_top,eco2,7_eco2.odb,flow/lsq_top/eco2.tcl,$(B)/lsq_top/7_eco1.odb flow/lsq_top/eco.tcl $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
+$(eval $(call pnr_stage,lsq_top,eco,7_eco.odb,flow/lsq_top/eco.tcl,$(B)/lsq_top/7_eco2.odb $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
 $(eval $(call pnr_stage,lsq_top,final,8_final.odb,flow/lsq_top/final.tcl,$(B)/lsq_top/7_eco.odb $(B)/lsq_bank/8_final.odb flow/common/gds_merge.py $(BANK_VIEWS)))
 
 # The top's abstract is taken from the routed top with its extracted parasitics.

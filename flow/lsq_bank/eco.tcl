@@ -6,15 +6,18 @@ set sdc [file join $repo constraints lsq_bank.sdc]
 set modes {func func_fresh shift}
 set timed_corners {SS FF}
 
-# The ECO runs twice: from the route into 7_eco1 and from there into 7_eco.
-# The second round repairs what the first one's new cells show once routed.
-set eco_input 7_eco1
+# The ECO runs three times: from the route into 7_eco1, 7_eco2 and 7_eco.
+# Each round repairs what the one before it shows once routed. A third round
+# came in because the second left two pins over the slew limit at each level
+# on nets that the router led round the register files or the spine (run H7).
+set eco_input 7_eco2
 set eco_output 7_eco
-if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) eq "1"} {
-    set eco_input 7_route
-    set eco_output 7_eco1
+set eco_tag eco
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) in {1 2}} {
+    set eco_input [expr {$::env(ECO_ROUND) == 1 ? "7_route" : "7_eco1"}]
+    set eco_output 7_eco$::env(ECO_ROUND)
+    set eco_tag eco$::env(ECO_ROUND)
 }
-set eco_tag [expr {$eco_output eq "7_eco" ? "eco" : "eco1"}]
 read_db [file join $build_dir $eco_input.odb]
 set ::clock_tree_built 1
 set block [ord::get_db_block]
@@ -163,7 +166,9 @@ foreach line [split $port_report \n] {
     if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
     set pin [get_pins -quiet $pin_name]
     if {$pin eq ""} continue
-    set net [[sta::sta_to_db_pin $pin] getNet]
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL"} continue
+    set net [$db_pin getNet]
     if {$net ne "NULL" && [$net isDoNotTouch] && [$net getBTermCount] > 0} {
         $net setDoNotTouch 0
     }
@@ -178,6 +183,19 @@ foreach line [split $port_report \n] {
 # made the wire in front of it long (run F18), so the split below keeps the
 # twin beside its driver.
 set clock_ladder {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+set inverter_ladder {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+set clock_inverter_ladder {CKINVDCx5p33 CKINVDCx6p67 CKINVDCx8 CKINVDCx9p33 CKINVDCx10 CKINVDCx11
+                           CKINVDCx12 CKINVDCx14 CKINVDCx16 CKINVDCx20}
+
+# The tree builder also drives clock nets from inverter pairs
+proc clock_ladder_of {size} {
+    foreach {prefix ladder} [list ICG $::gate_ladder CKINVDC $::clock_inverter_ladder INV $::inverter_ladder] {
+        if {[string match $prefix* $size]} {
+            return $ladder
+        }
+    }
+    return $::clock_ladder
+}
 set gate_ladder {ICGx1 ICGx2 ICGx3 ICGx4 ICGx5 ICGx8DC}
 set clock_upsized {}
 set clock_split {}
@@ -215,6 +233,9 @@ proc split_clock_net {driver net} {
         return 0
     }
     set upstream [[$driver findITerm A] getNet]
+    if {$upstream eq "NULL"} {
+        return 0
+    }
     foreach iterm [$upstream getITerms] {
         if {![$iterm isOutputSignal]} continue
         set source [$iterm getInst]
@@ -226,8 +247,15 @@ proc split_clock_net {driver net} {
             }
         }
     }
-    set twin [odb::dbInst_create $::block [$driver getMaster] "[$driver getName]_side"]
-    set twin_net [odb::dbNet_create $::block "[$net getName]_side"]
+    # A net split in the first round keeps its twin's names, so a second split
+    # of it takes a numbered name.
+    set suffix _side
+    for {set copy 2} {[$::block findInst "[$driver getName]$suffix"] ne "NULL"
+                       || [$::block findNet "[$net getName]$suffix"] ne "NULL"} {incr copy} {
+        set suffix _side$copy
+    }
+    set twin [odb::dbInst_create $::block [$driver getMaster] "[$driver getName]$suffix"]
+    set twin_net [odb::dbNet_create $::block "[$net getName]$suffix"]
     $twin_net setSigType CLOCK
     [$twin findITerm A] connect $upstream
     [$twin findITerm Y] connect $twin_net
@@ -251,7 +279,9 @@ foreach mode $modes {
             if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
             set pin [get_pins -quiet $pin_name]
             if {$pin eq ""} continue
-            set net [[sta::sta_to_db_pin $pin] getNet]
+            set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL"} continue
+    set net [$db_pin getNet]
             if {$net eq "NULL"} continue
             foreach iterm [$net getITerms] {
                 if {![$iterm isOutputSignal]} continue
@@ -259,12 +289,12 @@ foreach mode $modes {
                 if {[dict exists $stepped [$driver getName]]} continue
                 set master [[$driver getMaster] getName]
                 if {![string match clkbuf_* [$driver getName]] && ![string match ICG* $master]} continue
-                if {![regexp {^((?:BUF|ICG)x[0-9a-zA-Z]+)(_ASAP7_75t_\w+)$} $master -> size suffix]} continue
-                set ladder [expr {[string match ICG* $size] ? $gate_ladder : $clock_ladder}]
+                if {![regexp {^((?:BUF|ICG|CKINVDC|INV)x[0-9a-zA-Z]+)(_ASAP7_75t_\w+)$} $master -> size suffix]} continue
+                set ladder [clock_ladder_of $size]
                 set step [lsearch -exact $ladder $size]
                 if {$step < 0} continue
                 if {$step == [llength $ladder] - 1} {
-                    if {![string match ICG* $size] && [split_clock_net $driver $net]} {
+                    if {[string match BUF* $size] && [split_clock_net $driver $net]} {
                         dict set stepped [$driver getName] 1
                         dict set clock_split [$driver getName] $master
                     }
@@ -284,6 +314,34 @@ foreach mode $modes {
 }
 puts "eco: [dict size $clock_upsized] clock drivers stepped up and [dict size $clock_split] clock nets split for slew"
 
+# Data nets over the slew limit on their routed wires
+# In the dense entry regions the router led a few nets two to three times
+# their length round congestion on M2 to M4, and the buffers that repair then
+# added on them detoured again (runs H7 and H9: chains of BUFx3 at 100 ps).
+# Such nets move to M4 and up and are routed again; nets behind new buffers
+# keep the rule.
+set upper_data_nets {}
+load_mode func
+unset_case_analysis [get_ports scan_en]
+with_output_to_variable slew_report {report_check_types -max_slew -violators -digits 1}
+foreach line [split $slew_report \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL"} continue
+    set net [$db_pin getNet]
+    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getBTermCount] > 0} continue
+    if {[$net getName] ni $upper_data_nets} {
+        lappend upper_data_nets [$net getName]
+    }
+}
+if {[llength $upper_data_nets]} {
+    regexp {M(\d+)$} $kit_signal_layers($level) -> top_layer
+    run_hook net_layers M4-M$top_layer $upper_data_nets
+}
+puts "eco: [llength $upper_data_nets] data nets over the slew limit moved to M4 and up"
+
 foreach mode {shift func_fresh func} {
     load_mode $mode
     unset_case_analysis [get_ports scan_en]
@@ -296,6 +354,61 @@ foreach mode {shift func_fresh func} {
         repair_timing -hold -hold_margin -0.01
     } message]} {
         fail "repair in mode $mode failed: $message"
+    }
+}
+
+# Data slew left over
+# Repair sizes new buffers by estimated wires, and a few nets that the router
+# then leads round the register files stay over the limit (run H7: 75 and
+# 85 ps at the bank, 96 and 102 ps on a chain of BUFx2 at the top). The buffer
+# or inverter that drives such a net steps up one size a round, for up to
+# three rounds, on the extracted wires.
+set data_ladders {
+    {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+    {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+}
+set data_upsized {}
+for {set round 1} {$round <= 3} {incr round} {
+    load_mode func
+    unset_case_analysis [get_ports scan_en]
+    with_output_to_variable slew_report {report_check_types -max_slew -violators -digits 1}
+    set stepped {}
+    foreach line [split $slew_report \n] {
+        if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
+        set pin [get_pins -quiet $pin_name]
+        if {$pin eq ""} continue
+        set db_pin [sta::sta_to_db_pin $pin]
+        if {$db_pin eq "NULL"} continue
+        set net [$db_pin getNet]
+        if {$net eq "NULL" || [$net getSigType] eq "CLOCK"} continue
+        foreach iterm [$net getITerms] {
+            if {![$iterm isOutputSignal]} continue
+            set driver [$iterm getInst]
+            if {[dict exists $stepped [$driver getName]]} continue
+            set master [[$driver getMaster] getName]
+            if {![regexp {^((?:BUF|INV)x[0-9a-zA-Z]+)(_ASAP7_75t_\w+)$} $master -> size suffix]} continue
+            foreach ladder $data_ladders {
+                set step [lsearch -exact $ladder $size]
+                if {$step < 0 || $step == [llength $ladder] - 1} continue
+                set bigger [[ord::get_db] findMaster [lindex $ladder [expr {$step + 1}]]$suffix]
+                if {$bigger eq "NULL"} continue
+                $driver swapMaster $bigger
+                dict set stepped [$driver getName] 1
+                if {![dict exists $data_upsized [$driver getName]]} {
+                    dict set data_upsized [$driver getName] $master
+                }
+            }
+        }
+    }
+    if {![dict size $stepped]} break
+}
+puts "eco: [dict size $data_upsized] data drivers stepped up for slew"
+if {[dict size $data_upsized]} {
+    foreach mode {shift func_fresh func} {
+        load_mode $mode
+        if {[catch {repair_timing -hold -hold_margin -0.01} message]} {
+            fail "hold repair in mode $mode after the slew steps failed: $message"
+        }
     }
 }
 
@@ -371,6 +484,12 @@ foreach name $touched_cells {
         }
     }
 }
+foreach name $upper_data_nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL"} {
+        lappend touched_nets $net
+    }
+}
 set touched_nets [lsort -unique $touched_nets]
 set destroyed 0
 foreach net $touched_nets {
@@ -424,6 +543,7 @@ for {set attempt 1} {1} {incr attempt} {
 set violations [detailed_route_num_drvs]
 set wiring_faults unchecked
 run_hook wiring_check
+run_hook net_routing_report [file join $reports ${eco_tag}_net_routing.rpt]
 
 # After
 set spef_after [file join $build_dir $eco_output.spef]
