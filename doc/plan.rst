@@ -513,27 +513,27 @@ The gates by kind are listed below, with RTL instance names (the cell is
 =============  =========================================  =====  =====  =================================================
 unit           gates                                      count  flops  enable
 =============  =========================================  =====  =====  =================================================
-``lsq_bank``   ``g_entry[i].u_gate``                         32  1,952  ``st_valid`` and ``free_entry`` == i
-``lsq_bank``   ``u_d2_gate``                                  1     93  ``dr_valid`` or ``!rst_n``
+``lsq_bank``   ``g_entry[i].g_region[r].u_gate``            128  1,952  ``st_valid`` and ``free_entry`` == i
+``lsq_bank``   ``g_d2_gate[k].u_gate``                        4     93  ``dr_valid`` or ``!rst_n``
 ``lsq_bank``   ``g_lookup[l].u_s3_gate``                      2    162  ``lk<l>_valid`` and not ``flush_valid``
-``lsq_bank``   ``g_lookup[l].u_s4_gate``, ``u_rsp_gate``      4    294  ``s3_valid``, ``s4_valid``, each or ``!rst_n``
-``lsq_bank``   ``u_c2_gate``                                  1     37  ``ck_valid`` and not ``flush_valid``
+``lsq_bank``   ``g_lookup[l].g_s4_gate[k]``, ``u_rsp_gate``   8    294  ``s3_valid``, ``s4_valid``, each or ``!rst_n``
+``lsq_bank``   ``g_c2_gate[k].u_gate``                        2     37  ``ck_valid`` and not ``flush_valid``
 ``lsq_bank``   register files                                 6      0  see `Register-file enables`_
-one bank       all                                           46  2,538  of 2,583 flops
+one bank       all                                          150  2,538  of 2,583 flops
 ``u_route``    ``load_port[p]``, ``store_port[q]``            5    311  ``ld<p>_req_valid``, ``sta<q>_req_valid``
 ``u_route``    ``lookup_bank[k].lookup_lane[l].u_gate``       8    488  a port hits bank k on lane l
 ``u_route``    ``stage2_pipe[p].u_gate``                      3     45  ``port_valid[p]``
 ``u_route``    ``queue_entry[i].u_gate``                      8    504  a port address enters entry i
 ``u_route``    ``bank_store[k].u_gate``                       4    244  a store is sent to bank k
 ``u_route``    ``u_written_gate0``, ``1``                     2     36  ``send_first``, ``send_second``
-``u_sdq``      ``u_south_gate``, ``u_pending_gate``           2    104  ``std_req_valid``, ``south_valid``
+``u_sdq``      ``g_south_gate[k]``, ``u_pending_gate``        3    104  ``std_req_valid``, ``south_valid``
 ``u_sdq``      ``mask_slot[j].u_gate``                       64    512  ``south_valid`` and ``south_ssn[5:0]`` == j
 ``u_commit``   ``u_flush_gate``                               1     16  ``flush_valid`` pin
 ``u_commit``   ``bank_drain[k].u_gate``                       4     64  a drain launch to bank k
 ``u_commit``   ``u_stage1_gate``, ``u_stage2_gate``           2     16  ``launch``, ``stage1_valid``
 ``u_forward``  ``pipe[p].u_stage3..5_gate``                   9    153  ``stage2_valid[p]`` to ``stage4_valid[p]``
-``u_forward``  ``stage6_pipe[p].u_gate``                      3    312  ``stage5_valid[p]``
-``u_forward``  ``result_pipe[p].u_gate``                      3    267  ``stage6_valid[p]`` or ``!rst_n``
+``u_forward``  ``stage6_pipe[p].g_gate[k]``                   6    312  ``stage5_valid[p]``
+``u_forward``  ``result_pipe[p].g_gate[k]``                   6    267  ``stage6_valid[p]`` or ``!rst_n``
 ``u_replay``   ``g_history[s].u_history_gate``                2    140  ``write_valid``, ``history_valid[0]``
 ``u_replay``   ``g_entry[i].u_fields_gate``                  16    288  a load is inserted into entry i
 ``u_replay``   ``g_entry[i].u_data_gate``                    16  1,024  an insert into, or a capture by, entry i
@@ -549,13 +549,31 @@ one bank       all                                           46  2,538  of 2,583
 ``u_apb``      ``u_read_gate``, ``u_wrap_gate``               2     48  a core access, and a ``WRAP`` write or ``!rst_n``
 ``u_apb``      ``g_counter[i].u_counter_gate``                7    224  ``!rst_n``, a counter clear or an increment
 ``lsq_top``    register files                                 8      0  see `Register-file enables`_
-top            all                                          199  6,570  of 7,704 flops
+top            all                                          206  6,570  of 7,704 flops
 =============  =========================================  =====  =====  =================================================
 
-The block therefore has 383 gates, with 16,722 of its 18,036 flops behind
+The block therefore has 806 gates, with 16,722 of its 18,036 flops behind
 them. The counts are taken from the RTL and agree with the netlists of
 ``make synth-lsq_bank`` and ``make synth-lsq_top``, counting a flop as gated
 when its clock pin is on an ICG output. No gated flop is an enable flop there.
+
+A bank is laid out bit by bit: each address and mask bit of the 32 entries
+forms a column beside its read multiplexer, and each entry's SSN bits stand
+together beside its flush and drain compares. One gate per entry would
+therefore drive a branch across the whole bank (run B19). Each entry gate has
+four copies on the same enable instead, one for each column region
+(``addr_region`` and ``mask_region`` in the RTL, with the SSN bits in a region
+of their own), and the drain answer and the stage-4 registers have one copy
+for the address side and one for the SSN side. In run H3 the half-perimeter
+of an entry gate's flops fell from about 160 um to 64 um at most, and the
+bank's clock wire from 18,556 to 10,410 um at the clock tree stage. The
+check's second stage, the drain answer and the stage-4 compare were split
+the same way after run H6 found ``c2_entry_hit`` clocked 58 ps before the
+mean on a check branch across the bank. At the top, the data queue's south
+register and the forward unit's stage-6 and result registers have one copy
+for the data and one for the other fields, which stand 80 to 100 um further
+east (run H7). The region map follows where placement puts the columns, so
+it must be checked again when the bank's pins or outline change.
 
 The 45 flops of a bank and 1,134 of the top that stay on the free clock are
 valid bits, pointers, counters, credits and state machines, which change in
@@ -783,12 +801,28 @@ Placement adds buffers for the 70 ps slew limit on the high-fanout compare
 inputs and the ``scan_en`` tree (see `Planned size`_). The routed bank of run
 F10 has 26,322 cells, 3,313 um² of standard cells in a core of 6,220 um².
 
-Release 1.1 keeps this outline. Its gated netlist has a quarter fewer cells,
-and sized by the same rule the die shrank to 6,002 um², below the die-area
-goal (run F16), so the floorplan now draws the 166 rows of release 1.0 and
-the starting utilization is about 46% (45.5% in the CI run of commit
-8af669e). The routed bank of run F20 has 21,673 cells, 3,144 um² of standard
-cells in the same core.
+Release 1.1 kept this outline for its gated netlist, which has a quarter
+fewer cells, so it started at 45.5% of the placeable area (CI run of commit
+8af669e) instead of the specification's 52%.
+
+Release 1.2 sizes the bank by the rule again, and the die-area goals are now
+ceilings at release 1.0's outline. The gated netlist with the gate copies
+has 2,182 um² of cells after scan swap and about 1,081 taps (31.5 um²), so
+the rows must hold 4,236 um² at 52%. The top's own cells take 5,085 um² after
+scan swap, and at half of spine rows 232 um long (the die less the four data
+queue columns) they need a spine of 43.5 um, so the bank is drawn 44.5 um
+wider than twice its height:
+
+    2h² + 44.5h = 4,236 + 1,394 um² of core, with a 1.08 um margin,
+
+which gives a core of 158 rows and a die of 134.136 x 44.820 um
+(6,011.98 um², 52.3% in run H6). The outline is then
+2 x 134.136 + 14 = 282.27 um, 282.528 um on the site grid, by 141.480 um
+(39,972.1 um², 1.997:1), and its spine of 43.8 um is 49.8% filled by the top's
+cells (run H7). Both die areas are below release 1.0's (6,621.36 and
+43,784.3 um²). The bank's region map for the clock gate copies was read from
+the placement of run H1, at a nearly equal die of 136.08 x 44.55 um (see
+`Clock gating`_).
 
 Top area
 --------
