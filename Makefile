@@ -213,14 +213,23 @@ FINAL_TIMING_INPUTS = $(B)/$1/8_final.v $(B)/$1/8_final.spef
 
 reports: $(REPORTS)/timing.txt $(REPORTS)/transition.txt $(REPORTS)/clock_layers.txt
 
+# Once the sign-off run has written its parasitics of both levels, they are timed
+# beside the hand-off's on the same netlists, so the report gives its slack against
+# the project's flat check. Sign-off extracts the layouts again, and its extraction
+# differs from the final stage's.
+SIGNOFF_SPEFS := $(wildcard $(foreach level,$(LEVELS),$(foreach corner,SS FF,$(CHECK_SIGNOFF)/$(level)/parasitics/$(corner).spef)))
+SIGNOFF_SPEF_ARGS := $(if $(word 4,$(SIGNOFF_SPEFS)),--signoff-top-spef $(CHECK_SIGNOFF)/lsq_top/parasitics/CORNER.spef \
+  --signoff-block-spef $(CHECK_SIGNOFF)/lsq_bank/parasitics/CORNER.spef)
+
 $(REPORTS)/timing.txt: $(call FINAL_TIMING_INPUTS,lsq_top) $(call FINAL_TIMING_INPUTS,lsq_bank) $(SDC_lsq_top) \
+  $(if $(SIGNOFF_SPEF_ARGS),$(SIGNOFF_SPEFS)) \
   $(KIT)/kit.done scripts/flat_timing.tcl scripts/report_timing.py scripts/check_flat_timing.py scripts/checklib.py
 	mkdir -p $(REPORTS)
 	$(PYTHON) scripts/report_timing.py --kit $(KIT)/kit.tcl --sta "$(STA)" --sdc $(SDC_lsq_top) \
 	  --top lsq_top --top-netlist $(B)/lsq_top/8_final.v --top-spef $(B)/lsq_top/8_final.spef \
 	  --block lsq_bank --block-netlist $(B)/lsq_bank/8_final.v --block-spef $(B)/lsq_bank/8_final.spef \
-	  --modes func,func_fresh,shift --corners SS,FF --jobs $(REPORT_JOBS) --work $(REPORT_WORK)/timing \
-	  --out $@ --name timing
+	  $(SIGNOFF_SPEF_ARGS) --modes func,func_fresh,shift --corners SS,FF --jobs $(REPORT_JOBS) \
+	  --work $(REPORT_WORK)/timing --out $@ --name timing
 
 $(REPORTS)/transition.txt: $(call FINAL_TIMING_INPUTS,lsq_top) $(call FINAL_TIMING_INPUTS,lsq_bank) $(SDC_lsq_top) \
   $(SDC_lsq_bank) $(BANK_VIEWS) $(KIT)/kit.done scripts/transition.tcl scripts/report_transition.py scripts/checklib.py

@@ -41,6 +41,45 @@ foreach block $blocks {
 }
 report_parasitic_annotation
 
+# Drivers without parasitics
+# Each is listed with the leaf pins and output ports that it drives across the
+# hierarchy. A driver with none has no wire, so no extraction writes a net for
+# it. One with loads is a net that the parasitics miss or name differently.
+proc flat_loads {name} {
+    set pin [sta::find_pin $name]
+    if {$pin eq "NULL"} {
+        return unknown
+    }
+    set loads 0
+    set connected [$pin connected_pin_iterator]
+    while {[$connected has_next]} {
+        set other [$connected next]
+        if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+            incr loads
+        }
+    }
+    $connected finish
+    return $loads
+}
+
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+set kind ""
+foreach line [split $annotation \n] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+        set kind full
+    } elseif {[regexp {^Found \d+ partially unannotated drivers} $line]} {
+        set kind partial
+    } elseif {$kind eq "full" && [regexp {^ (\S+)$} $line -> driver]} {
+        puts "FLAT UNANNOTATED $driver [flat_loads $driver]"
+    } elseif {$kind eq "partial" && [regexp {^ (\S+)$} $line -> driver]} {
+        puts "FLAT PARTIAL DRIVER $driver"
+    } elseif {$kind eq "partial" && [regexp {^  (\S+)$} $line -> load]} {
+        puts "FLAT PARTIAL LOAD $driver $load"
+    }
+}
+
 # Constraints of the mode
 # Port budgets follow the built tree, as in sign-off.
 set ::env(SIGNOFF_MODE) $mode
