@@ -360,9 +360,9 @@ foreach mode {shift func_fresh func} {
 # Data slew left over
 # Repair sizes new buffers by estimated wires, and a few nets that the router
 # then leads round the register files stay over the limit (run H7: 75 and
-# 85 ps at the bank, 96 and 102 ps on a chain of BUFx2 at the top). The buffer
-# or inverter that drives such a net steps up one size a round, for up to
-# three rounds, on the extracted wires.
+# 85 ps at the bank, 96 and 102 ps on a chain of BUFx2 at the top). The cell
+# that drives such a net steps up one size a round, for up to three rounds,
+# on the extracted wires.
 set data_ladders {
     {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
     {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
@@ -386,7 +386,24 @@ for {set round 1} {$round <= 3} {incr round} {
             set driver [$iterm getInst]
             if {[dict exists $stepped [$driver getName]]} continue
             set master [[$driver getMaster] getName]
-            if {![regexp {^((?:BUF|INV)x[0-9a-zA-Z]+)(_ASAP7_75t_\w+)$} $master -> size suffix]} continue
+            if {![regexp {^((?:BUF|INV)x[0-9a-zA-Z]+)(_ASAP7_75t_\w+)$} $master -> size suffix]} {
+                # A logic cell steps to its next drive strength
+                if {[regexp {^(\w+?x)(p33|p5|p67|1|2|3)(_ASAP7_75t_\w+)$} $master -> base drive suffix]} {
+                    set drives {p33 p5 p67 1 2 3 4}
+                    foreach next [lrange $drives [expr {[lsearch -exact $drives $drive] + 1}] end] {
+                        set bigger [[ord::get_db] findMaster $base$next$suffix]
+                        if {$bigger ne "NULL"} {
+                            $driver swapMaster $bigger
+                            dict set stepped [$driver getName] 1
+                            if {![dict exists $data_upsized [$driver getName]]} {
+                                dict set data_upsized [$driver getName] $master
+                            }
+                            break
+                        }
+                    }
+                }
+                continue
+            }
             foreach ladder $data_ladders {
                 set step [lsearch -exact $ladder $size]
                 if {$step < 0 || $step == [llength $ladder] - 1} continue

@@ -521,33 +521,30 @@ foreach net [$block getNets] {
 }
 run_hook net_layers $kit_clock_layers($level) $upper_clock_nets
 
-# Data nets over the slew limit on their routed wires
-# In the dense entry regions the router led a few nets two to three times
-# their length round congestion on M2 to M4, and the buffers that repair then
-# added on them detoured again (runs H7 and H9: chains of BUFx3 at 100 ps).
-# Such nets move to M4 and up and are routed again; nets behind new buffers
-# keep the rule.
-set upper_data_nets {}
+# Hold padding off the setup paths
+# A port feeds its first registers, which may need hold padding, and long
+# logic beside them. Hold repair put the padding on the shared stem of the
+# late drn_ready input, where it sat on the top's worst setup paths (run H11:
+# a 28 ps buffer behind the port buffer, +4.0 ps setup). The hold buffers on
+# paths within 20 ps of failing setup come out here, and the hold repair below
+# keeps 20 ps of setup slack where it pads again.
 load_mode func
-unset_case_analysis [get_ports scan_en]
-with_output_to_variable slew_report {report_check_types -max_slew -violators -digits 1}
-foreach line [split $slew_report \n] {
-    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
-    set pin [get_pins -quiet $pin_name]
-    if {$pin eq ""} continue
-    set db_pin [sta::sta_to_db_pin $pin]
-    if {$db_pin eq "NULL"} continue
-    set net [$db_pin getNet]
-    if {$net eq "NULL" || [$net getSigType] eq "CLOCK" || [$net getBTermCount] > 0} continue
-    if {[$net getName] ni $upper_data_nets} {
-        lappend upper_data_nets [$net getName]
+set stem_holds {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 1000 -endpoint_path_count 1 \
+                      -slack_max 20 -sort_by_slack] {
+  foreach pin [[$path_end path] pins] {
+    set inst [$pin instance]
+    if {$inst eq "NULL"} continue
+    set name [get_full_name $inst]
+    if {[string match hold* $name] && $name ni $stem_holds} {
+      lappend stem_holds $name
     }
+  }
 }
-if {[llength $upper_data_nets]} {
-    regexp {M(\d+)$} $kit_signal_layers($level) -> top_layer
-    run_hook net_layers M4-M$top_layer $upper_data_nets
+if {[llength $stem_holds]} {
+  remove_buffers {*}$stem_holds
 }
-puts "eco: [llength $upper_data_nets] data nets over the slew limit moved to M4 and up"
+puts "eco: [llength $stem_holds] hold buffers taken off setup paths within 20 ps"
 
 foreach mode {shift func_fresh func} {
   load_mode $mode
@@ -559,7 +556,7 @@ foreach mode {shift func_fresh func} {
   apply_margins $mode
   if {[catch {
     repair_timing -setup
-    repair_timing -hold -hold_margin -0.01
+    repair_timing -hold -hold_margin -0.01 -setup_margin 20
   } message]} {
     fail "repair in mode $mode failed: $message"
   }
@@ -569,9 +566,9 @@ apply_margins ""
 # Data slew left over
 # Repair sizes new buffers by estimated wires, and a few nets that the router
 # then leads round the register files stay over the limit (run H7: 75 and
-# 85 ps at the bank, 96 and 102 ps on a chain of BUFx2 at the top). The buffer
-# or inverter that drives such a net steps up one size a round, for up to
-# three rounds, on the extracted wires.
+# 85 ps at the bank, 96 and 102 ps on a chain of BUFx2 at the top). The cell
+# that drives such a net steps up one size a round, for up to three rounds,
+# on the extracted wires.
 set data_ladders {
     {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
     {INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
@@ -595,7 +592,24 @@ for {set round 1} {$round <= 3} {incr round} {
             set driver [$iterm getInst]
             if {[dict exists $stepped [$driver getName]]} continue
             set master [[$driver getMaster] getName]
-            if {![regexp {^((?:BUF|INV)x[0-9a-zA-Z]+)(_ASAP7_75t_\w+)$} $master -> size suffix]} continue
+            if {![regexp {^((?:BUF|INV)x[0-9a-zA-Z]+)(_ASAP7_75t_\w+)$} $master -> size suffix]} {
+                # A logic cell steps to its next drive strength
+                if {[regexp {^(\w+?x)(p33|p5|p67|1|2|3)(_ASAP7_75t_\w+)$} $master -> base drive suffix]} {
+                    set drives {p33 p5 p67 1 2 3 4}
+                    foreach next [lrange $drives [expr {[lsearch -exact $drives $drive] + 1}] end] {
+                        set bigger [[ord::get_db] findMaster $base$next$suffix]
+                        if {$bigger ne "NULL"} {
+                            $driver swapMaster $bigger
+                            dict set stepped [$driver getName] 1
+                            if {![dict exists $data_upsized [$driver getName]]} {
+                                dict set data_upsized [$driver getName] $master
+                            }
+                            break
+                        }
+                    }
+                }
+                continue
+            }
             foreach ladder $data_ladders {
                 set step [lsearch -exact $ladder $size]
                 if {$step < 0 || $step == [llength $ladder] - 1} continue
@@ -688,12 +702,6 @@ foreach name [concat $added $resized $moved] {
   }
 }
 set destroyed 0
-foreach name $upper_data_nets {
-  set net [$block findNet $name]
-  if {$net ne "NULL"} {
-    lappend touched_nets $net
-  }
-}
 foreach net [lsort -unique $touched_nets] {
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
