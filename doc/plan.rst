@@ -516,7 +516,7 @@ unit           gates                                      count  flops  enable
 ``lsq_bank``   ``g_entry[i].g_region[r].u_gate``            128  1,952  ``st_valid`` and ``free_entry`` == i
 ``lsq_bank``   ``g_d2_gate[k].u_gate``                        4     93  ``dr_valid`` or ``!rst_n``
 ``lsq_bank``   ``g_lookup[l].u_s3_gate``                      2    162  ``lk<l>_valid`` and not ``flush_valid``
-``lsq_bank``   ``g_lookup[l].g_s4_gate[k]``, ``u_rsp_gate``   8    294  ``s3_valid``, ``s4_valid``, each or ``!rst_n``
+``lsq_bank``   stage-4 and response gates of each lane        8    294  ``s3_valid``, ``s4_valid``, each or ``!rst_n``
 ``lsq_bank``   ``g_c2_gate[k].u_gate``                        2     37  ``ck_valid`` and not ``flush_valid``
 ``lsq_bank``   register files                                 6      0  see `Register-file enables`_
 one bank       all                                          150  2,538  of 2,583 flops

@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run below was made on 2026-12-21. The layout runs of release 1.0 used
+Every run below up to R2 was made on 2026-12-21, and from H1 on on 2026-12-22. The layout runs of release 1.0 used
 four threads, those from N1 on eight in the build and three to six in
 scratch folders.
 Timing is at SS in ``func`` (OCV, the 1.092 aging derate and the register
@@ -370,7 +370,7 @@ All of them came before the 2:1 outline of the plan was settled.
      - 0
      - 14
      - 65,485
-     - 
+     -
      - ``t15_f2_top_first_signoff.rst``
    * - F1
      - 2026-12-21
@@ -390,13 +390,13 @@ All of them came before the 2:1 outline of the plan was settled.
      - top
      - whole sign-off of the routed top (T15)
      - sign-off
-     - 
+     -
      - 0
-     - 
-     - 
+     -
+     -
      - 16
-     - 
-     - 
+     -
+     -
      - ``t15_f2_top_first_signoff.rst``
    * - B15
      - 2026-12-21
@@ -408,8 +408,8 @@ All of them came before the 2:1 outline of the plan was settled.
      - +13.4
      - 0
      - 0
-     - 
-     - 
+     -
+     -
      - ``f1_bank_first_signoff.rst``
    * - B16
      - 2026-12-21
@@ -421,8 +421,8 @@ All of them came before the 2:1 outline of the plan was settled.
      - +15.4
      - 0
      - 0
-     - 
-     - 
+     -
+     -
      - ``b15_f3_bank_signed_grid.rst``
    * - F3
      - 2026-12-21
@@ -434,7 +434,7 @@ All of them came before the 2:1 outline of the plan was settled.
      - +14.6
      - 0
      - 0
-     - 
+     -
      - 3,324
      - ``b15_f3_bank_signed_grid.rst``
    * - T16
@@ -444,11 +444,11 @@ All of them came before the 2:1 outline of the plan was settled.
      - final
      - +43.4
      - 0
-     - 
+     -
      - 0
      - 0
      - 65,733
-     - 
+     -
      - ``f5_top_second_signoff.rst``
    * - F5
      - 2026-12-21
@@ -484,10 +484,10 @@ All of them came before the 2:1 outline of the plan was settled.
      - -12.2 (flat)
      - -56.7 (flat)
      - +13.5 (flat)
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - ``f5_top_second_signoff.rst``
    * - T17
      - 2026-12-21
@@ -499,8 +499,8 @@ All of them came before the 2:1 outline of the plan was settled.
      - +1.3
      - 0
      - 0
-     - 
-     - 
+     -
+     -
      - ``t17_f6_top_signoff.rst``
    * - F6
      - 2026-12-21
@@ -523,10 +523,10 @@ All of them came before the 2:1 outline of the plan was settled.
      - +2.45 (flat)
      - 0 (flat)
      - +13.34 (flat)
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - ``t17_f6_top_signoff.rst``
    * - B17
      - 2026-12-21
@@ -1074,3 +1074,159 @@ All of them came before the 2:1 outline of the plan was settled.
      - 21,673 bank, 57,194 top
      - 3,143.6 / 7,752.0
      - ``r2_release.rst``
+   * - H1
+     - 2026-12-22
+     - bank
+     - four gate copies per entry (SSN split by bit), 40 um cap
+     - clock tree
+     - +9.1
+     - 0.0
+     -
+     -
+     -
+     -
+     -
+     - ``h1_h12_local_branches.rst``
+   * - H2
+     - 2026-12-22
+     - bank
+     - H1 without the 40 um cap
+     - clock tree
+     - +3.6
+     - 0.0
+     -
+     -
+     -
+     -
+     -
+     - ``h1_h12_local_branches.rst``
+   * - H3
+     - 2026-12-22
+     - both
+     - SSN bits in one region; top on this bank
+     - final (flow timing)
+     - +30.8 bank
+     - 0.0
+     - +13.0 bank
+     -
+     - 0
+     -
+     -
+     - ``h1_h12_local_branches.rst``
+   * - H4
+     - 2026-12-22
+     - bank
+     - H3 with clusters of 24 sinks over 60 um
+     - clock tree
+     - +9.4
+     - 0.0
+     -
+     -
+     -
+     -
+     -
+     - ``h1_h12_local_branches.rst``
+   * - H5
+     - 2026-12-22
+     - bank
+     - H3 with trees only behind gates of more than 30 flops
+     - clock tree
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``h1_h12_local_branches.rst``
+   * - H6
+     - 2026-12-22
+     - bank
+     - outline at 52% with a 44.5 um offset
+     - final (flow timing)
+     - +2.8
+     - 0.0
+     - +11.5
+     -
+     - 0
+     -
+     -
+     - ``h1_h12_local_branches.rst``
+   * - H7
+     - 2026-12-22
+     - both
+     - check, drain and stage-4 gates split; top gates split
+     - sign-off slack and electrical
+     - +14.5 bank, +10.2 top
+     - 0.0
+     - +11.0 bank, +3.2 top
+     -
+     - 0
+     -
+     -
+     - ``h1_h12_local_branches.rst``
+   * - H8
+     - 2026-12-22
+     - bank
+     - hold buffers off setup paths in the second ECO round
+     - ECO (flow timing)
+     - +7.2
+     - 0.0
+     - +3.2 (FF)
+     -
+     - 0
+     -
+     -
+     - ``h1_h12_local_branches.rst``
+   * - H9
+     - 2026-12-22
+     - bank
+     - three ECO rounds, data drivers stepped up
+     - final (flow timing)
+     - +10.0
+     - 0.0
+     - +11.6 (FF)
+     -
+     - 0
+     -
+     -
+     - ``h1_h12_local_branches.rst``
+   * - H10
+     - 2026-12-22
+     - both
+     - ECO moves nets over the slew limit to M4 and up
+     - sign-off slack and electrical
+     - +14.2 bank, +3.9 top
+     - 0.0
+     - +10.8 bank, +13.0 top
+     -
+     - 0
+     -
+     -
+     - ``h1_h12_local_branches.rst``
+   * - H11
+     - 2026-12-22
+     - both
+     - the top keeps its layers, logic drivers step up
+     - sign-off slack and electrical
+     - +14.2 bank, +4.0 top
+     - 0.0
+     - +10.8 bank, +12.9 top
+     -
+     - 0
+     -
+     -
+     - ``h1_h12_local_branches.rst``
+   * - H12
+     - 2026-12-22
+     - top
+     - hold buffers off the top's setup paths, on H11's second round
+     - ECO (flow timing)
+     - +13.3
+     - 0.0
+     - +11.4 (FF)
+     -
+     - 0
+     -
+     -
+     - ``h1_h12_local_branches.rst``

@@ -1,5 +1,5 @@
 =========================================================
-H1 to H10: local gated branches and the 52% outline
+H1 to H12: local gated branches and the 52% outline
 =========================================================
 
 Release 1.1 put each bank entry behind one clock gate, and because the bank
@@ -143,4 +143,42 @@ as it does buffers. On H9's second-round database that third round ended
 with no pin over any limit (setup +9.7 ps, hold +11.8 ps on the flow's
 timing).
 
-H10 is the whole flow with these changes.
+H10 is the whole flow with these changes. The bank ended with no pin over a
+limit (sign-off: setup +14.2 ps, hold +10.8 ps). At the top the nets moved to
+M4 and up made matters worse: the spine's upper layers carry the clock and
+the supply, and 11 pins ended over the limit, up to 112 ps on a ``u_commit``
+net driven by a logic cell. The own checks on H10:
+
+.. code-block:: text
+
+   insertion 517.4 ps at u_sdq_forward2.u_macro/rclk (limit 595.0)
+   earliest 449.9 ps at u_bank3/g_entry[12].g_addr[28].stored$_DFF_P_/CLK, skew 67.5 ps (limit 100.0)
+   func        SS           6.01        0.00     15.04       0.00  aged
+   func        FF         215.57        0.00      5.85       0.00  aged
+
+H11 keeps the top's layers and steps up logic drivers as well as buffers and
+inverters. Both levels passed ``electrical``; the top's setup was +4.0 ps and
+hold +12.9 ps, insertion 516.5 ps and skew 66.5 ps. Its worst setup paths all
+start at the late ``drn_ready`` input and pass a 28 ps hold buffer on the
+port's stem.
+
+Hold padding off the top's setup paths (H12)
+============================================
+
+H12 repeats the step of H8 at the top, where the worst paths do carry hold
+buffers: the third ECO round takes out the hold buffers on paths within 20 ps
+of failing setup (54 of them) and pads again with 20 ps of setup slack in
+hand. Run on H11's second-round database, setup through the bank views rose
+from +0.6 to +13.3 ps on the flow's timing and hold at FF fell from +14.1 to
++11.4 ps; flat hold at FF fell from +7.70 to +5.06 ps. The step is in the
+top's ECO from H12 on; the release run R3 is the first whole flow with it.
+
+What was not tried
+==================
+
+The top's ``scan_en`` tree and the repeaters on the bank outputs were left as
+the flow builds them. ``scan_en`` is held constant by case analysis in every
+mode, so its tree costs leakage and cells but no timing or switching power,
+and a pipelined ``scan_en`` would change the shift protocol of the
+interface. Their counts on the release layouts are in the census of R3.
+The replay queue's entry and history gates (up to 120 um) were not split.
