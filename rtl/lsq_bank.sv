@@ -86,20 +86,22 @@ module lsq_bank #(
 
   function automatic int addr_region(input int bit_index);
     if (bit_index == 0) begin
-      return 2;
+      addr_region = 2;
     end else if ((bit_index >= 1 && bit_index <= 8) || (bit_index >= 25 && bit_index <= 32)) begin
-      return 0;
+      addr_region = 0;
+    end else begin
+      addr_region = 1;
     end
-    return 1;
   endfunction
 
   function automatic int mask_region(input int bit_index);
     if (bit_index == 0 || bit_index == 6 || bit_index == 7) begin
-      return 0;
+      mask_region = 0;
     end else if (bit_index == 3) begin
-      return 2;
+      mask_region = 2;
+    end else begin
+      mask_region = 1;
     end
-    return 1;
   endfunction
 
   // The SSN compares are per entry, so an entry's SSN bits stand together.
