@@ -1,790 +1,790 @@
 # Bump feed points of lsq_top (layer, x and y in um), written by flow/lsq_top/pdn.tcl
 [power.sources]
 VDD = [
-  ["M9", 23.960, 7.980],
-  ["M9", 23.960, 11.980],
-  ["M9", 23.960, 15.980],
-  ["M9", 23.960, 19.980],
-  ["M9", 19.960, 7.980],
-  ["M9", 19.960, 11.980],
-  ["M9", 19.960, 15.980],
-  ["M9", 19.960, 19.980],
-  ["M9", 15.960, 7.980],
-  ["M9", 15.960, 11.980],
-  ["M9", 15.960, 15.980],
-  ["M9", 15.960, 19.980],
-  ["M9", 11.960, 7.980],
-  ["M9", 11.960, 11.980],
-  ["M9", 11.960, 15.980],
-  ["M9", 11.960, 19.980],
-  ["M9", 23.960, 47.980],
-  ["M9", 23.960, 51.980],
-  ["M9", 23.960, 55.980],
-  ["M9", 23.960, 59.980],
-  ["M9", 19.960, 47.980],
-  ["M9", 19.960, 51.980],
-  ["M9", 19.960, 55.980],
-  ["M9", 19.960, 59.980],
-  ["M9", 15.960, 47.980],
-  ["M9", 15.960, 51.980],
-  ["M9", 15.960, 55.980],
-  ["M9", 15.960, 59.980],
-  ["M9", 11.960, 47.980],
-  ["M9", 11.960, 51.980],
-  ["M9", 11.960, 55.980],
-  ["M9", 11.960, 59.980],
-  ["M9", 23.960, 87.980],
-  ["M9", 23.960, 91.980],
-  ["M9", 23.960, 95.980],
-  ["M9", 23.960, 99.980],
-  ["M9", 19.960, 87.980],
-  ["M9", 19.960, 91.980],
-  ["M9", 19.960, 95.980],
-  ["M9", 19.960, 99.980],
-  ["M9", 15.960, 87.980],
-  ["M9", 15.960, 91.980],
-  ["M9", 15.960, 95.980],
-  ["M9", 15.960, 99.980],
-  ["M9", 11.960, 87.980],
-  ["M9", 11.960, 91.980],
-  ["M9", 11.960, 95.980],
-  ["M9", 11.960, 99.980],
-  ["M9", 23.960, 127.980],
-  ["M9", 23.960, 131.980],
-  ["M9", 23.960, 135.980],
-  ["M9", 23.960, 139.980],
-  ["M9", 19.960, 127.980],
-  ["M9", 19.960, 131.980],
-  ["M9", 19.960, 135.980],
-  ["M9", 19.960, 139.980],
-  ["M9", 15.960, 127.980],
-  ["M9", 15.960, 131.980],
-  ["M9", 15.960, 135.980],
-  ["M9", 15.960, 139.980],
-  ["M9", 11.960, 127.980],
-  ["M9", 11.960, 131.980],
-  ["M9", 11.960, 135.980],
-  ["M9", 11.960, 139.980],
-  ["M9", 63.960, 7.980],
-  ["M9", 63.960, 11.980],
-  ["M9", 63.960, 15.980],
-  ["M9", 63.960, 19.980],
-  ["M9", 59.960, 7.980],
-  ["M9", 59.960, 11.980],
-  ["M9", 59.960, 15.980],
-  ["M9", 59.960, 19.980],
-  ["M9", 55.960, 7.980],
-  ["M9", 55.960, 11.980],
-  ["M9", 55.960, 15.980],
-  ["M9", 55.960, 19.980],
-  ["M9", 51.960, 7.980],
-  ["M9", 51.960, 11.980],
-  ["M9", 51.960, 15.980],
-  ["M9", 51.960, 19.980],
-  ["M9", 63.960, 47.980],
-  ["M9", 63.960, 51.980],
-  ["M9", 63.960, 55.980],
-  ["M9", 63.960, 59.980],
-  ["M9", 59.960, 47.980],
-  ["M9", 59.960, 51.980],
-  ["M9", 59.960, 55.980],
-  ["M9", 59.960, 59.980],
-  ["M9", 55.960, 47.980],
-  ["M9", 55.960, 51.980],
-  ["M9", 55.960, 55.980],
-  ["M9", 55.960, 59.980],
-  ["M9", 51.960, 47.980],
-  ["M9", 51.960, 51.980],
-  ["M9", 51.960, 55.980],
-  ["M9", 51.960, 59.980],
-  ["M9", 63.960, 87.980],
-  ["M9", 63.960, 91.980],
-  ["M9", 63.960, 95.980],
-  ["M9", 63.960, 99.980],
-  ["M9", 59.960, 87.980],
-  ["M9", 59.960, 91.980],
-  ["M9", 59.960, 95.980],
-  ["M9", 59.960, 99.980],
-  ["M9", 55.960, 87.980],
-  ["M9", 55.960, 91.980],
-  ["M9", 55.960, 95.980],
-  ["M9", 55.960, 99.980],
-  ["M9", 51.960, 87.980],
-  ["M9", 51.960, 91.980],
-  ["M9", 51.960, 95.980],
-  ["M9", 51.960, 99.980],
-  ["M9", 63.960, 127.980],
-  ["M9", 63.960, 131.980],
-  ["M9", 63.960, 135.980],
-  ["M9", 63.960, 139.980],
-  ["M9", 59.960, 127.980],
-  ["M9", 59.960, 131.980],
-  ["M9", 59.960, 135.980],
-  ["M9", 59.960, 139.980],
-  ["M9", 55.960, 127.980],
-  ["M9", 55.960, 131.980],
-  ["M9", 55.960, 135.980],
-  ["M9", 55.960, 139.980],
-  ["M9", 51.960, 127.980],
-  ["M9", 51.960, 131.980],
-  ["M9", 51.960, 135.980],
-  ["M9", 51.960, 139.980],
-  ["M9", 103.960, 7.980],
-  ["M9", 103.960, 11.980],
-  ["M9", 103.960, 15.980],
-  ["M9", 103.960, 19.980],
-  ["M9", 99.960, 7.980],
-  ["M9", 99.960, 11.980],
-  ["M9", 99.960, 15.980],
-  ["M9", 99.960, 19.980],
-  ["M9", 95.960, 7.980],
-  ["M9", 95.960, 11.980],
-  ["M9", 95.960, 15.980],
-  ["M9", 95.960, 19.980],
-  ["M9", 91.960, 7.980],
-  ["M9", 91.960, 11.980],
-  ["M9", 91.960, 15.980],
-  ["M9", 91.960, 19.980],
-  ["M9", 103.960, 47.980],
-  ["M9", 103.960, 51.980],
-  ["M9", 103.960, 55.980],
-  ["M9", 103.960, 59.980],
-  ["M9", 99.960, 47.980],
-  ["M9", 99.960, 51.980],
-  ["M9", 99.960, 55.980],
-  ["M9", 99.960, 59.980],
-  ["M9", 95.960, 47.980],
-  ["M9", 95.960, 51.980],
-  ["M9", 95.960, 55.980],
-  ["M9", 95.960, 59.980],
-  ["M9", 91.960, 47.980],
-  ["M9", 91.960, 51.980],
-  ["M9", 91.960, 55.980],
-  ["M9", 91.960, 59.980],
-  ["M9", 103.960, 87.980],
-  ["M9", 103.960, 91.980],
-  ["M9", 103.960, 95.980],
-  ["M9", 103.960, 99.980],
-  ["M9", 99.960, 87.980],
-  ["M9", 99.960, 91.980],
-  ["M9", 99.960, 95.980],
-  ["M9", 99.960, 99.980],
-  ["M9", 95.960, 87.980],
-  ["M9", 95.960, 91.980],
-  ["M9", 95.960, 95.980],
-  ["M9", 95.960, 99.980],
-  ["M9", 91.960, 87.980],
-  ["M9", 91.960, 91.980],
-  ["M9", 91.960, 95.980],
-  ["M9", 91.960, 99.980],
-  ["M9", 103.960, 127.980],
-  ["M9", 103.960, 131.980],
-  ["M9", 103.960, 135.980],
-  ["M9", 103.960, 139.980],
-  ["M9", 99.960, 127.980],
-  ["M9", 99.960, 131.980],
-  ["M9", 99.960, 135.980],
-  ["M9", 99.960, 139.980],
-  ["M9", 95.960, 127.980],
-  ["M9", 95.960, 131.980],
-  ["M9", 95.960, 135.980],
-  ["M9", 95.960, 139.980],
-  ["M9", 91.960, 127.980],
-  ["M9", 91.960, 131.980],
-  ["M9", 91.960, 135.980],
-  ["M9", 91.960, 139.980],
-  ["M9", 143.960, 7.980],
-  ["M9", 143.960, 11.980],
-  ["M9", 143.960, 15.980],
-  ["M9", 143.960, 19.980],
-  ["M9", 139.960, 7.980],
-  ["M9", 139.960, 11.980],
-  ["M9", 139.960, 15.980],
-  ["M9", 139.960, 19.980],
-  ["M9", 135.960, 7.980],
-  ["M9", 135.960, 11.980],
-  ["M9", 135.960, 15.980],
-  ["M9", 135.960, 19.980],
-  ["M9", 131.960, 7.980],
-  ["M9", 131.960, 11.980],
-  ["M9", 131.960, 15.980],
-  ["M9", 131.960, 19.980],
-  ["M9", 143.960, 47.980],
-  ["M9", 143.960, 51.980],
-  ["M9", 143.960, 55.980],
-  ["M9", 143.960, 59.980],
-  ["M9", 139.960, 47.980],
-  ["M9", 139.960, 51.980],
-  ["M9", 139.960, 55.980],
-  ["M9", 139.960, 59.980],
-  ["M9", 135.960, 47.980],
-  ["M9", 135.960, 51.980],
-  ["M9", 135.960, 55.980],
-  ["M9", 135.960, 59.980],
-  ["M9", 131.960, 47.980],
-  ["M9", 131.960, 51.980],
-  ["M9", 131.960, 55.980],
-  ["M9", 131.960, 59.980],
-  ["M9", 143.960, 87.980],
-  ["M9", 143.960, 91.980],
-  ["M9", 143.960, 95.980],
-  ["M9", 143.960, 99.980],
-  ["M9", 139.960, 87.980],
-  ["M9", 139.960, 91.980],
-  ["M9", 139.960, 95.980],
-  ["M9", 139.960, 99.980],
-  ["M9", 135.960, 87.980],
-  ["M9", 135.960, 91.980],
-  ["M9", 135.960, 95.980],
-  ["M9", 135.960, 99.980],
-  ["M9", 131.960, 87.980],
-  ["M9", 131.960, 91.980],
-  ["M9", 131.960, 95.980],
-  ["M9", 131.960, 99.980],
-  ["M9", 143.960, 127.980],
-  ["M9", 143.960, 131.980],
-  ["M9", 143.960, 135.980],
-  ["M9", 143.960, 139.980],
-  ["M9", 139.960, 127.980],
-  ["M9", 139.960, 131.980],
-  ["M9", 139.960, 135.980],
-  ["M9", 139.960, 139.980],
-  ["M9", 135.960, 127.980],
-  ["M9", 135.960, 131.980],
-  ["M9", 135.960, 135.980],
-  ["M9", 135.960, 139.980],
-  ["M9", 131.960, 127.980],
-  ["M9", 131.960, 131.980],
-  ["M9", 131.960, 135.980],
-  ["M9", 131.960, 139.980],
-  ["M9", 183.960, 7.980],
-  ["M9", 183.960, 11.980],
-  ["M9", 183.960, 15.980],
-  ["M9", 183.960, 19.980],
-  ["M9", 179.960, 7.980],
-  ["M9", 179.960, 11.980],
-  ["M9", 179.960, 15.980],
-  ["M9", 179.960, 19.980],
-  ["M9", 175.960, 7.980],
-  ["M9", 175.960, 11.980],
-  ["M9", 175.960, 15.980],
-  ["M9", 175.960, 19.980],
-  ["M9", 171.960, 7.980],
-  ["M9", 171.960, 11.980],
-  ["M9", 171.960, 15.980],
-  ["M9", 171.960, 19.980],
-  ["M9", 183.960, 47.980],
-  ["M9", 183.960, 51.980],
-  ["M9", 183.960, 55.980],
-  ["M9", 183.960, 59.980],
-  ["M9", 179.960, 47.980],
-  ["M9", 179.960, 51.980],
-  ["M9", 179.960, 55.980],
-  ["M9", 179.960, 59.980],
-  ["M9", 175.960, 47.980],
-  ["M9", 175.960, 51.980],
-  ["M9", 175.960, 55.980],
-  ["M9", 175.960, 59.980],
-  ["M9", 171.960, 47.980],
-  ["M9", 171.960, 51.980],
-  ["M9", 171.960, 55.980],
-  ["M9", 171.960, 59.980],
-  ["M9", 183.960, 87.980],
-  ["M9", 183.960, 91.980],
-  ["M9", 183.960, 95.980],
-  ["M9", 183.960, 99.980],
-  ["M9", 179.960, 87.980],
-  ["M9", 179.960, 91.980],
-  ["M9", 179.960, 95.980],
-  ["M9", 179.960, 99.980],
-  ["M9", 175.960, 87.980],
-  ["M9", 175.960, 91.980],
-  ["M9", 175.960, 95.980],
-  ["M9", 175.960, 99.980],
-  ["M9", 171.960, 87.980],
-  ["M9", 171.960, 91.980],
-  ["M9", 171.960, 95.980],
-  ["M9", 171.960, 99.980],
-  ["M9", 183.960, 127.980],
-  ["M9", 183.960, 131.980],
-  ["M9", 183.960, 135.980],
-  ["M9", 183.960, 139.980],
-  ["M9", 179.960, 127.980],
-  ["M9", 179.960, 131.980],
-  ["M9", 179.960, 135.980],
-  ["M9", 179.960, 139.980],
-  ["M9", 175.960, 127.980],
-  ["M9", 175.960, 131.980],
-  ["M9", 175.960, 135.980],
-  ["M9", 175.960, 139.980],
-  ["M9", 171.960, 127.980],
-  ["M9", 171.960, 131.980],
-  ["M9", 171.960, 135.980],
-  ["M9", 171.960, 139.980],
-  ["M9", 223.960, 7.980],
-  ["M9", 223.960, 11.980],
-  ["M9", 223.960, 15.980],
-  ["M9", 223.960, 19.980],
-  ["M9", 219.960, 7.980],
-  ["M9", 219.960, 11.980],
-  ["M9", 219.960, 15.980],
-  ["M9", 219.960, 19.980],
-  ["M9", 215.960, 7.980],
-  ["M9", 215.960, 11.980],
-  ["M9", 215.960, 15.980],
-  ["M9", 215.960, 19.980],
-  ["M9", 211.960, 7.980],
-  ["M9", 211.960, 11.980],
-  ["M9", 211.960, 15.980],
-  ["M9", 211.960, 19.980],
-  ["M9", 223.960, 47.980],
-  ["M9", 223.960, 51.980],
-  ["M9", 223.960, 55.980],
-  ["M9", 223.960, 59.980],
-  ["M9", 219.960, 47.980],
-  ["M9", 219.960, 51.980],
-  ["M9", 219.960, 55.980],
-  ["M9", 219.960, 59.980],
-  ["M9", 215.960, 47.980],
-  ["M9", 215.960, 51.980],
-  ["M9", 215.960, 55.980],
-  ["M9", 215.960, 59.980],
-  ["M9", 211.960, 47.980],
-  ["M9", 211.960, 51.980],
-  ["M9", 211.960, 55.980],
-  ["M9", 211.960, 59.980],
-  ["M9", 223.960, 87.980],
-  ["M9", 223.960, 91.980],
-  ["M9", 223.960, 95.980],
-  ["M9", 223.960, 99.980],
-  ["M9", 219.960, 87.980],
-  ["M9", 219.960, 91.980],
-  ["M9", 219.960, 95.980],
-  ["M9", 219.960, 99.980],
-  ["M9", 215.960, 87.980],
-  ["M9", 215.960, 91.980],
-  ["M9", 215.960, 95.980],
-  ["M9", 215.960, 99.980],
-  ["M9", 211.960, 87.980],
-  ["M9", 211.960, 91.980],
-  ["M9", 211.960, 95.980],
-  ["M9", 211.960, 99.980],
-  ["M9", 223.960, 127.980],
-  ["M9", 223.960, 131.980],
-  ["M9", 223.960, 135.980],
-  ["M9", 223.960, 139.980],
-  ["M9", 219.960, 127.980],
-  ["M9", 219.960, 131.980],
-  ["M9", 219.960, 135.980],
-  ["M9", 219.960, 139.980],
-  ["M9", 215.960, 127.980],
-  ["M9", 215.960, 131.980],
-  ["M9", 215.960, 135.980],
-  ["M9", 215.960, 139.980],
-  ["M9", 211.960, 127.980],
-  ["M9", 211.960, 131.980],
-  ["M9", 211.960, 135.980],
-  ["M9", 211.960, 139.980],
-  ["M9", 263.960, 7.980],
-  ["M9", 263.960, 11.980],
-  ["M9", 263.960, 15.980],
-  ["M9", 263.960, 19.980],
-  ["M9", 259.960, 7.980],
-  ["M9", 259.960, 11.980],
-  ["M9", 259.960, 15.980],
-  ["M9", 259.960, 19.980],
-  ["M9", 255.960, 7.980],
-  ["M9", 255.960, 11.980],
-  ["M9", 255.960, 15.980],
-  ["M9", 255.960, 19.980],
-  ["M9", 251.960, 7.980],
-  ["M9", 251.960, 11.980],
-  ["M9", 251.960, 15.980],
-  ["M9", 251.960, 19.980],
-  ["M9", 263.960, 47.980],
-  ["M9", 263.960, 51.980],
-  ["M9", 263.960, 55.980],
-  ["M9", 263.960, 59.980],
-  ["M9", 259.960, 47.980],
-  ["M9", 259.960, 51.980],
-  ["M9", 259.960, 55.980],
-  ["M9", 259.960, 59.980],
-  ["M9", 255.960, 47.980],
-  ["M9", 255.960, 51.980],
-  ["M9", 255.960, 55.980],
-  ["M9", 255.960, 59.980],
-  ["M9", 251.960, 47.980],
-  ["M9", 251.960, 51.980],
-  ["M9", 251.960, 55.980],
-  ["M9", 251.960, 59.980],
-  ["M9", 263.960, 87.980],
-  ["M9", 263.960, 91.980],
-  ["M9", 263.960, 95.980],
-  ["M9", 263.960, 99.980],
-  ["M9", 259.960, 87.980],
-  ["M9", 259.960, 91.980],
-  ["M9", 259.960, 95.980],
-  ["M9", 259.960, 99.980],
-  ["M9", 255.960, 87.980],
-  ["M9", 255.960, 91.980],
-  ["M9", 255.960, 95.980],
-  ["M9", 255.960, 99.980],
-  ["M9", 251.960, 87.980],
-  ["M9", 251.960, 91.980],
-  ["M9", 251.960, 95.980],
-  ["M9", 251.960, 99.980],
-  ["M9", 263.960, 127.980],
-  ["M9", 263.960, 131.980],
-  ["M9", 263.960, 135.980],
-  ["M9", 263.960, 139.980],
-  ["M9", 259.960, 127.980],
-  ["M9", 259.960, 131.980],
-  ["M9", 259.960, 135.980],
-  ["M9", 259.960, 139.980],
-  ["M9", 255.960, 127.980],
-  ["M9", 255.960, 131.980],
-  ["M9", 255.960, 135.980],
-  ["M9", 255.960, 139.980],
-  ["M9", 251.960, 127.980],
-  ["M9", 251.960, 131.980],
-  ["M9", 251.960, 135.980],
-  ["M9", 251.960, 139.980],
+  ["M9", 17.264, 4.740],
+  ["M9", 17.264, 8.740],
+  ["M9", 17.264, 12.740],
+  ["M9", 17.264, 16.740],
+  ["M9", 13.264, 4.740],
+  ["M9", 13.264, 8.740],
+  ["M9", 13.264, 12.740],
+  ["M9", 13.264, 16.740],
+  ["M9", 9.264, 4.740],
+  ["M9", 9.264, 8.740],
+  ["M9", 9.264, 12.740],
+  ["M9", 9.264, 16.740],
+  ["M9", 5.264, 4.740],
+  ["M9", 5.264, 8.740],
+  ["M9", 5.264, 12.740],
+  ["M9", 5.264, 16.740],
+  ["M9", 17.264, 44.740],
+  ["M9", 17.264, 48.740],
+  ["M9", 17.264, 52.740],
+  ["M9", 17.264, 56.740],
+  ["M9", 13.264, 44.740],
+  ["M9", 13.264, 48.740],
+  ["M9", 13.264, 52.740],
+  ["M9", 13.264, 56.740],
+  ["M9", 9.264, 44.740],
+  ["M9", 9.264, 48.740],
+  ["M9", 9.264, 52.740],
+  ["M9", 9.264, 56.740],
+  ["M9", 5.264, 44.740],
+  ["M9", 5.264, 48.740],
+  ["M9", 5.264, 52.740],
+  ["M9", 5.264, 56.740],
+  ["M9", 17.264, 84.740],
+  ["M9", 17.264, 88.740],
+  ["M9", 17.264, 92.740],
+  ["M9", 17.264, 96.740],
+  ["M9", 13.264, 84.740],
+  ["M9", 13.264, 88.740],
+  ["M9", 13.264, 92.740],
+  ["M9", 13.264, 96.740],
+  ["M9", 9.264, 84.740],
+  ["M9", 9.264, 88.740],
+  ["M9", 9.264, 92.740],
+  ["M9", 9.264, 96.740],
+  ["M9", 5.264, 84.740],
+  ["M9", 5.264, 88.740],
+  ["M9", 5.264, 92.740],
+  ["M9", 5.264, 96.740],
+  ["M9", 17.264, 124.740],
+  ["M9", 17.264, 128.740],
+  ["M9", 17.264, 132.740],
+  ["M9", 17.264, 136.740],
+  ["M9", 13.264, 124.740],
+  ["M9", 13.264, 128.740],
+  ["M9", 13.264, 132.740],
+  ["M9", 13.264, 136.740],
+  ["M9", 9.264, 124.740],
+  ["M9", 9.264, 128.740],
+  ["M9", 9.264, 132.740],
+  ["M9", 9.264, 136.740],
+  ["M9", 5.264, 124.740],
+  ["M9", 5.264, 128.740],
+  ["M9", 5.264, 132.740],
+  ["M9", 5.264, 136.740],
+  ["M9", 57.264, 4.740],
+  ["M9", 57.264, 8.740],
+  ["M9", 57.264, 12.740],
+  ["M9", 57.264, 16.740],
+  ["M9", 53.264, 4.740],
+  ["M9", 53.264, 8.740],
+  ["M9", 53.264, 12.740],
+  ["M9", 53.264, 16.740],
+  ["M9", 49.264, 4.740],
+  ["M9", 49.264, 8.740],
+  ["M9", 49.264, 12.740],
+  ["M9", 49.264, 16.740],
+  ["M9", 45.264, 4.740],
+  ["M9", 45.264, 8.740],
+  ["M9", 45.264, 12.740],
+  ["M9", 45.264, 16.740],
+  ["M9", 57.264, 44.740],
+  ["M9", 57.264, 48.740],
+  ["M9", 57.264, 52.740],
+  ["M9", 57.264, 56.740],
+  ["M9", 53.264, 44.740],
+  ["M9", 53.264, 48.740],
+  ["M9", 53.264, 52.740],
+  ["M9", 53.264, 56.740],
+  ["M9", 49.264, 44.740],
+  ["M9", 49.264, 48.740],
+  ["M9", 49.264, 52.740],
+  ["M9", 49.264, 56.740],
+  ["M9", 45.264, 44.740],
+  ["M9", 45.264, 48.740],
+  ["M9", 45.264, 52.740],
+  ["M9", 45.264, 56.740],
+  ["M9", 57.264, 84.740],
+  ["M9", 57.264, 88.740],
+  ["M9", 57.264, 92.740],
+  ["M9", 57.264, 96.740],
+  ["M9", 53.264, 84.740],
+  ["M9", 53.264, 88.740],
+  ["M9", 53.264, 92.740],
+  ["M9", 53.264, 96.740],
+  ["M9", 49.264, 84.740],
+  ["M9", 49.264, 88.740],
+  ["M9", 49.264, 92.740],
+  ["M9", 49.264, 96.740],
+  ["M9", 45.264, 84.740],
+  ["M9", 45.264, 88.740],
+  ["M9", 45.264, 92.740],
+  ["M9", 45.264, 96.740],
+  ["M9", 57.264, 124.740],
+  ["M9", 57.264, 128.740],
+  ["M9", 57.264, 132.740],
+  ["M9", 57.264, 136.740],
+  ["M9", 53.264, 124.740],
+  ["M9", 53.264, 128.740],
+  ["M9", 53.264, 132.740],
+  ["M9", 53.264, 136.740],
+  ["M9", 49.264, 124.740],
+  ["M9", 49.264, 128.740],
+  ["M9", 49.264, 132.740],
+  ["M9", 49.264, 136.740],
+  ["M9", 45.264, 124.740],
+  ["M9", 45.264, 128.740],
+  ["M9", 45.264, 132.740],
+  ["M9", 45.264, 136.740],
+  ["M9", 97.264, 4.740],
+  ["M9", 97.264, 8.740],
+  ["M9", 97.264, 12.740],
+  ["M9", 97.264, 16.740],
+  ["M9", 93.264, 4.740],
+  ["M9", 93.264, 8.740],
+  ["M9", 93.264, 12.740],
+  ["M9", 93.264, 16.740],
+  ["M9", 89.264, 4.740],
+  ["M9", 89.264, 8.740],
+  ["M9", 89.264, 12.740],
+  ["M9", 89.264, 16.740],
+  ["M9", 85.264, 4.740],
+  ["M9", 85.264, 8.740],
+  ["M9", 85.264, 12.740],
+  ["M9", 85.264, 16.740],
+  ["M9", 97.264, 44.740],
+  ["M9", 97.264, 48.740],
+  ["M9", 97.264, 52.740],
+  ["M9", 97.264, 56.740],
+  ["M9", 93.264, 44.740],
+  ["M9", 93.264, 48.740],
+  ["M9", 93.264, 52.740],
+  ["M9", 93.264, 56.740],
+  ["M9", 89.264, 44.740],
+  ["M9", 89.264, 48.740],
+  ["M9", 89.264, 52.740],
+  ["M9", 89.264, 56.740],
+  ["M9", 85.264, 44.740],
+  ["M9", 85.264, 48.740],
+  ["M9", 85.264, 52.740],
+  ["M9", 85.264, 56.740],
+  ["M9", 97.264, 84.740],
+  ["M9", 97.264, 88.740],
+  ["M9", 97.264, 92.740],
+  ["M9", 97.264, 96.740],
+  ["M9", 93.264, 84.740],
+  ["M9", 93.264, 88.740],
+  ["M9", 93.264, 92.740],
+  ["M9", 93.264, 96.740],
+  ["M9", 89.264, 84.740],
+  ["M9", 89.264, 88.740],
+  ["M9", 89.264, 92.740],
+  ["M9", 89.264, 96.740],
+  ["M9", 85.264, 84.740],
+  ["M9", 85.264, 88.740],
+  ["M9", 85.264, 92.740],
+  ["M9", 85.264, 96.740],
+  ["M9", 97.264, 124.740],
+  ["M9", 97.264, 128.740],
+  ["M9", 97.264, 132.740],
+  ["M9", 97.264, 136.740],
+  ["M9", 93.264, 124.740],
+  ["M9", 93.264, 128.740],
+  ["M9", 93.264, 132.740],
+  ["M9", 93.264, 136.740],
+  ["M9", 89.264, 124.740],
+  ["M9", 89.264, 128.740],
+  ["M9", 89.264, 132.740],
+  ["M9", 89.264, 136.740],
+  ["M9", 85.264, 124.740],
+  ["M9", 85.264, 128.740],
+  ["M9", 85.264, 132.740],
+  ["M9", 85.264, 136.740],
+  ["M9", 137.264, 4.740],
+  ["M9", 137.264, 8.740],
+  ["M9", 137.264, 12.740],
+  ["M9", 137.264, 16.740],
+  ["M9", 133.264, 4.740],
+  ["M9", 133.264, 8.740],
+  ["M9", 133.264, 12.740],
+  ["M9", 133.264, 16.740],
+  ["M9", 129.264, 4.740],
+  ["M9", 129.264, 8.740],
+  ["M9", 129.264, 12.740],
+  ["M9", 129.264, 16.740],
+  ["M9", 125.264, 4.740],
+  ["M9", 125.264, 8.740],
+  ["M9", 125.264, 12.740],
+  ["M9", 125.264, 16.740],
+  ["M9", 137.264, 44.740],
+  ["M9", 137.264, 48.740],
+  ["M9", 137.264, 52.740],
+  ["M9", 137.264, 56.740],
+  ["M9", 133.264, 44.740],
+  ["M9", 133.264, 48.740],
+  ["M9", 133.264, 52.740],
+  ["M9", 133.264, 56.740],
+  ["M9", 129.264, 44.740],
+  ["M9", 129.264, 48.740],
+  ["M9", 129.264, 52.740],
+  ["M9", 129.264, 56.740],
+  ["M9", 125.264, 44.740],
+  ["M9", 125.264, 48.740],
+  ["M9", 125.264, 52.740],
+  ["M9", 125.264, 56.740],
+  ["M9", 137.264, 84.740],
+  ["M9", 137.264, 88.740],
+  ["M9", 137.264, 92.740],
+  ["M9", 137.264, 96.740],
+  ["M9", 133.264, 84.740],
+  ["M9", 133.264, 88.740],
+  ["M9", 133.264, 92.740],
+  ["M9", 133.264, 96.740],
+  ["M9", 129.264, 84.740],
+  ["M9", 129.264, 88.740],
+  ["M9", 129.264, 92.740],
+  ["M9", 129.264, 96.740],
+  ["M9", 125.264, 84.740],
+  ["M9", 125.264, 88.740],
+  ["M9", 125.264, 92.740],
+  ["M9", 125.264, 96.740],
+  ["M9", 137.264, 124.740],
+  ["M9", 137.264, 128.740],
+  ["M9", 137.264, 132.740],
+  ["M9", 137.264, 136.740],
+  ["M9", 133.264, 124.740],
+  ["M9", 133.264, 128.740],
+  ["M9", 133.264, 132.740],
+  ["M9", 133.264, 136.740],
+  ["M9", 129.264, 124.740],
+  ["M9", 129.264, 128.740],
+  ["M9", 129.264, 132.740],
+  ["M9", 129.264, 136.740],
+  ["M9", 125.264, 124.740],
+  ["M9", 125.264, 128.740],
+  ["M9", 125.264, 132.740],
+  ["M9", 125.264, 136.740],
+  ["M9", 177.264, 4.740],
+  ["M9", 177.264, 8.740],
+  ["M9", 177.264, 12.740],
+  ["M9", 177.264, 16.740],
+  ["M9", 173.264, 4.740],
+  ["M9", 173.264, 8.740],
+  ["M9", 173.264, 12.740],
+  ["M9", 173.264, 16.740],
+  ["M9", 169.264, 4.740],
+  ["M9", 169.264, 8.740],
+  ["M9", 169.264, 12.740],
+  ["M9", 169.264, 16.740],
+  ["M9", 165.264, 4.740],
+  ["M9", 165.264, 8.740],
+  ["M9", 165.264, 12.740],
+  ["M9", 165.264, 16.740],
+  ["M9", 177.264, 44.740],
+  ["M9", 177.264, 48.740],
+  ["M9", 177.264, 52.740],
+  ["M9", 177.264, 56.740],
+  ["M9", 173.264, 44.740],
+  ["M9", 173.264, 48.740],
+  ["M9", 173.264, 52.740],
+  ["M9", 173.264, 56.740],
+  ["M9", 169.264, 44.740],
+  ["M9", 169.264, 48.740],
+  ["M9", 169.264, 52.740],
+  ["M9", 169.264, 56.740],
+  ["M9", 165.264, 44.740],
+  ["M9", 165.264, 48.740],
+  ["M9", 165.264, 52.740],
+  ["M9", 165.264, 56.740],
+  ["M9", 177.264, 84.740],
+  ["M9", 177.264, 88.740],
+  ["M9", 177.264, 92.740],
+  ["M9", 177.264, 96.740],
+  ["M9", 173.264, 84.740],
+  ["M9", 173.264, 88.740],
+  ["M9", 173.264, 92.740],
+  ["M9", 173.264, 96.740],
+  ["M9", 169.264, 84.740],
+  ["M9", 169.264, 88.740],
+  ["M9", 169.264, 92.740],
+  ["M9", 169.264, 96.740],
+  ["M9", 165.264, 84.740],
+  ["M9", 165.264, 88.740],
+  ["M9", 165.264, 92.740],
+  ["M9", 165.264, 96.740],
+  ["M9", 177.264, 124.740],
+  ["M9", 177.264, 128.740],
+  ["M9", 177.264, 132.740],
+  ["M9", 177.264, 136.740],
+  ["M9", 173.264, 124.740],
+  ["M9", 173.264, 128.740],
+  ["M9", 173.264, 132.740],
+  ["M9", 173.264, 136.740],
+  ["M9", 169.264, 124.740],
+  ["M9", 169.264, 128.740],
+  ["M9", 169.264, 132.740],
+  ["M9", 169.264, 136.740],
+  ["M9", 165.264, 124.740],
+  ["M9", 165.264, 128.740],
+  ["M9", 165.264, 132.740],
+  ["M9", 165.264, 136.740],
+  ["M9", 217.264, 4.740],
+  ["M9", 217.264, 8.740],
+  ["M9", 217.264, 12.740],
+  ["M9", 217.264, 16.740],
+  ["M9", 213.264, 4.740],
+  ["M9", 213.264, 8.740],
+  ["M9", 213.264, 12.740],
+  ["M9", 213.264, 16.740],
+  ["M9", 209.264, 4.740],
+  ["M9", 209.264, 8.740],
+  ["M9", 209.264, 12.740],
+  ["M9", 209.264, 16.740],
+  ["M9", 205.264, 4.740],
+  ["M9", 205.264, 8.740],
+  ["M9", 205.264, 12.740],
+  ["M9", 205.264, 16.740],
+  ["M9", 217.264, 44.740],
+  ["M9", 217.264, 48.740],
+  ["M9", 217.264, 52.740],
+  ["M9", 217.264, 56.740],
+  ["M9", 213.264, 44.740],
+  ["M9", 213.264, 48.740],
+  ["M9", 213.264, 52.740],
+  ["M9", 213.264, 56.740],
+  ["M9", 209.264, 44.740],
+  ["M9", 209.264, 48.740],
+  ["M9", 209.264, 52.740],
+  ["M9", 209.264, 56.740],
+  ["M9", 205.264, 44.740],
+  ["M9", 205.264, 48.740],
+  ["M9", 205.264, 52.740],
+  ["M9", 205.264, 56.740],
+  ["M9", 217.264, 84.740],
+  ["M9", 217.264, 88.740],
+  ["M9", 217.264, 92.740],
+  ["M9", 217.264, 96.740],
+  ["M9", 213.264, 84.740],
+  ["M9", 213.264, 88.740],
+  ["M9", 213.264, 92.740],
+  ["M9", 213.264, 96.740],
+  ["M9", 209.264, 84.740],
+  ["M9", 209.264, 88.740],
+  ["M9", 209.264, 92.740],
+  ["M9", 209.264, 96.740],
+  ["M9", 205.264, 84.740],
+  ["M9", 205.264, 88.740],
+  ["M9", 205.264, 92.740],
+  ["M9", 205.264, 96.740],
+  ["M9", 217.264, 124.740],
+  ["M9", 217.264, 128.740],
+  ["M9", 217.264, 132.740],
+  ["M9", 217.264, 136.740],
+  ["M9", 213.264, 124.740],
+  ["M9", 213.264, 128.740],
+  ["M9", 213.264, 132.740],
+  ["M9", 213.264, 136.740],
+  ["M9", 209.264, 124.740],
+  ["M9", 209.264, 128.740],
+  ["M9", 209.264, 132.740],
+  ["M9", 209.264, 136.740],
+  ["M9", 205.264, 124.740],
+  ["M9", 205.264, 128.740],
+  ["M9", 205.264, 132.740],
+  ["M9", 205.264, 136.740],
+  ["M9", 257.264, 4.740],
+  ["M9", 257.264, 8.740],
+  ["M9", 257.264, 12.740],
+  ["M9", 257.264, 16.740],
+  ["M9", 253.264, 4.740],
+  ["M9", 253.264, 8.740],
+  ["M9", 253.264, 12.740],
+  ["M9", 253.264, 16.740],
+  ["M9", 249.264, 4.740],
+  ["M9", 249.264, 8.740],
+  ["M9", 249.264, 12.740],
+  ["M9", 249.264, 16.740],
+  ["M9", 245.264, 4.740],
+  ["M9", 245.264, 8.740],
+  ["M9", 245.264, 12.740],
+  ["M9", 245.264, 16.740],
+  ["M9", 257.264, 44.740],
+  ["M9", 257.264, 48.740],
+  ["M9", 257.264, 52.740],
+  ["M9", 257.264, 56.740],
+  ["M9", 253.264, 44.740],
+  ["M9", 253.264, 48.740],
+  ["M9", 253.264, 52.740],
+  ["M9", 253.264, 56.740],
+  ["M9", 249.264, 44.740],
+  ["M9", 249.264, 48.740],
+  ["M9", 249.264, 52.740],
+  ["M9", 249.264, 56.740],
+  ["M9", 245.264, 44.740],
+  ["M9", 245.264, 48.740],
+  ["M9", 245.264, 52.740],
+  ["M9", 245.264, 56.740],
+  ["M9", 257.264, 84.740],
+  ["M9", 257.264, 88.740],
+  ["M9", 257.264, 92.740],
+  ["M9", 257.264, 96.740],
+  ["M9", 253.264, 84.740],
+  ["M9", 253.264, 88.740],
+  ["M9", 253.264, 92.740],
+  ["M9", 253.264, 96.740],
+  ["M9", 249.264, 84.740],
+  ["M9", 249.264, 88.740],
+  ["M9", 249.264, 92.740],
+  ["M9", 249.264, 96.740],
+  ["M9", 245.264, 84.740],
+  ["M9", 245.264, 88.740],
+  ["M9", 245.264, 92.740],
+  ["M9", 245.264, 96.740],
+  ["M9", 257.264, 124.740],
+  ["M9", 257.264, 128.740],
+  ["M9", 257.264, 132.740],
+  ["M9", 257.264, 136.740],
+  ["M9", 253.264, 124.740],
+  ["M9", 253.264, 128.740],
+  ["M9", 253.264, 132.740],
+  ["M9", 253.264, 136.740],
+  ["M9", 249.264, 124.740],
+  ["M9", 249.264, 128.740],
+  ["M9", 249.264, 132.740],
+  ["M9", 249.264, 136.740],
+  ["M9", 245.264, 124.740],
+  ["M9", 245.264, 128.740],
+  ["M9", 245.264, 132.740],
+  ["M9", 245.264, 136.740],
 ]
 VSS = [
-  ["M9", 43.960, 27.980],
-  ["M9", 43.960, 31.980],
-  ["M9", 43.960, 35.980],
-  ["M9", 43.960, 39.980],
-  ["M9", 39.960, 27.980],
-  ["M9", 39.960, 31.980],
-  ["M9", 39.960, 35.980],
-  ["M9", 39.960, 39.980],
-  ["M9", 35.960, 27.980],
-  ["M9", 35.960, 31.980],
-  ["M9", 35.960, 35.980],
-  ["M9", 35.960, 39.980],
-  ["M9", 31.960, 27.980],
-  ["M9", 31.960, 31.980],
-  ["M9", 31.960, 35.980],
-  ["M9", 31.960, 39.980],
-  ["M9", 43.960, 67.980],
-  ["M9", 43.960, 71.980],
-  ["M9", 43.960, 75.980],
-  ["M9", 43.960, 79.980],
-  ["M9", 39.960, 67.980],
-  ["M9", 39.960, 71.980],
-  ["M9", 39.960, 75.980],
-  ["M9", 39.960, 79.980],
-  ["M9", 35.960, 67.980],
-  ["M9", 35.960, 71.980],
-  ["M9", 35.960, 75.980],
-  ["M9", 35.960, 79.980],
-  ["M9", 31.960, 67.980],
-  ["M9", 31.960, 71.980],
-  ["M9", 31.960, 75.980],
-  ["M9", 31.960, 79.980],
-  ["M9", 43.960, 107.980],
-  ["M9", 43.960, 111.980],
-  ["M9", 43.960, 115.980],
-  ["M9", 43.960, 119.980],
-  ["M9", 39.960, 107.980],
-  ["M9", 39.960, 111.980],
-  ["M9", 39.960, 115.980],
-  ["M9", 39.960, 119.980],
-  ["M9", 35.960, 107.980],
-  ["M9", 35.960, 111.980],
-  ["M9", 35.960, 115.980],
-  ["M9", 35.960, 119.980],
-  ["M9", 31.960, 107.980],
-  ["M9", 31.960, 111.980],
-  ["M9", 31.960, 115.980],
-  ["M9", 31.960, 119.980],
-  ["M9", 83.960, 27.980],
-  ["M9", 83.960, 31.980],
-  ["M9", 83.960, 35.980],
-  ["M9", 83.960, 39.980],
-  ["M9", 79.960, 27.980],
-  ["M9", 79.960, 31.980],
-  ["M9", 79.960, 35.980],
-  ["M9", 79.960, 39.980],
-  ["M9", 75.960, 27.980],
-  ["M9", 75.960, 31.980],
-  ["M9", 75.960, 35.980],
-  ["M9", 75.960, 39.980],
-  ["M9", 71.960, 27.980],
-  ["M9", 71.960, 31.980],
-  ["M9", 71.960, 35.980],
-  ["M9", 71.960, 39.980],
-  ["M9", 83.960, 67.980],
-  ["M9", 83.960, 71.980],
-  ["M9", 83.960, 75.980],
-  ["M9", 83.960, 79.980],
-  ["M9", 79.960, 67.980],
-  ["M9", 79.960, 71.980],
-  ["M9", 79.960, 75.980],
-  ["M9", 79.960, 79.980],
-  ["M9", 75.960, 67.980],
-  ["M9", 75.960, 71.980],
-  ["M9", 75.960, 75.980],
-  ["M9", 75.960, 79.980],
-  ["M9", 71.960, 67.980],
-  ["M9", 71.960, 71.980],
-  ["M9", 71.960, 75.980],
-  ["M9", 71.960, 79.980],
-  ["M9", 83.960, 107.980],
-  ["M9", 83.960, 111.980],
-  ["M9", 83.960, 115.980],
-  ["M9", 83.960, 119.980],
-  ["M9", 79.960, 107.980],
-  ["M9", 79.960, 111.980],
-  ["M9", 79.960, 115.980],
-  ["M9", 79.960, 119.980],
-  ["M9", 75.960, 107.980],
-  ["M9", 75.960, 111.980],
-  ["M9", 75.960, 115.980],
-  ["M9", 75.960, 119.980],
-  ["M9", 71.960, 107.980],
-  ["M9", 71.960, 111.980],
-  ["M9", 71.960, 115.980],
-  ["M9", 71.960, 119.980],
-  ["M9", 123.960, 27.980],
-  ["M9", 123.960, 31.980],
-  ["M9", 123.960, 35.980],
-  ["M9", 123.960, 39.980],
-  ["M9", 119.960, 27.980],
-  ["M9", 119.960, 31.980],
-  ["M9", 119.960, 35.980],
-  ["M9", 119.960, 39.980],
-  ["M9", 115.960, 27.980],
-  ["M9", 115.960, 31.980],
-  ["M9", 115.960, 35.980],
-  ["M9", 115.960, 39.980],
-  ["M9", 111.960, 27.980],
-  ["M9", 111.960, 31.980],
-  ["M9", 111.960, 35.980],
-  ["M9", 111.960, 39.980],
-  ["M9", 123.960, 67.980],
-  ["M9", 123.960, 71.980],
-  ["M9", 123.960, 75.980],
-  ["M9", 123.960, 79.980],
-  ["M9", 119.960, 67.980],
-  ["M9", 119.960, 71.980],
-  ["M9", 119.960, 75.980],
-  ["M9", 119.960, 79.980],
-  ["M9", 115.960, 67.980],
-  ["M9", 115.960, 71.980],
-  ["M9", 115.960, 75.980],
-  ["M9", 115.960, 79.980],
-  ["M9", 111.960, 67.980],
-  ["M9", 111.960, 71.980],
-  ["M9", 111.960, 75.980],
-  ["M9", 111.960, 79.980],
-  ["M9", 123.960, 107.980],
-  ["M9", 123.960, 111.980],
-  ["M9", 123.960, 115.980],
-  ["M9", 123.960, 119.980],
-  ["M9", 119.960, 107.980],
-  ["M9", 119.960, 111.980],
-  ["M9", 119.960, 115.980],
-  ["M9", 119.960, 119.980],
-  ["M9", 115.960, 107.980],
-  ["M9", 115.960, 111.980],
-  ["M9", 115.960, 115.980],
-  ["M9", 115.960, 119.980],
-  ["M9", 111.960, 107.980],
-  ["M9", 111.960, 111.980],
-  ["M9", 111.960, 115.980],
-  ["M9", 111.960, 119.980],
-  ["M9", 163.960, 27.980],
-  ["M9", 163.960, 31.980],
-  ["M9", 163.960, 35.980],
-  ["M9", 163.960, 39.980],
-  ["M9", 159.960, 27.980],
-  ["M9", 159.960, 31.980],
-  ["M9", 159.960, 35.980],
-  ["M9", 159.960, 39.980],
-  ["M9", 155.960, 27.980],
-  ["M9", 155.960, 31.980],
-  ["M9", 155.960, 35.980],
-  ["M9", 155.960, 39.980],
-  ["M9", 151.960, 27.980],
-  ["M9", 151.960, 31.980],
-  ["M9", 151.960, 35.980],
-  ["M9", 151.960, 39.980],
-  ["M9", 163.960, 67.980],
-  ["M9", 163.960, 71.980],
-  ["M9", 163.960, 75.980],
-  ["M9", 163.960, 79.980],
-  ["M9", 159.960, 67.980],
-  ["M9", 159.960, 71.980],
-  ["M9", 159.960, 75.980],
-  ["M9", 159.960, 79.980],
-  ["M9", 155.960, 67.980],
-  ["M9", 155.960, 71.980],
-  ["M9", 155.960, 75.980],
-  ["M9", 155.960, 79.980],
-  ["M9", 151.960, 67.980],
-  ["M9", 151.960, 71.980],
-  ["M9", 151.960, 75.980],
-  ["M9", 151.960, 79.980],
-  ["M9", 163.960, 107.980],
-  ["M9", 163.960, 111.980],
-  ["M9", 163.960, 115.980],
-  ["M9", 163.960, 119.980],
-  ["M9", 159.960, 107.980],
-  ["M9", 159.960, 111.980],
-  ["M9", 159.960, 115.980],
-  ["M9", 159.960, 119.980],
-  ["M9", 155.960, 107.980],
-  ["M9", 155.960, 111.980],
-  ["M9", 155.960, 115.980],
-  ["M9", 155.960, 119.980],
-  ["M9", 151.960, 107.980],
-  ["M9", 151.960, 111.980],
-  ["M9", 151.960, 115.980],
-  ["M9", 151.960, 119.980],
-  ["M9", 203.960, 27.980],
-  ["M9", 203.960, 31.980],
-  ["M9", 203.960, 35.980],
-  ["M9", 203.960, 39.980],
-  ["M9", 199.960, 27.980],
-  ["M9", 199.960, 31.980],
-  ["M9", 199.960, 35.980],
-  ["M9", 199.960, 39.980],
-  ["M9", 195.960, 27.980],
-  ["M9", 195.960, 31.980],
-  ["M9", 195.960, 35.980],
-  ["M9", 195.960, 39.980],
-  ["M9", 191.960, 27.980],
-  ["M9", 191.960, 31.980],
-  ["M9", 191.960, 35.980],
-  ["M9", 191.960, 39.980],
-  ["M9", 203.960, 67.980],
-  ["M9", 203.960, 71.980],
-  ["M9", 203.960, 75.980],
-  ["M9", 203.960, 79.980],
-  ["M9", 199.960, 67.980],
-  ["M9", 199.960, 71.980],
-  ["M9", 199.960, 75.980],
-  ["M9", 199.960, 79.980],
-  ["M9", 195.960, 67.980],
-  ["M9", 195.960, 71.980],
-  ["M9", 195.960, 75.980],
-  ["M9", 195.960, 79.980],
-  ["M9", 191.960, 67.980],
-  ["M9", 191.960, 71.980],
-  ["M9", 191.960, 75.980],
-  ["M9", 191.960, 79.980],
-  ["M9", 203.960, 107.980],
-  ["M9", 203.960, 111.980],
-  ["M9", 203.960, 115.980],
-  ["M9", 203.960, 119.980],
-  ["M9", 199.960, 107.980],
-  ["M9", 199.960, 111.980],
-  ["M9", 199.960, 115.980],
-  ["M9", 199.960, 119.980],
-  ["M9", 195.960, 107.980],
-  ["M9", 195.960, 111.980],
-  ["M9", 195.960, 115.980],
-  ["M9", 195.960, 119.980],
-  ["M9", 191.960, 107.980],
-  ["M9", 191.960, 111.980],
-  ["M9", 191.960, 115.980],
-  ["M9", 191.960, 119.980],
-  ["M9", 243.960, 27.980],
-  ["M9", 243.960, 31.980],
-  ["M9", 243.960, 35.980],
-  ["M9", 243.960, 39.980],
-  ["M9", 239.960, 27.980],
-  ["M9", 239.960, 31.980],
-  ["M9", 239.960, 35.980],
-  ["M9", 239.960, 39.980],
-  ["M9", 235.960, 27.980],
-  ["M9", 235.960, 31.980],
-  ["M9", 235.960, 35.980],
-  ["M9", 235.960, 39.980],
-  ["M9", 231.960, 27.980],
-  ["M9", 231.960, 31.980],
-  ["M9", 231.960, 35.980],
-  ["M9", 231.960, 39.980],
-  ["M9", 243.960, 67.980],
-  ["M9", 243.960, 71.980],
-  ["M9", 243.960, 75.980],
-  ["M9", 243.960, 79.980],
-  ["M9", 239.960, 67.980],
-  ["M9", 239.960, 71.980],
-  ["M9", 239.960, 75.980],
-  ["M9", 239.960, 79.980],
-  ["M9", 235.960, 67.980],
-  ["M9", 235.960, 71.980],
-  ["M9", 235.960, 75.980],
-  ["M9", 235.960, 79.980],
-  ["M9", 231.960, 67.980],
-  ["M9", 231.960, 71.980],
-  ["M9", 231.960, 75.980],
-  ["M9", 231.960, 79.980],
-  ["M9", 243.960, 107.980],
-  ["M9", 243.960, 111.980],
-  ["M9", 243.960, 115.980],
-  ["M9", 243.960, 119.980],
-  ["M9", 239.960, 107.980],
-  ["M9", 239.960, 111.980],
-  ["M9", 239.960, 115.980],
-  ["M9", 239.960, 119.980],
-  ["M9", 235.960, 107.980],
-  ["M9", 235.960, 111.980],
-  ["M9", 235.960, 115.980],
-  ["M9", 235.960, 119.980],
-  ["M9", 231.960, 107.980],
-  ["M9", 231.960, 111.980],
-  ["M9", 231.960, 115.980],
-  ["M9", 231.960, 119.980],
-  ["M9", 283.960, 27.980],
-  ["M9", 283.960, 31.980],
-  ["M9", 283.960, 35.980],
-  ["M9", 283.960, 39.980],
-  ["M9", 279.960, 27.980],
-  ["M9", 279.960, 31.980],
-  ["M9", 279.960, 35.980],
-  ["M9", 279.960, 39.980],
-  ["M9", 275.960, 27.980],
-  ["M9", 275.960, 31.980],
-  ["M9", 275.960, 35.980],
-  ["M9", 275.960, 39.980],
-  ["M9", 271.960, 27.980],
-  ["M9", 271.960, 31.980],
-  ["M9", 271.960, 35.980],
-  ["M9", 271.960, 39.980],
-  ["M9", 283.960, 67.980],
-  ["M9", 283.960, 71.980],
-  ["M9", 283.960, 75.980],
-  ["M9", 283.960, 79.980],
-  ["M9", 279.960, 67.980],
-  ["M9", 279.960, 71.980],
-  ["M9", 279.960, 75.980],
-  ["M9", 279.960, 79.980],
-  ["M9", 275.960, 67.980],
-  ["M9", 275.960, 71.980],
-  ["M9", 275.960, 75.980],
-  ["M9", 275.960, 79.980],
-  ["M9", 271.960, 67.980],
-  ["M9", 271.960, 71.980],
-  ["M9", 271.960, 75.980],
-  ["M9", 271.960, 79.980],
-  ["M9", 283.960, 107.980],
-  ["M9", 283.960, 111.980],
-  ["M9", 283.960, 115.980],
-  ["M9", 283.960, 119.980],
-  ["M9", 279.960, 107.980],
-  ["M9", 279.960, 111.980],
-  ["M9", 279.960, 115.980],
-  ["M9", 279.960, 119.980],
-  ["M9", 275.960, 107.980],
-  ["M9", 275.960, 111.980],
-  ["M9", 275.960, 115.980],
-  ["M9", 275.960, 119.980],
-  ["M9", 271.960, 107.980],
-  ["M9", 271.960, 111.980],
-  ["M9", 271.960, 115.980],
-  ["M9", 271.960, 119.980],
+  ["M9", 37.264, 24.740],
+  ["M9", 37.264, 28.740],
+  ["M9", 37.264, 32.740],
+  ["M9", 37.264, 36.740],
+  ["M9", 33.264, 24.740],
+  ["M9", 33.264, 28.740],
+  ["M9", 33.264, 32.740],
+  ["M9", 33.264, 36.740],
+  ["M9", 29.264, 24.740],
+  ["M9", 29.264, 28.740],
+  ["M9", 29.264, 32.740],
+  ["M9", 29.264, 36.740],
+  ["M9", 25.264, 24.740],
+  ["M9", 25.264, 28.740],
+  ["M9", 25.264, 32.740],
+  ["M9", 25.264, 36.740],
+  ["M9", 37.264, 64.740],
+  ["M9", 37.264, 68.740],
+  ["M9", 37.264, 72.740],
+  ["M9", 37.264, 76.740],
+  ["M9", 33.264, 64.740],
+  ["M9", 33.264, 68.740],
+  ["M9", 33.264, 72.740],
+  ["M9", 33.264, 76.740],
+  ["M9", 29.264, 64.740],
+  ["M9", 29.264, 68.740],
+  ["M9", 29.264, 72.740],
+  ["M9", 29.264, 76.740],
+  ["M9", 25.264, 64.740],
+  ["M9", 25.264, 68.740],
+  ["M9", 25.264, 72.740],
+  ["M9", 25.264, 76.740],
+  ["M9", 37.264, 104.740],
+  ["M9", 37.264, 108.740],
+  ["M9", 37.264, 112.740],
+  ["M9", 37.264, 116.740],
+  ["M9", 33.264, 104.740],
+  ["M9", 33.264, 108.740],
+  ["M9", 33.264, 112.740],
+  ["M9", 33.264, 116.740],
+  ["M9", 29.264, 104.740],
+  ["M9", 29.264, 108.740],
+  ["M9", 29.264, 112.740],
+  ["M9", 29.264, 116.740],
+  ["M9", 25.264, 104.740],
+  ["M9", 25.264, 108.740],
+  ["M9", 25.264, 112.740],
+  ["M9", 25.264, 116.740],
+  ["M9", 77.264, 24.740],
+  ["M9", 77.264, 28.740],
+  ["M9", 77.264, 32.740],
+  ["M9", 77.264, 36.740],
+  ["M9", 73.264, 24.740],
+  ["M9", 73.264, 28.740],
+  ["M9", 73.264, 32.740],
+  ["M9", 73.264, 36.740],
+  ["M9", 69.264, 24.740],
+  ["M9", 69.264, 28.740],
+  ["M9", 69.264, 32.740],
+  ["M9", 69.264, 36.740],
+  ["M9", 65.264, 24.740],
+  ["M9", 65.264, 28.740],
+  ["M9", 65.264, 32.740],
+  ["M9", 65.264, 36.740],
+  ["M9", 77.264, 64.740],
+  ["M9", 77.264, 68.740],
+  ["M9", 77.264, 72.740],
+  ["M9", 77.264, 76.740],
+  ["M9", 73.264, 64.740],
+  ["M9", 73.264, 68.740],
+  ["M9", 73.264, 72.740],
+  ["M9", 73.264, 76.740],
+  ["M9", 69.264, 64.740],
+  ["M9", 69.264, 68.740],
+  ["M9", 69.264, 72.740],
+  ["M9", 69.264, 76.740],
+  ["M9", 65.264, 64.740],
+  ["M9", 65.264, 68.740],
+  ["M9", 65.264, 72.740],
+  ["M9", 65.264, 76.740],
+  ["M9", 77.264, 104.740],
+  ["M9", 77.264, 108.740],
+  ["M9", 77.264, 112.740],
+  ["M9", 77.264, 116.740],
+  ["M9", 73.264, 104.740],
+  ["M9", 73.264, 108.740],
+  ["M9", 73.264, 112.740],
+  ["M9", 73.264, 116.740],
+  ["M9", 69.264, 104.740],
+  ["M9", 69.264, 108.740],
+  ["M9", 69.264, 112.740],
+  ["M9", 69.264, 116.740],
+  ["M9", 65.264, 104.740],
+  ["M9", 65.264, 108.740],
+  ["M9", 65.264, 112.740],
+  ["M9", 65.264, 116.740],
+  ["M9", 117.264, 24.740],
+  ["M9", 117.264, 28.740],
+  ["M9", 117.264, 32.740],
+  ["M9", 117.264, 36.740],
+  ["M9", 113.264, 24.740],
+  ["M9", 113.264, 28.740],
+  ["M9", 113.264, 32.740],
+  ["M9", 113.264, 36.740],
+  ["M9", 109.264, 24.740],
+  ["M9", 109.264, 28.740],
+  ["M9", 109.264, 32.740],
+  ["M9", 109.264, 36.740],
+  ["M9", 105.264, 24.740],
+  ["M9", 105.264, 28.740],
+  ["M9", 105.264, 32.740],
+  ["M9", 105.264, 36.740],
+  ["M9", 117.264, 64.740],
+  ["M9", 117.264, 68.740],
+  ["M9", 117.264, 72.740],
+  ["M9", 117.264, 76.740],
+  ["M9", 113.264, 64.740],
+  ["M9", 113.264, 68.740],
+  ["M9", 113.264, 72.740],
+  ["M9", 113.264, 76.740],
+  ["M9", 109.264, 64.740],
+  ["M9", 109.264, 68.740],
+  ["M9", 109.264, 72.740],
+  ["M9", 109.264, 76.740],
+  ["M9", 105.264, 64.740],
+  ["M9", 105.264, 68.740],
+  ["M9", 105.264, 72.740],
+  ["M9", 105.264, 76.740],
+  ["M9", 117.264, 104.740],
+  ["M9", 117.264, 108.740],
+  ["M9", 117.264, 112.740],
+  ["M9", 117.264, 116.740],
+  ["M9", 113.264, 104.740],
+  ["M9", 113.264, 108.740],
+  ["M9", 113.264, 112.740],
+  ["M9", 113.264, 116.740],
+  ["M9", 109.264, 104.740],
+  ["M9", 109.264, 108.740],
+  ["M9", 109.264, 112.740],
+  ["M9", 109.264, 116.740],
+  ["M9", 105.264, 104.740],
+  ["M9", 105.264, 108.740],
+  ["M9", 105.264, 112.740],
+  ["M9", 105.264, 116.740],
+  ["M9", 157.264, 24.740],
+  ["M9", 157.264, 28.740],
+  ["M9", 157.264, 32.740],
+  ["M9", 157.264, 36.740],
+  ["M9", 153.264, 24.740],
+  ["M9", 153.264, 28.740],
+  ["M9", 153.264, 32.740],
+  ["M9", 153.264, 36.740],
+  ["M9", 149.264, 24.740],
+  ["M9", 149.264, 28.740],
+  ["M9", 149.264, 32.740],
+  ["M9", 149.264, 36.740],
+  ["M9", 145.264, 24.740],
+  ["M9", 145.264, 28.740],
+  ["M9", 145.264, 32.740],
+  ["M9", 145.264, 36.740],
+  ["M9", 157.264, 64.740],
+  ["M9", 157.264, 68.740],
+  ["M9", 157.264, 72.740],
+  ["M9", 157.264, 76.740],
+  ["M9", 153.264, 64.740],
+  ["M9", 153.264, 68.740],
+  ["M9", 153.264, 72.740],
+  ["M9", 153.264, 76.740],
+  ["M9", 149.264, 64.740],
+  ["M9", 149.264, 68.740],
+  ["M9", 149.264, 72.740],
+  ["M9", 149.264, 76.740],
+  ["M9", 145.264, 64.740],
+  ["M9", 145.264, 68.740],
+  ["M9", 145.264, 72.740],
+  ["M9", 145.264, 76.740],
+  ["M9", 157.264, 104.740],
+  ["M9", 157.264, 108.740],
+  ["M9", 157.264, 112.740],
+  ["M9", 157.264, 116.740],
+  ["M9", 153.264, 104.740],
+  ["M9", 153.264, 108.740],
+  ["M9", 153.264, 112.740],
+  ["M9", 153.264, 116.740],
+  ["M9", 149.264, 104.740],
+  ["M9", 149.264, 108.740],
+  ["M9", 149.264, 112.740],
+  ["M9", 149.264, 116.740],
+  ["M9", 145.264, 104.740],
+  ["M9", 145.264, 108.740],
+  ["M9", 145.264, 112.740],
+  ["M9", 145.264, 116.740],
+  ["M9", 197.264, 24.740],
+  ["M9", 197.264, 28.740],
+  ["M9", 197.264, 32.740],
+  ["M9", 197.264, 36.740],
+  ["M9", 193.264, 24.740],
+  ["M9", 193.264, 28.740],
+  ["M9", 193.264, 32.740],
+  ["M9", 193.264, 36.740],
+  ["M9", 189.264, 24.740],
+  ["M9", 189.264, 28.740],
+  ["M9", 189.264, 32.740],
+  ["M9", 189.264, 36.740],
+  ["M9", 185.264, 24.740],
+  ["M9", 185.264, 28.740],
+  ["M9", 185.264, 32.740],
+  ["M9", 185.264, 36.740],
+  ["M9", 197.264, 64.740],
+  ["M9", 197.264, 68.740],
+  ["M9", 197.264, 72.740],
+  ["M9", 197.264, 76.740],
+  ["M9", 193.264, 64.740],
+  ["M9", 193.264, 68.740],
+  ["M9", 193.264, 72.740],
+  ["M9", 193.264, 76.740],
+  ["M9", 189.264, 64.740],
+  ["M9", 189.264, 68.740],
+  ["M9", 189.264, 72.740],
+  ["M9", 189.264, 76.740],
+  ["M9", 185.264, 64.740],
+  ["M9", 185.264, 68.740],
+  ["M9", 185.264, 72.740],
+  ["M9", 185.264, 76.740],
+  ["M9", 197.264, 104.740],
+  ["M9", 197.264, 108.740],
+  ["M9", 197.264, 112.740],
+  ["M9", 197.264, 116.740],
+  ["M9", 193.264, 104.740],
+  ["M9", 193.264, 108.740],
+  ["M9", 193.264, 112.740],
+  ["M9", 193.264, 116.740],
+  ["M9", 189.264, 104.740],
+  ["M9", 189.264, 108.740],
+  ["M9", 189.264, 112.740],
+  ["M9", 189.264, 116.740],
+  ["M9", 185.264, 104.740],
+  ["M9", 185.264, 108.740],
+  ["M9", 185.264, 112.740],
+  ["M9", 185.264, 116.740],
+  ["M9", 237.264, 24.740],
+  ["M9", 237.264, 28.740],
+  ["M9", 237.264, 32.740],
+  ["M9", 237.264, 36.740],
+  ["M9", 233.264, 24.740],
+  ["M9", 233.264, 28.740],
+  ["M9", 233.264, 32.740],
+  ["M9", 233.264, 36.740],
+  ["M9", 229.264, 24.740],
+  ["M9", 229.264, 28.740],
+  ["M9", 229.264, 32.740],
+  ["M9", 229.264, 36.740],
+  ["M9", 225.264, 24.740],
+  ["M9", 225.264, 28.740],
+  ["M9", 225.264, 32.740],
+  ["M9", 225.264, 36.740],
+  ["M9", 237.264, 64.740],
+  ["M9", 237.264, 68.740],
+  ["M9", 237.264, 72.740],
+  ["M9", 237.264, 76.740],
+  ["M9", 233.264, 64.740],
+  ["M9", 233.264, 68.740],
+  ["M9", 233.264, 72.740],
+  ["M9", 233.264, 76.740],
+  ["M9", 229.264, 64.740],
+  ["M9", 229.264, 68.740],
+  ["M9", 229.264, 72.740],
+  ["M9", 229.264, 76.740],
+  ["M9", 225.264, 64.740],
+  ["M9", 225.264, 68.740],
+  ["M9", 225.264, 72.740],
+  ["M9", 225.264, 76.740],
+  ["M9", 237.264, 104.740],
+  ["M9", 237.264, 108.740],
+  ["M9", 237.264, 112.740],
+  ["M9", 237.264, 116.740],
+  ["M9", 233.264, 104.740],
+  ["M9", 233.264, 108.740],
+  ["M9", 233.264, 112.740],
+  ["M9", 233.264, 116.740],
+  ["M9", 229.264, 104.740],
+  ["M9", 229.264, 108.740],
+  ["M9", 229.264, 112.740],
+  ["M9", 229.264, 116.740],
+  ["M9", 225.264, 104.740],
+  ["M9", 225.264, 108.740],
+  ["M9", 225.264, 112.740],
+  ["M9", 225.264, 116.740],
+  ["M9", 277.264, 24.740],
+  ["M9", 277.264, 28.740],
+  ["M9", 277.264, 32.740],
+  ["M9", 277.264, 36.740],
+  ["M9", 273.264, 24.740],
+  ["M9", 273.264, 28.740],
+  ["M9", 273.264, 32.740],
+  ["M9", 273.264, 36.740],
+  ["M9", 269.264, 24.740],
+  ["M9", 269.264, 28.740],
+  ["M9", 269.264, 32.740],
+  ["M9", 269.264, 36.740],
+  ["M9", 265.264, 24.740],
+  ["M9", 265.264, 28.740],
+  ["M9", 265.264, 32.740],
+  ["M9", 265.264, 36.740],
+  ["M9", 277.264, 64.740],
+  ["M9", 277.264, 68.740],
+  ["M9", 277.264, 72.740],
+  ["M9", 277.264, 76.740],
+  ["M9", 273.264, 64.740],
+  ["M9", 273.264, 68.740],
+  ["M9", 273.264, 72.740],
+  ["M9", 273.264, 76.740],
+  ["M9", 269.264, 64.740],
+  ["M9", 269.264, 68.740],
+  ["M9", 269.264, 72.740],
+  ["M9", 269.264, 76.740],
+  ["M9", 265.264, 64.740],
+  ["M9", 265.264, 68.740],
+  ["M9", 265.264, 72.740],
+  ["M9", 265.264, 76.740],
+  ["M9", 277.264, 104.740],
+  ["M9", 277.264, 108.740],
+  ["M9", 277.264, 112.740],
+  ["M9", 277.264, 116.740],
+  ["M9", 273.264, 104.740],
+  ["M9", 273.264, 108.740],
+  ["M9", 273.264, 112.740],
+  ["M9", 273.264, 116.740],
+  ["M9", 269.264, 104.740],
+  ["M9", 269.264, 108.740],
+  ["M9", 269.264, 112.740],
+  ["M9", 269.264, 116.740],
+  ["M9", 265.264, 104.740],
+  ["M9", 265.264, 108.740],
+  ["M9", 265.264, 112.740],
+  ["M9", 265.264, 116.740],
 ]
