@@ -86,7 +86,11 @@ set ::env(SIGNOFF_MODE) func
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup
+# Setup is repaired to 40 ps, not to zero. Repaired to zero, the bank kept
+# only what the repair happened to leave (+14.2 ps at sign-off in run H11,
+# against +34.9 ps in release 1.0); 40 ps in hand gave +44.5 ps after the
+# ECO for 244 more cells (run X4).
+repair_timing -setup -setup_margin 40
 repair_timing -hold -hold_margin 10
 
 detailed_placement

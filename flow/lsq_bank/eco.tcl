@@ -349,9 +349,13 @@ foreach mode {shift func_fresh func} {
         fail "slew repair in mode $mode failed: $message"
     }
     load_mode $mode
+    # On the extracted wires setup keeps its 40 ps, and hold is repaired to
+    # 9 ps, which left the worst hold at +15.0 ps for 136 more cells (run X8)
+    # where a repair to zero left +10.7 ps (run X4). Hold buffers may not
+    # take setup below the 40 ps.
     if {[catch {
-        repair_timing -setup
-        repair_timing -hold -hold_margin -0.01
+        repair_timing -setup -setup_margin 40
+        repair_timing -hold -hold_margin 9 -setup_margin 40
     } message]} {
         fail "repair in mode $mode failed: $message"
     }
@@ -423,7 +427,7 @@ puts "eco: [dict size $data_upsized] data drivers stepped up for slew"
 if {[dict size $data_upsized]} {
     foreach mode {shift func_fresh func} {
         load_mode $mode
-        if {[catch {repair_timing -hold -hold_margin -0.01} message]} {
+        if {[catch {repair_timing -hold -hold_margin 9 -setup_margin 40} message]} {
             fail "hold repair in mode $mode after the slew steps failed: $message"
         }
     }

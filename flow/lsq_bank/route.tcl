@@ -53,7 +53,8 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_layer_settings
 estimate_parasitics -global_routing
-repair_timing -setup
+# Setup keeps 40 ps in hand, as at the clock tree stage.
+repair_timing -setup -setup_margin 40
 # Hold keeps 15 ps in hand on these estimates, about what the register file
 # inputs lose to detailed routing and extraction.
 repair_timing -hold -hold_margin 15
