@@ -564,6 +564,53 @@ for {set attempt 1} {1} {incr attempt} {
 set violations [detailed_route_num_drvs]
 set wiring_faults unchecked
 run_hook wiring_check
+# Wiring faults of the router's own making (a loop of M1 on a clock leaf net
+# that the change did not touch, run X4) go the way of DRT-1231: the nets
+# named are routed again. The router drew the same loop again there, so a
+# second attempt also reroutes every net with a pin within 3 um of a fault,
+# and a third does so within 6 um. Faults that name no net stop the ECO.
+set fault_nets {}
+for {set attempt 1} {$wiring_faults ne "0" && $attempt <= 3} {incr attempt} {
+    if {$wiring_faults eq "unchecked" || ![llength $::wiring_fault_nets]} break
+    set names $::wiring_fault_nets
+    if {$attempt > 1} {
+        set reach [expr {3 * ($attempt - 1) * [$block getDbUnitsPerMicron]}]
+        foreach point $::wiring_fault_points {
+            lassign $point name x y
+            set x [expr {round($x * [$block getDbUnitsPerMicron])}]
+            set y [expr {round($y * [$block getDbUnitsPerMicron])}]
+            foreach inst [$block getInsts] {
+                set box [$inst getBBox]
+                if {[$box xMax] < $x - $reach || [$box xMin] > $x + $reach ||
+                    [$box yMax] < $y - $reach || [$box yMin] > $y + $reach} continue
+                foreach iterm [$inst getITerms] {
+                    set net [$iterm getNet]
+                    if {$net ne "NULL" && ![$net isSpecial]} {
+                        lappend names [$net getName]
+                    }
+                }
+            }
+        }
+    }
+    set names [lsort -unique $names]
+    foreach name $names {
+        set net [$block findNet $name]
+        if {$net eq "NULL"} {
+            fail "wiring fault on $name, which is no net of the design"
+        }
+        lappend fault_nets $name
+        if {[$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+        }
+    }
+    puts "eco: wiring faults on [llength $::wiring_fault_nets] nets, [llength $names] nets routed again (attempt $attempt)"
+    file delete $drc_report
+    if {[catch {detailed_route -output_drc $drc_report} message]} {
+        fail "detailed route after the wiring faults failed: $message"
+    }
+    set violations [detailed_route_num_drvs]
+    run_hook wiring_check
+}
 run_hook net_routing_report [file join $reports ${eco_tag}_net_routing.rpt]
 
 # After
@@ -591,6 +638,7 @@ if {[llength $added] + [llength $removed] + [llength $resized] + [llength $moved
 }
 puts $out "Nets left without wires by the change: $unrouted (destroyed here: $destroyed)"
 puts $out "Nets rerouted for pin access (DRT-1231): [llength [lsort -unique $access_nets]]"
+puts $out "Nets rerouted for wiring faults: [llength [lsort -unique $fault_nets]]"
 puts $out "Nets whose routed length changed, new nets included: $rerouted"
 puts $out "Router violations after detailed route: $violations"
 puts $out "Wiring faults: $wiring_faults"
