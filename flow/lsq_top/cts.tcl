@@ -83,7 +83,7 @@ set ::env(SIGNOFF_MODE) func
 read_sdc $sdc
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-repair_timing -setup
+repair_timing -setup -setup_margin 20
 repair_timing -hold -hold_margin 10
 
 detailed_placement

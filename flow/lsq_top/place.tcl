@@ -53,7 +53,11 @@ repair_design -slew_margin 10 -cap_margin 10
 detailed_placement
 improve_placement
 estimate_parasitics -placement
-repair_timing -setup -setup_margin 0
+# Setup is repaired to 20 ps here and at every later stage, not to zero:
+# repaired to zero, the top kept +9.8 ps through the bank views and +6.30 ps
+# flat (run W1) against release 1.0's +14.0 and +16.10 ps. With 20 ps in hand
+# the first ECO round read +16.7 and +16.66 ps, for 500 more cells (run X4).
+repair_timing -setup -setup_margin 20
 
 # Timing repair can leave a few nets just over the 70 ps limit, so the limits are
 # repaired once more before the cells are legalized.

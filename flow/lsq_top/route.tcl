@@ -71,7 +71,7 @@ read_sdc $sdc
 set_propagated_clock [all_clocks]
 set_layer_settings
 estimate_parasitics -global_routing
-repair_timing -setup
+repair_timing -setup -setup_margin 20
 # Hold keeps 15 ps in hand, about what the SDQ inputs lose from these
 # estimates to detailed routing and extraction.
 repair_timing -hold -hold_margin 15
