@@ -103,7 +103,8 @@ $(eval $(call pnr_stage,lsq_top,cts,6_cts.odb,flow/lsq_top/cts.tcl,$(B)/lsq_top/
 $(eval $(call pnr_stage,lsq_top,route,7_route.odb,flow/lsq_top/route.tcl,$(B)/lsq_top/6_cts.odb $(BANK_VIEWS)))
 $(eval $(call pnr_stage,lsq_top,eco1,7_eco1.odb,flow/lsq_top/eco1.tcl,$(B)/lsq_top/7_route.odb flow/lsq_top/eco.tcl $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
 $(eval $(call pnr_stage,lsq_top,eco2,7_eco2.odb,flow/lsq_top/eco2.tcl,$(B)/lsq_top/7_eco1.odb flow/lsq_top/eco.tcl $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
-$(eval $(call pnr_stage,lsq_top,eco,7_eco.odb,flow/lsq_top/eco.tcl,$(B)/lsq_top/7_eco2.odb $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
+$(eval $(call pnr_stage,lsq_top,eco3,7_eco3.odb,flow/lsq_top/eco3.tcl,$(B)/lsq_top/7_eco2.odb flow/lsq_top/eco.tcl $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
+$(eval $(call pnr_stage,lsq_top,eco,7_eco.odb,flow/lsq_top/eco.tcl,$(B)/lsq_top/7_eco3.odb $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
 $(eval $(call pnr_stage,lsq_top,final,8_final.odb,flow/lsq_top/final.tcl,$(B)/lsq_top/7_eco.odb $(B)/lsq_bank/8_final.odb flow/common/gds_merge.py $(BANK_VIEWS)))
 
 # The top's abstract is taken from the routed top with its extracted parasitics.

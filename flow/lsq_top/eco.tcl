@@ -16,15 +16,17 @@ foreach file [list $bank_netlist $bank_spef] {
   }
 }
 
-# The ECO runs three times: from the route into 7_eco1, 7_eco2 and 7_eco.
-# Each round repairs what the one before it shows once routed. A third round
-# came in because the second left two pins over the slew limit at each level
-# on nets that the router led round the register files or the spine (run H7).
-set eco_input 7_eco2
+# The ECO runs four times: from the route into 7_eco1, 7_eco2, 7_eco3 and
+# 7_eco. Each round repairs what the one before it shows once routed. A third
+# round came in because the second left two pins over the slew limit at each
+# level on nets that the router led round the register files or the spine
+# (run H7), and a fourth because the third, with setup repaired to 20 ps,
+# added two buffers whose routed nets reached 76 and 73 ps (run W2).
+set eco_input 7_eco3
 set eco_output 7_eco
 set eco_tag eco
-if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) in {1 2}} {
-    set eco_input [expr {$::env(ECO_ROUND) == 1 ? "7_route" : "7_eco1"}]
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) in {1 2 3}} {
+    set eco_input [lindex {7_route 7_eco1 7_eco2} [expr {$::env(ECO_ROUND) - 1}]]
     set eco_output 7_eco$::env(ECO_ROUND)
     set eco_tag eco$::env(ECO_ROUND)
 }
