@@ -1092,6 +1092,18 @@ Placement repair brought the bank to 8.6% (run B3), and the routed levels
 have 11.2% in the bank and 5.7% at the top (run C3). The synthesis report
 counts the share and warns above 28%.
 
+Repair margins
+--------------
+
+Timing repair keeps slack in hand rather than stopping at zero, so that the
+levels keep release 1.0's margins (bank +34.9 ps setup and +13.7 ps hold,
+top +14.0 ps setup, flat +16.10 ps setup). The bank repairs setup to 40 ps
+at the tree, route and ECO stages and hold to 9 ps in the ECO, whose hold
+buffers may not take setup below 40 ps. The top repairs setup to 20 ps at
+placement, tree, route and ECO. Each margin costs cells (about 380 a bank
+and 500 at the top in runs X8 and X4), and the block's 145,000-cell target
+leaves little room for more.
+
 Protocol models
 ===============
 

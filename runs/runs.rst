@@ -1230,3 +1230,107 @@ All of them came before the 2:1 outline of the plan was settled.
      -
      -
      - ``h1_h12_local_branches.rst``
+   * - W1
+     - 2026-12-22
+     - both
+     - commit 0dfed24 (H12) from an empty build on a new machine, eight threads
+     - sign-off with --record (top stopped after ir)
+     - +14.2 bank, +9.8 top (views)
+     - 0.0
+     - +10.8 bank, +14.1 top (FF)
+     -
+     - 0
+     - 21,566 bank
+     -
+     - ``w1_x9_repair_margins.rst``
+   * - X4
+     - 2026-12-22
+     - both
+     - setup repaired to 40 ps (bank) and 20 ps (top)
+     - ECO (flow timing); top stopped in the second round on a wiring fault
+     - +44.5 bank; top +16.7 after round 1
+     - 0.0
+     - +10.7 bank; top +9.2
+     -
+     - 0
+     - 21,813 bank
+     -
+     - ``w1_x9_repair_margins.rst``
+   * - X4c
+     - 2026-12-22
+     - top
+     - X4 with the wiring-fault reroute
+     - final (flow timing)
+     - +26.8 (views), +26.63 flat
+     - 0.0
+     - +10.6 (views), +4.80 flat
+     -
+     - 0
+     - 57,345
+     -
+     - ``w1_x9_repair_margins.rst``
+   * - X6
+     - 2026-12-22
+     - bank
+     - X4 with ECO hold repaired to 12 ps
+     - ECO (flow timing)
+     - +45.5
+     - 0.0
+     - +15.9
+     -
+     - 0
+     - 22,064
+     -
+     - ``w1_x9_repair_margins.rst``
+   * - X7
+     - 2026-12-22
+     - bank
+     - X4 with ECO hold repaired to 7 ps
+     - ECO (flow timing)
+     - +43.3
+     - 0.0
+     - +14.0
+     -
+     - 0
+     - 21,894
+     -
+     - ``w1_x9_repair_margins.rst``
+   * - X8
+     - 2026-12-22
+     - bank
+     - X4 with ECO hold repaired to 9 ps
+     - ECO (flow timing)
+     - +46.3
+     - 0.0
+     - +15.0
+     -
+     - 0
+     - 21,949
+     -
+     - ``w1_x9_repair_margins.rst``
+   * - X9
+     - 2026-12-22
+     - bank
+     - X8 with setup repaired to 30 ps
+     - ECO (flow timing)
+     - +29.3
+     - 0.0
+     - +14.6
+     -
+     - 0
+     - 22,092
+     -
+     - ``w1_x9_repair_margins.rst``
+   * - X10
+     - 2026-12-22
+     - top
+     - top setup repaired to 10 ps
+     - stopped in the first ECO round, once W2 came in under the cell target
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``w1_x9_repair_margins.rst``
