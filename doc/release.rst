@@ -2,6 +2,125 @@
 Release notes
 ===============
 
+Release 1.2
+===========
+
+Release 1.2 of Lavatera-LSQ keeps the function, clock, modes, ports and
+throughput of release 1.1 and repairs what 1.1 gave away in its hand-off.
+
+* Every clock gate of the bank has one copy per column region on the same
+  enable, since the bank is laid out bit by bit and an entry's flops spread
+  over the whole bank. The data queue's south register and the forward
+  unit's stage-6 and result registers at the top have a copy for the data
+  and one for the other fields ("Lavatera-LSQ plan", section "Clock
+  gating"; runs H1 to H7).
+* The bank is sized by the floorplan rule at the specification's 52%
+  starting utilization again, and its floorplan target is back at 52% with
+  its tolerance. The top's outline follows the smaller banks at 2:1 ("Lavatera-LSQ
+  plan", section "Bank area"). Both die areas are below release 1.0's.
+* Timing repair keeps margins in hand: setup to 40 ps and hold to 9 ps in
+  the bank, setup to 20 ps at the top, with a fourth ECO round at the top
+  ("Lavatera-LSQ plan", section "Repair margins"; runs X4 to X9 and W2).
+* Every clock net above the leaves is on M5 and up at both levels, and the
+  pending list is empty of it.
+* The replay queue's occupancy is counted in carry-save stages, and the
+  compare point ``u_apb.read_data_core[4]`` that sign-off's ``rtl`` item
+  left to random cycles in release 1.1 is now proved.
+
+The release run R3 built commit 5877095, tagged ``v1.2``, from a clean
+checkout beside the lock folder with an empty build folder:
+``make signoff SIGNOFF_FLAGS=--release THREADS=8`` gave SIGNOFF PASS at both
+levels with ``lock`` and ``record`` judged and CHECKS PASS, and
+``make handoff THREADS=8`` wrote the 35 hand-off files. The record is "R3:
+release run" in ``runs/``; the figures below are R3's. CI on the same
+commit passed (run CI5).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - release 1.0
+     - release 1.1
+     - release 1.2
+   * - bank and top die area
+     - 6,621.4 and 43,784.3 um²
+     - the same
+     - 6,011.98 and 39,972.1 um²
+   * - bank starting utilization
+     - 52%
+     - 45.5%
+     - 52.3%
+   * - bank setup and hold
+     - +34.9, +13.7 ps
+     - +7.9, +7.5 ps
+     - +48.7, +14.6 ps
+   * - top setup and hold
+     - +14.0, +4.4 ps
+     - +11.9, +12.3 ps
+     - +33.9, +10.5 ps
+   * - flat setup and hold through the banks
+     - +16.10, +3.42 ps
+     - +7.38, +7.44 ps
+     - +31.40, +10.98 ps
+   * - insertion and skew through the hierarchy
+     - 415.5, 23.1 ps
+     - 562.5, 77.4 ps
+     - 486.8, 34.0 ps
+   * - hold buffers, bank and top
+     - 374 and 2,517
+     - 1,015 and 3,535
+     - 985 and 3,344
+   * - block power (target at most 100 mW)
+     - 114.67 mW
+     - 95.19 mW
+     - 96.33 mW
+   * - placed cells in all (target at most 145,000)
+     - 169,549
+     - 143,886
+     - 144,863
+   * - own checks
+     - all pass
+     - all but the top's clock-layer check
+     - all pass
+
+Cells by function and power by group for the three releases are in
+"Releases 1.0, 1.1 and 1.2: cells, power and margins" in ``runs/``.
+
+Open in release 1.2
+-------------------
+
+* Mutant survivors without a better test: three at the bank (one new, a
+  reset term in a gate copy's enable) and those at the top; the top's
+  control score is at its bar of 70%.
+* The ``scan_en`` tree and the bank-output repeaters were left as the flow
+  builds them (census K3).
+* The hand-off's flat report names 29 input nets without a load, and reads
+  4.68 ps less setup than the own flat check, by extraction alone.
+* The items still open from releases 1.0 and 1.1: the reserved M6 tracks
+  unused by the top's router, sign-off's ``lef`` item on ASAP7, and the
+  protocol model's own timing.
+
+Release 1.1's CI
+----------------
+
+CI of release 1.1's tagged commit, 8af669e, fails the bank's floorplan
+target of 52% utilization (45.5%, run CI2); commit 1cdbebd after the tag
+lowered the target to 46%, and CI passed from there (CI3). Release 1.2
+puts the target back at 52% and meets it (52.3%), and its CI passes on the
+tagged commit (run CI5).
+
+Building releases 1.0 and 1.1
+-----------------------------
+
+Both stay buildable from their tags as the section "Building release 1.0"
+below says, with ``v1.1`` in place of ``v1.0`` for 1.1. Each tag's
+``runs/signoff.csv`` holds its own figures, so its ``record`` item passes.
+Beside today's lock folder, though, their ``lock`` item fails at both
+levels: release 1.2's limits turned the die-area goals into ceilings at
+release 1.0's outline, and the tags hold the earlier limits files. A
+release run of an old tag passes ``lock`` only beside the lock of its own
+time.
+
 Release 1.1
 ===========
 

@@ -1334,3 +1334,55 @@ All of them came before the 2:1 outline of the plan was settled.
      -
      -
      - ``w1_x9_repair_margins.rst``
+   * - W2
+     - 2026-12-22
+     - both
+     - commits 63f5aff and 7534d1e from an empty build, eight threads
+     - sign-off with --record, own checks
+     - +48.7 bank, +33.9 top
+     - 0.0
+     - +14.6 bank, +10.5 top
+     -
+     - 0
+     - 21,946 bank, 57,079 top
+     -
+     - ``w1_x9_repair_margins.rst``
+   * - R3
+     - 2026-12-22
+     - both
+     - release run of commit 5877095
+     - sign-off with --release, own checks, hand-off
+     - +48.7 bank, +33.9 top
+     - 0.0
+     - +14.6 bank, +10.5 top
+     -
+     - 0
+     - 144,863 in all
+     -
+     - ``r3_release.rst``
+   * - CI5
+     - 2026-12-22
+     - both
+     - ``.ci/run`` on commit 5877095
+     - CI
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``r3_release.rst``
+   * - K3
+     - 2026-12-22
+     - both
+     - census of the W2 layouts
+     - census
+     -
+     -
+     -
+     -
+     -
+     - 144,863 in all
+     -
+     - ``census_1v2.rst``

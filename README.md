@@ -13,86 +13,76 @@ registers.
 
 ![The routed top with its four banks](runs/lsq_top_final.png)
 
-**Status of release 1.1: both levels at SIGNOFF PASS with the release bars in
-the release run R2, from a clean checkout of commit 8af669e beside the lock
-folder with an empty build folder (`lock` and `record` judged); the project's
-own checks pass but one, `check-clock-layers-lsq_top`, on one clock net that
-the pending list carries, so the own checks do not all pass.** Commit 8af669e
-is tagged `v1.1`. Release 1.1 clock-gates every register array and data
-pipeline stage of both levels, keeps resets only where the function needs them
-and reads no register file for a request that a flush cancels ("Lavatera-LSQ
-plan", section "Clocks, resets and modes"). Release 1.0 is commit 12c6d5d,
-tagged `v1.0` ("Release notes", [doc/release.rst](doc/release.rst)). The run
-table and the run records are in "Runs" ([runs/](runs/runs.rst)).
+**Status of release 1.2: both levels at SIGNOFF PASS with the release bars in
+the release run R3, from a clean checkout of commit 5877095 beside the lock
+folder with an empty build folder (`lock` and `record` judged), and every own
+check passes (`CHECKS PASS`). Every target of release 1.2 is met.** Commit
+5877095 is tagged `v1.2`. Release 1.2 gives every bank clock gate one copy per
+column region of the bit-sliced bank, so that no gated branch crosses the bank,
+sizes the bank by the floorplan rule at the specification's 52% starting
+utilization again, re-derives the top's outline around the smaller banks, and
+repairs timing to margins kept in hand ("Lavatera-LSQ plan", sections "Clock
+gating", "Bank area" and "Repair margins"). Release 1.1 is commit 8af669e,
+tagged `v1.1`, and release 1.0 is commit 12c6d5d, tagged `v1.0` ("Release
+notes", [doc/release.rst](doc/release.rst)). The run table and the run records
+are in "Runs" ([runs/](runs/runs.rst)).
 
 | run | what ran | commit | verdict |
 |---|---|---|---|
-| F21, F22 | the whole sign-off command with `--record` on the layouts of F20 | 20b2f13 | SIGNOFF PASS, SIGNOFF PASS |
-| C4 | the project's own checks (`make checks`) on F20 | 20b2f13 | CHECKS FAIL: `check-clock-layers-lsq_top` (two clock nets that the ECO split, 3.70 and 2.02 um on M4) |
-| F23 | the top rebuilt from its ECO with the clock nets kept on the clock layers | 89b31e1, 8af669e | one clock net still 2.16 um on M2 (pending) |
-| R2 | `make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout beside the lock | 8af669e | SIGNOFF PASS, SIGNOFF PASS, CHECKS FAIL on `check-clock-layers-lsq_top` (pending); hand-off of 35 files |
-| CI2 | `.ci/run` in a clean clone with an empty HOME | 8af669e | FAIL: the bank's floorplan target of 52% utilization (45.5%) |
-| CI3 | the same, with the target at 46% and the plan's reason | 1cdbebd | PASS in 12 min 44 s, beside R2 |
-| K1, K2 | census of the 1.0 layouts and of F20 | | [runs/census_1v0.rst](runs/census_1v0.rst), [runs/census_1v1.rst](runs/census_1v1.rst) |
+| W1 | the whole flow and sign-off of the H12 layouts on a new machine | 0dfed24 | bank SIGNOFF FAIL on `rtl` (reader error), top `rebuilt` and `ir` on stale bump points; both mended |
+| X4 to X10 | repair margins in scratch builds | | [runs/w1_x9_repair_margins.rst](runs/w1_x9_repair_margins.rst) |
+| W2 | whole flow with `--record`, then the fourth top ECO round | 63f5aff, 7534d1e | SIGNOFF PASS, SIGNOFF PASS, CHECKS PASS; figures recorded |
+| R3 | `make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout beside the lock | 5877095 | SIGNOFF PASS, SIGNOFF PASS, CHECKS PASS; hand-off of 35 files |
+| CI5 | `.ci/run` in a clean clone with an empty HOME | 5877095 | PASS in 12 min 2 s (its one `FLOORPLAN CHECK FAIL` line is the check's own self-test on a wrong layout) |
+| K3 | census of the W2 layouts (the same as R3's) | 5877095 | [runs/census_1v2.rst](runs/census_1v2.rst) |
 
 ## Targets and results
 
-Every figure below is from the release run R2 at commit 8af669e unless the row
-says otherwise; release 1.0's figure (R1, 12c6d5d) is in brackets where it
-moved. F21, F22 and C4 (commit 20b2f13) gave the same figures but for the top's
-cell count (57,174), power (95.18 mW), flat setup (+7.20 ps), skew (76.0 ps) and
-insertion (561.1 ps).
+Every figure below is from the release run R3 at commit 5877095 (the census
+rows from K3 on the same layouts). Release 1.0's figure (R1, 12c6d5d) and
+release 1.1's (R2, 8af669e) follow in brackets as (1.0; 1.1) where they moved.
 
 | target | limit | bank | top |
 |---|---|---|---|
-| block power on the workload, banks at their own run | at most 100 mW (1.0: 114.67 mW) | 14.91 mW (18.38) | 95.19 mW for the block |
-| placed cells, four banks and the top | at most 145,000 (1.0: 169,549) | 21,673 (26,322) | 57,194 (64,261); 143,886 in all |
-| flops behind a clock gate (K2, on F20) | | 2,538 of 2,583 | 6,570 of 7,704 |
-| setup at SS, OCV and 4% aging (`func`) | 1.176 ns | +7.9 ps (+34.9) | +11.9 ps (+14.0) |
-| setup without aging (`func_fresh`), SS | 1.176 ns | +42.8 ps (+67.1) | +37.4 ps (+43.0) |
-| hold at SS and FF, fresh and aged (worst, FF) | 0 ps | +7.5 ps (+13.7) | +12.3 ps (+4.4) |
-| flat timing through the banks (own check) | 0 ps | | setup +7.38 ps (+16.10), hold +7.44 ps (+3.42) |
-| skew and insertion through the hierarchy (own check) | 100 ps, 595 ps | | 77.4 ps (23.1), 562.5 ps (415.5) |
-| clock nets above the leaf buffers (own check) | M5 and up, pin access aside | pass | fail: one net of 2.16 um on M2 (pending) |
-| static drop per rail, 3 mW added per SRAM (estimate) | 2%, shared 0.3% bank and 1.7% top | 0.244% | VDD 1.337%; with the bank 1.581% VDD, 1.435% VSS |
-| outline | 140.94 x 46.98 um bank, 295.92 x 147.96 um top | 6,621.4 um² | 43,784.3 um² |
+| block power on the workload, banks at their own run | at most 100 mW | 15.24 mW (18.38; 14.91) | 96.33 mW for the block (114.67; 95.19) |
+| placed cells, four banks and the top | at most 145,000 | 21,946 (26,322; 21,673) | 57,079 (64,261; 57,194); 144,863 in all (169,549; 143,886) |
+| setup at SS, OCV and 4% aging (`func`) | at least 1.0's | +48.7 ps (+34.9; +7.9) | +33.9 ps (+14.0; +11.9) |
+| setup without aging (`func_fresh`), SS | 1.176 ns | +80.6 ps | +64.5 ps |
+| hold at SS and FF, fresh and aged (worst, FF) | at least 1.0's | +14.6 ps (+13.7; +7.5) | +10.5 ps (+4.4; +12.3) |
+| flat timing through the banks (own check) | at least 1.0's | | setup +31.40 ps (+16.10; +7.38), hold +10.98 ps (+3.42; +7.44) |
+| insertion and skew through the hierarchy (own check) | 500 ps and 50 ps (specification 595 and 100) | | 486.8 ps (415.5; 562.5), 34.0 ps (23.1; 77.4) |
+| clock nets above the leaf buffers (own check) | M5 and up, pin access aside | pass, 0.38 um longest below M5 | pass, 0.29 um longest below M5 |
+| static drop per rail, 3 mW added per SRAM (estimate) | shares 0.3% bank, 1.7% top | 0.247% | 1.439% |
+| bank starting utilization (floorplan rule) | 52% | 52.3% (52%; 45.5%) | |
+| outline | die area below 1.0's | 134.136 x 44.820 um, 6,011.98 um² (6,621.4) | 282.528 x 141.480 um, 39,972.1 um² (43,784.3) |
 | load, store-address and store-data rates | 3, 2, 1 a cycle | | 3, 2, 1 |
 | load request to result | 7 cycles | | held by the testbench in every run |
 | coverage of lines and branches | 90% | 100%, 100% | 100%, 99.7% |
-| mutants caught, all and control, locked bench alone | 85%, 70% | 96.7%, 95% | 93.3%, 70% |
+| mutants caught, all and control, locked bench alone | 85%, 70% | 93.3%, 95% | 96.7%, 70% |
 | gate-level runs, equivalence, crossings, LVS, DRC, electrical | pass | pass | pass |
 
-Margins that fell below release 1.0's, and why:
+The margins came back from the repairs themselves: every setup repair had
+stopped at zero slack. The bank now repairs setup to 40 ps and hold to 9 ps,
+the top setup to 20 ps, and the top's ECO runs four rounds (runs X4 to X9 and
+W2). The gate copies per region took the bank's tree from 649 to 430 cells and
+its clock wire from 18,556 to about 11,000 um (runs H1 to H10). Hold buffers are
+985 a bank (1.1: 1,015) and 3,344 at the top (3,535), about half of them on
+input ports at both levels (K3).
 
-* Bank setup (+7.9 ps against +34.9 ps) and flat setup (+7.38 ps against
-  +16.10 ps). Each entry's gated branch spans the whole bank, so the bank's
-  insertion delay rose from about 235 to 330 to 360 ps and the top balances
-  its registers to it. The port budgets count from the mean clock arrival, and
-  the 5% OCV derate on the longer insertion widens the hold window of every
-  port's first register. The hold buffers there sit on setup paths from the
-  same ports ("B19 and the clock tree behind the bank's entry gates",
-  "F12 to F20: the gated block to the end").
-* Bank hold (+7.5 ps against +13.7 ps), for the same reason. Top hold and flat
-  hold rose.
-* Top setup (+11.9 ps against +14.0 ps).
-
-Surviving mutants on the locked bench: at the bank, the `rsp_ssn_out` reset
-(as in 1.0) and a response gate held open (power only). At the top, eight:
-an inverted clock into one entry gate of a bank, one bit of replay insert data
-for entry 5, the reset of `u_commit.cmt_idle` from the APB reset synchronizer,
-the replay port gate's reset term, one bit of the APB address compare, one term
-of a check queue bank gate, and two flush terms of the bank's lookup (`s4_valid`
-and the table read enable) that the top repeats. They have no better test yet,
-and the top's control score sits at its bar of 70%. An extra bench of six more
-random runs of the top's bench (CI3) caught none of them.
+Surviving mutants on the locked bench: at the bank, the `rsp_ssn_out` reset (as
+in 1.0), a response gate held open (power only) and, new with the gate copies,
+`rst_n` stuck at 0 in the enable of the third stage-4 gate copy of lane 0. At
+the top, survivors of 1.1's kind remain (sign-off's `mutants` item lists them
+in R3's log). They have no better test yet.
 
 ## What sign-off covered
 
 | check | what it covered |
 |---|---|
-| DRC | the kit's deck on a sample of windows only: 36 of the bank's 75 and 90 of the top's 450. Markers in rules that stock blocks also break are not judged: 22,754 in 11 rules at the bank, 132,994 in 16 rules at the top (F21, F22). |
+| DRC | the kit's deck on a sample of windows only: 36 of the bank's 75 and 90 of the top's 450. Markers in rules that stock blocks also break are not judged: 22,754 in 11 rules at the bank, 132,994 in 16 rules at the top (R2; R3: 21,616 markers in 11 rules at the bank on 36 of 70 windows, 125,201 in 18 rules at the top on 87 of 435). |
 | LVS | the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted. The register files, and at the top the banks, are taken as their LEF pins. |
 | equivalence | with `scan_en` at 0, and without the `scan_out` bits. |
+| rtl | every compare point proved at both levels in R3; the point `u_apb.read_data_core[4]`, which rested on 20,000 random cycles in 1.1, is proved since the replay occupancy is counted in carry-save stages. |
 | antenna | not judged: the kit has no antenna rules. |
 | top timing | the banks by their timing views, so the top's own slack rests on them. Flat timing through the banks' netlists is the project's own check. |
 
@@ -103,28 +93,24 @@ as the integration notes explain ("Lavatera-LSQ integration", section
 
 ## What is open
 
-* The own clock-layer check fails at the top on one clock net above the leaves
-  (2.16 um on M2 beside a pin, 1.5 um allowed), after three attempts in the
-  ECO; it stands in `signoff/pending` with the attempts.
-* The own checks do not all pass: see the clock-layer item above.
-* Setup margins of the bank and of flat timing are below release 1.0's (see
-  above). Three attempts at the cause (tree settings, the drain buffer back on
-  enable flops, clock nets split by the ECO) are recorded; a gated branch per
-  region of the bank, which would make the entries' branches local, was not
-  tried.
-* The eight top and two bank mutant survivors have no better test yet.
-* The `scan_en` tree and the buffers on the bank outputs were left as they are
-  (census K2); a pipelined `scan_en` was not tried.
-* The top's router does not use the reserved M6 tracks yet: it crosses the banks
-  on M7. The tracks are open and on its grid.
-* Sign-off's `lef` item, which compares a LEF with its layout, does not run on
-  ASAP7. The top's abstract is checked instead by `make check-abstract-lsq_top`
-  (part of `make checks`), which runs the sign-off `macros` item on a wrapper
-  that places the top as a macro and compares the LEF's pins with the GDS. It
-  passed on the views of R2.
+* The bank's three and the top's mutant survivors have no better test yet; the
+  top's control score sits at its bar of 70% on the locked bench.
+* The `scan_en` tree (1,138 cells at the top, 533 a bank) and the 1,256
+  bank-output repeaters were left as the flow builds them, since the block is
+  within its cell target and `scan_en` is constant in every functional mode; a
+  pipelined `scan_en` and a copy per bank side were not tried (K3).
+* The hand-off's flat timing report reads 29 nets without parasitics, each named
+  with its reason in the report, and 4.68 ps less setup than the own flat check
+  at SS in `func`; the two differ only by extraction (hand-off SPEF against
+  sign-off's).
+* The top's router does not use the reserved M6 tracks yet: it crosses the
+  banks on M7. The tracks are open and on its grid.
+* Sign-off's `lef` item does not run on ASAP7. The top's abstract is checked
+  instead by `make check-abstract-lsq_top` (part of `make checks`), which
+  passed in R3.
 * The pipeline model's bounds follow the model's own timing, which differs from
-  the specification in three places (`model/README.rst`), and loads that get
-  RETRY carry no age.
+  the specification in three places ("Protocol models", section "What the
+  models leave out"), and loads that get RETRY carry no age.
 
 ## Building
 
