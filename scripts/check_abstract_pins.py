@@ -27,8 +27,8 @@ def read_lef(path):
     """One macro of a LEF file, read line by line.
 
     Any statement that is not handled here stops the check, so that a shape
-    written in a form we do not read (a polygon, a via, an offset origin) can
-    never be skipped."""
+    written in a form that this reader does not handle (a polygon, a via, an
+    offset origin) can never be skipped."""
     macro = None
     context = []
     layer = None

@@ -12,8 +12,8 @@ file mkdir $abstract_dir
 # Derates carried by a view
 # The model writer leaves set_timing_derate out, so the derates that belong
 # in the view are annotated as delays instead (see the view session below).
-# OCV stays out of every view and is the integrator's to apply, as our own
-# SDC does to the banks' views. What remains of the SDC's derates is the
+# OCV stays out of every view and is the integrator's to apply, as the top's
+# own SDC does to the banks' views. What remains of the SDC's derates is the
 # end-of-life aging on late cell delays (func) and the register files' 10%
 # each way for their typical-only view.
 proc view_derates {mode} {
