@@ -22,6 +22,7 @@ RTL_TOP := $(sort $(wildcard rtl/lsq_*.sv))
 include scripts/checks.mk
 
 FLOW_COMMON := flow/common/setup.tcl
+SPARES := flow/common/spares.tcl flow/common/spare_mix.txt
 SDC_lsq_bank := constraints/lsq_bank.sdc
 SDC_lsq_top := constraints/lsq_top.sdc
 
@@ -86,7 +87,7 @@ BANK_VIEWS := $(B)/lsq_bank/abstract/lsq_bank.lef $(B)/lsq_bank/abstract/lsq_ban
 $(eval $(call pnr_stage,lsq_bank,floorplan,2_floorplan.odb,flow/lsq_bank/floorplan.tcl,$(B)/lsq_bank/1_synth.v $(SDC_lsq_bank) flow/common/scan_swap.tcl))
 $(eval $(call pnr_stage,lsq_bank,pdn,3_pdn.odb,flow/lsq_bank/pdn.tcl,$(B)/lsq_bank/2_floorplan.odb))
 $(eval $(call pnr_stage,lsq_bank,gplace,4_gplace.odb,flow/lsq_bank/gplace.tcl,$(B)/lsq_bank/3_pdn.odb flow/common/scan_stitch.tcl))
-$(eval $(call pnr_stage,lsq_bank,place,5_place.odb,flow/lsq_bank/place.tcl,$(B)/lsq_bank/4_gplace.odb))
+$(eval $(call pnr_stage,lsq_bank,place,5_place.odb,flow/lsq_bank/place.tcl,$(B)/lsq_bank/4_gplace.odb $(SPARES)))
 $(eval $(call pnr_stage,lsq_bank,cts,6_cts.odb,flow/lsq_bank/cts.tcl,$(B)/lsq_bank/5_place.odb))
 $(eval $(call pnr_stage,lsq_bank,route,7_route.odb,flow/lsq_bank/route.tcl,$(B)/lsq_bank/6_cts.odb))
 $(eval $(call pnr_stage,lsq_bank,eco1,7_eco1.odb,flow/lsq_bank/eco1.tcl,$(B)/lsq_bank/7_route.odb flow/lsq_bank/eco.tcl $(SDC_lsq_bank) $(wildcard tools/hooks/*.tcl)))
@@ -98,7 +99,7 @@ $(eval $(call pnr_stage,lsq_bank,abstract,abstract/lsq_bank.lef,flow/lsq_bank/ab
 $(eval $(call pnr_stage,lsq_top,floorplan,2_floorplan.odb,flow/lsq_top/floorplan.tcl,$(B)/lsq_top/1_synth.v $(SDC_lsq_top) $(BANK_VIEWS) flow/common/scan_swap.tcl))
 $(eval $(call pnr_stage,lsq_top,pdn,3_pdn.odb,flow/lsq_top/pdn.tcl,$(B)/lsq_top/2_floorplan.odb $(BANK_VIEWS)))
 $(eval $(call pnr_stage,lsq_top,gplace,4_gplace.odb,flow/lsq_top/gplace.tcl,$(B)/lsq_top/3_pdn.odb flow/common/scan_stitch.tcl $(BANK_VIEWS)))
-$(eval $(call pnr_stage,lsq_top,place,5_place.odb,flow/lsq_top/place.tcl,$(B)/lsq_top/4_gplace.odb $(BANK_VIEWS)))
+$(eval $(call pnr_stage,lsq_top,place,5_place.odb,flow/lsq_top/place.tcl,$(B)/lsq_top/4_gplace.odb $(SPARES) $(BANK_VIEWS)))
 $(eval $(call pnr_stage,lsq_top,cts,6_cts.odb,flow/lsq_top/cts.tcl,$(B)/lsq_top/5_place.odb $(BANK_VIEWS)))
 $(eval $(call pnr_stage,lsq_top,route,7_route.odb,flow/lsq_top/route.tcl,$(B)/lsq_top/6_cts.odb $(BANK_VIEWS)))
 $(eval $(call pnr_stage,lsq_top,eco1,7_eco1.odb,flow/lsq_top/eco1.tcl,$(B)/lsq_top/7_route.odb flow/lsq_top/eco.tcl $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))

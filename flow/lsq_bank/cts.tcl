@@ -30,10 +30,11 @@ detailed_placement
 # Behind an ICGx1 the tree builder needs three more stages to meet the clock
 # slew limit, and every flop was then clocked about 100 ps later than in the
 # ungated tree. An ICGx5 needs one stage less. The register file gates get it
-# too, or their clock pins come last and set the insertion delay.
+# too, or their clock pins come last and set the insertion delay. The spare
+# gates stay as they are.
 set gate_master [[ord::get_db] findMaster ICGx5_ASAP7_75t_R]
 foreach inst [[ord::get_db_block] getInsts] {
-  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R"} {
+  if {[[$inst getMaster] getName] eq "ICGx1_ASAP7_75t_R" && ![$inst isDoNotTouch]} {
     $inst swapMaster $gate_master
   }
 }
