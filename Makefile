@@ -92,7 +92,8 @@ $(eval $(call pnr_stage,lsq_bank,cts,6_cts.odb,flow/lsq_bank/cts.tcl,$(B)/lsq_ba
 $(eval $(call pnr_stage,lsq_bank,route,7_route.odb,flow/lsq_bank/route.tcl,$(B)/lsq_bank/6_cts.odb))
 $(eval $(call pnr_stage,lsq_bank,eco1,7_eco1.odb,flow/lsq_bank/eco1.tcl,$(B)/lsq_bank/7_route.odb flow/lsq_bank/eco.tcl $(SDC_lsq_bank) $(wildcard tools/hooks/*.tcl)))
 $(eval $(call pnr_stage,lsq_bank,eco2,7_eco2.odb,flow/lsq_bank/eco2.tcl,$(B)/lsq_bank/7_eco1.odb flow/lsq_bank/eco.tcl $(SDC_lsq_bank) $(wildcard tools/hooks/*.tcl)))
-$(eval $(call pnr_stage,lsq_bank,eco,7_eco.odb,flow/lsq_bank/eco.tcl,$(B)/lsq_bank/7_eco2.odb $(SDC_lsq_bank) $(wildcard tools/hooks/*.tcl)))
+$(eval $(call pnr_stage,lsq_bank,eco3,7_eco3.odb,flow/lsq_bank/eco3.tcl,$(B)/lsq_bank/7_eco2.odb flow/lsq_bank/eco.tcl $(SDC_lsq_bank) $(wildcard tools/hooks/*.tcl)))
+$(eval $(call pnr_stage,lsq_bank,eco,7_eco.odb,flow/lsq_bank/eco.tcl,$(B)/lsq_bank/7_eco3.odb $(SDC_lsq_bank) $(wildcard tools/hooks/*.tcl)))
 $(eval $(call pnr_stage,lsq_bank,final,8_final.odb,flow/lsq_bank/final.tcl,$(B)/lsq_bank/7_eco.odb flow/common/gds_merge.py))
 $(eval $(call pnr_stage,lsq_bank,abstract,abstract/lsq_bank.lef,flow/lsq_bank/abstract.tcl,$(B)/lsq_bank/$(BANK_ABSTRACT_SOURCE)))
 

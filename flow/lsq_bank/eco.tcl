@@ -6,15 +6,17 @@ set sdc [file join $repo constraints lsq_bank.sdc]
 set modes {func func_fresh shift}
 set timed_corners {SS FF}
 
-# The ECO runs three times: from the route into 7_eco1, 7_eco2 and 7_eco.
-# Each round repairs what the one before it shows once routed. A third round
-# came in because the second left two pins over the slew limit at each level
-# on nets that the router led round the register files or the spine (run H7).
-set eco_input 7_eco2
+# The ECO runs four times: from the route into 7_eco1, 7_eco2, 7_eco3 and
+# 7_eco. Each round repairs what the one before it shows once routed. A third
+# round came in because the second left two pins over the slew limit at each
+# level on nets that the router led round the register files or the spine
+# (run H7), and a fourth because, with the spare clusters in, the third left
+# a buffer input at 74.8 ps in sign-off (run W3).
+set eco_input 7_eco3
 set eco_output 7_eco
 set eco_tag eco
-if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) in {1 2}} {
-    set eco_input [expr {$::env(ECO_ROUND) == 1 ? "7_route" : "7_eco1"}]
+if {[info exists ::env(ECO_ROUND)] && $::env(ECO_ROUND) in {1 2 3}} {
+    set eco_input [lindex {7_route 7_eco1 7_eco2} [expr {$::env(ECO_ROUND) - 1}]]
     set eco_output 7_eco$::env(ECO_ROUND)
     set eco_tag eco$::env(ECO_ROUND)
 }
