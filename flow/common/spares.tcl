@@ -6,8 +6,9 @@
 # control logic) set. Clusters stand on a regular grid over the standard
 # cells, a cluster is added wherever a logic cell is still more than
 # spare_reach um from one, and the rest go to the control logic by k-means
-# over its registers. Gates and tie cells are kept from optimization. The
-# flops are not, because a kept flop stops the tree builder.
+# over its registers, all of them clear of the clock ports. Gates and tie
+# cells are kept from optimization. The flops are not, because a kept flop
+# stops the tree builder.
 
 set spare_mix {}
 set in [open [file join [file dirname [info script]] spare_mix.txt]]
@@ -63,6 +64,121 @@ foreach inst [$spare_block getInsts] {
         set box [$inst getBBox]
         lappend blocked [lmap side {xMin yMin xMax yMax} {expr {[$box $side] / double($spare_dbu)}}]
     }
+}
+
+# Clock entry
+# No cluster stands within spare_clearance um of a clock port. In run W3 two
+# bank clusters took the place beside the clk pin where the tree's root
+# buffer had stood. The root moved 6 um up, its net passed the clock slew
+# limit, and the ECO's splits of the root moved the launch of the register
+# file reads 19 ps later.
+set spare_clearance 16.0
+set clock_pins {}
+foreach bterm [$spare_block getBTerms] {
+    if {[$bterm getName] ni {clk apb_pclk}} {
+        continue
+    }
+    foreach pin [$bterm getBPins] {
+        set box [$pin getBBox]
+        lappend clock_pins [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $spare_dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $spare_dbu}]]
+    }
+}
+if {![llength $clock_pins]} {
+    puts stderr "spares: no clock port found"
+    exit 1
+}
+
+# Register files
+# Their pins face the channels beside them, where the hold buffers of their
+# inputs and the logic of every read path sit, so no cluster stands within
+# spare_halo um of one. The bank's two lookup register files face each other
+# across 10 um, and a wider halo would leave the cells between them out of
+# reach.
+set spare_halo 3.0
+set halos {}
+foreach inst [$spare_block getInsts] {
+    if {[string match fakeregfile* [[$inst getMaster] getName]]} {
+        set box [$inst getBBox]
+        lappend halos [list [expr {[$box xMin] / double($spare_dbu) - $spare_halo}] \
+            [expr {[$box yMin] / double($spare_dbu) - $spare_halo}] \
+            [expr {[$box xMax] / double($spare_dbu) + $spare_halo}] \
+            [expr {[$box yMax] / double($spare_dbu) + $spare_halo}]]
+    }
+}
+set core_box [$spare_block getCoreArea]
+set core_um [lmap side {xMin yMin xMax yMax} {expr {[$core_box $side] / double($spare_dbu)}}]
+
+proc spare_allowed {x y} {
+    lassign $::core_um x1 y1 x2 y2
+    if {$x < $x1 || $x > $x2 || $y < $y1 || $y > $y2} {
+        return 0
+    }
+    foreach pin $::clock_pins {
+        lassign $pin px py
+        if {hypot($x - $px, $y - $py) < $::spare_clearance - 0.01} {
+            return 0
+        }
+    }
+    foreach box $::halos {
+        lassign $box x1 y1 x2 y2
+        if {$x > $x1 && $x < $x2 && $y > $y1 && $y < $y2} {
+            return 0
+        }
+    }
+    return 1
+}
+
+# The nearest allowed point, stepping out of a keep-out at most three times
+proc spare_clear {x y} {
+    set points [list [list $x $y]]
+    for {set pass 0} {$pass < 3} {incr pass} {
+        set valid {}
+        set exits {}
+        foreach point $points {
+            lassign $point px py
+            if {[spare_allowed $px $py]} {
+                lappend valid $point
+                continue
+            }
+            foreach pin $::clock_pins {
+                lassign $pin cx cy
+                set d [expr {hypot($px - $cx, $py - $cy)}]
+                if {$d < $::spare_clearance} {
+                    if {$d < 0.01} {
+                        lappend exits [list $cx [expr {$cy + $::spare_clearance}]]
+                    } else {
+                        lappend exits [list [expr {$cx + ($px - $cx) / $d * $::spare_clearance}] \
+                            [expr {$cy + ($py - $cy) / $d * $::spare_clearance}]]
+                    }
+                }
+            }
+            foreach box $::halos {
+                lassign $box x1 y1 x2 y2
+                if {$px > $x1 && $px < $x2 && $py > $y1 && $py < $y2} {
+                    lappend exits [list [expr {$x1 - 0.1}] $py] [list [expr {$x2 + 0.1}] $py] \
+                        [list $px [expr {$y1 - 0.1}]] [list $px [expr {$y2 + 0.1}]]
+                }
+            }
+        }
+        if {[llength $valid]} {
+            break
+        }
+        set points $exits
+    }
+    if {![llength $valid]} {
+        return [list $x $y]
+    }
+    set best 1e30
+    foreach point $valid {
+        lassign $point px py
+        set d [expr {hypot($px - $x, $py - $y)}]
+        if {$d < $best} {
+            set best $d
+            set chosen $point
+        }
+    }
+    return $chosen
 }
 
 proc spare_nearest_logic {x y} {
@@ -157,6 +273,7 @@ for {set row 0} {$row < $rows} {incr row} {
             set x $nx
             set y $ny
         }
+        lassign [spare_clear $x $y] x y
         lappend centres [list $x $y grid]
     }
 }
@@ -183,7 +300,7 @@ foreach lx $logic_x ly $logic_y {
 while {[llength $uncovered]} {
     set best_count 0
     foreach candidate $uncovered {
-        lassign $candidate cx cy
+        lassign [spare_clear {*}$candidate] cx cy
         set count 0
         foreach point $uncovered {
             lassign $point px py
@@ -193,8 +310,12 @@ while {[llength $uncovered]} {
         }
         if {$count > $best_count} {
             set best_count $count
-            set best $candidate
+            set best [list $cx $cy]
         }
+    }
+    if {$best_count == 0} {
+        puts stderr "spares: [llength $uncovered] cells cannot be reached outside the clock entry"
+        exit 1
     }
     lassign $best cx cy
     lappend centres [list $cx $cy reach]
@@ -262,7 +383,7 @@ if {$extra > 0} {
                 set snapped [list $px $py]
             }
         }
-        lappend centres [list {*}$snapped control]
+        lappend centres [list {*}[spare_clear {*}$snapped] control]
     }
 }
 
