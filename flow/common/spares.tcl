@@ -1,6 +1,6 @@
 # Spare cell clusters
 #
-# Sourced after global placement with spare_clusters (clusters in all),
+# Sourced once the clock tree stands, with spare_clusters (clusters in all),
 # spare_control_clusters (the least over the control logic), spare_pitch (um
 # between grid points) and spare_control (register name patterns of the
 # control logic) set. Clusters stand on a regular grid over the standard
@@ -424,6 +424,12 @@ foreach centre $centres {
         }
     }
 
+    # Tie cells in the middle of the cluster
+    set ties [lrange $members end-1 end]
+    set others [lrange $members 0 end-2]
+    set half [expr {[llength $others] / 2}]
+    set members [concat [lrange $others 0 $half-1] $ties [lrange $others $half end]]
+
     set width 0
     foreach member $members {
         incr width [[[lindex $member 0] getMaster] getWidth]
@@ -485,9 +491,117 @@ foreach centre $centres {
     $high setDoNotTouch 1
 }
 
-# Legalized once, then fixed, so that repair and the later stages build
-# around the clusters instead of scattering them.
+# Legalization
+# Every other cell is held, so that the spares take free sites near their
+# places and nothing else moves. Around the clusters added for reach, which
+# stand in the crowded channels and edges, cells within 8 um may move aside,
+# or such a cluster was strewn along the whole channel. The spares are fixed
+# afterwards, so that the later stages build around the clusters instead of
+# scattering them.
+set reach_centres {}
+foreach centre $centres {
+    if {[lindex $centre 2] eq "reach"} {
+        lappend reach_centres [lrange $centre 0 1]
+    }
+}
+set held {}
+foreach inst [$spare_block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED" || [string match spare_c* [$inst getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $spare_dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $spare_dbu}]
+    set near 0
+    foreach centre $reach_centres {
+        lassign $centre cx cy
+        if {abs($x - $cx) < 8.0 && abs($y - $cy) < 8.0} {
+            set near 1
+            break
+        }
+    }
+    if {!$near} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+    }
+}
 detailed_placement
+
+# Distant ties
+# Where the legalizer spread a cluster along a crowded channel, a tie net ran
+# tens of um, and sign-off found 80 ps of slew on a spare input (run W3). A
+# spare more than spare_tie_reach um from its tie cell is tied to a new tie
+# cell beside it, spare_cNN_tielo_KIND_I or spare_cNN_tiehi_KIND_I on net
+# spare_cNN_lo_KIND_I or spare_cNN_hi_KIND_I, which other distant spares of
+# the cluster within the same reach share.
+set spare_tie_reach 6.0
+set tie_reach [expr {round($spare_tie_reach * $spare_dbu)}]
+set extra_ties 0
+foreach net [$spare_block getNets] {
+    if {![regexp {^(spare_c\d+)_(lo|hi)$} [$net getName] -> tag side]} {
+        continue
+    }
+    set tie_kind [expr {$side eq "lo" ? "tielo" : "tiehi"}]
+    set tie_inst [$spare_block findInst ${tag}_$tie_kind]
+    lassign [$tie_inst getLocation] tie_x tie_y
+    set far {}
+    foreach term [$net getITerms] {
+        set inst [$term getInst]
+        if {$inst eq $tie_inst} {
+            continue
+        }
+        lassign [$inst getLocation] x y
+        if {abs($x - $tie_x) + abs($y - $tie_y) > $tie_reach} {
+            dict lappend far [$inst getName] $term
+        }
+    }
+    set new_ties {}
+    dict for {name terms} $far {
+        set inst [$spare_block findInst $name]
+        lassign [$inst getLocation] x y
+        set tie_net ""
+        foreach entry $new_ties {
+            lassign $entry other_x other_y other_net
+            if {abs($x - $other_x) + abs($y - $other_y) <= $tie_reach} {
+                set tie_net $other_net
+                break
+            }
+        }
+        if {$tie_net eq ""} {
+            incr extra_ties
+            set suffix [regsub {^spare_c\d+_} $name ""]
+            set tie [odb::dbInst_create $spare_block [$tie_inst getMaster] ${tag}_${tie_kind}_$suffix]
+            set tie_net [odb::dbNet_create $spare_block ${tag}_${side}_$suffix]
+            $tie setOrient [$inst getOrient]
+            $tie setLocation [expr {$x + [[$inst getMaster] getWidth]}] $y
+            $tie setPlacementStatus PLACED
+            foreach term [$tie getITerms] {
+                if {[[$term getMTerm] getIoType] eq "OUTPUT"} {
+                    $term connect $tie_net
+                }
+            }
+            $tie setDoNotTouch 1
+            lappend new_ties [list $x $y $tie_net]
+        }
+        set kept [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $net setDoNotTouch 0
+        $tie_net setDoNotTouch 0
+        foreach term $terms {
+            $term disconnect
+            $term connect $tie_net
+        }
+        $inst setDoNotTouch $kept
+        $net setDoNotTouch 1
+        $tie_net setDoNotTouch 1
+    }
+}
+if {$extra_ties} {
+    detailed_placement
+}
+foreach inst $held {
+    $inst setPlacementStatus PLACED
+}
 foreach inst [$spare_block getInsts] {
     if {[string match spare_c* [$inst getName]]} {
         $inst setPlacementStatus FIRM
@@ -499,5 +613,5 @@ foreach entry $spare_mix {
     incr spare_cells [lindex $entry 2]
 }
 set spare_total [expr {$cluster * $spare_cells}]
-puts [format "spares: %d clusters (%d on the grid, %d for reach, %d over control logic), %d cells, %d logic cells" \
-    $cluster [dict get $counts grid] [dict get $counts reach] [dict get $counts control] $spare_total $logic_count]
+puts [format "spares: %d clusters (%d on the grid, %d for reach, %d over control logic), %d cells and %d tie cells for distant spares, %d logic cells" \
+    $cluster [dict get $counts grid] [dict get $counts reach] [dict get $counts control] $spare_total $extra_ties $logic_count]

@@ -96,6 +96,20 @@ repair_timing -hold -hold_margin 10
 
 detailed_placement
 check_placement
+
+# Spare cells
+# 21 clusters of 21 cells, 2% of release 1.2's 21,946 placed cells. They go
+# in once the tree stands, into the free sites near each cluster's place with
+# every other cell held, so that placement and tree stay as they were. Put in
+# after global placement, the clusters moved the tree's root and its routed
+# trunk passed the clock slew limit (runs W3 and W3b). A grid pitch of 22 um
+# leaves every cell within 15.6 um of a grid point.
+set spare_clusters 21
+set spare_control_clusters 6
+set spare_pitch 22.0
+set spare_control {*valid* *retry* *bypass* c2_* ck_rsp_* st_room* rsp_*_out* slot_* *lane*}
+source [file join $repo flow common spares.tcl]
+check_placement
 estimate_parasitics -placement
 
 # Reports

@@ -15,15 +15,6 @@ file mkdir $reports
 # so that it would map to DFFHQN.
 unset_dont_use {SDFHx1_* SDFHx2_* SDFHx3_* SDFHx4_*}
 
-# Spare cells
-# 21 clusters of 21 cells, 2% of release 1.2's 21,946 placed cells. A grid
-# pitch of 22 um leaves every cell within 15.6 um of a grid point.
-set spare_clusters 21
-set spare_control_clusters 6
-set spare_pitch 22.0
-set spare_control {*valid* *retry* *bypass* c2_* ck_rsp_* st_room* rsp_*_out* slot_* *lane*}
-source [file join $repo flow common spares.tcl]
-
 # Slew, load and fanout
 # scan_en is held by case analysis in the functional modes, and repair leaves
 # such nets alone unless told, so its buffer tree needs -case_ports.

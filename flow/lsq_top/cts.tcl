@@ -88,6 +88,18 @@ repair_timing -hold -hold_margin 10
 
 detailed_placement
 check_placement
+
+# Spare cells
+# 54 clusters of 21 cells, 2% of release 1.2's 57,079 placed cells, at least
+# 12 of them over the APB registers, commit and check, replay and allocation.
+# Where the grid leaves cells of a channel or an edge out of reach, clusters
+# come on top of the 54. They go in as in the bank, once the tree stands.
+set spare_clusters 54
+set spare_control_clusters 12
+set spare_pitch 22.0
+set spare_control {u_apb.* u_commit.* u_check.* u_replay.* u_alloc.*}
+source [file join $repo flow common spares.tcl]
+check_placement
 estimate_parasitics -placement
 
 # Reports

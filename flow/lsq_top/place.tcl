@@ -45,17 +45,6 @@ foreach bterm [$block getBTerms] {
   set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [[$port_buffer getMaster] getHeight])}]
   $port_buffer setLocation $x $y
 }
-
-# Spare cells
-# 54 clusters of 21 cells, 2% of release 1.2's 57,079 placed cells, at least
-# 12 of them over the APB registers, commit and check, replay and allocation.
-# Where the grid leaves cells of a channel or an edge out of reach, clusters
-# come on top of the 54. The grid pitch is that of the bank.
-set spare_clusters 54
-set spare_control_clusters 12
-set spare_pitch 22.0
-set spare_control {u_apb.* u_commit.* u_check.* u_replay.* u_alloc.*}
-source [file join $repo flow common spares.tcl]
 detailed_placement
 
 # Repair
