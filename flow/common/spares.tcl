@@ -495,7 +495,9 @@ foreach centre $centres {
 # Every other cell is held, so that the spares take free sites near their
 # places and nothing else moves. Around the clusters added for reach, which
 # stand in the crowded channels and edges, cells within 8 um may move aside,
-# or such a cluster was strewn along the whole channel. The spares are fixed
+# or such a cluster was strewn along the whole channel. Port buffers and
+# clock cells are held there too: a top input buffer moved aside in the
+# north channel left its kept port net at 71 ps of slew in sign-off (run W4). The spares are fixed
 # afterwards, so that the later stages build around the clusters instead of
 # scattering them.
 set reach_centres {}
@@ -517,6 +519,13 @@ foreach inst [$spare_block getInsts] {
         lassign $centre cx cy
         if {abs($x - $cx) < 8.0 && abs($y - $cy) < 8.0} {
             set near 1
+            break
+        }
+    }
+    foreach term [$inst getITerms] {
+        set net [$term getNet]
+        if {$net ne "NULL" && ([$net getBTermCount] > 0 || [$net getSigType] eq "CLOCK")} {
+            set near 0
             break
         }
     }
