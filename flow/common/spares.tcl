@@ -492,20 +492,15 @@ foreach centre $centres {
 }
 
 # Legalization
-# Every other cell is held, so that the spares take free sites near their
-# places and nothing else moves. Around the clusters added for reach, which
-# stand in the crowded channels and edges, cells within 8 um may move aside,
-# or such a cluster was strewn along the whole channel. Port buffers and
-# clock cells are held there too: a top input buffer moved aside in the
-# north channel left its kept port net at 71 ps of slew in sign-off (run W4). The spares are fixed
+# Cells more than 6 um from every cluster's place are held, so that nothing
+# else moves. Closer in, logic cells may move aside, or a cluster was strewn
+# over 20 um or more and its cells lay far from the logic they serve (runs W4
+# and W5). Port buffers and clock cells are held everywhere: a top input
+# buffer moved aside in the north channel left its kept port net at 71 ps of
+# slew in sign-off (run W4). The spares are fixed
 # afterwards, so that the later stages build around the clusters instead of
 # scattering them.
-set reach_centres {}
-foreach centre $centres {
-    if {[lindex $centre 2] eq "reach"} {
-        lappend reach_centres [lrange $centre 0 1]
-    }
-}
+
 set held {}
 foreach inst [$spare_block getInsts] {
     if {[$inst getPlacementStatus] ne "PLACED" || [string match spare_c* [$inst getName]]} {
@@ -515,16 +510,17 @@ foreach inst [$spare_block getInsts] {
     set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $spare_dbu}]
     set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $spare_dbu}]
     set near 0
-    foreach centre $reach_centres {
+    foreach centre $centres {
         lassign $centre cx cy
-        if {abs($x - $cx) < 8.0 && abs($y - $cy) < 8.0} {
+        if {abs($x - $cx) < 6.0 && abs($y - $cy) < 6.0} {
             set near 1
             break
         }
     }
     foreach term [$inst getITerms] {
         set net [$term getNet]
-        if {$net ne "NULL" && ([$net getBTermCount] > 0 || [$net getSigType] eq "CLOCK")} {
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} &&
+            ([$net getBTermCount] > 0 || [$net getSigType] eq "CLOCK")} {
             set near 0
             break
         }
