@@ -251,10 +251,11 @@ $(REPORTS)/clock_layers.txt: $(B)/lsq_bank/8_final.def $(B)/lsq_top/8_final.def 
 # Cells by function and power by unit
 # Each level's placed cells must add up to sign-off's placed_cells, and the power of
 # its instances with the locked macro_mw additions (and the banks' own sign-off power
-# at the top) to sign-off's power_mw within 0.5%.
+# at the top) to sign-off's power_mw within 0.5%. Spare cells are a class of their own
+# and are listed by kind.
 CENSUS_LEFS := $(wildcard $(KIT_LEF_DIR)/asap7sc7p5t_28_*_1x_220121a.lef) $(CHECK_MACRO_LEFS)
 CENSUS_INPUTS = $(B)/$1/8_final.def $(SIGNOFF_OUT)/$1/report.json $(SIGNOFF_OUT)/$1/power/instances.tsv \
-  signoff/$1.limits.toml scripts/census.py scripts/checklib.py
+  signoff/$1.limits.toml scripts/census.py scripts/check_spares.py scripts/checklib.py
 CENSUS_ARGS = --level $1 --def $(B)/$1/8_final.def $(addprefix --lef ,$(CENSUS_LEFS)) \
   --power $(SIGNOFF_OUT)/$1/power/instances.tsv --report $(SIGNOFF_OUT)/$1/report.json \
   --limits signoff/$1.limits.toml --clock clk --reset-port rst_n --scan-enable scan_en
@@ -288,6 +289,9 @@ handoff: final abstract reports $(MODE_SDC)
 	cp $(BANK_VIEWS) $(filter $(B)/lsq_bank/%,$(MODE_SDC)) $(HANDOFF)/lsq_bank/
 	cp $(TOP_VIEWS) $(filter $(B)/lsq_top/%,$(MODE_SDC)) $(HANDOFF)/lsq_top/
 	cp $(HANDOFF_KIT) $(HANDOFF)/kit/
+	for level in $(LEVELS); do \
+	  $(PYTHON) scripts/list_spares.py --def $(B)/$$level/8_final.def --out $(HANDOFF)/$$level/$${level}_spares.csv; \
+	done
 	manifest=$(HANDOFF)/README.rst; listed=""; \
 	row() { \
 	  test -s "$(HANDOFF)/$$1" || { echo "handoff: $$1 is missing or empty"; exit 1; }; \
@@ -305,6 +309,7 @@ handoff: final abstract reports $(MODE_SDC)
 	  row $$level/$$level.spef $$level all all "extracted parasitics; one extraction serves every corner"; \
 	  row $$level/$$level.odb $$level all all "routed database (8_final.odb)"; \
 	  row $$level/$$level.def $$level all all "routed DEF (8_final.def)"; \
+	  row $$level/$${level}_spares.csv $$level all all "spare cells with kind, cluster, lower-left corner in um, orientation and tie nets"; \
 	  for mode in $(HANDOFF_MODES); do \
 	    row $$level/$${level}_$$mode.sdc $$level all $$mode "constraints resolved against the final netlist"; \
 	  done; \

@@ -8,12 +8,13 @@ import json
 import re
 import tomllib
 
+from check_spares import spare_name
 from checklib import CheckError, exit_with, read_text
 
 # Names the layout stages give the cells they add. Tie cells for macro pins are
 # named after the macro (u_sdq_drain.u_macro_26973) and stay with its unit.
 LAYOUT_PREFIXES = ("FILLER_", "TAP_", "PHY_", "clkbuf_", "rebuffer", "load_slew", "max_length",
-                   "hold", "input", "output", "remap", "split", "wire", "fanout")
+                   "hold", "input", "output", "remap", "split", "wire", "fanout", "spare_")
 
 FAMILIES = [
     ("flop", re.compile(r"^(SDF|DFF)")),
@@ -39,15 +40,16 @@ CLASSES = [
     ("repair", "other repair and slew buffers"),
     ("enable_mux", "enable muxes"),
     ("logic", "other logic"),
+    ("spare", "spare cells"),
 ]
 SHORT = {"flop_plain": "plain", "flop_scan": "scan", "icg": "ICG", "clock": "clock", "reset": "reset",
          "scan_en": "scan_en", "bank_out": "bank out", "hold": "hold", "repair": "repair",
-         "enable_mux": "en. mux", "logic": "logic"}
+         "enable_mux": "en. mux", "logic": "logic", "spare": "spare"}
 HOLD_CAUSES = ["scan chain", "input port", "macro", "register to register"]
 POWER_GROUPS = {"flop_plain": "flop", "flop_scan": "flop", "icg": "ICG", "clock": "clock tree",
                 "reset": "buffers", "scan_en": "buffers", "bank_out": "buffers", "hold": "buffers",
                 "repair": "buffers", "enable_mux": "logic", "logic": "logic", "macro": "macro",
-                "physical": "fill and tap"}
+                "physical": "fill and tap", "spare": "spare"}
 
 
 def family(master):
@@ -295,6 +297,25 @@ def table(header, rows, first_width=34):
     return lines
 
 
+def spare_lines(spares, layout, total):
+    if not spares:
+        return ["Spare cells: none."]
+    cells = collections.Counter()
+    clusters = collections.defaultdict(set)
+    for name, spare in spares.items():
+        key = (f"{spare.kind} beside a far spare" if spare.serves else spare.kind, layout.master[name])
+        cells[key] += 1
+        clusters[key].add(spare.cluster)
+    count = len(spares)
+    groups = {spare.cluster for spare in spares.values()}
+    lines = [f"Spare cells: {count:,} in {len(groups)} clusters, {100.0 * count / total:.2f}% of the "
+             f"{total:,} placed cells. Without them the level has {total - count:,} placed cells.", ""]
+    lines += table(["kind and cell", "cells", "clusters"],
+                   [(f"{kind} ({master})", f"{cells[kind, master]:,}", f"{len(clusters[kind, master])}")
+                    for kind, master in sorted(cells)] + [("total", f"{count:,}", "")], first_width=50)
+    return lines
+
+
 def census(args):
     masters = read_lefs(args.lef)
     layout = Layout(args.defn, masters)
@@ -310,13 +331,19 @@ def census(args):
         if kind is None:
             raise CheckError(f"cannot classify {name} ({master})")
         kinds[name] = kind
-    buffers = {name for name, kind in kinds.items() if kind == "buffer"}
-    icgs = {name for name, kind in kinds.items() if kind == "icg"}
-    flops = [name for name, kind in kinds.items() if kind == "flop"]
+    # Spares stay out of the trees and the flop count, because their clocks and inputs are tied off.
+    spares = {}
+    for name in kinds:
+        parsed = spare_name(name)
+        if parsed:
+            spares[name] = parsed
+    buffers = {name for name, kind in kinds.items() if kind == "buffer" and name not in spares}
+    icgs = {name for name, kind in kinds.items() if kind == "icg" and name not in spares}
+    flops = [name for name, kind in kinds.items() if kind == "flop" and name not in spares]
     blocks = {name for name in kinds if layout.master[name] in args.block_power}
 
     # trees, in order of precedence
-    classes = {}
+    classes = {name: "spare" for name in spares}
     clock_roots = [layout.port_net(port) for port in args.clock]
     for name in layout.tree(clock_roots, buffers | icgs):
         if name in buffers:
@@ -419,6 +446,7 @@ def census(args):
               f"({', '.join(f'{master} {number:,}' for master, number in sorted(physical.items()))}) "
               f"and macros ({', '.join(f'{master} {number}' for master, number in sorted(macros.items()))}) "
               "are not counted."]
+    lines += [""] + spare_lines(spares, layout, total)
 
     flop_count = len(flops)
     lines += ["", f"Flops: {flop_count:,}, of which {gated:,} ({100.0 * gated / flop_count:.1f}%) take their "
@@ -524,7 +552,7 @@ def power(args, classes, layout, level, layout_cells, report, figures):
     lines += [f"   {name:<50} {value:8.3f} mW" for name, value in additions] or ["   none"]
 
     grand = total + added
-    order = ["flop", "clock tree", "ICG", "macro", "logic", "buffers", "fill and tap"]
+    order = ["flop", "clock tree", "ICG", "macro", "logic", "buffers", "spare", "fill and tap"]
     lines += ["", "Power by cell class, additions in the macro class:", ""]
     lines += table(["class", "mW", "share"], [(group, f"{groups[group]:.3f}", f"{100.0 * groups[group] / grand:.1f}%")
                                             for group in order] + [("total", f"{grand:.3f}", "100.0%")])

@@ -11,6 +11,8 @@ CHECK_CELL_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 CHECK_ICG_MODEL := $(wildcard $(CHECK_CELL_MODELS)/asap7sc7p5t_SEQ_RVT_TT_*.v)
 CHECK_BANK_LEF := $(B)/lsq_bank/abstract/lsq_bank.lef
 CHECK_MACRO_LEFS := $(B)/kit/fakeregfile_128x64.lef $(B)/kit/fakeregfile_64x64.lef
+CHECK_CELL_LEFS := $(wildcard $(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef)
+CHECK_SPARE_MIX := flow/common/spare_mix.txt
 
 CHECK_TARGETS := \
   check-flat-timing-lsq_top \
@@ -26,7 +28,9 @@ CHECK_TARGETS := \
   check-scan-lsq_bank \
   check-scan-lsq_top \
   check-xprop-lsq_top \
-  check-abstract-lsq_top
+  check-abstract-lsq_top \
+  check-spares-lsq_bank \
+  check-spares-lsq_top
 
 .PHONY: checks check-selftest $(CHECK_TARGETS)
 
@@ -102,6 +106,17 @@ check-scan-lsq_top:
 	  --cells $(CHECK_CELL_MODELS) --model sim/models/fakeregfile_128x64.v --model sim/models/fakeregfile_64x64.v \
 	  --clock clk --clock apb_pclk --sim "$(SIM)" --work $(CHECK_DIR)/scan_lsq_top --name $@
 
+# Spare cell clusters
+SPARE_LIMITS := --min-share-pct 1.5 --max-share-pct 3 --max-distance-um 20
+
+check-spares-lsq_bank:
+	$(PYTHON) scripts/check_spares.py --def $(B)/lsq_bank/8_final.def --mix $(CHECK_SPARE_MIX) $(SPARE_LIMITS) \
+	  $(addprefix --lef ,$(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS)) --name $@
+
+check-spares-lsq_top:
+	$(PYTHON) scripts/check_spares.py --def $(B)/lsq_top/8_final.def --mix $(CHECK_SPARE_MIX) $(SPARE_LIMITS) \
+	  $(addprefix --lef ,$(CHECK_CELL_LEFS) $(CHECK_MACRO_LEFS) $(CHECK_BANK_LEF)) --name $@
+
 # Four-state run of the RTL top
 XPROP_FILES = $(CHECK_ICG_MODEL) $(wildcard sim/models/*.v) $(RTL_TOP) tests/xcheck_tb.sv
 
@@ -149,6 +164,10 @@ SMALL_FLAT := --kit $(CHECK_KIT) --sta "$(STA)" --sdc tests/cases/flat_small/con
   --top lsq_top --top-netlist tests/cases/flat_small/lsq_top.v --top-spef tests/cases/flat_small/lsq_top.spef \
   --block lsq_bank --block-netlist tests/cases/flat_small/lsq_bank.v --block-spef tests/cases/flat_small/lsq_bank.spef
 
+# The share limits are opened for the small spare layout, whose few cells are mostly spares.
+SMALL_SPARES := $(PYTHON) scripts/check_spares.py --def tests/cases/spares_incomplete.def --mix tests/cases/spares_small.mix \
+  $(addprefix --lef ,$(CHECK_CELL_LEFS)) --min-share-pct 0 --max-share-pct 100 --max-distance-um 20 --name selftest
+
 check-selftest:
 	$(call expect_failure,flat-timing,FAIL: hold in func_fresh at FF,\
 	  $(PYTHON) scripts/check_flat_timing.py $(SMALL_FLAT) --work $(CHECK_DIR)/selftest/flat_timing --name selftest)
@@ -171,6 +190,9 @@ check-selftest:
 	  $(PYTHON) scripts/check_scan_shift.py --netlist tests/cases/scan_broken.v --module scan_broken \
 	  --chains tests/cases/scan_broken.chains --cells $(CHECK_CELL_MODELS) --clock clk --sim "$(SIM)" \
 	  --work $(CHECK_DIR)/selftest/scan --name selftest)
+	$(call expect_failure,spares-mix,cluster c02 has no nand2,$(SMALL_SPARES))
+	$(call expect_failure,spares-ties,RESETN is on spare_c01_lo,$(SMALL_SPARES))
+	$(call expect_failure,spares-reach,farther than 20.0 um from a complete cluster,$(SMALL_SPARES))
 	$(call expect_failure,xprop,unknown control output values,\
 	  $(PYTHON) scripts/check_xprop.py --sim "$(SIM)" --work $(CHECK_DIR)/selftest/xprop --name selftest \
 	  $(filter-out rtl/lsq_reset_sync.sv,$(XPROP_FILES)) tests/cases/xcheck_reset_sync_stuck.sv)
