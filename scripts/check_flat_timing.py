@@ -59,9 +59,16 @@ def main():
                 raise CheckError(f"no file {settings[key]}")
         text = run_sta(args.sta, SCRIPT, settings, log_path, args.timeout)
         number = r"(-?[\d.]+|-?INF|-?inf)"
+        # A driver with no load has no wire to extract (an open spare output),
+        # so only drivers with loads count against the limit.
         unannotated = re.search(r"^Found (\d+) unannotated drivers", text, re.M)
+        found = int(unannotated.group(1)) if unannotated else 0
+        listed = re.findall(r"^FLAT UNANNOTATED (\S+) (\S+)$", text, re.M)
+        if len(listed) != found:
+            raise CheckError(f"{log_path}: {found} unannotated drivers found, {len(listed)} listed")
         return {
-            "unannotated": int(unannotated.group(1)) if unannotated else 0,
+            "unannotated": sum(1 for _, loads in listed if loads != "0"),
+            "loadless": sum(1 for _, loads in listed if loads == "0"),
             "blocks": int(read_figure(text, r"^FLAT BLOCKS (\d+)", log_path)),
             "setup_wns": read_figure(text, rf"^worst slack max {number}", log_path),
             "setup_tns": read_figure(text, rf"^tns max {number}", log_path),
@@ -75,7 +82,8 @@ def main():
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
             futures = {run: pool.submit(session, *run) for run in runs}
             results = {run: future.result() for run, future in futures.items()}
-        notes = [f"{results[runs[0]]['blocks']} partitions timed flat; slack in ps",
+        notes = [f"{results[runs[0]]['blocks']} partitions timed flat; slack in ps; "
+                 f"{results[runs[0]]['loadless']} drivers without load and without parasitics, not counted",
                  f"{'mode':<11} {'corner':<6} {'setup WNS':>10} {'setup TNS':>11} {'hold WNS':>9} "
                  f"{'hold TNS':>10}  capture clock"]
         failures = []
@@ -83,7 +91,7 @@ def main():
             notes.append(f"{mode:<11} {corner:<6} {figures['setup_wns']:>10.2f} {figures['setup_tns']:>11.2f} "
                          f"{figures['hold_wns']:>9.2f} {figures['hold_tns']:>10.2f}  {MODE_NOTES.get(mode, '')}")
             if figures["unannotated"] > args.max_unannotated:
-                failures.append(f"{mode} at {corner}: {figures['unannotated']} drivers without parasitics")
+                failures.append(f"{mode} at {corner}: {figures['unannotated']} drivers with loads without parasitics")
             if figures["setup_wns"] < 0:
                 failures.append(f"setup in {mode} at {corner}: WNS {figures['setup_wns']:.2f} ps")
             if figures["hold_wns"] < 0:
