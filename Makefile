@@ -359,3 +359,6 @@ handoff: final abstract reports $(MODE_SDC)
 	echo "handoff: $$manifest lists $$(wc -l < $$manifest.rows) files"; \
 	rm $$manifest.rows
 .PHONY: handoff reports census
+
+# ---------------------------------------------------------------- metal-only ECO trial
+include eco/eco.mk

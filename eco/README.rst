@@ -1,0 +1,244 @@
+================
+Metal-only ECO
+================
+
+From release 1.3 both levels carry clusters of spare cells (21 in the bank, 59
+at the top in the trial's base), placed and routed with the rest. A late fix
+of the logic is then made in metal only: spare gates and flops that already
+stand in the routed layout are wired into the function, and only the nets
+whose pins change are routed again, on M2 to M4. Cells, fill, pins and every
+wire on M5 and up stay as the base has them. No tool computes the patch, so
+the wiring is mapped by hand onto the spares and written down as a table.
+
+``make eco-trial`` (from the include ``eco/eco.mk``) repeats the trial of this
+flow on both levels from committed files. It is not part of ``make signoff``
+or CI.
+
+Spare cells
+===========
+
+Each cluster holds 21 RVT cells: two INVx2, BUFx2, BUFx4f, two NAND2x1, two
+NOR2x1, NAND3x1, AO22x1, OA22x2, AOI21x1, OAI21x1, XOR2x1, ICGx1, two SDFHx1,
+DFFHQNx1, DFFASRHQNx1 and the tie cells TIELOx1 and TIEHIx1. The cells are
+named ``spare_cNN_KIND_I`` and the ties ``spare_cNN_tielo`` and
+``spare_cNN_tiehi``, which drive the nets ``spare_cNN_lo`` and
+``spare_cNN_hi``. Every input sits on ``spare_cNN_lo``, clock pins included,
+but SETN and RESETN of the DFFASRHQNx1, which sit on ``spare_cNN_hi``.
+Outputs are open. Gates and ties are dont_touch. The flops are not, since a
+dont_touch flop stops the clock tree builder.
+
+The ECO stage
+=============
+
+The stage is ``flow/common/eco_metal.tcl``, started by each level's
+``flow/LEVEL/eco_metal.tcl``, which sets the routing layers of the touched
+nets (M2-M4 at both levels). It takes the routed base from ``ECO_BASE``, the
+patch script from ``ECO_MAP`` and the netlist synthesized from the changed RTL
+from ``ECO_NETLIST``. The base is the final database, ``8_final.odb``: the
+spares and the fill are in place there, and sign-off compares the fill with the
+base too. Starting from ``7_eco.odb`` would place the fill anew.
+
+It runs in three sessions:
+
+#. Patch. The base is read with its own parasitics and timed in every mode at
+   SS and FF. The patch script is applied with odb (connect, disconnect, new
+   nets), and the edit is checked: no cell added, moved or resized, one driver
+   on every touched net, a load on every new net, each new register a register
+   of the new netlist, the spare flops' scan pins still tied and their clock a
+   leaf net that already clocks registers. The touched nets lose their wires,
+   and the patched database and DEF are written.
+#. Route. The patched DEF is read in a session of its own, in which every
+   other net is made special, its wire shapes special wires. The router takes
+   them as fixed metal, so it can move none of them while it routes the touched
+   nets, which keep to M2-M4 by the hook ``net_layers``. Routed in the base
+   database instead, the first bank trial moved the wires of 50 other nets, on
+   M5 and M6 among them.
+#. Finish. The routed wires go into the patched database by the wire encoder,
+   statement by statement from the route's DEF. The result goes through the
+   router's rule check and the wiring check, and the level's final files
+   are written as its final stage writes them: ``8_final.odb``, ``.def``,
+   ``.v``, ``_pg.v``, ``.spef``, ``.sdc`` and ``.gds`` (the top's with the
+   base's bank GDS merged in). The bank's views are then made by its own
+   abstract stage. A database read back from DEF would not serve: extracted,
+   the bank's base read so had its worst setup 16 ps below the same base read
+   from its database.
+
+``reports/eco_metal.txt`` in the level's output folder gives the slack of base
+and ECO side by side, the spare cells used, the touched nets and the wiring
+compared with the base by layer (``flow/common/wire_layers.py`` on both DEFs).
+``make eco-trial-selftest`` runs the bank stage with a map that ties a spare's
+output to a net the base already drives, which the stage must refuse.
+
+Mapping a change onto spares
+============================
+
+#. Patch a copy of the RTL and synthesize it with the level's own script.
+   ``eco.mk`` does both into ``$(B)/eco_trial/LEVEL/``. The register record
+   ``synth_registers.tsv`` and the new netlist show the new registers and the
+   cones in front of the registers whose next state changed.
+#. In the base netlist, find the cone that already feeds each such register
+   and the nets that carry the signals of the new logic. Synthesis often has
+   the signal or its complement at hand: a write select, an address decode, a
+   register's QN behind a buffer. The polarity follows from counting the
+   inverters back to a register or a port.
+#. Choose the cluster nearest to the registers, and for each signal the
+   buffered copy nearest to that cluster whose wires stay below M5 (the base
+   DEF gives each net's layers). A net that is touched loses all its wire, so
+   one with M5 wire on it would change M5.
+#. Build the function from the cluster's cells, with the complements that are
+   at hand, so that few cells and stages are used. An input that a cell does
+   not need stays on the tie net (an OA22 with A2 and B2 on ``spare_cNN_lo`` is
+   an AND2), or takes the same net as its neighbour pin.
+#. A new register takes a spare flop. Its clock pin joins the nearest leaf net
+   that already clocks registers of the same clock and enable, its D the logic
+   with the synchronous reset in front, and its scan pins stay tied: it joins no
+   scan chain. The flops have QN only, so the register's complement is the one
+   at hand.
+#. Join the new logic where the timing has room. An extra term ORed into the
+   next state goes best into an input of the existing logic with slack, or
+   into the reset term, rather than in front of D.
+#. Write the map (``eco/trial/LEVEL_map.tcl``): ``spare_register`` for each new
+   register, and ``spare_wire`` with one line a connection, giving instance,
+   pin, net and what the net carries. Nets named ``eco_*`` are new.
+#. Run the stage and read its report and the sign-off. A long wire from a
+   weak driver (a spare's x1 output, a hold buffer) breaks the 70 ps slew
+   limit, which a BUFx4f of the cluster mends. Two nets on neighbour pins can
+   break the end-of-line rule on M2, which another pin pair mends.
+
+The trial changes
+=================
+
+Each is a scratch change, applied by ``eco.mk`` from ``eco/trial/LEVEL.patch``
+to a copy of ``rtl/``. Neither has a functional need: each stands for a late
+fix of the usual shape, a new register and a few gates on logic that exists.
+
+Bank
+  A flush that meets a store address takes ``st_room`` away for one cycle.
+  The new register ``store_flushed`` is ``flush_valid & st_valid``, and
+  ``st_room`` is cleared by ``!rst_n | store_flushed`` in place of ``!rst_n``.
+
+Top
+  ``CTRL`` bit 2, reserved before, becomes ``rex_all``, writable and read back,
+  reset to 0. While it is 1 every check answers with ``rex`` 1, a fallback
+  should the filter be in doubt. The new register ``u_apb.rex_all`` reaches
+  ``u_check`` through a new port of ``lsq_apb`` and ``lsq_check``, and the
+  top's ports do not change.
+
+Trial
+=====
+
+Both levels ran by ``make eco-trial`` on the routed base of release 1.3's
+spares, with 4 threads. The top ran with the banks of the same base.
+
+================================  ==============================  ================================================
+figure                            bank                            top
+================================  ==============================  ================================================
+spare cells used                  3 gates, 1 flop (cluster 15)    16 gates, 1 flop (clusters 55, 11, 12)
+connections in the map            14                              55
+nets touched and routed again     10 (4 new)                      36 (17 new)
+other nets whose wires changed    0                               0
+layers changed                    M1 to M4, V1 to V3              M1 to M4, V1 to V3
+rule markers after the route      0                               0
+run time of the stage             36 s                            122 s
+================================  ==============================  ================================================
+
+M1 and V1 change only at the pins of the touched cells. The touched nets of
+both levels kept to M2-M4 (pin access aside).
+
+Slack in ps, worst of the level, base against ECO, from the stage's own
+extraction:
+
+===========  ======  ==========  =========  ==========  =========  ==========  =========  ==========  =========
+mode         corner  bank setup  ECO        bank hold   ECO        top setup   ECO        top hold    ECO
+===========  ======  ==========  =========  ==========  =========  ==========  =========  ==========  =========
+func         SS      +20.2       +20.2      +35.2       +35.2      -7.4        -7.4       +32.6       +32.1
+func         FF      +273.8      +272.8     +14.2       +14.2      +194.3      +194.3     +9.4        +9.4
+func_fresh   SS      +67.5       +67.5      +35.2       +35.2      +23.4       +23.4      +36.8       +33.9
+func_fresh   FF      +282.9      +282.0     +15.2       +15.2      +211.1      +211.1     +11.2       +11.2
+shift        SS      +4273.9     +4273.9    +35.2       +35.2      +229.4      +192.5     +32.6       +32.1
+shift        FF      +4546.3     +4547.0    +14.2       +14.2      +717.0      +700.5     +9.4        +9.4
+===========  ======  ==========  =========  ==========  =========  ==========  =========  ==========  =========
+
+The top's base misses setup by 7.4 ps in ``func`` at SS on its own, and the
+ECO leaves that path as it is.
+
+Sign-off
+--------
+
+The trial's sign-off runs the groups ``equiv``, ``rtl``, ``frozen``,
+``structure``, ``timing``, ``routing``, ``drc``, ``lvs`` and ``electrical``
+with ``signoff/LEVEL_eco.toml``. Its ``[frozen]`` table starts from the base's
+routed DEF and keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``,
+``outline`` and the layers V4 to V9 and M5 to M9. The base was signed off with
+the same groups for the comparison: the bank in a whole sign-off run, the top
+with ``--only slack,electrical``.
+
+==============================  =========================================  =========================================
+check                           bank                                       top
+==============================  =========================================  =========================================
+equiv, rtl                      pass, 2590 registers' next states          pass, 7713 registers' next states
+frozen                          pass, 10 nets rerouted, no cell changed    pass, 36 nets rerouted, no cell changed
+structure, routing, drc, lvs    pass                                       pass
+slack                           pass                                       fail, as the base (below)
+electrical                      fail, as the base (below)                  fail, as the base (below)
+other timing checks             pass                                       pass
+verdict                         SIGNOFF FAIL                               SIGNOFF FAIL
+==============================  =========================================  =========================================
+
+Every failing item is the base's own. At the bank, ``load_slew14400/A`` has
+74.8 ps of slew at SS against the 70 ps limit, in the base's sign-off too. At
+the top, ``load_slew117954`` and ``load_slew117955`` and the inputs of cluster
+39's inverters break the slew limit in base and ECO alike, and the setup miss
+on ``drn_ready`` into ``u_commit.hold_mask[9]`` in ``func`` at SS is the base's,
+1.5 ps there and 2.2 ps after the ECO. That path touches no net of the patch.
+The input budget follows the registers' clock arrivals, and its reference moved
+from 490.2 to 490.8 ps.
+
+Slack in ps by sign-off, base against ECO:
+
+===========  ======  ==========  =========  ==========  =========  ==========  =========  ==========  =========
+mode         corner  bank setup  ECO        bank hold   ECO        top setup   ECO        top hold    ECO
+===========  ======  ==========  =========  ==========  =========  ==========  =========  ==========  =========
+func         SS      +29.9       +29.9      +33.4       +33.4      -1.5        -2.2       +31.1       +31.1
+func         TT      +224.9      +226.8     +22.1       +22.1      +124.2      +123.6     +20.4       +19.3
+func         FF      +292.6      +292.6     +14.1       +14.1      +197.3      +197.3     +9.1        +9.1
+func_fresh   SS      +75.0       +75.0      +33.4       +33.4      +28.5       +28.4      +36.4       +33.4
+func_fresh   TT      +247.6      +248.1     +22.1       +22.1      +145.5      +145.4     +22.6       +20.5
+func_fresh   FF      +297.6      +297.6     +15.1       +15.1      +213.8      +213.5     +10.9       +10.9
+shift        SS      +4279.7     +4279.2    +33.4       +33.4      +242.9      +207.8     +31.1       +31.1
+shift        TT      +4460.5     +4462.4    +22.1       +22.1      +550.8      +528.1     +20.4       +19.3
+shift        FF      +4548.8     +4549.5    +14.1       +14.1      +722.6      +706.9     +9.1        +9.1
+===========  ======  ==========  =========  ==========  =========  ==========  =========  ==========  =========
+
+In ``shift`` the top's worst path runs from ``u_apb.request_addr`` through the
+address decode that the new logic loads as well (``u_apb._0344_`` and
+``u_apb._0346_``), which costs it 35 ps of its 243.
+
+Scan coverage
+-------------
+
+The spare flops join no scan chain, so each new register is lost to scan
+test, with the gates that only it feeds or reads: ``store_flushed`` in each of
+the four banks and ``u_apb.rex_all`` at the top. A fix that ships this way
+should list its new registers as a coverage loss.
+
+What failed on the way
+----------------------
+
+The bank trial first made lookups in the cycle after a flush answer RETRY,
+with the term ORed into each lane's retry. In front of ``s3_retry`` it cost the
+lane-0 compare path 21 ps, to -0.6 ps. Moved onto the AO21's slack input, it
+passed every check but electrical: the flop's QN and a hold buffer drove 12 to
+15 um of new wire to cluster 19 at up to 122 ps of slew. No cluster stands
+near that logic, so the trial moved to ``st_room``, whose cluster is 3 um
+away. At the top, two new nets on B1 and B2 of cluster 12's AO22 left three
+end-of-line violations on M2 that three calls of the router did not mend, and
+the answer lanes' valid bits, taken from INVx1 outputs 11 um away, reached
+103 ps. The map now uses the pin pairs and buffers described above.
+
+Not checked
+-----------
+
+The trial's sign-off leaves out the benches, gate-level runs, coverage and
+mutants of the patched RTL, crossings, power and drop. The top was not tried
+on a bank with its own ECO.
