@@ -337,6 +337,7 @@ netlist          ``lsq_top.v``, ``lsq_top_pg.v``           the same for the bank
 SPEF             one extraction for every corner           the same
 SDC              ``func``, ``func_fresh``, ``shift``       the same
 database         ``lsq_top.odb`` and ``lsq_top.def``       the same
+spare cells      ``lsq_top_spares.csv``                    ``lsq_bank_spares.csv``
 ===============  ========================================  =====================
 
 Timing views
@@ -420,6 +421,43 @@ removed fails in both parts. The wrapper is not routed here. A scratch wrapper
 on the top of run T18 routed to all 1,315 pins with no router violation. Not
 checked: the views against flat timing at the chip's boundary, DRC and LVS of
 the macro inside a chip, and antennas at the pins (ASAP7 has no rules).
+
+Metal-only ECO
+==============
+
+Both levels carry clusters of 21 spare cells in their base layers (21
+clusters in each bank, 54 at the top), so that a fix found after tape-out
+can be made in metal alone. ``LEVEL_spares.csv`` in the hand-off lists every
+spare with its cell, kind, cluster, lower-left corner in um, orientation and
+the tie nets it sits on. Every spare input is tied low through its cluster's
+TIELOx1, the clear and preset of the DFFASRHQNx1 high through its TIEHIx1,
+clock pins included, and outputs are open. A few spares that the legalizer
+set far from their cluster have a tie cell of their own beside them
+(``spare_cNN_tielo_KIND_I``).
+
+The ECO is a stage of each level's flow. To run it:
+
+#. Write the change as a patch to a copy of ``rtl/`` and synthesize the copy
+   with the level's script (``eco/eco.mk`` shows the make rules).
+#. Map the changed registers' fan-in cones onto spares of the nearest
+   cluster, as "Metal-only ECO" in ``eco/`` explains, and write the map as a
+   table of connections (``eco/trial/LEVEL_map.tcl`` are examples).
+#. Run ``flow/LEVEL/eco_metal.tcl`` with ``ECO_BASE`` set to the level's
+   routed build folder, ``ECO_MAP`` to the map and ``ECO_NETLIST`` to the new
+   netlist. It writes the level's final files into its own build folder.
+#. Sign the result off with a configuration like
+   ``signoff/LEVEL_eco.toml``, whose ``[frozen]`` table names the base's
+   routed DEF.
+
+The stage keeps every cell, fill cell, pin, port and the outline of the
+base, routes only the touched nets on M2 to M4 with every other net held as
+fixed metal, and leaves V4 and M5 up unchanged, so the change touches the
+masks up to M4 and V3. A spare flop takes its clock from the leaf net of a
+nearby register of the same clock and enable, and joins no scan chain, which
+costs its register's scan coverage. A change at the bank must be made in
+the bank's layout and its views written again before the top is timed with
+it. The stage was tried on a scratch change at each level; "P1 and P2" in
+``runs/`` gives the results.
 
 Estimates
 =========

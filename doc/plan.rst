@@ -1104,6 +1104,118 @@ placement, tree, route and ECO. Each margin costs cells (about 380 a bank
 and 500 at the top in runs X8 and X4), and the block's 145,000-cell target
 leaves little room for more.
 
+Spare cells
+===========
+
+Both levels carry spare cells in their base layers, so that a fix found after
+tape-out can be made in metal alone. The spares stand in clusters of 21 cells,
+each with the same mix, chosen from the logic that a late fix of this block
+would touch: a control bit, a compare term or a one-cycle delay.
+
+=========  ==========================  =====
+kind       cell                        count
+=========  ==========================  =====
+inv        INVx2_ASAP7_75t_R           2
+buf        BUFx2_ASAP7_75t_R           1
+bufx4      BUFx4f_ASAP7_75t_R          1
+nand2      NAND2x1_ASAP7_75t_R         2
+nor2       NOR2x1_ASAP7_75t_R          2
+nand3      NAND3x1_ASAP7_75t_R         1
+ao22       AO22x1_ASAP7_75t_R          1
+oa22       OA22x2_ASAP7_75t_R          1
+aoi21      AOI21x1_ASAP7_75t_R         1
+oai21      OAI21x1_ASAP7_75t_R         1
+xor2       XOR2x1_ASAP7_75t_R          1
+icg        ICGx1_ASAP7_75t_R           1
+sdff       SDFHx1_ASAP7_75t_R          2
+dff        DFFHQNx1_ASAP7_75t_R        1
+dffr       DFFASRHQNx1_ASAP7_75t_R     1
+tielo      TIELOx1_ASAP7_75t_R         1
+tiehi      TIEHIx1_ASAP7_75t_R         1
+=========  ==========================  =====
+
+The flops are those the design uses: the scan flop of every register, a plain
+flop and the reset synchronizers' flop with asynchronous clear and preset.
+ASAP7 has no two-input multiplexer, so AO22 with an inverter serves as one,
+beside the XOR.
+
+Placement
+---------
+
+Clusters are placed by ``flow/common/spares.tcl`` at the end of the clock tree
+stage. A regular grid of 22 um pitch covers the densest run of rows and
+columns of each level (the bank's core, the top's spine), which leaves every
+cell there within 15.6 um of a grid point. Where a cell of a channel or an
+edge is still more than 16 um from a cluster, a cluster is added at the
+uncovered cell that reaches most of the others. The rest of the level's
+budget of about 2% of its placed cells goes over the control logic by
+k-means over its registers: the bank's valid, retry, bypass, lane and
+response registers and its drain and check pipeline (``c2_*``, ``ck_rsp_*``),
+and at the top the APB registers, commit, check, replay and allocation. The
+bank has 21 clusters (12 on the grid, 3 for reach, 6 over control) and the
+top 54 (26, 11 and 17). The 16 um reach leaves 4 um of the 20 um rule for
+legalization and for cells added after the tree.
+
+No cluster stands within 16 um of a clock port or within 3 um of a register
+file, whose pins face the channel beside it. The spares go into free sites
+near their places. Logic cells within 6 um of a cluster's place may move
+aside, and every other cell is held, port buffers and clock cells included.
+After legalization the spares are FIRM, so later repair builds round them.
+
+The stage was judged at placement and at the tree. Put in after global
+placement, before repair, the clusters changed the placement under the
+bank's tree: its routed trunk passed the 40 ps clock slew limit on 14 nets
+(one in release 1.2), and the ECO's splits of those nets moved the register
+file reads, so that sign-off read +29.9 ps of setup against 1.2's +48.7 ps
+(runs W3 and W3b). Put in at the end of the tree stage, they leave
+placement and tree as they were, and the stage's setup slack moved by -0.6
+ps at the bank and +0.6 ps at the top (run X12). The runs are recorded in
+"W3 to W6: spare cells, where they go in".
+
+Connections
+-----------
+
+Every input of a spare is tied low through its cluster's TIELO, except the
+clear and preset of the reset flop, which are tied high through its TIEHI.
+Clock pins are tied low too, so no spare switches. Outputs are left open. A
+spare more than 6 um from its tie cell is tied to a tie cell of its own
+beside it (``spare_cNN_tielo_KIND_I``), because a tie net strewn along a
+channel reached 80 ps of slew in sign-off (run W3). Gates, tie cells and tie
+nets are dont_touch, so no repair resizes, buffers or removes them. The flops
+are not, because the tree builder stops on a dont_touch flop. Spare flops
+join no scan chain.
+
+In an ECO a spare flop takes its clock from the leaf net of the nearest
+register of the same clock and enable (the output of that register's clock
+gate or leaf buffer), whose wire is then routed again. Registers in this
+design have synchronous resets, so a reset is a gate in front of D. Only the
+APB and reset synchronizer domains use the asynchronous clear, which the
+reset flop takes from the reset synchronizer's output net. Scan stays tied
+(SE and SI low), so a new register is not scanned. Stitching it into a chain
+would cut the chain at its neighbour and reverse the chain's parity, because
+SDFH has only QN.
+
+Metal-only ECO
+--------------
+
+A late fix is made on the routed base of a release without moving or adding
+a cell. The changed RTL is synthesized with the level's own script, which
+shows the new registers and the cones in front of the registers whose next
+state changed. No tool computes the patch, so those cones are mapped by hand
+onto the spares of the nearest cluster and onto nets that the base already
+has (a signal or its complement behind a buffer). The map is a table of
+connections, one line a pin. The ECO stage (``flow/common/eco_metal.tcl``)
+applies it to the final database, checks that no cell was added, moved or
+resized and that every touched net has one driver, and routes only the
+touched nets, on M2 to M4, in a session where every other net is fixed
+metal. The new wires are written back into the base database, and the
+level's final files and views are written as its final stage writes them.
+Sign-off then judges the result against the resynthesized netlist and the
+changed RTL, with a ``frozen`` table that keeps the base layers, ports, pins,
+pin order and outline and holds V4 and M5 up. The method, the map format and
+the trial on a scratch change at each level are described in "Metal-only
+ECO", the notes in ``eco/``.
+
 Protocol models
 ===============
 

@@ -2,6 +2,49 @@
 Release notes
 ===============
 
+Release 1.3
+===========
+
+Release 1.3 of Lavatera-LSQ keeps the function, RTL, clock, modes, ports,
+outline and throughput of release 1.2, and adds spare cells to the base
+layers of both levels with a metal-only ECO flow for them.
+
+* Both levels carry clusters of 21 spare cells (inverters, buffers, NAND,
+  NOR, AND-OR and OR-AND gates, XOR, a clock gate, scan, plain and reset
+  flops, and their tie cells): 21 clusters a bank and 54 at the top, 2,910
+  spare cells in the block. They stand on a 22 um grid over each level's
+  rows, at channels and edges that the grid leaves out of reach, and over
+  the control logic, and go in at the end of the clock tree stage so that
+  placement and tree stay as before ("Lavatera-LSQ plan", section "Spare
+  cells").
+* ``make census`` counts spares apart, ``make checks`` holds both levels to
+  the spare rule (``check-spares-LEVEL``), and ``make handoff`` lists the
+  spares of each level.
+* The metal-only ECO stage (``flow/common/eco_metal.tcl``) wires spares by a
+  hand-written map and routes only the touched nets on M2 to M4. ``make
+  eco-trial`` repeats its trial on a scratch change at each level
+  ("Lavatera-LSQ integration", section "Metal-only ECO").
+* The bank's ECO runs four rounds, as the top's does.
+
+Release 1.3 is commit af11edb. Run W6 built its layouts and gave SIGNOFF
+PASS at both levels and CHECKS PASS ("W6 and R4: the layouts of release
+1.3" in ``runs/``). Four targets of the top's clock tree and timing are
+missed there, as that record says: top setup +24.2 ps (1.2: +33.9), flat
+hold +0.20 ps (1.0: +3.42), and insertion and skew through the hierarchy
+of 545.8 and 83.4 ps (targets 500 and 50, specification 595 and 100).
+
+To build it, from a clone beside the lock folder::
+
+    git worktree add ../lavatera-1.3 af11edb
+    cd ../lavatera-1.3
+    mkdir -p /var/cache/lavatera/build-1.3
+    ln -s /var/cache/lavatera/build-1.3 build
+    make signoff SIGNOFF_FLAGS=--release THREADS=8
+    make handoff THREADS=8
+
+The repository holds no tags. Release 1.2 is commit 5877095, 1.1 commit
+8af669e and 1.0 commit 12c6d5d, each built the same way with its own commit.
+
 Release 1.2
 ===========
 
@@ -27,7 +70,7 @@ throughput of release 1.1 and repairs what 1.1 gave away in its hand-off.
   compare point ``u_apb.read_data_core[4]`` that sign-off's ``rtl`` item
   left to random cycles in release 1.1 is now proved.
 
-The release run R3 built commit 5877095, tagged ``v1.2``, from a clean
+The release run R3 built commit 5877095 from a clean
 checkout beside the lock folder with an empty build folder:
 ``make signoff SIGNOFF_FLAGS=--release THREADS=8`` gave SIGNOFF PASS at both
 levels with ``lock`` and ``record`` judged and CHECKS PASS, and
@@ -103,22 +146,22 @@ Open in release 1.2
 Release 1.1's CI
 ----------------
 
-CI of release 1.1's tagged commit, 8af669e, fails the bank's floorplan
-target of 52% utilization (45.5%, run CI2); commit 1cdbebd after the tag
+CI of release 1.1's commit, 8af669e, fails the bank's floorplan
+target of 52% utilization (45.5%, run CI2); commit 1cdbebd after it
 lowered the target to 46%, and CI passed from there (CI3). Release 1.2
-puts the target back at 52% and meets it (52.3%), and its CI passes on the
-tagged commit (run CI5).
+puts the target back at 52% and meets it (52.3%), and its CI passes on its
+release commit (run CI5).
 
 Building releases 1.0 and 1.1
 -----------------------------
 
-Both stay buildable from their tags as the section "Building release 1.0"
-below says, with ``v1.1`` in place of ``v1.0`` for 1.1. Each tag's
+Both stay buildable from their commits as the section "Building release
+1.0" below says, with 8af669e in place of 12c6d5d for 1.1. Each commit's
 ``runs/signoff.csv`` holds its own figures, so its ``record`` item passes.
 Beside today's lock folder, though, their ``lock`` item fails at both
 levels: release 1.2's limits turned the die-area goals into ceilings at
-release 1.0's outline, and the tags hold the earlier limits files. A
-release run of an old tag passes ``lock`` only beside the lock of its own
+release 1.0's outline, and those commits hold the earlier limits files. A
+release run of an old release passes ``lock`` only beside the lock of its own
 time.
 
 Release 1.1
@@ -131,7 +174,7 @@ both levels now loads through a clock gate (``lsq_clock_gate``, SE on
 register file is read for a request that a flush cancels. The plan gives the
 gates, the reset registers and the register-file enables ("Lavatera-LSQ
 plan", section "Clocks, resets and modes"). Release 1.1 is commit 8af669e,
-tagged ``v1.1``.
+commit 8af669e.
 
 The release run R2 built it from a clean checkout beside the lock folder with
 an empty build folder: ``make signoff SIGNOFF_FLAGS=--release`` gave SIGNOFF
@@ -190,7 +233,7 @@ Open in release 1.1
 -------------------
 
 * The top's own clock-layer check, on one net (pending list).
-* CI on the tagged commit fails the bank's floorplan target of 52%
+* CI on the release commit fails the bank's floorplan target of 52%
   utilization, which the outline of 1.0 no longer reaches with the gated
   netlist (45.5%). Commit 1cdbebd sets the target to 46% with the plan's
   reason, and CI passes from there (run CI3). The layouts do not depend on
@@ -207,11 +250,11 @@ Open in release 1.1
 Building release 1.0
 --------------------
 
-Release 1.0 stays buildable from its tag. Its ``runs/signoff.csv`` holds its
-own figures, so a release run of the tag passes its record check. From a
+Release 1.0 stays buildable from its commit, 12c6d5d. Its ``runs/signoff.csv``
+holds its own figures, so a release run of it passes its record check. From a
 clone of this repository::
 
-    git worktree add ../lavatera-1.0 v1.0
+    git worktree add ../lavatera-1.0 12c6d5d
     cd ../lavatera-1.0
     mkdir -p /var/cache/lavatera/build-1.0
     ln -s /var/cache/lavatera/build-1.0 build
@@ -224,7 +267,7 @@ lock folder so that ``lock`` is judged.
 Release 1.0
 ===========
 
-Release 1.0 of Lavatera-LSQ is commit 12c6d5d, tagged ``v1.0``. Both levels,
+Release 1.0 of Lavatera-LSQ is commit 12c6d5d. Both levels,
 the bank partition ``lsq_bank`` and the top ``lsq_top``, are signed off: the
 release run R1 built them from a clean checkout of that commit with an empty
 build folder and gave SIGNOFF PASS on each with the release bars, and the
@@ -296,7 +339,7 @@ What is open
 How to rebuild
 --------------
 
-From a clean checkout of the tag, with the tools that the README names
+From a clean checkout of commit 12c6d5d, with the tools that the README names
 installed::
 
     mkdir -p /var/cache/lavatera/build

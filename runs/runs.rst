@@ -1386,3 +1386,159 @@ All of them came before the 2:1 outline of the plan was settled.
      - 144,863 in all
      -
      - ``census_1v2.rst``
+   * - Q1
+     - 2026-12-22
+     - both
+     - release 1.2 (513ad93) rebuilt on this machine, eight threads
+     - GDS and abstracts
+     -
+     -
+     -
+     -
+     -
+     - 21,946 bank, 57,079 top
+     -
+     - ``w3_w6_spares.rst``
+   * - W3
+     - 2026-12-22
+     - both
+     - spares after global placement (9836b1c)
+     - bank sign-off, top sign-off stopped partway
+     - +29.9 bank
+     - 0.0
+     - +14.1 bank
+     -
+     - 0
+     - 22,334 bank without spares
+     -
+     - ``w3_w6_spares.rst``
+   * - W3b
+     - 2026-12-22
+     - bank
+     - clusters clear of clock ports and register files, four bank ECO rounds (9c71bad, 242f534)
+     - ECO, stopped
+     - -16.6 (ECO round 2)
+     - -84.9
+     -
+     -
+     - 0
+     -
+     -
+     - ``w3_w6_spares.rst``
+   * - X11
+     - 2026-12-22
+     - both
+     - scratch: cluster grid, reach and clearances at placement
+     - placement
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``w3_w6_spares.rst``
+   * - X12
+     - 2026-12-22
+     - both
+     - scratch: spares put in at the end of Q1's tree stage
+     - clock tree
+     - +45.8 bank, -0.2 top
+     -
+     - +10.1 bank, +8.2 top
+     -
+     -
+     -
+     -
+     - ``w3_w6_spares.rst``
+   * - X13
+     - 2026-12-22
+     - bank
+     - scratch: tree slew targets of 34 and 30 ps on W3b's placement
+     - route
+     - +31.7, +64.9 at the tree
+     -
+     -
+     -
+     -
+     - 558 and 646 clock buffers
+     -
+     - ``w3_w6_spares.rst``
+   * - X14
+     - 2026-12-22
+     - top
+     - scratch: W4's top tree stage with a 5 ps hold margin
+     - route
+     - +2.9 at the tree
+     -
+     - +8.1 at the tree
+     -
+     -
+     -
+     -
+     - ``w3_w6_spares.rst``
+   * - W4
+     - 2026-12-22
+     - both
+     - spares at the end of the tree stage (0e5ed9c)
+     - sign-off
+     - +55.3 bank, +32.0 top
+     - 0.0
+     - +14.7 bank, +1.3 top
+     -
+     - 0
+     - 21,898 bank, 58,226 top without spares
+     -
+     - ``w3_w6_spares.rst``
+   * - W5
+     - 2026-12-22
+     - both
+     - port buffers and clock cells held (e080268)
+     - GDS, own spare check
+     -
+     -
+     -
+     -
+     - 0
+     - 21,980 bank, 57,612 top without spares
+     -
+     - ``w3_w6_spares.rst``
+   * - W6
+     - 2026-12-22
+     - both
+     - cells near clusters free to move aside (c1d6efa)
+     - sign-off with --record, own checks
+     - +49.9 bank, +24.2 top
+     - 0.0
+     - +15.4 bank, +12.4 top
+     -
+     - 0
+     - 144,642 in all without spares, 2,910 spares
+     -
+     - ``w6_release_1v3.rst``
+   * - K4
+     - 2026-12-22
+     - both
+     - census of the W6 layouts
+     - census
+     -
+     -
+     -
+     -
+     -
+     - 144,642 in all without spares
+     -
+     - ``w6_release_1v3.rst``
+   * - CI6
+     - 2026-12-22
+     - both
+     - ``.ci/run`` on commit af11edb
+     - CI
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - ``w6_release_1v3.rst``

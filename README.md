@@ -13,76 +13,90 @@ registers.
 
 ![The routed top with its four banks](runs/lsq_top_final.png)
 
-**Status of release 1.2: both levels at SIGNOFF PASS with the release bars in
-the release run R3, from a clean checkout of commit 5877095 beside the lock
-folder with an empty build folder (`lock` and `record` judged), and every own
-check passes (`CHECKS PASS`). Every target of release 1.2 is met.** Commit
-5877095 is tagged `v1.2`. Release 1.2 gives every bank clock gate one copy per
-column region of the bit-sliced bank, so that no gated branch crosses the bank,
-sizes the bank by the floorplan rule at the specification's 52% starting
-utilization again, re-derives the top's outline around the smaller banks, and
-repairs timing to margins kept in hand ("Lavatera-LSQ plan", sections "Clock
-gating", "Bank area" and "Repair margins"). Release 1.1 is commit 8af669e,
-tagged `v1.1`, and release 1.0 is commit 12c6d5d, tagged `v1.0` ("Release
-notes", [doc/release.rst](doc/release.rst)). The run table and the run records
-are in "Runs" ([runs/](runs/runs.rst)).
+**Status of release 1.3 (commit af11edb): both levels at SIGNOFF PASS and
+every own check passing (`CHECKS PASS`) in run W6, whose layouts the release
+commit builds. Four targets of the top's clock tree and timing are missed
+(below). The release run R4 from a clean checkout of af11edb beside the lock
+folder is recorded in "W6 and R4: the layouts of release 1.3"
+([runs/w6_release_1v3.rst](runs/w6_release_1v3.rst)).** Release 1.3 keeps 1.2's
+function, RTL, clock, modes, ports and outline, and adds clusters of spare
+cells to the base layers of both levels (21 clusters a bank, 54 at the top,
+2,910 spare cells in the block) and a metal-only ECO stage for them, tried
+on a scratch change at each level ("Lavatera-LSQ plan", section "Spare
+cells"; "Metal-only ECO" in [eco/](eco/README.rst)). The repository holds no
+tags: release 1.2 is commit 5877095, 1.1 commit 8af669e and 1.0 commit
+12c6d5d ("Release notes", [doc/release.rst](doc/release.rst), which gives the
+commands that build each). The run table and the run records are in "Runs"
+([runs/](runs/runs.rst)).
 
 | run | what ran | commit | verdict |
 |---|---|---|---|
-| W1 | the whole flow and sign-off of the H12 layouts on a new machine | 0dfed24 | bank SIGNOFF FAIL on `rtl` (reader error), top `rebuilt` and `ir` on stale bump points; both mended |
-| X4 to X10 | repair margins in scratch builds | | [runs/w1_x9_repair_margins.rst](runs/w1_x9_repair_margins.rst) |
-| W2 | whole flow with `--record`, then the fourth top ECO round | 63f5aff, 7534d1e | SIGNOFF PASS, SIGNOFF PASS, CHECKS PASS; figures recorded |
-| R3 | `make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean checkout beside the lock | 5877095 | SIGNOFF PASS, SIGNOFF PASS, CHECKS PASS; hand-off of 35 files |
-| CI5 | `.ci/run` in a clean clone with an empty HOME | 5877095 | PASS in 12 min 2 s (its one `FLOORPLAN CHECK FAIL` line is the check's own self-test on a wrong layout) |
-| K3 | census of the W2 layouts (the same as R3's) | 5877095 | [runs/census_1v2.rst](runs/census_1v2.rst) |
+| Q1 | release 1.2 rebuilt on this machine, the reference | 513ad93 | the same layouts as R3 |
+| W3, W3b | spares put in after global placement | 9836b1c, 9c71bad | bank SIGNOFF FAIL on one slew pin, setup +29.9 ps; the bank's routed tree over the clock slew limit ([runs/w3_w6_spares.rst](runs/w3_w6_spares.rst)) |
+| X11 to X14 | spare placement, insertion after the tree, tree slew targets, top hold margin, in scratch folders | | [runs/w3_w6_spares.rst](runs/w3_w6_spares.rst) |
+| W4, W5 | spares put in at the end of the tree stage | 0e5ed9c, e080268 | W4: bank SIGNOFF PASS, top FAIL on one port net at 71.1 ps; W5: clusters spread, own spare check failed |
+| W6 | whole flow, sign-off with `--record`, own checks | c1d6efa (record in 35864e9) | SIGNOFF PASS, SIGNOFF PASS, CHECKS PASS |
+| K4 | census of the W6 layouts | 35864e9 | totals equal sign-off's |
+| CI6 | `.ci/run` in a clean clone with an empty HOME | af11edb | PASS in 7 min (its one `FLOORPLAN CHECK FAIL` line is the check's own self-test) |
+| R4 | `make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean clone beside the lock | af11edb | see [runs/w6_release_1v3.rst](runs/w6_release_1v3.rst) |
+| P1, P2 | metal-only ECO trial on the W6 base, bank and top | | see [runs/w6_release_1v3.rst](runs/w6_release_1v3.rst) |
 
 ## Targets and results
 
-Every figure below is from the release run R3 at commit 5877095 (the census
-rows from K3 on the same layouts). Release 1.0's figure (R1, 12c6d5d) and
-release 1.1's (R2, 8af669e) follow in brackets as (1.0; 1.1) where they moved.
+Every figure below is from run W6 (layouts of commit c1d6efa, whose stage
+inputs equal the release commit's), the census rows from K4. Release 1.2's
+figure (R3, 5877095) follows in brackets where it moved.
 
 | target | limit | bank | top |
 |---|---|---|---|
-| block power on the workload, banks at their own run | at most 100 mW | 15.24 mW (18.38; 14.91) | 96.33 mW for the block (114.67; 95.19) |
-| placed cells, four banks and the top | at most 145,000 | 21,946 (26,322; 21,673) | 57,079 (64,261; 57,194); 144,863 in all (169,549; 143,886) |
-| setup at SS, OCV and 4% aging (`func`) | at least 1.0's | +48.7 ps (+34.9; +7.9) | +33.9 ps (+14.0; +11.9) |
-| setup without aging (`func_fresh`), SS | 1.176 ns | +80.6 ps | +64.5 ps |
-| hold at SS and FF, fresh and aged (worst, FF) | at least 1.0's | +14.6 ps (+13.7; +7.5) | +10.5 ps (+4.4; +12.3) |
-| flat timing through the banks (own check) | at least 1.0's | | setup +31.40 ps (+16.10; +7.38), hold +10.98 ps (+3.42; +7.44) |
-| insertion and skew through the hierarchy (own check) | 500 ps and 50 ps (specification 595 and 100) | | 486.8 ps (415.5; 562.5), 34.0 ps (23.1; 77.4) |
-| clock nets above the leaf buffers (own check) | M5 and up, pin access aside | pass, 0.38 um longest below M5 | pass, 0.29 um longest below M5 |
+| spare cells, clusters with the whole mix | about 2% of placed cells | 442 in 21 clusters, 1.97% | 1,142 in 54 clusters, 1.98% |
+| farthest logic cell from a complete cluster (own check) | 20 um | 15.80 um | 15.78 um |
+| block power on the workload, spares in | at most 100 mW | 15.24 mW | 96.42 mW for the block (96.33) |
+| placed cells without spares, four banks and the top | at most 145,000 | 22,016 (21,946) | 56,578 (57,079); 144,642 in all (144,863) |
+| setup at SS, OCV and 4% aging (`func`) | at least 1.0's and no more than 5 ps below 1.2's | +49.9 ps (+48.7) | **+24.2 ps (+33.9): missed**, 1.0's +14.0 kept |
+| setup without aging (`func_fresh`), SS | 1.176 ns | +81.7 ps (+80.6) | +56.9 ps (+64.5) |
+| hold at SS and FF, fresh and aged (worst, FF) | the same rule | +15.4 ps (+14.6) | +12.4 ps (+10.5) |
+| flat timing through the banks (own check) | the same rule | | setup +41.81 ps (+31.40), **hold +0.20 ps (+10.98): missed**, below 1.0's +3.42 |
+| insertion and skew through the hierarchy (own check) | 500 ps and 50 ps (specification 595 and 100) | | **545.8 ps and 83.4 ps (486.8, 34.0): missed**, the specification's met |
+| clock nets above the leaf buffers (own check) | M5 and up, pin access aside | pass, 0.38 um longest below M5 | pass, 0.35 um longest below M5 (0.29) |
 | static drop per rail, 3 mW added per SRAM (estimate) | shares 0.3% bank, 1.7% top | 0.247% | 1.439% |
-| bank starting utilization (floorplan rule) | 52% | 52.3% (52%; 45.5%) | |
-| outline | die area below 1.0's | 134.136 x 44.820 um, 6,011.98 um² (6,621.4) | 282.528 x 141.480 um, 39,972.1 um² (43,784.3) |
+| bank starting utilization (floorplan rule) | 52% | 52.3% | |
+| outline | die area as 1.2's | 134.136 x 44.820 um, 6,011.98 um² | 282.528 x 141.480 um, 39,972.1 um² |
 | load, store-address and store-data rates | 3, 2, 1 a cycle | | 3, 2, 1 |
 | load request to result | 7 cycles | | held by the testbench in every run |
 | coverage of lines and branches | 90% | 100%, 100% | 100%, 99.7% |
 | mutants caught, all and control, locked bench alone | 85%, 70% | 93.3%, 95% | 96.7%, 70% |
 | gate-level runs, equivalence, crossings, LVS, DRC, electrical | pass | pass | pass |
 
-The margins came back from the repairs themselves: every setup repair had
-stopped at zero slack. The bank now repairs setup to 40 ps and hold to 9 ps,
-the top setup to 20 ps, and the top's ECO runs four rounds (runs X4 to X9 and
-W2). The gate copies per region took the bank's tree from 649 to 430 cells and
-its clock wire from 18,556 to about 11,000 um (runs H1 to H10). Hold buffers are
-985 a bank (1.1: 1,015) and 3,344 at the top (3,535), about half of them on
-input ports at both levels (K3).
+The spares go in at the end of the clock tree stage, into free sites near
+their places with only nearby logic cells free to move, so that placement
+and tree stay as the flow built them. Put in after global placement, they
+moved the bank's clock root and cost 19 ps of setup (runs W3 and W3b). The
+top's four misses come from its own tree: the bank's timing views moved with
+its spares, and the top placed and treed against them built 963 tree
+buffers where 1.2 built 856, with its commit and replay registers last
+([runs/w6_release_1v3.rst](runs/w6_release_1v3.rst), "Targets missed").
 
-Surviving mutants on the locked bench: at the bank, the `rsp_ssn_out` reset (as
-in 1.0), a response gate held open (power only) and, new with the gate copies,
-`rst_n` stuck at 0 in the enable of the third stage-4 gate copy of lane 0. At
-the top, survivors of 1.1's kind remain (sign-off's `mutants` item lists them
-in R3's log). They have no better test yet.
+Hold buffers are 1,036 a bank (1.2: 985) and 3,348 at the top (3,344). About
+half of them sit on input ports at both levels (596 a bank and 1,796 at the
+top, K4). The port budgets give every input a minimum delay of zero from the
+mean clock arrival, so in hold an input may change with the edge, and a
+register clocked later than the mean needs the difference in delay cells.
+
+Surviving mutants on the locked bench: at the bank, the `rsp_ssn_out` reset,
+a response gate held open (power only) and `rst_n` stuck at 0 in the enable
+of the third stage-4 gate copy of lane 0. At the top, survivors of 1.1's
+kind remain (sign-off's `mutants` item lists them in W6's log). They have no
+better test yet.
 
 ## What sign-off covered
 
 | check | what it covered |
 |---|---|
-| DRC | the kit's deck on a sample of windows only: 36 of the bank's 75 and 90 of the top's 450. Markers in rules that stock blocks also break are not judged: 22,754 in 11 rules at the bank, 132,994 in 16 rules at the top (R2; R3: 21,616 markers in 11 rules at the bank on 36 of 70 windows, 125,201 in 18 rules at the top on 87 of 435). |
+| DRC | the kit's deck on a sample of windows only: in W6, 36 of the bank's 70 and 87 of the top's 435. Markers in rules that stock blocks also break are not judged: 21,546 in 14 rules at the bank, 124,009 in 17 rules at the top. |
 | LVS | the kit has no LVS deck, so the GDS's metal and vias were traced to the cells' pins and no device was extracted. The register files, and at the top the banks, are taken as their LEF pins. |
 | equivalence | with `scan_en` at 0, and without the `scan_out` bits. |
-| rtl | every compare point proved at both levels in R3; the point `u_apb.read_data_core[4]`, which rested on 20,000 random cycles in 1.1, is proved since the replay occupancy is counted in carry-save stages. |
+| rtl | every compare point proved at both levels in W6. |
 | antenna | not judged: the kit has no antenna rules. |
 | top timing | the banks by their timing views, so the top's own slack rests on them. Flat timing through the banks' netlists is the project's own check. |
 
@@ -93,21 +107,36 @@ as the integration notes explain ("Lavatera-LSQ integration", section
 
 ## What is open
 
+* Four targets of release 1.3 are missed at the top in W6: setup +24.2 ps
+  (no more than 5 ps below 1.2's +33.9 was the target), flat hold +0.20 ps
+  (1.0's +3.42), insertion 545.8 ps and skew 83.4 ps through the hierarchy
+  (500 and 50; the specification's 595 and 100 are met). The top's tree,
+  built against the bank views that moved with the bank's spares, clocks the
+  commit and replay registers late. Two whole builds with the spares in (W4,
+  W6) did not bring back 1.2's tree; a tree balanced for the new views was not
+  tried. Every sign-off item and own check passes.
+* About half of all hold buffers still sit on input ports (596 a bank and
+  1,796 at the top, K4), because the port budgets give inputs a minimum delay
+  of zero from the mean clock arrival. No fix was made in this release.
 * The bank's three and the top's mutant survivors have no better test yet; the
   top's control score sits at its bar of 70% on the locked bench.
-* The `scan_en` tree (1,138 cells at the top, 533 a bank) and the 1,256
+* A register added by a metal-only ECO joins no scan chain, so its scan
+  coverage is lost; the trial's new registers are listed in "Metal-only ECO"
+  in `eco/`.
+* The `scan_en` tree (1,172 cells at the top, 528 a bank) and the 1,262
   bank-output repeaters were left as the flow builds them, since the block is
   within its cell target and `scan_en` is constant in every functional mode; a
-  pipelined `scan_en` and a copy per bank side were not tried (K3).
-* The hand-off's flat timing report reads 29 nets without parasitics, each named
-  with its reason in the report, and 4.68 ps less setup than the own flat check
-  at SS in `func`; the two differ only by extraction (hand-off SPEF against
-  sign-off's).
+  pipelined `scan_en` and a copy per bank side were not tried (K4).
+* In release 1.2's hand-off (R3) the flat timing report read 29 nets without
+  parasitics, each named with its reason in the report, and 4.68 ps less setup
+  than the own flat check at SS in `func`; the two differ only by extraction
+  (hand-off SPEF against sign-off's). Release 1.3's report also lists the open
+  spare outputs.
 * The top's router does not use the reserved M6 tracks yet: it crosses the
   banks on M7. The tracks are open and on its grid.
 * Sign-off's `lef` item does not run on ASAP7. The top's abstract is checked
   instead by `make check-abstract-lsq_top` (part of `make checks`), which
-  passed in R3.
+  passed in W6.
 * The pipeline model's bounds follow the model's own timing, which differs from
   the specification in three places ("Protocol models", section "What the
   models leave out"), and loads that get RETRY carry no age.
@@ -131,6 +160,7 @@ changes.
 | `make signoff` | every level from the checkout to GDS and both abstracts, the sign-off command on each level, then the project's own checks (`make checks`); `SIGNOFF_FLAGS=--release` or `--record` is passed to both runs |
 | `make reports` | aged timing, transition and clock-net layer reports of the final layouts under `build/handoff/reports/` |
 | `make census` | placed cells by function and workload power by unit of each level's final layout, checked against sign-off's `placed_cells` and `power_mw`, in `build/reports/` |
+| `make eco-trial` | the metal-only ECO trial: patches a copy of the RTL with `eco/trial/LEVEL.patch`, synthesizes it, wires the spares of the routed base by `eco/trial/LEVEL_map.tcl` and signs each level off with `signoff/LEVEL_eco.toml` (outside `make signoff` and CI) |
 | `make model` | the two Murphi protocol models and a planted stall that must be caught (needs the `rumur` package; outside CI) |
 
 ## Repository
@@ -146,6 +176,7 @@ changes.
 | `tools/` | everything that names the four tools, their versions and hooks |
 | `designs/`, `signoff/` | sign-off configuration, locked limits and the pending list |
 | `scripts/` | the project's own checks |
+| `eco/` | the metal-only ECO trial: RTL patches, spare maps and notes |
 | `doc/` | "Lavatera-LSQ interface", "Lavatera-LSQ bank interface", "Lavatera-LSQ plan", "Lavatera-LSQ integration" and "Lavatera-LSQ design review" |
 | `runs/` | the run table, run records, layout pictures and report excerpts |
 | `tests/` | test inputs written here (`cases/`) and the wrapper that checks the top's abstract (`abstract/`); nothing is taken from elsewhere |
