@@ -2,13 +2,14 @@
 Metal-only ECO
 ================
 
-From release 1.3 both levels carry clusters of spare cells (21 in the bank, 59
-at the top in the trial's base), placed and routed with the rest. A late fix
-of the logic is then made in metal only: spare gates and flops that already
-stand in the routed layout are wired into the function, and only the nets
-whose pins change are routed again, on M2 to M4. Cells, fill, pins and every
-wire on M5 and up stay as the base has them. No tool computes the patch, so
-the wiring is mapped by hand onto the spares and written down as a table.
+From release 1.3 both levels carry clusters of spare cells (21 in the bank and
+54 at the top in run W6), put into free sites at the end of the clock tree
+stage and routed with the rest. A late fix of the logic is then made in metal
+only: spare gates and flops that already stand in the routed layout are wired
+into the function, and only the nets whose pins change are routed again, on M2
+to M4. Cells, fill, pins and every wire on M5 and up stay as the base has them.
+No tool computes the patch, so the wiring is mapped by hand onto the spares and
+written down as a table.
 
 ``make eco-trial`` (from the include ``eco/eco.mk``) repeats the trial of this
 flow on both levels from committed files. It is not part of ``make signoff``
@@ -88,7 +89,9 @@ Mapping a change onto spares
 #. Build the function from the cluster's cells, with the complements that are
    at hand, so that few cells and stages are used. An input that a cell does
    not need stays on the tie net (an OA22 with A2 and B2 on ``spare_cNN_lo`` is
-   an AND2), or takes the same net as its neighbour pin.
+   an AND2), or takes the same net as its neighbour pin. An XOR2 or NAND2 with
+   one input on ``spare_cNN_hi`` is an inverter, for a signal whose copies of
+   the needed polarity all carry M5.
 #. A new register takes a spare flop. Its clock pin joins the nearest leaf net
    that already clocks registers of the same clock and enable, its D the logic
    with the synchronous reset in front, and its scan pins stay tied: it joins no
@@ -96,7 +99,9 @@ Mapping a change onto spares
    at hand.
 #. Join the new logic where the timing has room. An extra term ORed into the
    next state goes best into an input of the existing logic with slack, or
-   into the reset term, rather than in front of D.
+   into the reset term, rather than in front of D. When the net into D carries
+   M5, or D sits behind a hold buffer, the new logic enters in front of the
+   cell that drives it, inverted if that cell inverts.
 #. Write the map (``eco/trial/LEVEL_map.tcl``): ``spare_register`` for each new
    register, and ``spare_wire`` with one line a connection, giving instance,
    pin, net and what the net carries. Nets named ``eco_*`` are new.
@@ -127,23 +132,39 @@ Top
 Trial
 =====
 
-Both levels ran by ``make eco-trial`` on the routed base of release 1.3's
-spares, with 4 threads. The top ran with the banks of the same base.
+Both levels ran by ``make eco-trial`` on the routed base of run W6, with 4
+threads. The top ran with the banks of the same base. Every net of the old
+maps was looked up again in W6: the synthesized nets kept their names, while
+the repair buffers and clock leaves did not, and the clusters stand elsewhere.
 
 ================================  ==============================  ================================================
 figure                            bank                            top
 ================================  ==============================  ================================================
-spare cells used                  3 gates, 1 flop (cluster 15)    16 gates, 1 flop (clusters 55, 11, 12)
-connections in the map            14                              55
-nets touched and routed again     10 (4 new)                      36 (17 new)
+spare cells used                  3 gates, 1 flop (cluster 16)    16 gates, 1 flop (clusters 47 and 11)
+connections in the map            14                              56
+nets touched and routed again     10 (4 new)                      35 (17 new)
 other nets whose wires changed    0                               0
 layers changed                    M1 to M4, V1 to V3              M1 to M4, V1 to V3
 rule markers after the route      0                               0
-run time of the stage             36 s                            122 s
+run time of the stage             32 s                            93 s
 ================================  ==============================  ================================================
 
 M1 and V1 change only at the pins of the touched cells. The touched nets of
 both levels kept to M2-M4 (pin access aside).
+
+In the bank, cluster 16 stands 2.5 um from ``st_room``, and its flop joins
+``clknet_leaf_84_clk``. At the top, cluster 47 sits beside the answer
+registers and ``u_apb.read_data_core[2]``, and cluster 11 beside the read data
+inverter ``u_apb._1632_``. Three changes to the top's map were forced by the
+new base:
+
+* ``count_enable``'s clock leaf and the net into ``read_data_core[2]`` now
+  carry M5, so ``rex_all`` is clocked by ``clknet_leaf_201_clk`` and the read
+  data bit enters inverted at the input of ``u_apb._1632_``.
+* Every copy of the core reset near cluster 47 that is high in reset carries
+  M5, so the cluster's XOR2 inverts a copy of the other polarity.
+* ``answer_rex[2]`` takes its D through the hold buffer ``hold132661``, which
+  stays, with the new logic in front of it.
 
 Slack in ps, worst of the level, base against ECO, from the stage's own
 extraction:
@@ -151,16 +172,13 @@ extraction:
 ===========  ======  ==========  =========  ==========  =========  ==========  =========  ==========  =========
 mode         corner  bank setup  ECO        bank hold   ECO        top setup   ECO        top hold    ECO
 ===========  ======  ==========  =========  ==========  =========  ==========  =========  ==========  =========
-func         SS      +20.2       +20.2      +35.2       +35.2      -7.4        -7.4       +32.6       +32.1
-func         FF      +273.8      +272.8     +14.2       +14.2      +194.3      +194.3     +9.4        +9.4
-func_fresh   SS      +67.5       +67.5      +35.2       +35.2      +23.4       +23.4      +36.8       +33.9
-func_fresh   FF      +282.9      +282.0     +15.2       +15.2      +211.1      +211.1     +11.2       +11.2
-shift        SS      +4273.9     +4273.9    +35.2       +35.2      +229.4      +192.5     +32.6       +32.1
-shift        FF      +4546.3     +4547.0    +14.2       +14.2      +717.0      +700.5     +9.4        +9.4
+func         SS      +43.3       +44.2      +39.1       +39.1      +20.2       +20.2      +22.1       +22.1
+func         FF      +263.2      +268.1     +15.7       +15.1      +229.7      +229.7     +10.4       +10.4
+func_fresh   SS      +75.1       +75.1      +39.1       +39.1      +52.8       +52.8      +40.4       +40.4
+func_fresh   FF      +272.6      +272.6     +16.4       +15.9      +246.3      +246.3     +15.4       +15.4
+shift        SS      +4278.9     +4279.8    +39.1       +39.1      +200.6      +106.8     +22.1       +22.1
+shift        FF      +4556.6     +4558.2    +15.7       +15.1      +704.0      +664.2     +10.4       +10.4
 ===========  ======  ==========  =========  ==========  =========  ==========  =========  ==========  =========
-
-The top's base misses setup by 7.4 ps in ``func`` at SS on its own, and the
-ECO leaves that path as it is.
 
 Sign-off
 --------
@@ -169,50 +187,46 @@ The trial's sign-off runs the groups ``equiv``, ``rtl``, ``frozen``,
 ``structure``, ``timing``, ``routing``, ``drc``, ``lvs`` and ``electrical``
 with ``signoff/LEVEL_eco.toml``. Its ``[frozen]`` table starts from the base's
 routed DEF and keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``,
-``outline`` and the layers V4 to V9 and M5 to M9. The base was signed off with
-the same groups for the comparison: the bank in a whole sign-off run, the top
-with ``--only slack,electrical``.
+``outline`` and the layers V4 to V9 and M5 to M9. The base figures are those
+of run W6's own sign-off, which passed at both levels.
 
 ==============================  =========================================  =========================================
 check                           bank                                       top
 ==============================  =========================================  =========================================
 equiv, rtl                      pass, 2590 registers' next states          pass, 7713 registers' next states
-frozen                          pass, 10 nets rerouted, no cell changed    pass, 36 nets rerouted, no cell changed
+frozen                          pass, 10 nets rerouted, no cell changed    pass, 35 nets rerouted, no cell changed
 structure, routing, drc, lvs    pass                                       pass
-slack                           pass                                       fail, as the base (below)
-electrical                      fail, as the base (below)                  fail, as the base (below)
-other timing checks             pass                                       pass
-verdict                         SIGNOFF FAIL                               SIGNOFF FAIL
+slack, other timing checks      pass                                       pass
+electrical                      pass, worst slew 62.0 ps                   pass, worst slew 68.3 ps (as the base)
+verdict                         every run item passes                      every run item passes
 ==============================  =========================================  =========================================
 
-Every failing item is the base's own. At the bank, ``load_slew14400/A`` has
-74.8 ps of slew at SS against the 70 ps limit, in the base's sign-off too. At
-the top, ``load_slew117954`` and ``load_slew117955`` and the inputs of cluster
-39's inverters break the slew limit in base and ECO alike, and the setup miss
-on ``drn_ready`` into ``u_commit.hold_mask[9]`` in ``func`` at SS is the base's,
-1.5 ps there and 2.2 ps after the ECO. That path touches no net of the patch.
-The input budget follows the registers' clock arrivals, and its reference moved
-from 490.2 to 490.8 ps.
+The verdict of both runs reads SIGNOFF PARTIAL, since ``--only`` leaves the
+other groups out. The top's worst slew is the port buffer ``input106609/A``
+at SS, the base's own.
 
 Slack in ps by sign-off, base against ECO:
 
 ===========  ======  ==========  =========  ==========  =========  ==========  =========  ==========  =========
 mode         corner  bank setup  ECO        bank hold   ECO        top setup   ECO        top hold    ECO
 ===========  ======  ==========  =========  ==========  =========  ==========  =========  ==========  =========
-func         SS      +29.9       +29.9      +33.4       +33.4      -1.5        -2.2       +31.1       +31.1
-func         TT      +224.9      +226.8     +22.1       +22.1      +124.2      +123.6     +20.4       +19.3
-func         FF      +292.6      +292.6     +14.1       +14.1      +197.3      +197.3     +9.1        +9.1
-func_fresh   SS      +75.0       +75.0      +33.4       +33.4      +28.5       +28.4      +36.4       +33.4
-func_fresh   TT      +247.6      +248.1     +22.1       +22.1      +145.5      +145.4     +22.6       +20.5
-func_fresh   FF      +297.6      +297.6     +15.1       +15.1      +213.8      +213.5     +10.9       +10.9
-shift        SS      +4279.7     +4279.2    +33.4       +33.4      +242.9      +207.8     +31.1       +31.1
-shift        TT      +4460.5     +4462.4    +22.1       +22.1      +550.8      +528.1     +20.4       +19.3
-shift        FF      +4548.8     +4549.5    +14.1       +14.1      +722.6      +706.9     +9.1        +9.1
+func         SS      +49.9       +50.3      +38.5       +38.5      +24.2       +23.6      +21.8       +21.2
+func         TT      +238.8      +238.7     +24.5       +24.5      +164.2      +164.1     +17.8       +17.8
+func         FF      +327.2      +328.5     +15.4       +15.2      +230.8      +230.2     +12.4       +11.8
+func_fresh   SS      +81.7       +82.7      +38.5       +38.5      +56.9       +55.5      +40.3       +39.6
+func_fresh   TT      +260.1      +259.6     +24.5       +24.5      +184.5      +185.0     +23.4       +23.4
+func_fresh   FF      +344.4      +345.9     +16.3       +15.9      +247.5      +247.8     +15.3       +15.3
+shift        SS      +4285.5     +4285.9    +38.5       +38.5      +214.4      +128.0     +21.8       +21.2
+shift        TT      +4474.4     +4474.3    +24.5       +24.5      +533.4      +478.0     +17.8       +17.8
+shift        FF      +4562.8     +4564.1    +15.4       +15.2      +709.9      +673.2     +12.4       +11.8
 ===========  ======  ==========  =========  ==========  =========  ==========  =========  ==========  =========
 
-In ``shift`` the top's worst path runs from ``u_apb.request_addr`` through the
-address decode that the new logic loads as well (``u_apb._0344_`` and
-``u_apb._0346_``), which costs it 35 ps of its 243.
+In ``shift`` the top's worst path runs from ``u_apb.request_addr[10]`` into
+``u_apb.increment_q[1]`` through the address and write decode
+(``u_apb._1531_``, ``u_apb._1533_`` and ``u_apb._1534_``), whose outputs now
+also reach clusters 47 and 11. Their outputs now reach 55 to 67 ps of slew,
+which costs the path 86 ps of its 214 at SS. The path is bounded by the 1.176 ns maximum delay
+between the APB and core clocks.
 
 Scan coverage
 -------------
@@ -225,16 +239,16 @@ should list its new registers as a coverage loss.
 What failed on the way
 ----------------------
 
-The bank trial first made lookups in the cycle after a flush answer RETRY,
-with the term ORed into each lane's retry. In front of ``s3_retry`` it cost the
+On the earlier base, with the clusters placed after global placement, the
+bank trial first made lookups in the cycle after a flush answer RETRY, with
+the term ORed into each lane's retry. In front of ``s3_retry`` it cost the
 lane-0 compare path 21 ps, to -0.6 ps. Moved onto the AO21's slack input, it
-passed every check but electrical: the flop's QN and a hold buffer drove 12 to
-15 um of new wire to cluster 19 at up to 122 ps of slew. No cluster stands
-near that logic, so the trial moved to ``st_room``, whose cluster is 3 um
-away. At the top, two new nets on B1 and B2 of cluster 12's AO22 left three
-end-of-line violations on M2 that three calls of the router did not mend, and
-the answer lanes' valid bits, taken from INVx1 outputs 11 um away, reached
-103 ps. The map now uses the pin pairs and buffers described above.
+passed every check but electrical, since the flop's QN and a hold buffer drove
+12 to 15 um of new wire to the nearest cluster at up to 122 ps of slew. The
+trial moved to ``st_room``, which has a cluster within 3 um in both bases. At
+the top, two new nets on B1 and B2 of one AO22 left three end-of-line
+violations on M2 that three calls of the router did not mend, and the answer
+lanes' valid bits, taken from INVx1 outputs 11 um away, reached 103 ps.
 
 Not checked
 -----------

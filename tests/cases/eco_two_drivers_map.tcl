@@ -2,6 +2,6 @@
 # repair buffer of the base already drives.
 
 spare_wire {
-    spare_c15_inv_1    A    _06681_
-    spare_c15_inv_1    Y    net1728
+    spare_c16_inv_1    A    net9774
+    spare_c16_inv_1    Y    net1728
 }
