@@ -26,10 +26,14 @@ layers of both levels with a metal-only ECO flow for them.
   ("Lavatera-LSQ integration", section "Metal-only ECO").
 * The bank's ECO runs four rounds, as the top's does.
 
-Release 1.3 is commit af11edb. Run W6 built its layouts and gave SIGNOFF
-PASS at both levels and CHECKS PASS ("W6 and R4: the layouts of release
-1.3" in ``runs/``). Four targets of the top's clock tree and timing are
-missed there, as that record says: top setup +24.2 ps (1.2: +33.9), flat
+Release 1.3 is commit af11edb. The release run R4 built it from a clean
+checkout beside the lock folder with an empty build folder: ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` gave SIGNOFF PASS at both levels with
+``lock`` and ``record`` judged and CHECKS PASS, and ``make handoff`` wrote 37
+files. CI on the same commit passed (run CI6), and both metal-only ECO
+trials passed their sign-off items (runs P1 and P2). The record is "W6 and
+R4: the layouts of release 1.3" in ``runs/``. Four targets of the top's clock tree and timing are
+missed, as that record says: top setup +24.2 ps (1.2: +33.9), flat
 hold +0.20 ps (1.0: +3.42), and insertion and skew through the hierarchy
 of 545.8 and 83.4 ps (targets 500 and 50, specification 595 and 100).
 

@@ -1542,3 +1542,42 @@ All of them came before the 2:1 outline of the plan was settled.
      -
      -
      - ``w6_release_1v3.rst``
+   * - R4
+     - 2026-12-22
+     - both
+     - release run of commit af11edb
+     - sign-off with --release, own checks, hand-off
+     - +49.9 bank, +24.2 top
+     - 0.0
+     - +15.4 bank, +12.4 top
+     -
+     - 0
+     - 144,642 in all without spares, 2,910 spares
+     -
+     - ``w6_release_1v3.rst``
+   * - P1
+     - 2026-12-22
+     - bank
+     - metal-only ECO trial on the W6 base
+     - ECO sign-off
+     - +50.3
+     - 0.0
+     - +15.2
+     -
+     - 0
+     - no cell changed, 10 nets rerouted
+     -
+     - ``w6_release_1v3.rst``
+   * - P2
+     - 2026-12-22
+     - top
+     - metal-only ECO trial on the W6 base
+     - ECO sign-off
+     - +23.6
+     - 0.0
+     - +11.8
+     -
+     - 0
+     - no cell changed, 35 nets rerouted
+     -
+     - ``w6_release_1v3.rst``

@@ -158,14 +158,77 @@ three spare cases (a missing kind, a reset tied low, a far cell), each
 rejected. Its one ``FLOORPLAN CHECK FAIL`` line is the floorplan check's own
 test on a layout with its pin edges turned round.
 
-ECO trial
-=========
+R4: release run
+===============
 
-The trial of the metal-only ECO stage on W6's base is recorded in "P1 and
-P2" below once it has run.
+R4 cloned the repository beside the lock folder, checked out commit af11edb,
+linked ``build`` to an empty folder and ran ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` and then ``make handoff THREADS=8``
+(excerpts ``r4_lsq_bank.txt``, ``r4_lsq_top.txt``, ``r4_own_checks.txt``)::
+
+    SIGNOFF PASS lsq_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS lsq_top: 31 passed; not applicable: frozen, antenna, faults
+    CHECKS PASS
+    handoff: build/handoff/README.rst lists 37 files
+
+``lock`` and ``record`` were judged at both levels and passed. Every figure
+of both sign-off reports equals W6's (placed cells, setup and hold slack,
+power), as do the own checks' figures. ``make signoff`` took 50 minutes on
+15 cores and ``make handoff`` 15. The hand-off adds ``lsq_bank_spares.csv``
+and ``lsq_top_spares.csv`` to release 1.2's 35 files, and its manifest names
+commit af11edb with a clean work tree. Its flat timing report reads setup
++39.04 ps and hold 0.00 ps at SS in ``func`` with the hand-off parasitics,
+2.77 and 0.20 ps below the own check's sign-off parasitics, and lists 2,651
+drivers without parasitics, each an open spare output or an input port
+without a load.
+
+P1 and P2: metal-only ECO trial
+===============================
+
+``make eco-trial`` ran on W6's base at four threads ("Metal-only ECO", the
+notes in ``eco/``). P1 is the bank's change (a flush that meets a store
+address takes ``st_room`` away for a cycle), P2 the top's (``CTRL[2]``
+becomes ``rex_all``, which makes every check answer re-execute).
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - P1, bank
+     - P2, top
+   * - spares used
+     - 3 gates and 1 flop of cluster 16
+     - 16 gates of clusters 47 and 11, 1 flop of cluster 47
+   * - nets rerouted
+     - 10, 4 of them new
+     - 35, 17 of them new
+   * - layers changed
+     - M1 to M4, V1 to V3 (M1 and V1 at pins only)
+     - the same
+   * - ECO stage run time
+     - 32 s
+     - 93 s
+   * - setup / hold in ``func`` at SS, base then ECO
+     - +49.9 / +38.5 then +50.3 / +38.5 ps
+     - +24.2 / +21.8 then +23.6 / +21.2 ps
+   * - worst hold at FF, base then ECO
+     - +15.4 then +15.2 ps
+     - +12.4 then +11.8 ps
+
+Sign-off with ``--only equiv,rtl,frozen,structure,timing,routing,drc,lvs,
+electrical`` passed every item at both levels: ``frozen`` with no cell
+added, moved or resized and the base layers kept, ``rtl`` with 2,590 and
+7,713 registers' next states proved against the patched RTL, and the worst
+slew at 62.0 ps in the bank and 68.3 ps at the top (the same pin and value
+as the base). The largest change is the top's shift-mode setup at SS, from
++214.4 to +128.0 ps, because the new logic loads the APB address decode. The
+maps name W6's nets, so they must be redone for any other base. The stage's
+self-test refused a map with two drivers on one net.
 
 What was not run
 ================
 
-The hand-off was not built from W6 itself; R4 builds it. Sign-off's DRC ran
-on a sample of windows as in every earlier run.
+The trials left out the benches, gate-level runs, coverage, mutants,
+crossings, power and drop of the patched RTL, and the top was not timed with
+a bank that carries its own ECO. Sign-off's DRC ran on a sample of windows
+as in every earlier run.

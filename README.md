@@ -13,12 +13,14 @@ registers.
 
 ![The routed top with its four banks](runs/lsq_top_final.png)
 
-**Status of release 1.3 (commit af11edb): both levels at SIGNOFF PASS and
-every own check passing (`CHECKS PASS`) in run W6, whose layouts the release
-commit builds. Four targets of the top's clock tree and timing are missed
-(below). The release run R4 from a clean checkout of af11edb beside the lock
-folder is recorded in "W6 and R4: the layouts of release 1.3"
-([runs/w6_release_1v3.rst](runs/w6_release_1v3.rst)).** Release 1.3 keeps 1.2's
+**Status of release 1.3 (commit af11edb): both levels at SIGNOFF PASS with the
+release bars in the release run R4, from a clean checkout of af11edb beside
+the lock folder with an empty build folder (`lock` and `record` judged), and
+every own check passes (`CHECKS PASS`). R4 repeats run W6's figures exactly.
+Four targets of the top's clock tree and timing are missed (below). Both
+metal-only ECO trials pass their sign-off items (P1, P2).** The record is "W6
+and R4: the layouts of release 1.3"
+([runs/w6_release_1v3.rst](runs/w6_release_1v3.rst)). Release 1.3 keeps 1.2's
 function, RTL, clock, modes, ports and outline, and adds clusters of spare
 cells to the base layers of both levels (21 clusters a bank, 54 at the top,
 2,910 spare cells in the block) and a metal-only ECO stage for them, tried
@@ -38,13 +40,13 @@ commands that build each). The run table and the run records are in "Runs"
 | W6 | whole flow, sign-off with `--record`, own checks | c1d6efa (record in 35864e9) | SIGNOFF PASS, SIGNOFF PASS, CHECKS PASS |
 | K4 | census of the W6 layouts | 35864e9 | totals equal sign-off's |
 | CI6 | `.ci/run` in a clean clone with an empty HOME | af11edb | PASS in 7 min (its one `FLOORPLAN CHECK FAIL` line is the check's own self-test) |
-| R4 | `make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean clone beside the lock | af11edb | see [runs/w6_release_1v3.rst](runs/w6_release_1v3.rst) |
-| P1, P2 | metal-only ECO trial on the W6 base, bank and top | | see [runs/w6_release_1v3.rst](runs/w6_release_1v3.rst) |
+| R4 | `make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean clone beside the lock | af11edb | SIGNOFF PASS, SIGNOFF PASS, CHECKS PASS; hand-off of 37 files |
+| P1, P2 | `make eco-trial` on the W6 base, bank and top | c8ab3fb | every item of equiv, rtl, frozen, structure, timing, routing, drc, lvs, electrical passed; only M1 to M4 and V1 to V3 changed |
 
 ## Targets and results
 
-Every figure below is from run W6 (layouts of commit c1d6efa, whose stage
-inputs equal the release commit's), the census rows from K4. Release 1.2's
+Every figure below is from the release run R4 at commit af11edb, which
+equals run W6's, the census rows from K4 on the same layouts. Release 1.2's
 figure (R3, 5877095) follows in brackets where it moved.
 
 | target | limit | bank | top |
@@ -127,11 +129,11 @@ as the integration notes explain ("Lavatera-LSQ integration", section
   bank-output repeaters were left as the flow builds them, since the block is
   within its cell target and `scan_en` is constant in every functional mode; a
   pipelined `scan_en` and a copy per bank side were not tried (K4).
-* In release 1.2's hand-off (R3) the flat timing report read 29 nets without
-  parasitics, each named with its reason in the report, and 4.68 ps less setup
-  than the own flat check at SS in `func`; the two differ only by extraction
-  (hand-off SPEF against sign-off's). Release 1.3's report also lists the open
-  spare outputs.
+* The hand-off's flat timing report (R4) reads setup +39.04 ps and hold 0.00 ps
+  at SS in `func`, 2.77 and 0.20 ps below the own flat check; the two differ
+  only by extraction (hand-off SPEF against sign-off's). It lists 2,651 drivers
+  without parasitics, each an open spare output or an input port without a
+  load.
 * The top's router does not use the reserved M6 tracks yet: it crosses the
   banks on M7. The tracks are open and on its grid.
 * Sign-off's `lef` item does not run on ASAP7. The top's abstract is checked
