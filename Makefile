@@ -83,6 +83,8 @@ $(eval $(call synth_stage,lsq_top,$(RTL_TOP)))
 # stage times the banks through its views, so they are inputs to each.
 BANK_ABSTRACT_SOURCE ?= 8_final.odb
 BANK_VIEWS := $(B)/lsq_bank/abstract/lsq_bank.lef $(B)/lsq_bank/abstract/lsq_bank_SS.lib $(B)/lsq_bank/abstract/lsq_bank_FF.lib $(B)/lsq_bank/abstract/lsq_bank_TT.lib
+# The routed bank's clock pin to register delays, which the top's tree balances against
+BANK_CLOCK := $(B)/lsq_bank/abstract/lsq_bank_clock_SS.txt $(B)/lsq_bank/abstract/lsq_bank_clock_FF.txt
 
 $(eval $(call pnr_stage,lsq_bank,floorplan,2_floorplan.odb,flow/lsq_bank/floorplan.tcl,$(B)/lsq_bank/1_synth.v $(SDC_lsq_bank) flow/common/scan_swap.tcl))
 $(eval $(call pnr_stage,lsq_bank,pdn,3_pdn.odb,flow/lsq_bank/pdn.tcl,$(B)/lsq_bank/2_floorplan.odb))
@@ -101,12 +103,12 @@ $(eval $(call pnr_stage,lsq_top,floorplan,2_floorplan.odb,flow/lsq_top/floorplan
 $(eval $(call pnr_stage,lsq_top,pdn,3_pdn.odb,flow/lsq_top/pdn.tcl,$(B)/lsq_top/2_floorplan.odb $(BANK_VIEWS)))
 $(eval $(call pnr_stage,lsq_top,gplace,4_gplace.odb,flow/lsq_top/gplace.tcl,$(B)/lsq_top/3_pdn.odb flow/common/scan_stitch.tcl $(BANK_VIEWS)))
 $(eval $(call pnr_stage,lsq_top,place,5_place.odb,flow/lsq_top/place.tcl,$(B)/lsq_top/4_gplace.odb $(BANK_VIEWS)))
-$(eval $(call pnr_stage,lsq_top,cts,6_cts.odb,flow/lsq_top/cts.tcl,$(B)/lsq_top/5_place.odb $(SPARES) $(BANK_VIEWS)))
+$(eval $(call pnr_stage,lsq_top,cts,6_cts.odb,flow/lsq_top/cts.tcl,$(B)/lsq_top/5_place.odb $(SPARES) $(BANK_VIEWS) $(BANK_CLOCK) flow/lsq_top/bank_clock.tcl))
 $(eval $(call pnr_stage,lsq_top,route,7_route.odb,flow/lsq_top/route.tcl,$(B)/lsq_top/6_cts.odb $(BANK_VIEWS)))
-$(eval $(call pnr_stage,lsq_top,eco1,7_eco1.odb,flow/lsq_top/eco1.tcl,$(B)/lsq_top/7_route.odb flow/lsq_top/eco.tcl $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
-$(eval $(call pnr_stage,lsq_top,eco2,7_eco2.odb,flow/lsq_top/eco2.tcl,$(B)/lsq_top/7_eco1.odb flow/lsq_top/eco.tcl $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
-$(eval $(call pnr_stage,lsq_top,eco3,7_eco3.odb,flow/lsq_top/eco3.tcl,$(B)/lsq_top/7_eco2.odb flow/lsq_top/eco.tcl $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
-$(eval $(call pnr_stage,lsq_top,eco,7_eco.odb,flow/lsq_top/eco.tcl,$(B)/lsq_top/7_eco3.odb $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
+$(eval $(call pnr_stage,lsq_top,eco1,7_eco1.odb,flow/lsq_top/eco1.tcl,$(B)/lsq_top/7_route.odb flow/lsq_top/eco.tcl flow/lsq_top/bank_clock.tcl $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
+$(eval $(call pnr_stage,lsq_top,eco2,7_eco2.odb,flow/lsq_top/eco2.tcl,$(B)/lsq_top/7_eco1.odb flow/lsq_top/eco.tcl flow/lsq_top/bank_clock.tcl $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
+$(eval $(call pnr_stage,lsq_top,eco3,7_eco3.odb,flow/lsq_top/eco3.tcl,$(B)/lsq_top/7_eco2.odb flow/lsq_top/eco.tcl flow/lsq_top/bank_clock.tcl $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
+$(eval $(call pnr_stage,lsq_top,eco,7_eco.odb,flow/lsq_top/eco.tcl,$(B)/lsq_top/7_eco3.odb flow/lsq_top/bank_clock.tcl $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
 $(eval $(call pnr_stage,lsq_top,final,8_final.odb,flow/lsq_top/final.tcl,$(B)/lsq_top/7_eco.odb $(B)/lsq_bank/8_final.odb flow/common/gds_merge.py $(BANK_VIEWS)))
 
 # The top's abstract is taken from the routed top with its extracted parasitics.
@@ -118,6 +120,7 @@ $(eval $(call pnr_stage,lsq_top,abstract,abstract/lsq_top.lef,flow/lsq_top/abstr
 # and the GDS, DEF, netlists and parasitics by the final stage
 $(B)/lsq_bank/8_final.gds: $(B)/lsq_bank/8_final.odb
 $(filter-out %.lef,$(BANK_VIEWS)): $(B)/lsq_bank/abstract/lsq_bank.lef
+$(BANK_CLOCK): $(B)/lsq_bank/abstract/lsq_bank.lef
 $(filter-out %.lef,$(TOP_VIEWS)): $(B)/lsq_top/abstract/lsq_top.lef
 $(foreach level,$(LEVELS),$(eval $(addprefix $(B)/$(level)/,8_final.def 8_final.gds 8_final.v 8_final_pg.v 8_final.spef): $(B)/$(level)/8_final.odb))
 

@@ -45,10 +45,6 @@ if {[info exists ::env(ABSTRACT_CORNER)]} {
         read_sdc [file join $repo constraints lsq_bank.sdc]
         set_propagated_clock [all_clocks]
     }
-    # The view holds plain corner delays. The top's SDC derates the bank's
-    # arcs with its own OCV and aging, which would otherwise count twice.
-    unset_timing_derate
-
     # The extraction reaches the timer only once its SPEF is read back: left in
     # the database, the view was written without wires, and its clock latency
     # was 125 ps where the routed bank has 174 ps at SS.
@@ -60,6 +56,37 @@ if {[info exists ::env(ABSTRACT_CORNER)]} {
     } else {
         estimate_parasitics -placement
     }
+
+    # Clock insertion
+    # The top hangs each bank's clock pin on its tree so that the bank's
+    # registers arrive with the top's own. It reads the delay from the clock
+    # pin to the registers here, from the routed bank with the SDC's derates
+    # of func, and not from the view's clock tree paths.
+    set late {}
+    set early {}
+    foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
+        if {[get_property [$pin instance] is_macro]} {
+            continue
+        }
+        lappend late [get_property $pin arrival_max_rise]
+        lappend early [get_property $pin arrival_min_rise]
+    }
+    if {![llength $late]} {
+        puts stderr "abstract: no register clock pins on clk"
+        exit 1
+    }
+    set out [open [file join $abstract_dir lsq_bank_clock_$corner.txt] w]
+    puts $out "# lsq_bank clock pin to register arrival, corner $corner, mode func, ps; written by flow/lsq_bank/abstract.tcl"
+    puts $out [format "registers %d" [llength $late]]
+    puts $out [format "late_mean %.2f" [expr {[tcl::mathop::+ {*}$late] / [llength $late]}]]
+    puts $out [format "early_mean %.2f" [expr {[tcl::mathop::+ {*}$early] / [llength $early]}]]
+    puts $out [format "late_min %.2f" [tcl::mathfunc::min {*}$late]]
+    puts $out [format "late_max %.2f" [tcl::mathfunc::max {*}$late]]
+    close $out
+
+    # The view holds plain corner delays. The top's SDC derates the bank's
+    # arcs with its own OCV and aging, which would otherwise count twice.
+    unset_timing_derate
 
     write_timing_model -corner $corner -library_name lsq_bank_$corner -cell_name lsq_bank \
         [file join $abstract_dir lsq_bank_$corner.lib]

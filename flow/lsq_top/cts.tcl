@@ -35,26 +35,25 @@ detailed_placement
 
 # Tree
 # The clock pin stands above the north channel, so the trunk comes down the
-# channel to the spine and branches along it to the top's registers, the SDQ
-# clock gates and the banks' clock pins. The banks' models carry their own
-# insertion delay, which the tree balances against. Behind the register gates
-# a limit of 40 ps let the latest top registers reach 611 ps through the
-# hierarchy, over the 595 ps insertion limit, so the skew is held to 20.
-# A limit of 40 um between the tree's cells, as in the bank, lengthened the
-# trunk to the banks by 60 ps and took the latest registers to 626 ps (run
-# F16); the ECO stage splits the few gated branches that end up too long.
+# channel to the spine and branches along it to the top's registers and the
+# SDQ clock gates. Behind the register gates a limit of 40 ps let the latest
+# top registers reach 611 ps through the hierarchy, over the 595 ps insertion
+# limit, so the skew is held to 20. A limit of 40 um between the tree's cells,
+# as in the bank, lengthened the trunk by 60 ps (run F16); the ECO stage
+# splits the few gated branches that end up too long.
+# The banks' clock pins stay off the clock while the tree is built. Left on
+# it, they were balanced by the views' clock tree paths, which put the top's
+# registers 45 ps after the banks' in run R4. They go on it afterwards, each
+# by a chain of its own from the root, sized from the routed bank's own
+# clock pin to register delay (bank_clock.tcl).
+source [file join [file dirname [info script]] bank_clock.tcl]
+set banks [bank_clock_detach]
 estimate_parasitics -placement
 clock_tree_synthesis -max_skew 20
 set_propagated_clock [all_clocks]
-
-# Bank clock pins
-# No delay goes in front of a bank's clock pin. A choice of delays from the
-# bank model's clock tree paths put the banks late: the model gives 116 to 148 ps
-# from the pin to the bank's registers at SS, while flat timing through the routed
-# bank finds 205 to 226 ps, so the delays widened the spread through the hierarchy
-# (94.5 ps in run C1) and moved the mean clock arrival that the port budgets count
-# from. The tree builder's own balance is judged by the flat checks.
 detailed_placement
+estimate_parasitics -placement
+bank_clock_hang $banks [file join $::env(BANK_DIR) abstract lsq_bank_clock_SS.txt]
 
 # Port budgets count from the mean clock arrival, so the SDC is read again
 # once the tree stands.

@@ -172,6 +172,19 @@ set flat_template {
     puts $out [list $name $setup $hold]
   }
   close $out
+  # Mean late clock arrival at the registers of the top and of each bank
+  set means {}
+  foreach pin [all_registers -clock [get_clocks clk] -clock_pins -edge_triggered] {
+    if {[get_property [$pin instance] is_macro]} continue
+    set group top
+    regexp {^(u_bank\d)/} [get_full_name $pin] -> group
+    dict lappend means $group [get_property $pin arrival_max_rise]
+  }
+  set out [open @RESULT@.clock w]
+  dict for {group values} $means {
+    puts $out [list $group [expr {[tcl::mathop::+ {*}$values] / [llength $values]}] [llength $values]]
+  }
+  close $out
   puts "FLAT DONE"
 }
 
@@ -188,7 +201,7 @@ proc flat_timing {label netlist spef} {
       set out [open $stem.tcl w]
       puts $out $script
       close $out
-      file delete $stem.txt
+      file delete $stem.txt $stem.txt.clock
       if {[catch {exec [info nameofexecutable] -exit -no_init $stem.tcl > $stem.log 2>@1} message]
           || ![file exists $stem.txt]} {
         fail "flat timing of $mode at $corner failed, see $stem.log"
@@ -208,6 +221,16 @@ proc flat_timing {label netlist spef} {
         dict set ends [lindex $line 0] [lrange $line 1 2]
       }
       dict set results $mode $corner ends $ends
+      if {![file exists $stem.txt.clock]} {
+        fail "flat timing of $mode at $corner wrote no clock arrivals, see $stem.log"
+      }
+      set in [open $stem.txt.clock]
+      set means {}
+      foreach line [split [string trim [read $in]] \n] {
+        dict set means [lindex $line 0] [lindex $line 1]
+      }
+      close $in
+      dict set results $mode $corner clock $means
     }
   }
   return $results
@@ -501,6 +524,35 @@ foreach mode $modes {
 }
 puts "eco: [dict size $clock_upsized] clock drivers stepped up and [dict size $clock_split] clock nets split for slew"
 
+# Bank clock pins
+# Each bank's chain is sized again so that its registers meet the top's on
+# average in flat timing, as the routed wires have them (bank_clock.tcl). The
+# bank's own tree scales otherwise than the top's between SS and FF, so the
+# SS offset that a chain takes out is the one that leaves equal and opposite
+# offsets at SS and FF.
+source [file join [file dirname [info script]] bank_clock.tcl]
+set bank_clock_suffix _$eco_tag
+load_mode func
+foreach corner {SS FF} {
+    set means($corner) [dict get $flat_before func $corner clock]
+    foreach group {top u_bank0 u_bank1 u_bank2 u_bank3} {
+        if {![dict exists $means($corner) $group]} {
+            fail "flat timing at $corner gave no clock arrivals for $group"
+        }
+    }
+}
+set scale [expr {[dict get $means(FF) top] / [dict get $means(SS) top]}]
+set offsets {}
+foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
+    set offset_ss [expr {[dict get $means(SS) $bank] - [dict get $means(SS) top]}]
+    set offset_ff [expr {[dict get $means(FF) $bank] - [dict get $means(FF) top]}]
+    puts [format "eco: %s registers %+.1f ps from the top's at SS and %+.1f ps at FF" $bank $offset_ss $offset_ff]
+    dict set offsets $bank [expr {($offset_ss + $offset_ff) / (1 + $scale)}]
+}
+puts [format "eco: the top's registers at %.1f ps at SS and %.1f ps at FF on average in flat timing" \
+    [dict get $means(SS) top] [dict get $means(FF) top]]
+set bank_clock_result [bank_clock_retune $offsets]
+
 # Clock nets that feed only tree cells keep the clock layers, as the route
 # stage gives them. The rule does not stay with the database, so the nets that
 # this stage reroutes lost it: in runs F20 and F23 three split or resized nets
@@ -657,6 +709,7 @@ if {[catch {detailed_placement} message]} {
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+bank_clock_hold 1
 if {[catch {check_placement} message]} {
   fail "placement check failed: $message"
 }
