@@ -25,6 +25,9 @@ def main():
     parser.add_argument("--clock", default="clk")
     parser.add_argument("--max-skew-ps", type=float, default=100.0)
     parser.add_argument("--max-insertion-ps", type=float, default=595.0)
+    parser.add_argument("--max-reference-gap-ps", type=float, default=None,
+                        help="limit on the gap between the mean clock arrival over the top's own registers "
+                             "and over all registers, the two references that port budgets can count from")
     parser.add_argument("--sta", default="sta")
     parser.add_argument("--timeout", type=int, default=3600)
     parser.add_argument("--work", required=True)
@@ -69,7 +72,23 @@ def main():
                  f"earliest {earliest[1]:.1f} ps at {earliest[0]}, skew {skew:.1f} ps (limit {args.max_skew_ps})",
                  f"earliest early arrival {earliest_early[2]:.1f} ps, so {latest[1] - earliest_early[2]:.1f} ps "
                  f"apart with the early derate"]
+        # Port budgets count from the mean of (early + late) / 2 over the
+        # registers, register files left out. The top's own sessions see its
+        # registers only, flat timing all of them.
+        middles = [(pin, (late + early) / 2) for pin, late, early in arrivals if not re.search(r"/[rw]clk$", pin)]
+        top_middles = [middle for pin, middle in middles if not re.match(r"u_bank\d", pin)]
+        if not top_middles or len(top_middles) == len(middles):
+            raise CheckError("the registers do not split into the top's own and the partitions'")
+        top_mean = sum(top_middles) / len(top_middles)
+        all_mean = sum(middle for _, middle in middles) / len(middles)
+        gap = all_mean - top_mean
+        notes.append(f"mean clock arrival {top_mean:.1f} ps over the top's {len(top_middles)} registers and "
+                     f"{all_mean:.1f} ps over all {len(middles)}, {gap:+.1f} ps apart"
+                     + (f" (limit {args.max_reference_gap_ps})" if args.max_reference_gap_ps is not None else ""))
         failures = []
+        if args.max_reference_gap_ps is not None and abs(gap) > args.max_reference_gap_ps:
+            failures.append(f"the mean clock arrival over all registers is {gap:+.1f} ps from that over the top's "
+                            f"own, beyond {args.max_reference_gap_ps} ps")
         if latest[1] > args.max_insertion_ps:
             failures.append(f"insertion delay {latest[1]:.1f} ps, above {args.max_insertion_ps} ps")
         if skew > args.max_skew_ps:

@@ -17,6 +17,7 @@ CHECK_SPARE_MIX := flow/common/spare_mix.txt
 CHECK_TARGETS := \
   check-flat-timing-lsq_top \
   check-clock-tree-lsq_top \
+  check-clock-tree-ff-lsq_top \
   check-clock-layers-lsq_bank \
   check-clock-layers-lsq_top \
   check-slvt-lsq_bank \
@@ -54,9 +55,18 @@ check-flat-timing-lsq_top:
 	$(PYTHON) scripts/check_flat_timing.py $(FLAT_INPUTS) --modes func,func_fresh,shift --corners SS,FF \
 	  --jobs 3 --work $(CHECK_DIR)/flat_timing --name $@
 
+# The port budgets' reference, the mean clock arrival at the registers, must be
+# the same over the top's own registers, which the top's sessions see, as over
+# all of them, which flat timing and the chip see: at SS and at FF.
 check-clock-tree-lsq_top:
 	$(PYTHON) scripts/check_clock_tree.py $(FLAT_INPUTS) --mode func --corner SS --clock clk \
-	  --max-skew-ps 100 --max-insertion-ps 595 --work $(CHECK_DIR)/clock_tree --name $@
+	  --max-skew-ps 100 --max-insertion-ps 595 --max-reference-gap-ps 5 \
+	  --work $(CHECK_DIR)/clock_tree --name $@
+
+check-clock-tree-ff-lsq_top:
+	$(PYTHON) scripts/check_clock_tree.py $(FLAT_INPUTS) --mode func --corner FF --clock clk \
+	  --max-skew-ps 100 --max-insertion-ps 595 --max-reference-gap-ps 5 \
+	  --work $(CHECK_DIR)/clock_tree_ff --name $@
 
 # Clock nets above the leaf buffers
 check-clock-layers-lsq_bank:
@@ -173,6 +183,9 @@ check-selftest:
 	  $(PYTHON) scripts/check_flat_timing.py $(SMALL_FLAT) --work $(CHECK_DIR)/selftest/flat_timing --name selftest)
 	$(call expect_failure,clock-tree,FAIL: skew,\
 	  $(PYTHON) scripts/check_clock_tree.py $(SMALL_FLAT) --work $(CHECK_DIR)/selftest/clock_tree --name selftest)
+	$(call expect_failure,clock-reference,from that over the top's own,\
+	  $(PYTHON) scripts/check_clock_tree.py $(SMALL_FLAT) --max-reference-gap-ps 5 \
+	  --work $(CHECK_DIR)/selftest/clock_reference --name selftest)
 	$(call expect_failure,clock-layers,on M2 at,\
 	  $(PYTHON) scripts/check_clock_layers.py --def tests/cases/clock_layers_low.def --layers M5-M6 --name selftest)
 	$(call expect_failure,slvt,FAIL: SLVT is,\
