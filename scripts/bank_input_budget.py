@@ -13,7 +13,9 @@ never below 0.
 
 With --sdc the derived delays replace the block between the markers
 '# BEGIN bank input minimum delays' and '# END bank input minimum delays' of
-the bank's SDC; without it they are only reported.
+the bank's SDC, and with --toml the port entries of a sign-off configuration
+between the same markers, so that sign-off holds each input's minimum delay to
+the same figure; without either they are only reported.
 """
 
 import argparse
@@ -70,26 +72,81 @@ def session(args, mode, corner, groups):
     return offsets, count
 
 
+def replace_block(path, lines):
+    text = open(path).read()
+    if BEGIN not in text or END not in text:
+        sys.exit(f"bank_input_budget: no marked block in {path}")
+    head, rest = text.split(BEGIN, 1)
+    _, tail = rest.split(END, 1)
+    with open(path, "w") as handle:
+        handle.write(head + "\n".join(lines) + tail)
+
+
+def toml_block(groups, delays, args):
+    """Port entries: the catch-all at the largest minimum delay, then each input group
+    and the unbudgeted inputs at their own, which only tightens it."""
+    loosest = max(delays.values()) / 1000
+    windows = [(["func", "func_fresh"], 0.412), (["shift"], 5.0)]
+    lines = [BEGIN,
+             f"# Written by scripts/bank_input_budget.py from run {args.run}, as the bank's SDC (see the",
+             "# plan, 'Bank ports'). Not edited by hand.",
+             "[[timing.port]]", 'name = ["*"]', 'modes = ["func", "func_fresh"]',
+             f"input_ns = [{loosest:.3f}, 0.412]", "output_ns = [0.0, 0.706]",
+             'driver = "BUFx4_ASAP7_75t_R"', "load_ff = 4.0", "",
+             "[[timing.port]]", 'name = ["*"]', 'modes = ["shift"]',
+             f"input_ns = [{loosest:.3f}, 5.0]", "output_pct = [0.0, 50.0]",
+             'driver = "BUFx4_ASAP7_75t_R"', "load_ff = 4.0"]
+    entries = [([f"{group}*"], delays[group] / 1000) for group in groups]
+    entries.append((["rst_n", "scan_en", "scan_in*"], 0.0))
+    for names, minimum in entries:
+        for modes, maximum in windows:
+            lines += ["", "[[timing.port]]", "name = [" + ", ".join(f'"{name}"' for name in names) + "]",
+                      "modes = [" + ", ".join(f'"{mode}"' for mode in modes) + "]",
+                      f"input_ns = [{minimum:.3f}, {maximum}]"]
+    lines.append(END)
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--kit", required=True)
+    parser.add_argument("--from-sdc", help="take the delays from this SDC's marked block instead of timing a layout")
+    parser.add_argument("--kit")
     parser.add_argument("--sta", default="sta")
-    parser.add_argument("--top-sdc", required=True)
-    parser.add_argument("--top-netlist", required=True)
-    parser.add_argument("--top-spef", required=True)
-    parser.add_argument("--block-netlist", required=True)
-    parser.add_argument("--block-spef", required=True)
+    parser.add_argument("--top-sdc")
+    parser.add_argument("--top-netlist")
+    parser.add_argument("--top-spef")
+    parser.add_argument("--block-netlist")
+    parser.add_argument("--block-spef")
     parser.add_argument("--rtl", required=True, help="the bank's RTL, for its input names")
     parser.add_argument("--modes", default="func,func_fresh")
     parser.add_argument("--corners", default="FF")
     parser.add_argument("--margin-ps", type=float, default=10.0)
     parser.add_argument("--run", default="", help="run name written beside the delays")
     parser.add_argument("--sdc", help="bank SDC whose marked block gets the delays")
-    parser.add_argument("--work", required=True)
+    parser.add_argument("--toml", action="append", default=[],
+                        help="sign-off configuration whose marked block gets the port entries")
+    parser.add_argument("--work")
     parser.add_argument("--timeout", type=int, default=3600)
     args = parser.parse_args()
-    os.makedirs(args.work, exist_ok=True)
     groups = bank_inputs(args.rtl)
+    if args.from_sdc:
+        text = open(args.from_sdc).read()
+        block = re.search(r"set input_min_delays \{(.*?)\}", text, re.S)
+        if not block:
+            sys.exit(f"bank_input_budget: no input_min_delays in {args.from_sdc}")
+        delays = {name: int(value) for name, value in re.findall(r"^\s*(\w+)\s+(\d+)\s*$", block.group(1), re.M)}
+        if sorted(delays) != sorted(groups):
+            sys.exit(f"bank_input_budget: the SDC's groups {sorted(delays)} are not the bank's inputs {sorted(groups)}")
+        run = re.search(r"from run (\S+?):", text)
+        args.run = run.group(1) if run else args.run
+        for path in args.toml:
+            replace_block(path, toml_block(groups, delays, args))
+            print(f"port entries written into {path}")
+        return
+    for name in ("kit", "top_sdc", "top_netlist", "top_spef", "block_netlist", "block_spef", "work"):
+        if not getattr(args, name):
+            sys.exit(f"bank_input_budget: --{name.replace('_', '-')} is needed to time a layout")
+    os.makedirs(args.work, exist_ok=True)
     pairs = [(mode, corner) for mode in args.modes.split(",") for corner in args.corners.split(",")]
     try:
         with concurrent.futures.ThreadPoolExecutor(max_workers=len(pairs)) as pool:
@@ -109,10 +166,11 @@ def main():
               + f"{least[0]:>9.1f}{delay:>8}  {least[1]} from {least[2]}")
     print(f"bits read: " + ", ".join(f"{mode} {corner} {results[(mode, corner)][1]}" for mode, corner in pairs))
 
+    for path in args.toml:
+        replace_block(path, toml_block(groups, delays, args))
+        print(f"port entries written into {path}")
+
     if args.sdc:
-        text = open(args.sdc).read()
-        if BEGIN not in text or END not in text:
-            sys.exit(f"bank_input_budget: no marked block in {args.sdc}")
         lines = [BEGIN,
                  f"# Written by scripts/bank_input_budget.py from run {args.run}: flat timing in "
                  f"{' and '.join(args.modes.split(','))} at {' and '.join(args.corners.split(','))},",
@@ -121,10 +179,7 @@ def main():
         for group in groups:
             lines.append(f"    {group:<12} {delays[group]}")
         lines += ["}", END]
-        head, rest = text.split(BEGIN, 1)
-        _, tail = rest.split(END, 1)
-        with open(args.sdc, "w") as handle:
-            handle.write(head + "\n".join(lines) + tail)
+        replace_block(args.sdc, lines)
         print(f"delays written into {args.sdc}")
 
 
