@@ -79,6 +79,7 @@ $(eval $(call synth_stage,lsq_bank,$(RTL_BANK)))
 $(eval $(call synth_stage,lsq_top,$(RTL_TOP)))
 
 # layout stages; the top also reads the bank's abstract
+# Every stage reads its level's SDC, so each is redone when it changes.
 # The top is placed and routed against the routed bank's abstract, and every top
 # stage times the banks through its views, so they are inputs to each.
 BANK_ABSTRACT_SOURCE ?= 8_final.odb
@@ -87,29 +88,29 @@ BANK_VIEWS := $(B)/lsq_bank/abstract/lsq_bank.lef $(B)/lsq_bank/abstract/lsq_ban
 BANK_CLOCK := $(B)/lsq_bank/abstract/lsq_bank_clock_SS.txt $(B)/lsq_bank/abstract/lsq_bank_clock_FF.txt
 
 $(eval $(call pnr_stage,lsq_bank,floorplan,2_floorplan.odb,flow/lsq_bank/floorplan.tcl,$(B)/lsq_bank/1_synth.v $(SDC_lsq_bank) flow/common/scan_swap.tcl))
-$(eval $(call pnr_stage,lsq_bank,pdn,3_pdn.odb,flow/lsq_bank/pdn.tcl,$(B)/lsq_bank/2_floorplan.odb))
-$(eval $(call pnr_stage,lsq_bank,gplace,4_gplace.odb,flow/lsq_bank/gplace.tcl,$(B)/lsq_bank/3_pdn.odb flow/common/scan_stitch.tcl))
-$(eval $(call pnr_stage,lsq_bank,place,5_place.odb,flow/lsq_bank/place.tcl,$(B)/lsq_bank/4_gplace.odb))
-$(eval $(call pnr_stage,lsq_bank,cts,6_cts.odb,flow/lsq_bank/cts.tcl,$(B)/lsq_bank/5_place.odb $(SPARES)))
-$(eval $(call pnr_stage,lsq_bank,route,7_route.odb,flow/lsq_bank/route.tcl,$(B)/lsq_bank/6_cts.odb))
+$(eval $(call pnr_stage,lsq_bank,pdn,3_pdn.odb,flow/lsq_bank/pdn.tcl,$(B)/lsq_bank/2_floorplan.odb $(SDC_lsq_bank)))
+$(eval $(call pnr_stage,lsq_bank,gplace,4_gplace.odb,flow/lsq_bank/gplace.tcl,$(B)/lsq_bank/3_pdn.odb flow/common/scan_stitch.tcl $(SDC_lsq_bank)))
+$(eval $(call pnr_stage,lsq_bank,place,5_place.odb,flow/lsq_bank/place.tcl,$(B)/lsq_bank/4_gplace.odb $(SDC_lsq_bank)))
+$(eval $(call pnr_stage,lsq_bank,cts,6_cts.odb,flow/lsq_bank/cts.tcl,$(B)/lsq_bank/5_place.odb $(SPARES) $(SDC_lsq_bank)))
+$(eval $(call pnr_stage,lsq_bank,route,7_route.odb,flow/lsq_bank/route.tcl,$(B)/lsq_bank/6_cts.odb $(SDC_lsq_bank)))
 $(eval $(call pnr_stage,lsq_bank,eco1,7_eco1.odb,flow/lsq_bank/eco1.tcl,$(B)/lsq_bank/7_route.odb flow/lsq_bank/eco.tcl $(SDC_lsq_bank) $(wildcard tools/hooks/*.tcl)))
 $(eval $(call pnr_stage,lsq_bank,eco2,7_eco2.odb,flow/lsq_bank/eco2.tcl,$(B)/lsq_bank/7_eco1.odb flow/lsq_bank/eco.tcl $(SDC_lsq_bank) $(wildcard tools/hooks/*.tcl)))
 $(eval $(call pnr_stage,lsq_bank,eco3,7_eco3.odb,flow/lsq_bank/eco3.tcl,$(B)/lsq_bank/7_eco2.odb flow/lsq_bank/eco.tcl $(SDC_lsq_bank) $(wildcard tools/hooks/*.tcl)))
 $(eval $(call pnr_stage,lsq_bank,eco,7_eco.odb,flow/lsq_bank/eco.tcl,$(B)/lsq_bank/7_eco3.odb $(SDC_lsq_bank) $(wildcard tools/hooks/*.tcl)))
-$(eval $(call pnr_stage,lsq_bank,final,8_final.odb,flow/lsq_bank/final.tcl,$(B)/lsq_bank/7_eco.odb flow/common/gds_merge.py))
-$(eval $(call pnr_stage,lsq_bank,abstract,abstract/lsq_bank.lef,flow/lsq_bank/abstract.tcl,$(B)/lsq_bank/$(BANK_ABSTRACT_SOURCE)))
+$(eval $(call pnr_stage,lsq_bank,final,8_final.odb,flow/lsq_bank/final.tcl,$(B)/lsq_bank/7_eco.odb flow/common/gds_merge.py $(SDC_lsq_bank)))
+$(eval $(call pnr_stage,lsq_bank,abstract,abstract/lsq_bank.lef,flow/lsq_bank/abstract.tcl,$(B)/lsq_bank/$(BANK_ABSTRACT_SOURCE) $(SDC_lsq_bank)))
 
 $(eval $(call pnr_stage,lsq_top,floorplan,2_floorplan.odb,flow/lsq_top/floorplan.tcl,$(B)/lsq_top/1_synth.v $(SDC_lsq_top) $(BANK_VIEWS) flow/common/scan_swap.tcl))
-$(eval $(call pnr_stage,lsq_top,pdn,3_pdn.odb,flow/lsq_top/pdn.tcl,$(B)/lsq_top/2_floorplan.odb $(BANK_VIEWS)))
-$(eval $(call pnr_stage,lsq_top,gplace,4_gplace.odb,flow/lsq_top/gplace.tcl,$(B)/lsq_top/3_pdn.odb flow/common/scan_stitch.tcl $(BANK_VIEWS)))
-$(eval $(call pnr_stage,lsq_top,place,5_place.odb,flow/lsq_top/place.tcl,$(B)/lsq_top/4_gplace.odb $(BANK_VIEWS)))
-$(eval $(call pnr_stage,lsq_top,cts,6_cts.odb,flow/lsq_top/cts.tcl,$(B)/lsq_top/5_place.odb $(SPARES) $(BANK_VIEWS) $(BANK_CLOCK) flow/lsq_top/bank_clock.tcl))
-$(eval $(call pnr_stage,lsq_top,route,7_route.odb,flow/lsq_top/route.tcl,$(B)/lsq_top/6_cts.odb $(BANK_VIEWS)))
+$(eval $(call pnr_stage,lsq_top,pdn,3_pdn.odb,flow/lsq_top/pdn.tcl,$(B)/lsq_top/2_floorplan.odb $(BANK_VIEWS) $(SDC_lsq_top)))
+$(eval $(call pnr_stage,lsq_top,gplace,4_gplace.odb,flow/lsq_top/gplace.tcl,$(B)/lsq_top/3_pdn.odb flow/common/scan_stitch.tcl $(BANK_VIEWS) $(SDC_lsq_top)))
+$(eval $(call pnr_stage,lsq_top,place,5_place.odb,flow/lsq_top/place.tcl,$(B)/lsq_top/4_gplace.odb $(BANK_VIEWS) $(SDC_lsq_top)))
+$(eval $(call pnr_stage,lsq_top,cts,6_cts.odb,flow/lsq_top/cts.tcl,$(B)/lsq_top/5_place.odb $(SPARES) $(BANK_VIEWS) $(BANK_CLOCK) flow/lsq_top/bank_clock.tcl $(SDC_lsq_top)))
+$(eval $(call pnr_stage,lsq_top,route,7_route.odb,flow/lsq_top/route.tcl,$(B)/lsq_top/6_cts.odb $(BANK_VIEWS) $(SDC_lsq_top)))
 $(eval $(call pnr_stage,lsq_top,eco1,7_eco1.odb,flow/lsq_top/eco1.tcl,$(B)/lsq_top/7_route.odb flow/lsq_top/eco.tcl flow/lsq_top/bank_clock.tcl $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
 $(eval $(call pnr_stage,lsq_top,eco2,7_eco2.odb,flow/lsq_top/eco2.tcl,$(B)/lsq_top/7_eco1.odb flow/lsq_top/eco.tcl flow/lsq_top/bank_clock.tcl $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
 $(eval $(call pnr_stage,lsq_top,eco3,7_eco3.odb,flow/lsq_top/eco3.tcl,$(B)/lsq_top/7_eco2.odb flow/lsq_top/eco.tcl flow/lsq_top/bank_clock.tcl $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
 $(eval $(call pnr_stage,lsq_top,eco,7_eco.odb,flow/lsq_top/eco.tcl,$(B)/lsq_top/7_eco3.odb flow/lsq_top/bank_clock.tcl $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
-$(eval $(call pnr_stage,lsq_top,final,8_final.odb,flow/lsq_top/final.tcl,$(B)/lsq_top/7_eco.odb $(B)/lsq_bank/8_final.odb flow/common/gds_merge.py $(BANK_VIEWS)))
+$(eval $(call pnr_stage,lsq_top,final,8_final.odb,flow/lsq_top/final.tcl,$(B)/lsq_top/7_eco.odb $(B)/lsq_bank/8_final.odb flow/common/gds_merge.py $(BANK_VIEWS) $(SDC_lsq_top)))
 
 # The top's abstract is taken from the routed top with its extracted parasitics.
 TOP_VIEW_NAMES := SS_func SS_func_fresh FF_func TT_func
