@@ -237,9 +237,11 @@ proc bank_clock_wait {count size root_net rx ry} {
             odb::dbNet_destroy $out
         }
     }
+    # The last cell drives the top's trunk, so it is a BUFx24 whatever the size
     set upstream $root_net
     for {set stage 1} {$stage <= $count} {incr stage} {
-        set cell [odb::dbInst_create $::block [bank_clock_master $size] clk_top_wait_$stage]
+        set master [bank_clock_master [expr {$stage == $count ? $::bank_clock_transport : $size}]]
+        set cell [odb::dbInst_create $::block $master clk_top_wait_$stage]
         [$cell findITerm A] connect $upstream
         if {$stage == $count} {
             set net $pad_net
@@ -301,8 +303,8 @@ proc bank_clock_hang {banks delay_file} {
 
     # The wait
     set best ""
-    foreach count {1 2 3} {
-        foreach size $::bank_clock_ladder {
+    foreach count {1 2 3 4} {
+        foreach size [expr {$count > 1 ? $::bank_clock_ladder : [list $::bank_clock_transport]}] {
             bank_clock_wait $count $size $root_net $rx $ry
             estimate_parasitics -placement
             set top_mean [bank_clock_top_mean]
@@ -321,7 +323,7 @@ proc bank_clock_hang {banks delay_file} {
     }
     lassign $best error count size top_mean latest cost
     bank_clock_wait $count $size $root_net $rx $ry
-    puts [format "bank clock: the top's tree waits behind %d %s, registers %.1f ps late on average, latest bank %.1f ps" \
+    puts [format "bank clock: the top's tree waits behind %d cells (%s and a BUFx24), registers %.1f ps late on average, latest bank %.1f ps" \
         $count $size $top_mean $latest]
     detailed_placement
     estimate_parasitics -placement

@@ -449,6 +449,7 @@ proc split_clock_net {driver net} {
     foreach iterm [$upstream getITerms] {
         if {![$iterm isOutputSignal]} continue
         set source [$iterm getInst]
+        if {[$source isDoNotTouch]} continue
         if {[regexp {^((?:BUF|ICG)x[0-9a-zA-Z]+)(_ASAP7_75t_\w+)$} [[$source getMaster] getName] -> size suffix]} {
             set ladder [expr {[string match ICG* $size] ? $::gate_ladder : $::clock_ladder}]
             set step [lsearch -exact $ladder $size]
