@@ -83,38 +83,14 @@ set_input_delay {*}$outside -max [expr {$input_share * $period}] [all_inputs -no
 
 # Minimum input delays
 # A bank input can change no earlier than its top register's clock arrival, its
-# clock-to-output and the wire and cells to the bank's pin. Each group's
-# minimum delay below is the least of those arrivals that flat timing of the
-# routed top and banks finds at FF, in func and func_fresh, against each
-# bank's own reference register, less a margin of 10 ps (the plan, "Bank
-# ports"). The flat check through the banks proves them at SS and FF in every
-# mode. Reset, scan enable and scan inputs keep a minimum of 0.
+# clock-to-output and the wire and cells to the bank's pin.
+# scripts/bank_input_budget.py writes each input group's least such arrival at
+# FF, from flat timing of the routed top and banks, less 10 ps, into the table
+# below (the plan, "Bank ports"). The table is empty in this release, so every
+# input keeps a minimum of 0: the delays derived from run X15 moved the bank's
+# own tree when the bank was built anew with them (run W8).
 # BEGIN bank input minimum delays
-# Written by scripts/bank_input_budget.py from run X15: flat timing in func and func_fresh at FF,
-# less a margin of 10 ps (see the plan, 'Bank ports'). Not edited by hand.
 set input_min_delays {
-    clr_valid    107
-    clr_row      101
-    flush_valid  138
-    flush_ssn    77
-    lk0_valid    59
-    lk0_addr     42
-    lk0_mask     56
-    lk0_ssn      44
-    lk1_valid    44
-    lk1_addr     58
-    lk1_mask     65
-    lk1_ssn      64
-    st_valid     42
-    st_addr      46
-    st_mask      47
-    st_ssn       59
-    dr_valid     39
-    dr_ssn       34
-    ck_valid     41
-    ck_addr      33
-    ck_ssn       49
-    ck_svw       44
 }
 # END bank input minimum delays
 set budgeted {}

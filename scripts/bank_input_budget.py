@@ -85,10 +85,12 @@ def replace_block(path, lines):
 def toml_block(groups, delays, args):
     """Port entries: the catch-all at the largest minimum delay, then each input group
     and the unbudgeted inputs at their own, which only tightens it."""
-    loosest = max(delays.values()) / 1000
+    loosest = max(delays.values(), default=0) / 1000
     windows = [(["func", "func_fresh"], 0.412), (["shift"], 5.0)]
+    source = (f"from run {args.run}, as the bank's SDC" if delays
+              else "from the bank's SDC, which gives no input a minimum delay")
     lines = [BEGIN,
-             f"# Written by scripts/bank_input_budget.py from run {args.run}, as the bank's SDC (see the",
+             f"# Written by scripts/bank_input_budget.py {source} (see the",
              "# plan, 'Bank ports'). Not edited by hand.",
              "[[timing.port]]", 'name = ["*"]', 'modes = ["func", "func_fresh"]',
              f"input_ns = [{loosest:.3f}, 0.412]", "output_ns = [0.0, 0.706]",
@@ -96,8 +98,9 @@ def toml_block(groups, delays, args):
              "[[timing.port]]", 'name = ["*"]', 'modes = ["shift"]',
              f"input_ns = [{loosest:.3f}, 5.0]", "output_pct = [0.0, 50.0]",
              'driver = "BUFx4_ASAP7_75t_R"', "load_ff = 4.0"]
-    entries = [([f"{group}*"], delays[group] / 1000) for group in groups]
-    entries.append((["rst_n", "scan_en", "scan_in*"], 0.0))
+    entries = [([f"{group}*"], delays[group] / 1000) for group in groups if group in delays]
+    if entries:
+        entries.append((["rst_n", "scan_en", "scan_in*"], 0.0))
     for names, minimum in entries:
         for modes, maximum in windows:
             lines += ["", "[[timing.port]]", "name = [" + ", ".join(f'"{name}"' for name in names) + "]",
@@ -135,7 +138,7 @@ def main():
         if not block:
             sys.exit(f"bank_input_budget: no input_min_delays in {args.from_sdc}")
         delays = {name: int(value) for name, value in re.findall(r"^\s*(\w+)\s+(\d+)\s*$", block.group(1), re.M)}
-        if sorted(delays) != sorted(groups):
+        if delays and sorted(delays) != sorted(groups):
             sys.exit(f"bank_input_budget: the SDC's groups {sorted(delays)} are not the bank's inputs {sorted(groups)}")
         run = re.search(r"from run (\S+?):", text)
         args.run = run.group(1) if run else args.run
