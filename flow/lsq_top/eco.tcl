@@ -384,6 +384,45 @@ foreach line [split $port_report \n] {
     }
 }
 
+# An input port whose buffer the legalizer seated far from the pin stays within
+# the limit here but can pass it in sign-off's extraction (run W9: 71.1 ps on
+# sta1_req_addr[16], whose buffer stood 35 um from the pin beside the clock
+# root's cells). Every input port net above 90% of the limit gets a BUFx6f at
+# its pin, which the legalization below seats.
+set_max_transition [expr {0.9 * $::kit_max_slew_data}] [current_design]
+with_output_to_variable port_report {report_check_types -max_slew -violators -digits 1}
+set port_buffers 0
+foreach line [split $port_report \n] {
+    if {![regexp {^(\S+)\s+[-\d.]+\s+[-\d.]+\s+-[\d.]+ \(VIOLATED\)} $line -> pin_name]} continue
+    set pin [get_pins -quiet $pin_name]
+    if {$pin eq ""} continue
+    set db_pin [sta::sta_to_db_pin $pin]
+    if {$db_pin eq "NULL"} continue
+    set net [$db_pin getNet]
+    if {$net eq "NULL" || [$net getBTermCount] != 1 || [$net getSigType] eq "CLOCK"} continue
+    set bterm [lindex [$net getBTerms] 0]
+    if {[$bterm getIoType] ne "INPUT" || [llength [$net getITerms]] != 1} continue
+    set box [$bterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set name "port_slew_[$bterm getName]"
+    regsub -all {[\[\]]} $name _ name
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx6f_ASAP7_75t_R] $name]
+    set buffer_net [odb::dbNet_create $block ${name}_net]
+    set load [lindex [$net getITerms] 0]
+    $net setDoNotTouch 0
+    $load disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    $load connect $buffer_net
+    $net setDoNotTouch 1
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr port_buffers
+}
+puts "eco: $port_buffers input port nets got a buffer at the pin for slew"
+load_mode func
+
 # Clock slew
 # Repair leaves clock nets alone, and a gated branch that spans the block can
 # pass the clock slew limit once it is routed. The driver of each net within 5%
