@@ -136,7 +136,7 @@ asynchronous to ``clk``. Every crossing between the two is synchronized
 inside, and no port uses a divided clock.
 
 The figures below are from flat timing through the routed banks, in ``func``
-at SS with the derates:
+at SS with the derates, on sign-off's parasitics (run W10, release 1.4):
 
 .. list-table::
    :header-rows: 1
@@ -146,38 +146,42 @@ at SS with the derates:
      - value
      - limit
      - run
-   * - insertion delay, at the latest sink (a replay queue register)
-     - 415.5 ps
+   * - insertion delay, at the latest sink (a register of bank 2)
+     - 484.3 ps
      - 595 ps
-     - C3
-   * - earliest sink (a bank's lookup register)
-     - 392.5 ps
+     - W10
+   * - earliest sink (a check register)
+     - 430.4 ps
      -
-     - C3
+     - W10
    * - skew through the hierarchy
-     - 23.1 ps
+     - 53.9 ps
      - 100 ps
-     - C3
+     - W10
    * - earliest arrival with the early derate
-     - 320.8 ps
+     - 353.7 ps
      -
-     - C3
-   * - bank clock pin to the bank's registers, flat
-     - 205 to 226 ps
+     - W10
+   * - mean clock arrival over the top's registers, and over all
+     - 407.4 and 411.8 ps
+     - within 5 ps
+     - W10
+   * - bank clock pin to the bank's registers, mean, at SS and FF
+     - 273.0 and 148.9 ps
      -
-     - T17
-   * - bank clock pin to the bank's registers, SS timing view
-     - 179.4 to 205.7 ps
-     -
-     - T20
+     - W10
    * - clock slew at every corner
      - within the limit
      - 40 ps
-     - F10, F11
+     - W10
 
-The chip's tree should balance the macro's ``clk`` pin against the 415.5 ps
+The chip's tree should balance the macro's ``clk`` pin against the 484.3 ps
 insertion. Port budgets count from the mean clock arrival at the macro's
-registers.
+registers, the banks' included. The block's own timing sessions, which see the
+banks as views, take the mean over the top's registers, and the top's tree
+holds it within 5 ps of the mean over all of them at SS and FF, so a flat
+timing of the whole block and the block's views count from the same
+reference.
 
 Resets
 ======

@@ -961,20 +961,36 @@ limit, and all sinks lie between 495 and 565 ps, 70 ps apart, which leaves
 30 ps of the skew limit for the difference between the estimates and the
 routed tree.
 
-On the routed layouts, timed flat through the banks in ``func`` at SS with
-the derates (run C3), the 17,980 sinks on ``clk`` lie between 392.5 ps (a
-lookup register of a bank) and 415.5 ps (a replay queue register). That is
-23.1 ps of skew against 100 ps and 415.5 ps of insertion against 595 ps, and
-with the early derate the earliest sink arrives at 320.8 ps. Flat timing
-finds a bank's registers 205 to 226 ps behind its clock pin at SS (run T17).
-The top's tree balances the bank clock pins directly, with no delay in front
-of them. Delays chosen from the bank's timing view, which then placed its
-registers 116 to 148 ps behind the pin, set the banks late and cost the flat
-timing of four input paths (runs C1 and T17). Those views had been written
-without the bank's wires. They carry them since run T20, where the SS view
-places the registers 179.4 to 205.7 ps behind the pin, and the top's tree is
-now balanced against the banks' real clock arrival. The skew was 62.8 ps on
-the earlier layouts (run C2).
+The banks' clock pins do not join the top's tree while it is built. Left on
+it, they are balanced by the clock tree paths of the banks' views, and the
+tree builder's reading of those moved by 34 ps between releases 1.2 and 1.3
+while the views moved by 7 ps, so that 1.3's top registers came 45 ps after
+the banks' (runs X15 to X18). Once the tree stands, each bank's clock pin is
+hung on it by a chain of its own from the root: delay cells at the root, then
+BUFx24 cells at most 75 um apart down the north channel and along the spine,
+the last driving the pin. The chain puts the bank's registers at the mean
+arrival of the top's registers. It is sized from the routed bank's own delay
+from its clock pin to its registers, which the bank's abstract stage measures
+with the ``func`` derates. Even on the fastest chains the banks are the
+latest sinks, so the top's tree waits behind a few cells at the root. Each ECO round of the top times the
+routed block flat and sizes the chains again, so that the banks' mean is off
+the top's by equal and opposite amounts at SS and FF, the banks' trees and
+the top's scaling differently between the corners.
+
+Balancing the two means matters beyond skew. The port budgets count from the
+mean clock arrival at the registers ("Timing budgets"). The top's own
+sessions see only its registers, and flat timing sees the banks' as well. The
+block has one reference, the mean over all of its registers, and the tree
+keeps the top's own mean within 5 ps of it at SS and FF, which an own check
+holds (in release 1.3 they were 24.0 ps apart at SS).
+
+On the routed layouts of release 1.4, timed flat through the banks in
+``func`` at SS with the derates on sign-off's parasitics (run W10), the 17,980
+sinks on ``clk`` lie between 430.4 ps (a check register) and 484.3 ps (a
+register of bank 2), 53.9 ps of skew and 484.3 ps of insertion. The means over
+the top's registers and over all are 4.4 ps apart at SS and 1.6 ps at FF. The
+banks' own delay from the clock pin to the registers is 273.0 ps on average
+at SS and 148.9 ps at FF.
 
 The tree is sized at SS, where a buffer reaches the 40 ps clock slew at about
 two thirds of its TT load, so leaves drive about 32 fF at most, and each SRAM
@@ -1027,8 +1043,10 @@ Timing budgets
 Top ports
 ---------
 
-Budgets count from the mean clock arrival at the registers. Every input is
-driven by BUFx4_ASAP7_75t_R and every output loads 4 fF.
+Budgets count from the mean clock arrival at the registers, which for the
+block is the mean over all of its registers, the banks' included ("Clock
+tree"). Every input is driven by BUFx4_ASAP7_75t_R and every output loads
+4 fF.
 
 ================================================  ============  ============
 ports                                             input delay   output delay
@@ -1071,6 +1089,56 @@ clock-to-output and pin buffer many times. These delays go into the bank's
 SDC in ``constraints/`` for ``func`` and ``func_fresh``, and the top's flat
 timing across the hierarchy checks that the two halves add up (it passes in
 run C3 with 16.10 ps of setup slack at SS in ``func``).
+
+A bank input can change no earlier than its top register's clock arrival,
+clock-to-output and the wire and cells to the bank's pin. Up to release 1.3
+every input had a minimum delay of 0, so the bank's hold repair padded each
+one as if it could change with the clock edge, and 596 of a bank's 1,036 hold
+buffers stood behind an input port (run K4). Each input group can instead
+have the minimum delay that the routed top gives it. Flat timing of the top
+with its routed banks at FF, in ``func`` and ``func_fresh``, gives for every bank
+input the earliest arrival at the top cell that drives it. Less the early
+clock arrival at the bank's own reference register (the one nearest the mean
+of the bank's registers, from which its SDC counts), that is how much later
+than the bank's clock the input can change at the earliest. The least of
+these over a group's bits and the four banks, less a margin of 10 ps, is the
+group's minimum delay. At SS the same arrivals are about twice as large, so
+the FF figure holds at both corners.
+
+=================================  ================  =============
+inputs                             least arrival     minimum delay
+=================================  ================  =============
+``clr_valid``, ``clr_row``         117.6, 111.4 ps   107, 101 ps
+``flush_valid``, ``flush_ssn``     148.2, 87.7 ps    138, 77 ps
+``lk0_valid``, ``_addr``,          69.6, 52.5,       59, 42,
+``_mask``, ``_ssn``                66.0, 54.6 ps     56, 44 ps
+``lk1_valid``, ``_addr``,          54.7, 68.9,       44, 58,
+``_mask``, ``_ssn``                75.9, 74.0 ps     65, 64 ps
+``st_valid``, ``_addr``,           52.0, 56.2,       42, 46,
+``_mask``, ``_ssn``                57.8, 69.8 ps     47, 59 ps
+``dr_valid``, ``dr_ssn``           49.3, 44.5 ps     39, 34 ps
+``ck_valid``, ``_addr``,           51.6, 43.4,       41, 33,
+``_ssn``, ``_svw``                 59.5, 54.5 ps     49, 44 ps
+=================================  ================  =============
+
+The arrivals are from run X15, whose top had the tree of release 1.4 on the
+bank of 1.3. ``scripts/bank_input_budget.py`` derives the table and writes it
+into the bank's SDC and into sign-off's port entries for the bank, where
+``rst_n``, ``scan_en`` and ``scan_in`` keep a minimum of 0. The flat check
+through the banks in every mode at SS and FF is the proof that the top keeps
+to such delays, and a change of the top's tree or of the cells that drive the
+banks needs the script run again on the new layout.
+
+Release 1.4 does not apply the table, and every bank input keeps a minimum
+delay of 0. Built anew with it (run W8), the bank's own clock tree came out
+with its registers between 246 and 310 ps behind the pin, against 265 to
+295 ps before, its setup fell from +45.0 to +41.1 ps in the flow's timing, and
+its hold buffers fell only from 1,039 to 1,007, most of them added by the
+ECO rounds after routing. The top built on it did not route clean. An earlier
+build (W7) had applied the table in the bank's ECO rounds alone, because its
+clock tree stage was not redone when the SDC changed, and came to 910 hold
+buffers. Delays taken port by port rather than by group were derived on W7
+(their medians lie 10 to 25 ps above the group's least) and not built.
 
 Derates and corners
 -------------------

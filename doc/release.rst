@@ -2,6 +2,54 @@
 Release notes
 ===============
 
+Release 1.4
+===========
+
+Release 1.4 of Lavatera-LSQ keeps the RTL, function, spares, ports and
+outline of release 1.3, and the bank's layout exactly. The top's clock tree is
+built anew, so that the banks' registers and the top's arrive together.
+
+* The top's tree is built with the banks' clock pins off the clock. Each pin
+  then goes on it by a chain of its own from the root, sized from the routed
+  bank's own delay from its clock pin to its registers, which the bank's
+  abstract stage now writes, and each ECO round sizes the chains again from
+  flat timing ("Lavatera-LSQ plan", section "Clock tree").
+* The port budgets have one reference, the mean clock arrival over all of the
+  block's registers. The own clock checks at SS and FF fail if the mean over
+  the top's own registers, which the top's sessions see, lies more than 5 ps
+  from it.
+* ``scripts/bank_input_budget.py`` derives the bank's minimum input delays from
+  flat timing ("Bank ports"). Built with them, the bank's own tree moved and
+  lost setup (run W8), so every bank input keeps a minimum of 0 as in 1.3.
+* Every layout stage is redone when its level's SDC changes, and the top's
+  ECO buffers an input port at its pin where its net comes within 10% of the
+  slew limit.
+
+Release 1.4 is commit b4da84e. Its layouts were signed off in runs W9 (bank,
+the same layout as 1.3's) and W10 (top) with ``--record``: SIGNOFF PASS at both
+levels and CHECKS PASS. The release run R6 built the same layouts from a clean
+clone beside the lock folder with an empty build folder and gave SIGNOFF
+PASS at both levels with ``--release`` (``lock`` and ``record`` judged); its
+own checks and ``make handoff`` were still running when these notes were
+written. CI on the same commit
+passed (run CI7). The record is "W7 to W10 and R6: the layouts of release 1.4"
+in ``runs/``. Four targets are missed, as that record says: top setup
++27.5 ps (at least +28.9), flat setup +23.03 ps (at least +36.81), skew
+53.9 ps through the hierarchy (at most 50; insertion 484.3 ps is met), and
+596 hold buffers on each bank's input ports (at most 300).
+
+To build it, from a clone beside the lock folder::
+
+    git worktree add ../lavatera-1.4 b4da84e
+    cd ../lavatera-1.4
+    mkdir -p /var/cache/lavatera/build-1.4
+    ln -s /var/cache/lavatera/build-1.4 build
+    make signoff SIGNOFF_FLAGS=--release THREADS=8
+    make handoff THREADS=8
+
+Release 1.3 is commit af11edb, 1.2 commit 5877095, 1.1 commit 8af669e and
+1.0 commit 12c6d5d, each built the same way with its own commit.
+
 Release 1.3
 ===========
 
@@ -21,7 +69,7 @@ layers of both levels with a metal-only ECO flow for them.
   the spare rule (``check-spares-LEVEL``), and ``make handoff`` lists the
   spares of each level.
 * The metal-only ECO stage (``flow/common/eco_metal.tcl``) wires spares by a
-  hand-written map and routes only the touched nets on M2 to M4. ``make
+  map of connections and routes only the touched nets on M2 to M4. ``make
   eco-trial`` repeats its trial on a scratch change at each level
   ("Lavatera-LSQ integration", section "Metal-only ECO").
 * The bank's ECO runs four rounds, as the top's does.

@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run below up to R2 was made on 2026-12-21, and from H1 on on 2026-12-22. The layout runs of release 1.0 used
+Every run below up to R2 was made on 2026-12-21, from H1 on on 2026-12-22, and from X18 on on 2026-12-23. The layout runs of release 1.0 used
 four threads, those from N1 on eight in the build and three to six in
 scratch folders.
 Timing is at SS in ``func`` (OCV, the 1.092 aging derate and the register
@@ -1581,3 +1581,198 @@ All of them came before the 2:1 outline of the plan was settled.
      - no cell changed, 35 nets rerouted
      -
      - ``w6_release_1v3.rst``
+   * - X15
+     - 2026-12-22
+     - top
+     - banks' clock pins on chains from the root, on R4's bank
+     - flat checks, flow parasitics
+     - +28.1 views
+     -
+     - +15.5 flat FF
+     -
+     -
+     - insertion 515.0, skew 63.5
+     -
+     - ``x15_x18_bank_clock.rst``
+   * - X15b
+     - 2026-12-22
+     - top
+     - chains as committed in 0a3b326, sized in each ECO round
+     - flat checks, flow parasitics
+     - +21.5 views
+     -
+     - +4.00 flat FF
+     -
+     -
+     - insertion 483.2, skew 59.8
+     -
+     - ``x15_x18_bank_clock.rst``
+   * - X16
+     - 2026-12-22
+     - both
+     - X15b on the bank with derived input delays in its ECO rounds
+     - flat checks, flow parasitics
+     - +24.4 views
+     -
+     - +8.78 flat FF
+     -
+     -
+     - insertion 485.8, skew 48.4
+     -
+     - ``x15_x18_bank_clock.rst``
+   * - X16b
+     - 2026-12-22
+     - both
+     - X16 with the chains sized against SS and FF
+     - flat checks, flow parasitics
+     - +26.2 views
+     -
+     - +7.75 flat FF
+     -
+     -
+     - insertion 480.8, skew 44.8
+     -
+     - ``x15_x18_bank_clock.rst``
+   * - X17
+     - 2026-12-22
+     - top
+     - X15b with the tree's slew aimed at 30 ps, four threads
+     - flat checks, flow parasitics
+     - +24.1 views
+     -
+     - +7.43 flat FF
+     -
+     -
+     - insertion 508.4, skew 49.5
+     -
+     - ``x15_x18_bank_clock.rst``
+   * - X18
+     - 2026-12-23
+     - both
+     - X16 with the tree's slew aimed at 30 ps, four threads
+     - flat checks, flow parasitics
+     - +24.8 views
+     -
+     - +2.74 flat FF
+     -
+     -
+     - insertion 543.1, skew 80.8
+     -
+     - ``x15_x18_bank_clock.rst``
+   * - W7
+     - 2026-12-23
+     - both
+     - X16b at commit a214109
+     - sign-off with --record, own checks
+     - +51.2 bank, +33.8 top
+     - 0.0
+     - +15.4 bank, +4.9 top
+     -
+     - 0
+     - bank FAIL sdc, top FAIL levels
+     -
+     - ``w7_r6_release_1v4.rst``
+   * - X19
+     - 2026-12-23
+     - top
+     - W7's top rebuilt against the bank of the P3 ECO
+     - flat checks, flow parasitics
+     - +22.0 views
+     -
+     - +15.10 flat FF
+     -
+     -
+     - insertion 465.2, skew 42.6
+     -
+     - ``x15_x18_bank_clock.rst``
+   * - W8
+     - 2026-12-23
+     - both
+     - derived input delays in every bank stage (fe1a987)
+     - third top ECO round
+     - +41.1 bank (flow)
+     -
+     - +13.0 bank (flow)
+     -
+     -
+     - 1,007 bank hold buffers
+     -
+     - ``w7_r6_release_1v4.rst``
+   * - W9
+     - 2026-12-23
+     - both
+     - bank inputs back at 0 (b051b28)
+     - sign-off with --record
+     - +49.9 bank, top FAIL electrical
+     - 0.0
+     - +15.4 bank
+     -
+     - 0
+     - bank equal to R4's
+     -
+     - ``w7_r6_release_1v4.rst``
+   * - W10
+     - 2026-12-23
+     - both
+     - port buffers at the pin in the top's ECO (51253e8)
+     - sign-off with --record, own checks, census
+     - +49.9 bank, +27.5 top
+     - 0.0
+     - +15.4 bank, +7.8 top
+     -
+     - 0
+     - 144,392 in all without spares, 2,912 spares
+     -
+     - ``w7_r6_release_1v4.rst``
+   * - CI7
+     - 2026-12-23
+     - both
+     - ``.ci/run`` on commit b4da84e
+     - CI
+     -
+     -
+     -
+     -
+     -
+     - PASS in 7 min
+     -
+     - ``w7_r6_release_1v4.rst``
+   * - R6
+     - 2026-12-23
+     - both
+     - release run of commit b4da84e
+     - sign-off with --release, own checks, hand-off
+     - bank SIGNOFF PASS
+     -
+     -
+     -
+     -
+     - the top's still running at the time of writing
+     -
+     - ``w7_r6_release_1v4.rst``
+   * - P3
+     - 2026-12-23
+     - bank
+     - metal-only ECO trial on the W9 base
+     - ECO sign-off
+     - +50.3
+     - 0.0
+     - +15.2
+     -
+     - 0
+     - no cell changed, 10 nets rerouted
+     -
+     - ``w7_r6_release_1v4.rst``
+   * - P4
+     - 2026-12-23
+     - top
+     - metal-only ECO trial on the W9 and W10 bases
+     - ECO stage
+     -
+     -
+     -
+     -
+     -
+     - 32 nets rerouted; sign-off not run
+     -
+     - ``w7_r6_release_1v4.rst``

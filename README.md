@@ -13,83 +13,83 @@ registers.
 
 ![The routed top with its four banks](runs/lsq_top_final.png)
 
-**Status of release 1.3 (commit af11edb): both levels at SIGNOFF PASS with the
-release bars in the release run R4, from a clean checkout of af11edb beside
-the lock folder with an empty build folder (`lock` and `record` judged), and
-every own check passes (`CHECKS PASS`). R4 repeats run W6's figures exactly.
-Four targets of the top's clock tree and timing are missed (below). Both
-metal-only ECO trials pass their sign-off items (P1, P2).** The record is "W6
-and R4: the layouts of release 1.3"
-([runs/w6_release_1v3.rst](runs/w6_release_1v3.rst)). Release 1.3 keeps 1.2's
-function, RTL, clock, modes, ports and outline, and adds clusters of spare
-cells to the base layers of both levels (21 clusters a bank, 54 at the top,
-2,910 spare cells in the block) and a metal-only ECO stage for them, tried
-on a scratch change at each level ("Lavatera-LSQ plan", section "Spare
-cells"; "Metal-only ECO" in [eco/](eco/README.rst)). The repository holds no
-tags: release 1.2 is commit 5877095, 1.1 commit 8af669e and 1.0 commit
-12c6d5d ("Release notes", [doc/release.rst](doc/release.rst), which gives the
-commands that build each). The run table and the run records are in "Runs"
+**Status of release 1.4 (commit b4da84e): both levels at SIGNOFF PASS with
+`--record` in runs W9 (bank) and W10 (top), and every own check passes
+(`CHECKS PASS`). The release run R6, from a clean clone of b4da84e beside
+the lock folder, built the same layouts and gave SIGNOFF PASS at both levels
+with `--release` (`lock` and `record` judged); its own checks and hand-off
+were still running when this README was written. CI7 passed on the same
+commit.** Release 1.4 keeps 1.3's RTL, function, spares, ports and outline and
+its bank exactly, and rebuilds the top's clock tree: the banks' clock pins now
+join it by chains of their own, sized from the routed bank ("Lavatera-LSQ
+plan", section "Clock tree"). Four of its own targets are missed (below). The
+records are "X15 to X18: the top's tree against the banks, and bank inputs"
+([runs/x15_x18_bank_clock.rst](runs/x15_x18_bank_clock.rst)) and "W7 to W10
+and R6: the layouts of release 1.4"
+([runs/w7_r6_release_1v4.rst](runs/w7_r6_release_1v4.rst)). The repository
+holds no tags: release 1.3 is commit af11edb, 1.2 commit 5877095, 1.1 commit
+8af669e and 1.0 commit 12c6d5d ("Release notes", [doc/release.rst](doc/release.rst),
+which gives the commands that build each). The run table is in "Runs"
 ([runs/](runs/runs.rst)).
 
 | run | what ran | commit | verdict |
 |---|---|---|---|
-| Q1 | release 1.2 rebuilt on this machine, the reference | 513ad93 | the same layouts as R3 |
-| W3, W3b | spares put in after global placement | 9836b1c, 9c71bad | bank SIGNOFF FAIL on one slew pin, setup +29.9 ps; the bank's routed tree over the clock slew limit ([runs/w3_w6_spares.rst](runs/w3_w6_spares.rst)) |
-| X11 to X14 | spare placement, insertion after the tree, tree slew targets, top hold margin, in scratch folders | | [runs/w3_w6_spares.rst](runs/w3_w6_spares.rst) |
-| W4, W5 | spares put in at the end of the tree stage | 0e5ed9c, e080268 | W4: bank SIGNOFF PASS, top FAIL on one port net at 71.1 ps; W5: clusters spread, own spare check failed |
-| W6 | whole flow, sign-off with `--record`, own checks | c1d6efa (record in 35864e9) | SIGNOFF PASS, SIGNOFF PASS, CHECKS PASS |
-| K4 | census of the W6 layouts | 35864e9 | totals equal sign-off's |
-| CI6 | `.ci/run` in a clean clone with an empty HOME | af11edb | PASS in 7 min (its one `FLOORPLAN CHECK FAIL` line is the check's own self-test) |
-| R4 | `make signoff SIGNOFF_FLAGS=--release` and `make handoff` from a clean clone beside the lock | af11edb | SIGNOFF PASS, SIGNOFF PASS, CHECKS PASS; hand-off of 37 files |
-| P1, P2 | `make eco-trial` on the W6 base, bank and top | c8ab3fb | every item of equiv, rtl, frozen, structure, timing, routing, drc, lvs, electrical passed; only M1 to M4 and V1 to V3 changed |
+| X15 to X18 | the top's tree with the banks' pins on chains, on 1.3's bank and on a bank with derived input delays | scratch folders | insertion 545.8 to 480.8 ps, skew 83.4 to 44.8 ps (the flow's parasitics) |
+| W7 | whole flow and sign-off with `--record` | a214109 | bank FAIL on `sdc` (its port entries), top FAIL on `levels` only; CHECKS PASS; its bank took the derived input delays in its ECO rounds only, which a clean build does not reproduce |
+| W8 | whole flow with the bank's input delays in every stage | fe1a987 | the bank's own tree moved (setup +41.1 ps in the flow), the top's third ECO round stopped on 4,610 shorts |
+| W9 | whole flow, bank inputs back at 0 | b051b28 | bank SIGNOFF PASS (equal to R4's bank), top FAIL on one port net at 71.05 ps |
+| W10 | W9 with port buffers at the pin in the top's ECO | 51253e8 | top SIGNOFF PASS, CHECKS PASS |
+| X19 | the top rebuilt against the bank of the P3 trial ECO | scratch | insertion 465.2 ps, skew 42.6 ps |
+| CI7 | `.ci/run` in a clean clone with an empty HOME | b4da84e | PASS in 7 min |
+| R6 | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, from a clean clone beside the lock | b4da84e | SIGNOFF PASS (bank, 29 passed), SIGNOFF PASS (top, 31 passed); own checks and hand-off running at the time of writing |
+| P3, P4 | metal-only ECO trial, bank on W9, top on W9 and W10 | uncommitted top map | P3 passed its items; P4's stage passed, its sign-off not run |
 
 ## Targets and results
 
-Every figure below is from the release run R4 at commit af11edb, which
-equals run W6's, the census rows from K4 on the same layouts. Release 1.2's
-figure (R3, 5877095) follows in brackets where it moved.
+Every figure below is from W9 (bank) and W10 (top) at commit b4da84e, the
+census rows from the census of the same layouts. Release 1.3's figure (R4,
+af11edb) follows in brackets where it moved.
 
 | target | limit | bank | top |
 |---|---|---|---|
-| spare cells, clusters with the whole mix | about 2% of placed cells | 442 in 21 clusters, 1.97% | 1,142 in 54 clusters, 1.98% |
-| farthest logic cell from a complete cluster (own check) | 20 um | 15.80 um | 15.78 um |
-| block power on the workload, spares in | at most 100 mW | 15.24 mW | 96.42 mW for the block (96.33) |
-| placed cells without spares, four banks and the top | at most 145,000 | 22,016 (21,946) | 56,578 (57,079); 144,642 in all (144,863) |
-| setup at SS, OCV and 4% aging (`func`) | at least 1.0's and no more than 5 ps below 1.2's | +49.9 ps (+48.7) | **+24.2 ps (+33.9): missed**, 1.0's +14.0 kept |
-| setup without aging (`func_fresh`), SS | 1.176 ns | +81.7 ps (+80.6) | +56.9 ps (+64.5) |
-| hold at SS and FF, fresh and aged (worst, FF) | the same rule | +15.4 ps (+14.6) | +12.4 ps (+10.5) |
-| flat timing through the banks (own check) | the same rule | | setup +41.81 ps (+31.40), **hold +0.20 ps (+10.98): missed**, below 1.0's +3.42 |
-| insertion and skew through the hierarchy (own check) | 500 ps and 50 ps (specification 595 and 100) | | **545.8 ps and 83.4 ps (486.8, 34.0): missed**, the specification's met |
-| clock nets above the leaf buffers (own check) | M5 and up, pin access aside | pass, 0.38 um longest below M5 | pass, 0.35 um longest below M5 (0.29) |
-| static drop per rail, 3 mW added per SRAM (estimate) | shares 0.3% bank, 1.7% top | 0.247% | 1.439% |
-| bank starting utilization (floorplan rule) | 52% | 52.3% | |
-| outline | die area as 1.2's | 134.136 x 44.820 um, 6,011.98 um² | 282.528 x 141.480 um, 39,972.1 um² |
+| spare cells, clusters with the whole mix | as 1.3, about 2% of placed cells | 442 in 21 clusters, 1.97% | 1,144 in 54 clusters, 1.99% (1,142) |
+| farthest logic cell from a complete cluster (own check) | 20 um | 15.80 um | 16.16 um (15.78) |
+| block power on the workload, spares in | at most 100 mW | 15.24 mW | 96.46 mW for the block (96.42) |
+| placed cells without spares, four banks and the top | at most 145,000 | 22,016 | 56,328 (56,578); 144,392 in all (144,642) |
+| setup at SS, OCV and 4% aging (`func`) | no more than 5 ps below the better of 1.2 and 1.3 | +49.9 ps, at least +44.9 | **+27.5 ps (+24.2): missed**, at least +28.9 |
+| hold at SS and FF, fresh and aged (worst, FF) | the same rule | +15.4 ps, at least +10.4 | +7.8 ps (+12.4), at least +7.4 |
+| flat timing through the banks (own check) | setup at least +36.81, hold at least +5.98 | | **setup +23.03 ps (+41.81): missed**, hold +7.79 ps (+0.20) |
+| insertion and skew through the hierarchy (own check, SS) | 500 ps and 50 ps (specification 595 and 100) | | insertion 484.3 ps (545.8), **skew 53.9 ps (83.4): missed** |
+| mean clock arrival over the top's registers against all (own check) | within 5 ps at SS and FF | | +4.4 ps at SS, +1.6 ps at FF (-24.0 and -11.6 in R4's layouts) |
+| clock nets above the leaf buffers (own check) | M5 and up, pin access aside | pass, 0.38 um longest below M5 | pass, 0.32 um longest below M5 |
+| hold buffers on input ports (census) | at most 300 a bank; fewer at the top | **596: missed** | 1,643 (1,796) of 3,609 (3,348) |
+| outline | as 1.3 | 6,011.98 um² | 39,972.1 um² |
 | load, store-address and store-data rates | 3, 2, 1 a cycle | | 3, 2, 1 |
 | load request to result | 7 cycles | | held by the testbench in every run |
-| coverage of lines and branches | 90% | 100%, 100% | 100%, 99.7% |
-| mutants caught, all and control, locked bench alone | 85%, 70% | 93.3%, 95% | 96.7%, 70% |
 | gate-level runs, equivalence, crossings, LVS, DRC, electrical | pass | pass | pass |
 
-The spares go in at the end of the clock tree stage, into free sites near
-their places with only nearby logic cells free to move, so that placement
-and tree stay as the flow built them. Put in after global placement, they
-moved the bank's clock root and cost 19 ps of setup (runs W3 and W3b). The
-top's four misses come from its own tree: the bank's timing views moved with
-its spares, and the top placed and treed against them built 963 tree
-buffers where 1.2 built 856, with its commit and replay registers last
-([runs/w6_release_1v3.rst](runs/w6_release_1v3.rst), "Targets missed").
+The four misses, each with its best figure and what limits it (the records
+give the attempts):
 
-Hold buffers are 1,036 a bank (1.2: 985) and 3,348 at the top (3,344). About
-half of them sit on input ports at both levels (596 a bank and 1,796 at the
-top, K4). The port budgets give every input a minimum delay of zero from the
-mean clock arrival, so in hold an input may change with the edge, and a
-register clocked later than the mean needs the difference in delay cells.
-
-Surviving mutants on the locked bench: at the bank, the `rsp_ssn_out` reset,
-a response gate held open (power only) and `rst_n` stuck at 0 in the enable
-of the third stage-4 gate copy of lane 0. At the top, survivors of 1.1's
-kind remain (sign-off's `mutants` item lists them in W6's log). They have no
-better test yet.
+* Top setup +27.5 ps in W10 (+33.8 ps in W7, whose bank a clean build does
+  not reproduce). The worst paths come from inputs with the largest budgets
+  (`drn_ready`, 640 ps) and are launched at the late clock arrival of the
+  reference register and captured at the early arrival of their own, down
+  separate branches of a 460 ps tree, and they carry hold buffers for the same
+  ports. Six builds of the new tree (X15b to W10) stayed between +21 and +34 ps.
+* Flat setup +23.03 ps. The target came from 1.3's +41.81 ps, which flat
+  timing measured against a reference 24 ps earlier than the top's own (the
+  two references, now one); with one reference the port paths read alike in
+  both, and 1.2 had +31.40 ps.
+* Skew 53.9 ps through the hierarchy at SS (W7: 43.7 ps), from a check
+  register at 430.4 ps to a register of bank 2 at 484.3 ps. Bank 2 came out
+  18 ps after the top's mean at SS, with no delay cell left in its chain for
+  the ECO rounds to take out, and the top's own registers spread over 51 ps,
+  its gated replay, commit and forward branches last.
+* Hold buffers on a bank's input ports, 596. The derived minimum input
+  delays ("Bank ports") moved the bank's own tree when built in every stage
+  (W8), so release 1.4 keeps 0 on every bank input; delays per port were
+  derived and not built. Fewer than three attempts were made.
 
 ## What sign-off covered
 
@@ -109,36 +109,28 @@ as the integration notes explain ("Lavatera-LSQ integration", section
 
 ## What is open
 
-* Four targets of release 1.3 are missed at the top in W6: setup +24.2 ps
-  (no more than 5 ps below 1.2's +33.9 was the target), flat hold +0.20 ps
-  (1.0's +3.42), insertion 545.8 ps and skew 83.4 ps through the hierarchy
-  (500 and 50; the specification's 595 and 100 are met). The top's tree,
-  built against the bank views that moved with the bank's spares, clocks the
-  commit and replay registers late. Two whole builds with the spares in (W4,
-  W6) did not bring back 1.2's tree; a tree balanced for the new views was not
-  tried. Every sign-off item and own check passes.
-* About half of all hold buffers still sit on input ports (596 a bank and
-  1,796 at the top, K4), because the port budgets give inputs a minimum delay
-  of zero from the mean clock arrival. No fix was made in this release.
-* The bank's three and the top's mutant survivors have no better test yet; the
+* R6's own checks (`make checks` inside `make signoff`) and `make handoff`,
+  and so the hand-off's flat timing report against its targets (+3.42 ps
+  hold, +16.10 ps setup), were still running when this README was written.
+  W10's own checks, on the same layouts and sign-off parasitics, passed.
+* The four targets above are missed.
+* Metal-only ECO trial on the release base: the bank's (P3) passed every
+  sign-off item it ran on W9, whose bank is the release's; the top's map was
+  made anew for W9 and its ECO stage passed there and on W10, but its
+  sign-off did not run. The new top map is not committed.
+* The ECO rounds size the banks' chains again in the last round too, with no
+  round after it to repair what that costs; in X19 the last round took 7.8 ps
+  of flat setup.
+* Hold buffers sit on input ports: 596 a bank and 1,643 at the top.
+* The bank's and the top's mutant survivors have no better test yet; the
   top's control score sits at its bar of 70% on the locked bench.
-* A register added by a metal-only ECO joins no scan chain, so its scan
-  coverage is lost; the trial's new registers are listed in "Metal-only ECO"
-  in `eco/`.
-* The `scan_en` tree (1,172 cells at the top, 528 a bank) and the 1,262
-  bank-output repeaters were left as the flow builds them, since the block is
-  within its cell target and `scan_en` is constant in every functional mode; a
-  pipelined `scan_en` and a copy per bank side were not tried (K4).
-* The hand-off's flat timing report (R4) reads setup +39.04 ps and hold 0.00 ps
-  at SS in `func`, 2.77 and 0.20 ps below the own flat check; the two differ
-  only by extraction (hand-off SPEF against sign-off's). It lists 2,651 drivers
-  without parasitics, each an open spare output or an input port without a
-  load.
-* The top's router does not use the reserved M6 tracks yet: it crosses the
-  banks on M7. The tracks are open and on its grid.
+* A register added by a metal-only ECO joins no scan chain.
+* The `scan_en` tree and the bank-output repeaters are left as the flow builds
+  them.
+* The top's router does not use the reserved M6 tracks yet.
 * Sign-off's `lef` item does not run on ASAP7. The top's abstract is checked
   instead by `make check-abstract-lsq_top` (part of `make checks`), which
-  passed in W6.
+  passed in W10.
 * The pipeline model's bounds follow the model's own timing, which differs from
   the specification in three places ("Protocol models", section "What the
   models leave out"), and loads that get RETRY carry no age.
