@@ -3,13 +3,14 @@ Metal-only ECO
 ================
 
 From release 1.3 both levels carry clusters of spare cells (21 in the bank and
-54 at the top in run W6), put into free sites at the end of the clock tree
+54 at the top in run W9), put into free sites at the end of the clock tree
 stage and routed with the rest. A late fix of the logic is then made in metal
 only: spare gates and flops that already stand in the routed layout are wired
 into the function, and only the nets whose pins change are routed again, on M2
 to M4. Cells, fill, pins and every wire on M5 and up stay as the base has them.
-No tool computes the patch, so the wiring is mapped by hand onto the spares and
-written down as a table.
+The patch is a table of connections, the map, written from the base netlist
+and the netlist synthesized from the changed RTL by the steps in "Mapping a
+change onto spares" below.
 
 ``make eco-trial`` (from the include ``eco/eco.mk``) repeats the trial of this
 flow on both levels from committed files. It is not part of ``make signoff``
@@ -98,17 +99,21 @@ Mapping a change onto spares
    scan chain. The flops have QN only, so the register's complement is the one
    at hand.
 #. Join the new logic where the timing has room. An extra term ORed into the
-   next state goes best into an input of the existing logic with slack, or
-   into the reset term, rather than in front of D. When the net into D carries
-   M5, or D sits behind a hold buffer, the new logic enters in front of the
-   cell that drives it, inverted if that cell inverts.
+   next state goes best into an input of the existing logic with slack, such
+   as the C input of an AO331 that builds it, or into the reset term, rather
+   than in front of D. When the net into D carries M5, or D sits behind a hold
+   buffer, the new logic enters in front of the cell that drives it, inverted
+   if that cell inverts.
 #. Write the map (``eco/trial/LEVEL_map.tcl``): ``spare_register`` for each new
    register, and ``spare_wire`` with one line a connection, giving instance,
    pin, net and what the net carries. Nets named ``eco_*`` are new.
 #. Run the stage and read its report and the sign-off. A long wire from a
    weak driver (a spare's x1 output, a hold buffer) breaks the 70 ps slew
-   limit, which a BUFx4f of the cluster mends. Two nets on neighbour pins can
-   break the end-of-line rule on M2, which another pin pair mends.
+   limit, which a BUFx4f of the cluster mends. A base net from an x1 gate
+   cannot be mended so, and each micron of new wire adds about 6 ps at SS to
+   it. Such a net takes one pin, on the side of the cluster that faces its
+   driver. Two nets on neighbour pins can break the end-of-line rule on M2,
+   which another pin pair mends.
 
 The trial changes
 =================
@@ -132,39 +137,75 @@ Top
 Trial
 =====
 
-Both levels ran by ``make eco-trial`` on the routed base of run W6, with 4
-threads. The top ran with the banks of the same base. Every net of the old
-maps was looked up again in W6: the synthesized nets kept their names, while
-the repair buffers and clock leaves did not, and the clusters stand elsewhere.
+Both levels ran by ``make eco-trial`` with 4 threads on the routed base of run
+W9: trial P3 on the bank, whose layout is release 1.4's, and P4 on the top,
+which ran with the banks of the same base. The release's top is that of run
+W10, W9's with a buffer at the pin of 13 input port nets; the same top map
+passed the ECO stage on W10 as well. Every name in the maps was looked up again in
+W9 with its driver, function and layers.
 
 ================================  ==============================  ================================================
-figure                            bank                            top
+figure                            bank (P3)                       top (P4)
 ================================  ==============================  ================================================
-spare cells used                  3 gates, 1 flop (cluster 16)    16 gates, 1 flop (clusters 47 and 11)
-connections in the map            14                              56
-nets touched and routed again     10 (4 new)                      35 (17 new)
+spare cells used                  3 gates, 1 flop (cluster 16)    16 gates, 1 flop (clusters 47, 11 and 12)
+connections in the map            14                              59
+nets touched and routed again     10 (4 new)                      32 (17 new)
 other nets whose wires changed    0                               0
 layers changed                    M1 to M4, V1 to V3              M1 to M4, V1 to V3
 rule markers after the route      0                               0
-run time of the stage             32 s                            93 s
+run time of the stage             30 s                            86 s
 ================================  ==============================  ================================================
 
 M1 and V1 change only at the pins of the touched cells. The touched nets of
 both levels kept to M2-M4 (pin access aside).
 
-In the bank, cluster 16 stands 2.5 um from ``st_room``, and its flop joins
-``clknet_leaf_84_clk``. At the top, cluster 47 sits beside the answer
-registers and ``u_apb.read_data_core[2]``, and cluster 11 beside the read data
-inverter ``u_apb._1632_``. Three changes to the top's map were forced by the
-new base:
+The bank of W9 has exactly the layout of release 1.3 (run W6, the same DEF),
+so the bank map and the self-test map stand as they were written for it.
+Cluster 16 stands 2.5 um from ``st_room``, and its flop joins
+``clknet_leaf_84_clk``. The self-test map still finds two drivers on
+``net1728`` and is refused.
 
-* ``count_enable``'s clock leaf and the net into ``read_data_core[2]`` now
-  carry M5, so ``rex_all`` is clocked by ``clknet_leaf_201_clk`` and the read
-  data bit enters inverted at the input of ``u_apb._1632_``.
-* Every copy of the core reset near cluster 47 that is high in reset carries
-  M5, so the cluster's XOR2 inverts a copy of the other polarity.
-* ``answer_rex[2]`` takes its D through the hold buffer ``hold132661``, which
-  stays, with the new logic in front of it.
+The top's clock tree changed against run W7, an earlier build on which the
+previous top map was written. The banks' clock pins now hang on chains of
+their own (``u_bankN_clock_*`` and ``clk_top_wait_*``), and the clusters, the
+repair buffers and the clock leaves around ``u_apb`` and ``u_check`` have
+other names and places, while the synthesized nets kept their names. The top's
+map was therefore written anew from the W9 netlist and DEF. It uses three
+clusters:
+
+* Cluster 47 holds ``rex_all``, its write and its read. It stands between the
+  write and address decode (``u_apb._1531_``, ``_1533_`` and ``_1534_``, 4 to
+  5 um to the north-west) and ``u_apb.read_data_core[2]``. The copies it takes
+  are ``net122604`` (``!request_wdata[2]``), ``net111343``
+  (``!request_write``) and ``net116034`` (the core reset, low in reset, which
+  also resets ``count_enable``).
+* Cluster 11 stands 4 um south of ``u_apb._1632_``, the INVx2 that drives
+  ``read_data_core[2]``. Its OA22 ANDs the inverted old bit ``u_apb._0444_``
+  with the inverted read of ``CTRL[2]``, which the BUFx2 of cluster 47 drives
+  over 10 um.
+* Cluster 12 stands 6 um north-east of the three AO331 (``u_check._11524_``,
+  ``_11529_`` and ``_11534_``) that select the bank's rex for each answer
+  lane. As on W7, ``rex_all`` is ORed into each AO331's C input, so the AO33
+  behind it adds the lane's valid bit and the core reset.
+  The BUFx4f of cluster 47 drives ``rex_all`` the 12 um to it.
+
+Four changes against the W7 map were forced by the new base:
+
+* ``count_enable``'s clock leaf, ``clknet_leaf_180_clk``, now carries M5 to
+  M7. ``rex_all`` is clocked by ``clknet_leaf_178_clk`` (M1 to M4), the leaf
+  of the answer registers and ``u_apb.core_in_reset``, whose nearest sink
+  stands 2.5 um from the flop.
+* The D net of ``read_data_core[2]`` (``u_apb._0445_``) carries M5 again, so
+  the read enters in front of its inverting driver, at cluster 11.
+* Every copy of the core reset within 18 um of cluster 47 that is high in
+  reset carries M5. A NAND2 of the cluster with one input on
+  ``spare_c47_hi`` inverts ``net116034`` instead.
+* Cluster 49 now stands 28 um from the AO331, and the lanes moved to cluster
+  12.
+
+The decode outputs ``u_apb._0344_`` and ``u_apb._0347_`` still take one pin
+each, on the cluster's west side. The write strobe is rebuilt from ``_0347_``
+by an INVx2, and the address enters at the AOI21 that gives the inverted read.
 
 Slack in ps, worst of the level, base against ECO, from the stage's own
 extraction:
@@ -172,13 +213,28 @@ extraction:
 ===========  ======  ==========  =========  ==========  =========  ==========  =========  ==========  =========
 mode         corner  bank setup  ECO        bank hold   ECO        top setup   ECO        top hold    ECO
 ===========  ======  ==========  =========  ==========  =========  ==========  =========  ==========  =========
-func         SS      +43.3       +44.2      +39.1       +39.1      +20.2       +20.2      +22.1       +22.1
-func         FF      +263.2      +268.1     +15.7       +15.1      +229.7      +229.7     +10.4       +10.4
-func_fresh   SS      +75.1       +75.1      +39.1       +39.1      +52.8       +52.8      +40.4       +40.4
-func_fresh   FF      +272.6      +272.6     +16.4       +15.9      +246.3      +246.3     +15.4       +15.4
-shift        SS      +4278.9     +4279.8    +39.1       +39.1      +200.6      +106.8     +22.1       +22.1
-shift        FF      +4556.6     +4558.2    +15.7       +15.1      +704.0      +664.2     +10.4       +10.4
+func         SS      +43.3       +44.2      +39.1       +39.1      +21.2       +21.2      +38.2       +38.2
+func         FF      +263.2      +268.1     +15.7       +15.1      +237.1      +237.1     +11.3       +11.3
+func_fresh   SS      +75.1       +75.1      +39.1       +39.1      +52.2       +52.2      +38.2       +38.2
+func_fresh   FF      +272.6      +272.6     +16.4       +15.9      +252.4      +252.4     +12.9       +12.9
+shift        SS      +4278.9     +4279.8    +39.1       +39.1      +236.7      +236.6     +38.2       +38.2
+shift        FF      +4556.6     +4558.2    +15.7       +15.1      +715.4      +711.7     +11.3       +11.3
 ===========  ======  ==========  =========  ==========  =========  ==========  =========  ==========  =========
+
+In the same extraction the slews at SS on the nets that the top's map touches
+are these, the rest staying below 44 ps:
+
+========================  ===============  ==========  =====
+net                       driver           base (ps)   ECO
+========================  ===============  ==========  =====
+``u_apb._0344_``          AND3x1           31.9        58.4
+``u_apb._0347_``          INVx1            20.4        56.5
+``net116034``             BUFx3            31.7        43.3
+``u_apb._0444_``          AND3x1           33.6        35.7
+``clknet_leaf_178_clk``   BUFx8            28.6        31.6
+========================  ===============  ==========  =====
+
+The clock leaf stays below its 40 ps limit.
 
 Sign-off
 --------
@@ -188,45 +244,49 @@ The trial's sign-off runs the groups ``equiv``, ``rtl``, ``frozen``,
 with ``signoff/LEVEL_eco.toml``. Its ``[frozen]`` table starts from the base's
 routed DEF and keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``,
 ``outline`` and the layers V4 to V9 and M5 to M9. The base figures are those
-of run W6's own sign-off, which passed at both levels.
+of run W9's own sign-off. There the bank passed, and the top failed only
+``electrical``, on the port buffer ``input106590/A`` at SS (71.05 ps, at most
+70).
 
-==============================  =========================================  =========================================
-check                           bank                                       top
-==============================  =========================================  =========================================
-equiv, rtl                      pass, 2590 registers' next states          pass, 7713 registers' next states
-frozen                          pass, 10 nets rerouted, no cell changed    pass, 35 nets rerouted, no cell changed
-structure, routing, drc, lvs    pass                                       pass
-slack, other timing checks      pass                                       pass
-electrical                      pass, worst slew 62.0 ps                   pass, worst slew 68.3 ps (as the base)
-verdict                         every run item passes                      every run item passes
-==============================  =========================================  =========================================
+==============================  =========================================
+check                           bank (P3)
+==============================  =========================================
+equiv, rtl                      pass, 2590 registers' next states
+frozen                          pass, 10 nets rerouted, no cell changed
+structure, routing, drc, lvs    pass
+slack, clocks, sdc, other       pass
+electrical                      pass, worst slew 62.0 ps (as the base)
+verdict                         SIGNOFF PARTIAL, every run item passes
+==============================  =========================================
 
-The verdict of both runs reads SIGNOFF PARTIAL, since ``--only`` leaves the
-other groups out. The top's worst slew is the port buffer ``input106609/A``
-at SS, the base's own.
+The verdict reads SIGNOFF PARTIAL, since ``--only`` leaves the other groups
+out. The bank's worst slew is the SE pin of a register of ``g_entry[15]``, the
+base's own. The top's sign-off of P4 was stopped while it still waited for the
+sign-off lock and has not run, so its column is left out. Because the map
+leaves the port buffer ``input106590`` and its net alone, its ``electrical``
+group would fail on W9 as W9's own does. On W10, whose ECO buffers that port
+at its pin, the stage passed with the same map, and sign-off did not run there
+either.
 
 Slack in ps by sign-off, base against ECO:
 
-===========  ======  ==========  =========  ==========  =========  ==========  =========  ==========  =========
-mode         corner  bank setup  ECO        bank hold   ECO        top setup   ECO        top hold    ECO
-===========  ======  ==========  =========  ==========  =========  ==========  =========  ==========  =========
-func         SS      +49.9       +50.3      +38.5       +38.5      +24.2       +23.6      +21.8       +21.2
-func         TT      +238.8      +238.7     +24.5       +24.5      +164.2      +164.1     +17.8       +17.8
-func         FF      +327.2      +328.5     +15.4       +15.2      +230.8      +230.2     +12.4       +11.8
-func_fresh   SS      +81.7       +82.7      +38.5       +38.5      +56.9       +55.5      +40.3       +39.6
-func_fresh   TT      +260.1      +259.6     +24.5       +24.5      +184.5      +185.0     +23.4       +23.4
-func_fresh   FF      +344.4      +345.9     +16.3       +15.9      +247.5      +247.8     +15.3       +15.3
-shift        SS      +4285.5     +4285.9    +38.5       +38.5      +214.4      +128.0     +21.8       +21.2
-shift        TT      +4474.4     +4474.3    +24.5       +24.5      +533.4      +478.0     +17.8       +17.8
-shift        FF      +4562.8     +4564.1    +15.4       +15.2      +709.9      +673.2     +12.4       +11.8
-===========  ======  ==========  =========  ==========  =========  ==========  =========  ==========  =========
+===========  ======  ==========  =========  ==========  =========  ==========  ==========
+mode         corner  bank setup  ECO        bank hold   ECO        top setup   top hold
+===========  ======  ==========  =========  ==========  =========  ==========  ==========
+func         SS      +49.9       +50.3      +38.5       +38.5      +26.5       +37.5
+func         TT      +238.8      +238.7     +24.5       +24.5      +173.8      +21.9
+func         FF      +287.7      +287.7     +15.4       +15.2      +238.1      +9.9
+func_fresh   SS      +81.7       +82.7      +38.5       +38.5      +59.9       +37.5
+func_fresh   TT      +248.6      +249.1     +24.5       +24.5      +194.0      +23.7
+func_fresh   FF      +293.0      +292.9     +16.3       +15.9      +253.0      +11.9
+shift        SS      +4285.5     +4285.9    +38.5       +38.5      +250.8      +37.5
+shift        TT      +4474.4     +4474.3    +24.5       +24.5      +553.5      +21.9
+shift        FF      +4562.8     +4564.1    +15.4       +15.2      +720.8      +9.9
+===========  ======  ==========  =========  ==========  =========  ==========  ==========
 
-In ``shift`` the top's worst path runs from ``u_apb.request_addr[10]`` into
-``u_apb.increment_q[1]`` through the address and write decode
-(``u_apb._1531_``, ``u_apb._1533_`` and ``u_apb._1534_``), whose outputs now
-also reach clusters 47 and 11. Their outputs now reach 55 to 67 ps of slew,
-which costs the path 86 ps of its 214 at SS. The path is bounded by the 1.176 ns maximum delay
-between the APB and core clocks.
+The top's columns are the base's alone. The bank's hold at FF falls by up to
+0.4 ps on the path from ``entry_valid[13]`` into ``st_room``, whose clock leaf
+now also clocks the new flop.
 
 Scan coverage
 -------------
@@ -249,6 +309,14 @@ trial moved to ``st_room``, which has a cluster within 3 um in both bases. At
 the top, two new nets on B1 and B2 of one AO22 left three end-of-line
 violations on M2 that three calls of the router did not mend, and the answer
 lanes' valid bits, taken from INVx1 outputs 11 um away, reached 103 ps.
+
+On run W7, an earlier build, the first top map took the write strobe's
+complement ``u_apb._0347_`` to two pins of cluster 47 and the address
+``u_apb._0344_`` to a third. In the stage's extraction the two nets reached 77
+and 72 ps of slew at SS, from 20 and 31 ps in the base. That extraction reads
+these nets within 3% of sign-off's, so the map was not sent to sign-off, and
+with one pin on each net they came to 59 and 56 ps. On W9 the first map kept
+to one pin a net and ran as it stands.
 
 Not checked
 -----------
