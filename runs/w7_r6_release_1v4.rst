@@ -46,8 +46,9 @@ Builds
      - b4da84e
      - release run: from a clean clone beside the lock folder, the same
        DEFs as W9 and W10; SIGNOFF PASS at both levels with ``--release``
-       (bank 29 passed, top 31 passed, ``lock`` and ``record`` judged); the
-       own checks and the hand-off were running when this record was written
+       (bank 29 passed, top 31 passed, ``lock`` and ``record`` judged) and
+       CHECKS PASS in 42 minutes; the hand-off was running when this record
+       was written
 
 W7's figures are the best of these for the top's hold (+4.9 ps) and setup
 (+33.8 ps), but its bank had taken the derived input delays into its ECO
@@ -177,12 +178,11 @@ routing, drc, lvs, the timing items and electrical), setup +50.3 ps and hold
 clusters' surroundings and the repair and clock nets changed: three clusters
 (47, 11 and 12), 16 gates and a flop, 32 nets rerouted on M1 to M4 only. Its
 ECO stage passed on W9 and, with the same map, on W10. Its sign-off (P4) did
-not run in the time, and the new map is not committed.
+not run in the time. The new map is commit 682fdd2.
 
 Not checked
 ===========
 
-R6's own checks and hand-off, and so the hand-off's flat timing report, were
-not in when this record was written. CI7 ran
+R6's hand-off, and so the hand-off's flat timing report, was not in when this record was written. CI7 ran
 ``.ci/run`` on b4da84e in a clean clone with an empty HOME and passed in 7
 minutes. P4's sign-off did not run.

@@ -17,9 +17,9 @@ registers.
 `--record` in runs W9 (bank) and W10 (top), and every own check passes
 (`CHECKS PASS`). The release run R6, from a clean clone of b4da84e beside
 the lock folder, built the same layouts and gave SIGNOFF PASS at both levels
-with `--release` (`lock` and `record` judged); its own checks and hand-off
-were still running when this README was written. CI7 passed on the same
-commit.** Release 1.4 keeps 1.3's RTL, function, spares, ports and outline and
+with `--release` (`lock` and `record` judged) and CHECKS PASS; its
+hand-off was still running when this README was written. CI7 passed on the
+same commit.** Release 1.4 keeps 1.3's RTL, function, spares, ports and outline and
 its bank exactly, and rebuilds the top's clock tree: the banks' clock pins now
 join it by chains of their own, sized from the routed bank ("Lavatera-LSQ
 plan", section "Clock tree"). Four of its own targets are missed (below). The
@@ -41,8 +41,8 @@ which gives the commands that build each). The run table is in "Runs"
 | W10 | W9 with port buffers at the pin in the top's ECO | 51253e8 | top SIGNOFF PASS, CHECKS PASS |
 | X19 | the top rebuilt against the bank of the P3 trial ECO | scratch | insertion 465.2 ps, skew 42.6 ps |
 | CI7 | `.ci/run` in a clean clone with an empty HOME | b4da84e | PASS in 7 min |
-| R6 | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, from a clean clone beside the lock | b4da84e | SIGNOFF PASS (bank, 29 passed), SIGNOFF PASS (top, 31 passed); own checks and hand-off running at the time of writing |
-| P3, P4 | metal-only ECO trial, bank on W9, top on W9 and W10 | uncommitted top map | P3 passed its items; P4's stage passed, its sign-off not run |
+| R6 | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, from a clean clone beside the lock | b4da84e | SIGNOFF PASS (bank, 29 passed), SIGNOFF PASS (top, 31 passed), CHECKS PASS, in 42 min; hand-off running at the time of writing |
+| P3, P4 | metal-only ECO trial, bank on W9, top on W9 and W10 | 682fdd2 (top map) | P3 passed its items; P4's stage passed, its sign-off not run |
 
 ## Targets and results
 
@@ -109,15 +109,14 @@ as the integration notes explain ("Lavatera-LSQ integration", section
 
 ## What is open
 
-* R6's own checks (`make checks` inside `make signoff`) and `make handoff`,
-  and so the hand-off's flat timing report against its targets (+3.42 ps
-  hold, +16.10 ps setup), were still running when this README was written.
-  W10's own checks, on the same layouts and sign-off parasitics, passed.
+* R6's `make handoff`, and so the hand-off's flat timing report against its
+  targets (+3.42 ps hold, +16.10 ps setup), was still running when this README
+  was written.
 * The four targets above are missed.
 * Metal-only ECO trial on the release base: the bank's (P3) passed every
   sign-off item it ran on W9, whose bank is the release's; the top's map was
   made anew for W9 and its ECO stage passed there and on W10, but its
-  sign-off did not run. The new top map is not committed.
+  sign-off did not run. The new top map is commit 682fdd2.
 * The ECO rounds size the banks' chains again in the last round too, with no
   round after it to repair what that costs; in X19 the last round took 7.8 ps
   of flat setup.
