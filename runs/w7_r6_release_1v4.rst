@@ -183,6 +183,9 @@ not run in the time. The new map is commit 682fdd2.
 Not checked
 ===========
 
-R6's hand-off, and so the hand-off's flat timing report, was not in when this record was written. CI7 ran
+R6's hand-off was still writing its files when this record was written. Its
+flat timing report was complete: setup +16.89 ps at SS and hold +9.75 ps at
+FF in ``func`` with the hand-off parasitics (targets +16.10 and +3.42 ps),
+6.14 ps of setup below sign-off's parasitics at SS. CI7 ran
 ``.ci/run`` on b4da84e in a clean clone with an empty HOME and passed in 7
 minutes. P4's sign-off did not run.

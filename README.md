@@ -109,9 +109,11 @@ as the integration notes explain ("Lavatera-LSQ integration", section
 
 ## What is open
 
-* R6's `make handoff`, and so the hand-off's flat timing report against its
-  targets (+3.42 ps hold, +16.10 ps setup), was still running when this README
-  was written.
+* R6's `make handoff` was still writing its files when this README was
+  written. Its flat timing report was complete: setup +16.89 ps and hold
+  +9.75 ps at SS and FF in `func` with the hand-off parasitics, against
+  +16.10 and +3.42 ps, so both are met; sign-off's parasitics read 6.14 ps more
+  setup at SS. The file count and manifest of the hand-off are not recorded.
 * The four targets above are missed.
 * Metal-only ECO trial on the release base: the bank's (P3) passed every
   sign-off item it ran on W9, whose bank is the release's; the top's map was
