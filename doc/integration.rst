@@ -410,8 +410,9 @@ on every signal pin and direction. Its placement, supply and
 LEF-against-layout items hold trivially there, since the wrapper has one
 instance and is made from the LEF under test.
 
-The sign-off ``lef`` item, which compares a LEF with its layout, does not run
-on ASAP7 ("asap7 has no deck for drawn layouts"), so the same target also
+Sign-off's ``lef`` check, which compares a LEF with its layout, belongs to the
+drawn kinds (cell libraries, analog and memory blocks), not to a block, and on
+this kit it stops at "asap7 has no deck for drawn layouts", so the same target also
 compares the LEF with the GDS. Every LEF signal pin shape must lie on a GDS
 pin shape with a label of its name on the same layer, and every GDS label on
 a metal layer must lie on a LEF shape of its name. The GDS outline must equal

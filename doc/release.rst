@@ -30,8 +30,8 @@ the same layout as 1.3's) and W10 (top) with ``--record``: SIGNOFF PASS at both
 levels and CHECKS PASS. The release run R6 built the same layouts from a clean
 clone beside the lock folder with an empty build folder and gave SIGNOFF
 PASS at both levels with ``--release`` (``lock`` and ``record`` judged) and
-CHECKS PASS; ``make handoff`` was still running when these notes were
-written. The top's ECO trial map for this base is commit 682fdd2. CI on the same commit
+CHECKS PASS, and ``make handoff`` wrote 37 files and their README, whose
+manifest names b4da84e with a clean work tree. The top's ECO trial map for this base is commit 682fdd2. CI on the same commit
 passed (run CI7). The record is "W7 to W10 and R6: the layouts of release 1.4"
 in ``runs/``. Four targets are missed, as that record says: top setup
 +27.5 ps (at least +28.9), flat setup +23.03 ps (at least +36.81), skew

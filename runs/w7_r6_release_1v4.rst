@@ -47,8 +47,9 @@ Builds
      - release run: from a clean clone beside the lock folder, the same
        DEFs as W9 and W10; SIGNOFF PASS at both levels with ``--release``
        (bank 29 passed, top 31 passed, ``lock`` and ``record`` judged) and
-       CHECKS PASS in 42 minutes; the hand-off was running when this record
-       was written
+       CHECKS PASS in 42 minutes; ``make handoff`` wrote 37 files and
+       their README (579 MB), the manifest naming b4da84e with a clean
+       work tree
 
 W7's figures are the best of these for the top's hold (+4.9 ps) and setup
 (+33.8 ps), but its bank had taken the derived input delays into its ECO
@@ -183,8 +184,9 @@ not run in the time. The new map is commit 682fdd2.
 Not checked
 ===========
 
-R6's hand-off was still writing its files when this record was written. Its
-flat timing report was complete: setup +16.89 ps at SS and hold +9.75 ps at
+R6's ``make handoff`` was stopped with the session that started it and
+finished in a second call in the same build folder (2 minutes, the stages
+before it being already built). Its flat timing report reads setup +16.89 ps at SS and hold +9.75 ps at
 FF in ``func`` with the hand-off parasitics (targets +16.10 and +3.42 ps),
 6.14 ps of setup below sign-off's parasitics at SS. CI7 ran
 ``.ci/run`` on b4da84e in a clean clone with an empty HOME and passed in 7

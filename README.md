@@ -17,9 +17,9 @@ registers.
 `--record` in runs W9 (bank) and W10 (top), and every own check passes
 (`CHECKS PASS`). The release run R6, from a clean clone of b4da84e beside
 the lock folder, built the same layouts and gave SIGNOFF PASS at both levels
-with `--release` (`lock` and `record` judged) and CHECKS PASS; its
-hand-off was still running when this README was written. CI7 passed on the
-same commit.** Release 1.4 keeps 1.3's RTL, function, spares, ports and outline and
+with `--release` (`lock` and `record` judged) and CHECKS PASS, and its
+`make handoff` wrote 37 files and their README (579 MB), whose manifest names
+b4da84e with a clean work tree. CI7 passed on the same commit.** Release 1.4 keeps 1.3's RTL, function, spares, ports and outline and
 its bank exactly, and rebuilds the top's clock tree: the banks' clock pins now
 join it by chains of their own, sized from the routed bank ("Lavatera-LSQ
 plan", section "Clock tree"). Four of its own targets are missed (below). The
@@ -41,7 +41,7 @@ which gives the commands that build each). The run table is in "Runs"
 | W10 | W9 with port buffers at the pin in the top's ECO | 51253e8 | top SIGNOFF PASS, CHECKS PASS |
 | X19 | the top rebuilt against the bank of the P3 trial ECO | scratch | insertion 465.2 ps, skew 42.6 ps |
 | CI7 | `.ci/run` in a clean clone with an empty HOME | b4da84e | PASS in 7 min |
-| R6 | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, from a clean clone beside the lock | b4da84e | SIGNOFF PASS (bank, 29 passed), SIGNOFF PASS (top, 31 passed), CHECKS PASS, in 42 min; hand-off running at the time of writing |
+| R6 | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, from a clean clone beside the lock | b4da84e | SIGNOFF PASS (bank, 29 passed), SIGNOFF PASS (top, 31 passed), CHECKS PASS, in 42 min; `make handoff` wrote 37 files (its first call was stopped with the session; a second call in the same build folder finished it in 2 min) |
 | P3, P4 | metal-only ECO trial, bank on W9, top on W9 and W10 | 682fdd2 (top map) | P3 passed its items; P4's stage passed, its sign-off not run |
 
 ## Targets and results
@@ -109,11 +109,6 @@ as the integration notes explain ("Lavatera-LSQ integration", section
 
 ## What is open
 
-* R6's `make handoff` was still writing its files when this README was
-  written. Its flat timing report was complete: setup +16.89 ps and hold
-  +9.75 ps at SS and FF in `func` with the hand-off parasitics, against
-  +16.10 and +3.42 ps, so both are met; sign-off's parasitics read 6.14 ps more
-  setup at SS. The file count and manifest of the hand-off are not recorded.
 * The four targets above are missed.
 * Metal-only ECO trial on the release base: the bank's (P3) passed every
   sign-off item it ran on W9, whose bank is the release's; the top's map was
@@ -129,9 +124,12 @@ as the integration notes explain ("Lavatera-LSQ integration", section
 * The `scan_en` tree and the bank-output repeaters are left as the flow builds
   them.
 * The top's router does not use the reserved M6 tracks yet.
-* Sign-off's `lef` item does not run on ASAP7. The top's abstract is checked
-  instead by `make check-abstract-lsq_top` (part of `make checks`), which
-  passed in W10.
+* Sign-off judges no block's LEF abstract against its layout: its `lef` check
+  belongs to the drawn kinds (cell libraries, analog and memory blocks), and
+  run on this kit it stops at "asap7 has no deck for drawn layouts". The
+  top's abstract is compared with its GDS instead by `make check-abstract-lsq_top` (part of `make checks`), which
+  passed in W10. The bank's LEF is compared with its Liberty views and RTL by
+  sign-off's `macros` item at the top, not with its GDS.
 * The pipeline model's bounds follow the model's own timing, which differs from
   the specification in three places ("Protocol models", section "What the
   models leave out"), and loads that get RETRY carry no age.
