@@ -591,7 +591,17 @@ foreach bank {u_bank0 u_bank1 u_bank2 u_bank3} {
 }
 puts [format "eco: the top's registers at %.1f ps at SS and %.1f ps at FF on average in flat timing" \
     [dict get $means(SS) top] [dict get $means(FF) top]]
-set bank_clock_result [bank_clock_retune $offsets]
+# The last round measures the offsets and leaves the chains as they are. No
+# round follows it to repair what a new chain costs the paths into and out of
+# the bank, and a chain changes in steps of one cell: in run W11 (W10 built
+# again) the last round gave bank 2's chain a 17 ps cell for a 10 ps offset
+# and flat setup at SS fell from +17.9 to +15.9 ps in the flow's timing, and
+# in run X19 the last round's sizing took 7.8 ps of flat setup.
+if {$eco_tag ne "eco"} {
+    set bank_clock_result [bank_clock_retune $offsets]
+} else {
+    puts "eco: last round, the banks' chains are kept as the round before sized them"
+}
 
 # Clock nets that feed only tree cells keep the clock layers, as the route
 # stage gives them. The rule does not stay with the database, so the nets that
