@@ -86,14 +86,22 @@ set_input_delay {*}$outside -max [expr {$input_share * $period}] [all_inputs -no
 # clock-to-output and the wire and cells to the bank's pin.
 # scripts/bank_input_budget.py writes each input group's least such arrival at
 # FF, from flat timing of the routed top and banks, less 10 ps, into the table
-# below (the plan, "Bank ports"). The table is empty in this release, so every
-# input keeps a minimum of 0: the delays derived from run X15 moved the bank's
-# own tree when the bank was built anew with them (run W8).
+# below (the plan, "Bank ports"). The delays count from the reference
+# register's clock arrival, which exists only once the tree stands, so the
+# layout stages before the tree and synthesis set ::clock_tree_built to 0 and
+# every input then keeps a minimum of 0; every other reader, sign-off among
+# them, times the built layout and takes the table. The table is empty in this
+# release, so every input keeps a minimum of 0 throughout: taken in every
+# stage the delays moved the bank's own tree (run W8), and taken from the tree
+# on (run X21) they gave a bank that the top built on it could not route.
 # BEGIN bank input minimum delays
 set input_min_delays {
 }
 # END bank input minimum delays
 set budgeted {}
+if {[info exists ::clock_tree_built] && !$::clock_tree_built} {
+    set input_min_delays {}
+}
 foreach {group delay} $input_min_delays {
     set ports [get_ports "${group}*"]
     set_input_delay {*}$outside -min $delay $ports

@@ -26,6 +26,8 @@ if {[info exists ::env(ABSTRACT_CORNER)]} {
     }
     read_db $source_db
     set ::env(SDC_DRIVERS) 0
+    # Before the clock tree the bank's SDC leaves out its input minimum delays
+    set ::clock_tree_built 0
     read_sdc [file join $repo constraints lsq_bank.sdc]
     source $kit_rc
 

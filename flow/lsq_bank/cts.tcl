@@ -5,6 +5,8 @@ set repo [file normalize [file join [file dirname [info script]] .. ..]]
 set sdc [file join $repo constraints lsq_bank.sdc]
 
 read_db [file join $build_dir 5_place.odb]
+# Before the clock tree the bank's SDC leaves out its input minimum delays
+set ::clock_tree_built 0
 read_sdc $sdc
 set_layer_settings
 

@@ -6,6 +6,8 @@ set repo [file normalize [file join [file dirname [info script]] .. ..]]
 read_technology
 read_verilog [file join $build_dir 1_synth.v]
 link_design lsq_bank
+# Before the clock tree the bank's SDC leaves out its input minimum delays
+set ::clock_tree_built 0
 read_sdc [file join $repo constraints lsq_bank.sdc]
 
 set block [ord::get_db_block]

@@ -13,6 +13,8 @@ proc check_failed {message} {
     lappend ::failures $message
 }
 
+# Before the clock tree the bank's SDC leaves out its input minimum delays
+set ::clock_tree_built 0
 # Constraints that match nothing
 with_output_to_variable sdc_messages {
     read_sdc [file join $repo constraints lsq_bank.sdc]

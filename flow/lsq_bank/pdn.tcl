@@ -4,6 +4,8 @@ source [file join [file dirname [info script]] .. common setup.tcl]
 set repo [file normalize [file join [file dirname [info script]] .. ..]]
 
 read_db [file join $build_dir 2_floorplan.odb]
+# Before the clock tree the bank's SDC leaves out its input minimum delays
+set ::clock_tree_built 0
 read_sdc [file join $repo constraints lsq_bank.sdc]
 set_layer_settings
 
