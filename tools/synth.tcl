@@ -64,6 +64,8 @@ if {$level eq "lsq_top"} {
 
 # Constraints, functional mode
 set env(SIGNOFF_MODE) func
+# Before the clock tree the bank's SDC leaves out its input minimum delays
+set ::clock_tree_built 0
 read_sdc -read_dir /opt/signoff [file join constraints $level.sdc]
 
 synthesize -stages [file join $build_dir synth_stages]
