@@ -1140,6 +1140,20 @@ clock tree stage was not redone when the SDC changed, and came to 910 hold
 buffers. Delays taken port by port rather than by group were derived on W7
 (their medians lie 10 to 25 ps above the group's least) and not built.
 
+A third build (X21) took the table from the clock tree on only, with the
+delays derived anew from W10's flat timing (2 to 14 ps below the table
+above). The layout stages before the tree, and synthesis, set
+``::clock_tree_built`` to 0, and the bank's SDC then leaves the table out;
+every other reader, sign-off among them, takes it. The bank's placement
+came out as W9's (the same DEFs as W11, W9's flow built again), and the
+bank signed off (SIGNOFF PASS, +46.4 / +14.7
+ps) with 630 hold buffers against 1,036, 185 of them on input ports against
+596. The top built on that bank's views was placed and its tree built
+otherwise than W10's, and its second ECO round could not route (25,261
+router violations, 5,031 shorts), as W8's third round could not. The table
+therefore stays empty, and the delays need a top that comes through its ECO
+rounds on the changed views ("W11, X21, X22 and P4" in ``runs/``).
+
 Derates and corners
 -------------------
 

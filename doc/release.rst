@@ -38,6 +38,16 @@ in ``runs/``. Four targets are missed, as that record says: top setup
 53.9 ps through the hierarchy (at most 50; insertion 484.3 ps is met), and
 596 hold buffers on each bank's input ports (at most 300).
 
+After the release, the layouts were built again from the same flow on a new
+machine (run W11, the bank's sign-off figures equal to W9's), and the top's
+metal-only ECO trial on that base (P4, map 682fdd2) passed all 15 sign-off
+checks it ran, with setup +29.9 ps and hold +7.8 ps; with P3 on W9 both
+trials pass on 1.4's base. The bank's input delays taken from the clock tree
+on (X21) gave a bank with 185 hold buffers on its input ports, but a top that
+its ECO rounds could not route, so 1.4 keeps them at 0. Commits after 1.4
+change the flow (the last ECO round keeps the banks' chains, X22) and are in
+no release. The record is "W11, X21, X22 and P4" in ``runs/``.
+
 To build it, from a clone beside the lock folder::
 
     git worktree add ../lavatera-1.4 b4da84e

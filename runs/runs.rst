@@ -1742,12 +1742,12 @@ All of them came before the 2:1 outline of the plan was settled.
      - both
      - release run of commit b4da84e
      - sign-off with --release, own checks, hand-off
-     - bank SIGNOFF PASS
+     - +27.5 (top), +49.9 (bank)
+     - 0.0
+     - +7.8 (top), +15.4 (bank)
      -
-     -
-     -
-     -
-     - the top's still running at the time of writing
+     - 0
+     - SIGNOFF PASS at both levels, CHECKS PASS, 37 hand-off files
      -
      - ``w7_r6_release_1v4.rst``
    * - P3
@@ -1766,13 +1766,52 @@ All of them came before the 2:1 outline of the plan was settled.
    * - P4
      - 2026-12-23
      - top
-     - metal-only ECO trial on the W9 and W10 bases
-     - ECO stage
+     - metal-only ECO trial on the W9 and W10 bases, then on W11
+     - ECO sign-off (on W11)
+     - +29.9
+     - 0.0
+     - +7.8
+     -
+     - 0
+     - 32 nets rerouted on M2 to M4, no cell changed; every sign-off item it ran passed
+     -
+     - ``w7_r6_release_1v4.rst``, ``w11_x22_last_round.rst``
+   * - W11
+     - 2026-12-23
+     - both
+     - W9 and W10 built again from 8d39147 on a new machine
+     - final, abstract
+     - +21.2 (top, the flow's)
+     - 0.0
      -
      -
+     - 0
+     - the base of X21, X22 and P4; not signed off as a whole
      -
+     - ``w11_x22_last_round.rst``
+   * - X21
+     - 2026-12-23
+     - both
+     - W11 with the bank's input minimum delays from the tree on
+     - bank sign-off; top stopped in its second ECO round
+     - +46.4 (bank)
+     - 0.0
+     - +14.7 (bank)
      -
+     - 25,261 (top, second ECO round)
+     - bank SIGNOFF PASS, 630 hold buffers, 185 on input ports; top 5,031 shorts
      -
-     - 32 nets rerouted; sign-off not run
+     - ``w11_x22_last_round.rst``
+   * - X22
+     - 2026-12-23
+     - top
+     - W11 with the last ECO round keeping the banks' chains
+     - sign-off, own checks
+     - +26.9
+     - 0.0
+     - +7.8
      -
-     - ``w7_r6_release_1v4.rst``
+     - 0
+     - top FAIL on ``levels`` only (run before its bank's); flat +27.91 / +7.83, skew 50.6; CHECKS PASS
+     -
+     - ``w11_x22_last_round.rst``

@@ -19,7 +19,16 @@ registers.
 the lock folder, built the same layouts and gave SIGNOFF PASS at both levels
 with `--release` (`lock` and `record` judged) and CHECKS PASS, and its
 `make handoff` wrote 37 files and their README (579 MB), whose manifest names
-b4da84e with a clean work tree. CI7 passed on the same commit.** Release 1.4 keeps 1.3's RTL, function, spares, ports and outline and
+b4da84e with a clean work tree. CI7 passed on the same commit.** After the
+release, on a new machine, run W11 built the same flow again (the bank's
+sign-off figures equal W9's), the top's metal-only ECO trial P4 signed off
+on it, and two changes were tried on it: the bank's input delays from the
+clock tree on (X21) and a last ECO round that keeps the banks' chains (X22).
+The head of this repository carries X22's flow change and the bank SDC's new
+reading of its input delay table (empty, as in 1.4); release 1.4 is not
+rebuilt with them, and every figure in "Targets and results" is release
+1.4's. The record is "W11, X21, X22 and P4"
+([runs/w11_x22_last_round.rst](runs/w11_x22_last_round.rst)). Release 1.4 keeps 1.3's RTL, function, spares, ports and outline and
 its bank exactly, and rebuilds the top's clock tree: the banks' clock pins now
 join it by chains of their own, sized from the routed bank ("Lavatera-LSQ
 plan", section "Clock tree"). Four of its own targets are missed (below). The
@@ -42,7 +51,10 @@ which gives the commands that build each). The run table is in "Runs"
 | X19 | the top rebuilt against the bank of the P3 trial ECO | scratch | insertion 465.2 ps, skew 42.6 ps |
 | CI7 | `.ci/run` in a clean clone with an empty HOME | b4da84e | PASS in 7 min |
 | R6 | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, from a clean clone beside the lock | b4da84e | SIGNOFF PASS (bank, 29 passed), SIGNOFF PASS (top, 31 passed), CHECKS PASS, in 42 min; `make handoff` wrote 37 files (its first call was stopped with the session; a second call in the same build folder finished it in 2 min) |
-| P3, P4 | metal-only ECO trial, bank on W9, top on W9 and W10 | 682fdd2 (top map) | P3 passed its items; P4's stage passed, its sign-off not run |
+| P3, P4 | metal-only ECO trial, bank on W9, top on W9, W10 and W11 | 682fdd2 (top map) | P3 passed its items; P4 passed all 15 checks it ran on W11 (setup +29.9, hold +7.8 ps) |
+| W11 | W9 and W10 built again from 8d39147 (the flow of b4da84e) on a new machine | 8d39147 | bank sign-off +49.9 / +15.4 ps, 15.24 mW, as W9; the base of P4, X21 and X22 |
+| X21 | W11 with the bank's input minimum delays from the tree on | scratch (the delays), 894ed3d (the reading) | bank SIGNOFF PASS +46.4 / +14.7 ps, 185 hold buffers on input ports; the top's second ECO round stopped on 5,031 shorts |
+| X22 | W11 with the last ECO round keeping the banks' chains | 5841703 | top +26.9 / +7.8 ps (FAIL on `levels` only, run before its bank's), flat +27.91 / +7.83 ps, insertion 481.8 ps and skew 50.6 ps, CHECKS PASS |
 
 ## Targets and results
 
@@ -86,10 +98,14 @@ give the attempts):
   18 ps after the top's mean at SS, with no delay cell left in its chain for
   the ECO rounds to take out, and the top's own registers spread over 51 ps,
   its gated replay, commit and forward branches last.
-* Hold buffers on a bank's input ports, 596. The derived minimum input
-  delays ("Bank ports") moved the bank's own tree when built in every stage
-  (W8), so release 1.4 keeps 0 on every bank input; delays per port were
-  derived and not built. Fewer than three attempts were made.
+* Hold buffers on a bank's input ports, 596. Three builds took the derived
+  minimum input delays ("Bank ports"): in the bank's ECO rounds only (W7,
+  910 hold buffers, not reproducible), in every stage (W8, 1,007; the bank's
+  own tree moved) and from the tree on (X21 after the release: 630, 185 on
+  input ports, bank SIGNOFF PASS at +46.4 / +14.7 ps). The best figure is
+  X21's, and what limits it is the top: built against the changed bank views,
+  its placement and tree came out otherwise, and its ECO rounds could not
+  route it in W8 or X21. Release 1.4 keeps 0 on every bank input.
 
 ## What sign-off covered
 
@@ -110,17 +126,20 @@ as the integration notes explain ("Lavatera-LSQ integration", section
 ## What is open
 
 * The four targets above are missed.
-* Metal-only ECO trial on the release base: the bank's (P3) passed every
-  sign-off item it ran on W9, whose bank is the release's; the top's map was
-  made anew for W9 and its ECO stage passed there and on W10, but its
-  sign-off did not run. The new top map is commit 682fdd2.
-* The ECO rounds size the banks' chains again in the last round too, with no
-  round after it to repair what that costs; in X19 the last round took 7.8 ps
-  of flat setup.
-* Hold buffers sit on input ports: 596 a bank and 1,643 at the top.
+* Release 1.4's ECO rounds size the banks' chains again in the last round
+  too, with no round after it to repair what that costs. The head's flow
+  keeps them in the last round (X22): flat setup +27.91 ps against W10's
+  +23.03, top setup +26.9 against +27.5 ps, skew 50.6 against 53.9 ps
+  (target 50). No release has been
+  built with it, and X22's top sign-off ran before its bank's, so it failed
+  `levels` and its power figure leaves the banks out.
+* Hold buffers sit on input ports: 596 a bank and 1,643 at the top. The
+  bank alone meets its target with the derived delays (X21), the top built
+  on it does not route.
+* The trial ECO registers join no scan chain, and the trials' sign-off leaves
+  out benches, coverage, mutants, crossings, power and IR.
 * The bank's and the top's mutant survivors have no better test yet; the
   top's control score sits at its bar of 70% on the locked bench.
-* A register added by a metal-only ECO joins no scan chain.
 * The `scan_en` tree and the bank-output repeaters are left as the flow builds
   them.
 * The top's router does not use the reserved M6 tracks yet.
