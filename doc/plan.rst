@@ -1150,7 +1150,9 @@ bank signed off (SIGNOFF PASS, +46.4 / +14.7
 ps) with 630 hold buffers against 1,036, 185 of them on input ports against
 596. The top built on that bank's views was placed and its tree built
 otherwise than W10's, and its second ECO round could not route (25,261
-router violations, 5,031 shorts), as W8's third round could not. The table
+router violations, 5,031 shorts), as W8's third round could not; in its
+first round the timer's parasitics of the clock nets above the replay gates
+changed during a slew repair that touched none of them. The table
 therefore stays empty, and the delays need a top that comes through its ECO
 rounds on the changed views ("W11, X21, X22 and P4" in ``runs/``).
 

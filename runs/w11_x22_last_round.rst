@@ -116,6 +116,46 @@ detailed route ended with 25,261 violations and stopped as not closing, and
 extraction found 5,031 shorts, on which the stage stopped. W8's top had stopped in the same way in its third
 round (4,610 shorts).
 
+A scratch copy of the first round, with reports added and stopped after the
+``shift`` repairs, on a copy of X21's routed top (its changes not kept),
+traced the hold path into ``u_replay.g_history[1].slot[0]`` at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - point in the round
+     - launch clock at the register
+     - capture clock
+     - hold slack
+   * - before the clock slew step
+     - 
+     - 
+     - +17.2 ps
+   * - after the clock slew step
+     - 211.1 ps
+     - 258.4 ps
+     - +13.4 ps
+   * - after the slew repair in ``shift``
+     - 241.1 ps
+     - 326.6 ps
+     - -23.6 ps
+
+The slew repair in ``shift`` (153 buffers on 145 nets, with ``scan_en``
+free) changed no clock net: each kept its driver, loads and wires in the
+database. The timer's parasitics of the clock nets above the replay gates
+changed all the same: ``clknet_2_0_0_clk`` went from 20.2 to 24.0 fF and its
+wire delay to ``clkbuf_3_0__f_clk`` from 6.1 to 10.8 ps, ``clknet_3_0__f_clk``
+from 25.8 to 29.7 fF and its wire delay to ``clkbuf_leaf_2_clk`` from 1.8 to
+16.2 ps (slew 18.3 to 57.2 ps). The two history branches came 30 and 68 ps
+later, and the repairs that followed worked on those clocks: 104 hold
+buffers in ``shift``, then setup from -190.4 ps in ``func_fresh``. The same
+copy of W11's round kept this path at +28.4 ps throughout; W11's slew repair
+in ``shift`` touched 19 nets and X21's 145, and X21's round ended with an
+incremental global route of 4,606 nets against W11's 179. Which step
+replaced the clock nets' extracted parasitics was not found. The next
+attempt that this points to keeps the clock nets' extracted parasitics, and
+their routes, through the ECO's repairs; it was not built.
+
 Three builds have now taken the derived delays: W7 (in the bank's ECO rounds
 only, 910 hold buffers), W8 (in every stage, 1,007) and X21 (from the tree
 on, 635). The bank comes through each, and the best figure is X21's. None

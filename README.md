@@ -105,7 +105,12 @@ give the attempts):
   input ports, bank SIGNOFF PASS at +46.4 / +14.7 ps). The best figure is
   X21's, and what limits it is the top: built against the changed bank views,
   its placement and tree came out otherwise, and its ECO rounds could not
-  route it in W8 or X21. Release 1.4 keeps 0 on every bank input.
+  route it in W8 or X21. In X21's first round the clock nets above the
+  replay unit's gates took other parasitics in the timer during a slew
+  repair that changed none of them, the replay branches came 30 to 68 ps
+  later, and the repairs that followed broke setup (the record traces it).
+  Keeping the clock nets' extracted parasitics through the repairs is the
+  next attempt, not built. Release 1.4 keeps 0 on every bank input.
 
 ## What sign-off covered
 
