@@ -1812,6 +1812,19 @@ All of them came before the 2:1 outline of the plan was settled.
      - +7.8
      -
      - 0
-     - top FAIL on ``levels`` only (run before its bank's); flat +27.91 / +7.83, skew 50.6; CHECKS PASS
+     - top SIGNOFF PASS after its bank's run (the first, before it, FAIL on ``levels`` only); flat +27.91 / +7.83, skew 50.6; CHECKS PASS
+     -
+     - ``w11_x22_last_round.rst``
+   * - CI8
+     - 2026-12-23
+     - both
+     - ``.ci/run`` on commit 707c324
+     - CI
+     -
+     -
+     -
+     -
+     -
+     - PASS in 18 min
      -
      - ``w11_x22_last_round.rst``

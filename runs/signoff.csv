@@ -16,16 +16,16 @@ lsq_top,bench_cycles,3265
 lsq_top,bench_loads_per_cycle,3
 lsq_top,bench_store_addresses_per_cycle,2
 lsq_top,bench_store_data_per_cycle,1
-lsq_top,cell_area_um2,7861.26
+lsq_top,cell_area_um2,7861.08
 lsq_top,core_area_um2,39972.1
 lsq_top,die_area_um2,39972.1
 lsq_top,excepted_endpoints,2016
 lsq_top,exceptions,8
-lsq_top,hold_slack_ns,0.00779
+lsq_top,hold_slack_ns,0.007828
 lsq_top,max_delays_ns,1.176
 lsq_top,period_ns,1.176
-lsq_top,power_mw,96.4638
-lsq_top,setup_slack_ns,0.027528
+lsq_top,power_mw,96.4572
+lsq_top,setup_slack_ns,0.026931
 lsq_top,synth_cells,28901
 lsq_top,timed_endpoints,53136
-lsq_top,wire_length_um,479714
+lsq_top,wire_length_um,479662

@@ -151,8 +151,10 @@ later, and the repairs that followed worked on those clocks: 104 hold
 buffers in ``shift``, then setup from -190.4 ps in ``func_fresh``. The same
 copy of W11's round kept this path at +28.4 ps throughout; W11's slew repair
 in ``shift`` touched 19 nets and X21's 145, and X21's round ended with an
-incremental global route of 4,606 nets against W11's 179. Which step
-replaced the clock nets' extracted parasitics was not found. The next
+incremental global route of 4,606 nets against W11's 179. Holding every
+clock net (1,099) with ``dont_touch`` through the repairs, in a second
+scratch copy, left the same -23.6 ps, so it is not the repair changing the
+clock nets; which step replaced their extracted parasitics was not found. The next
 attempt that this points to keeps the clock nets' extracted parasitics, and
 their routes, through the ECO's repairs; it was not built.
 
@@ -218,8 +220,10 @@ paths are the port paths of "X15 to X18", which the chains do not touch.
 X22 misses the same targets as release 1.4 and moves none of them across its
 limit, so it was not released; the head's flow carries it for the next
 release. Own checks: CHECKS PASS. X22's first top sign-off ran before its
-bank's and failed ``levels`` only, with the banks' power left out; it was run
-again after the bank's (below).
+bank's and failed ``levels`` only, with the banks' power left out. Run again
+after the bank's, with ``--record``, it gave SIGNOFF PASS (30 passed) with
+the same slack, 96.46 mW for the block, and wrote the figures that
+``runs/signoff.csv`` now holds for the top.
 
 Top ECO trial on the release base (P4)
 ======================================
@@ -234,6 +238,12 @@ rtl, parasitics, electrical (19), slack (63), corners, drc, exceptions,
 clocks, constrained and sdc, with setup +29.9 ps and hold +7.8 ps. It took
 66 minutes, most of it the timing audit of ``shift`` at SS on one thread.
 With P3 on W9 before it, both trials pass on 1.4's base.
+
+CI
+==
+
+CI8 ran ``.ci/run`` in a clean clone of 707c324 with an empty HOME and passed
+in 18 minutes.
 
 Not checked
 ===========

@@ -54,7 +54,8 @@ which gives the commands that build each). The run table is in "Runs"
 | P3, P4 | metal-only ECO trial, bank on W9, top on W9, W10 and W11 | 682fdd2 (top map) | P3 passed its items; P4 passed all 15 checks it ran on W11 (setup +29.9, hold +7.8 ps) |
 | W11 | W9 and W10 built again from 8d39147 (the flow of b4da84e) on a new machine | 8d39147 | bank sign-off +49.9 / +15.4 ps, 15.24 mW, as W9; the base of P4, X21 and X22 |
 | X21 | W11 with the bank's input minimum delays from the tree on | scratch (the delays), 894ed3d (the reading) | bank SIGNOFF PASS +46.4 / +14.7 ps, 185 hold buffers on input ports; the top's second ECO round stopped on 5,031 shorts |
-| X22 | W11 with the last ECO round keeping the banks' chains | 5841703 | top +26.9 / +7.8 ps (FAIL on `levels` only, run before its bank's), flat +27.91 / +7.83 ps, insertion 481.8 ps and skew 50.6 ps, CHECKS PASS |
+| X22 | W11 with the last ECO round keeping the banks' chains | 5841703 | top SIGNOFF PASS (30 passed, run after its bank's) +26.9 / +7.8 ps, 96.46 mW; flat +27.91 / +7.83 ps, insertion 481.8 ps and skew 50.6 ps, CHECKS PASS |
+| CI8 | `.ci/run` in a clean clone with an empty HOME | 707c324 | PASS in 18 min |
 
 ## Targets and results
 
@@ -135,9 +136,8 @@ as the integration notes explain ("Lavatera-LSQ integration", section
   too, with no round after it to repair what that costs. The head's flow
   keeps them in the last round (X22): flat setup +27.91 ps against W10's
   +23.03, top setup +26.9 against +27.5 ps, skew 50.6 against 53.9 ps
-  (target 50). No release has been
-  built with it, and X22's top sign-off ran before its bank's, so it failed
-  `levels` and its power figure leaves the banks out.
+  (target 50). Its top signed off (SIGNOFF PASS, 30 passed) and its figures
+  are in runs/signoff.csv, but no release run has built it.
 * Hold buffers sit on input ports: 596 a bank and 1,643 at the top. The
   bank alone meets its target with the derived delays (X21), the top built
   on it does not route.
