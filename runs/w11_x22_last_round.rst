@@ -19,9 +19,10 @@ Builds
      - what it showed
    * - W11
      - 8d39147 (the flow of release 1.4)
-     - the bank and the top of W9 and W10 built again; not signed off as a
-       whole, but its top is the base of P4 below, whose sign-off gives
-       +29.9 / +7.8 ps after the trial ECO (W10: +27.5 / +7.8 ps)
+     - the bank and the top of W9 and W10 built again: the bank's sign-off
+       (run in X22's folder, the same bank) gives W9's figures, and the
+       top's, with ``--only slack,routing``, gives W10's recorded setup
+       +27.528 ps, hold +7.79 ps and 479,710 um of wire (W10: 479,714)
    * - X21
      - W11 with the bank's input minimum delays from the tree on
      - the bank's placement as W11's, 630 hold buffers against 1,036,
@@ -248,6 +249,6 @@ in 18 minutes.
 Not checked
 ===========
 
-W11 as a whole was not signed off; its bank equals X21's in every stage
-before the tree, and its top is P4's base. X21's top was not signed off,
+W11's top was signed off only for slack and routing; its DEFs could not be
+compared with W10's, whose build folder was lost with the old machine. X21's top was not signed off,
 since it has no final layout. The census of X22's top was not run.

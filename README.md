@@ -25,9 +25,9 @@ sign-off figures equal W9's), the top's metal-only ECO trial P4 signed off
 on it, and two changes were tried on it: the bank's input delays from the
 clock tree on (X21) and a last ECO round that keeps the banks' chains (X22).
 The head of this repository carries X22's flow change and the bank SDC's new
-reading of its input delay table (empty, as in 1.4); release 1.4 is not
-rebuilt with them, and every figure in "Targets and results" is release
-1.4's. The record is "W11, X21, X22 and P4"
+reading of its input delay table (empty, as in 1.4), and `runs/signoff.csv`
+holds X22's figures; no release has been made with them, and every figure
+in "Targets and results" is release 1.4's. The record is "W11, X21, X22 and P4"
 ([runs/w11_x22_last_round.rst](runs/w11_x22_last_round.rst)). Release 1.4 keeps 1.3's RTL, function, spares, ports and outline and
 its bank exactly, and rebuilds the top's clock tree: the banks' clock pins now
 join it by chains of their own, sized from the routed bank ("Lavatera-LSQ
