@@ -52,7 +52,7 @@ which gives the commands that build each). The run table is in "Runs"
 | CI7 | `.ci/run` in a clean clone with an empty HOME | b4da84e | PASS in 7 min |
 | R6 | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, from a clean clone beside the lock | b4da84e | SIGNOFF PASS (bank, 29 passed), SIGNOFF PASS (top, 31 passed), CHECKS PASS, in 42 min; `make handoff` wrote 37 files (its first call was stopped with the session; a second call in the same build folder finished it in 2 min) |
 | P3, P4 | metal-only ECO trial, bank on W9, top on W9, W10 and W11 | 682fdd2 (top map) | P3 passed its items; P4 passed all 15 checks it ran on W11 (setup +29.9, hold +7.8 ps) |
-| W11 | W9 and W10 built again from 8d39147 (the flow of b4da84e) on a new machine | 8d39147 | bank sign-off +49.9 / +15.4 ps, 15.24 mW, as W9; the base of P4, X21 and X22 |
+| W11 | W9 and W10 built again from 8d39147 (the flow of b4da84e) on a new machine | 8d39147 | bank sign-off +49.9 / +15.4 ps, 15.24 mW, as W9; top slack +27.5 / +7.8 ps and wire length as W10 (`--only slack,routing`); the base of P4, X21 and X22 |
 | X21 | W11 with the bank's input minimum delays from the tree on | scratch (the delays), 894ed3d (the reading) | bank SIGNOFF PASS +46.4 / +14.7 ps, 185 hold buffers on input ports; the top's second ECO round stopped on 5,031 shorts |
 | X22 | W11 with the last ECO round keeping the banks' chains | 5841703 | top SIGNOFF PASS (30 passed, run after its bank's) +26.9 / +7.8 ps, 96.46 mW; flat +27.91 / +7.83 ps, insertion 481.8 ps and skew 50.6 ps, CHECKS PASS |
 | CI8 | `.ci/run` in a clean clone with an empty HOME | 707c324 | PASS in 18 min |
