@@ -46,7 +46,8 @@ trials pass on 1.4's base. The bank's input delays taken from the clock tree
 on (X21) gave a bank with 185 hold buffers on its input ports, but a top that
 its ECO rounds could not route, so 1.4 keeps them at 0. Commits after 1.4
 change the flow (the last ECO round keeps the banks' chains, X22) and are in
-no release. The record is "W11, X21, X22 and P4" in ``runs/``.
+no release; a run of the head with the release bars (R7, commit 6661120)
+passed at both levels with CHECKS PASS. The record is "W11, X21, X22 and P4" in ``runs/``.
 
 To build it, from a clone beside the lock folder::
 

@@ -1828,3 +1828,16 @@ All of them came before the 2:1 outline of the plan was settled.
      - PASS in 18 min
      -
      - ``w11_x22_last_round.rst``
+   * - R7
+     - 2026-12-23
+     - both
+     - release bars on commit 6661120 (the head's flow, X22), not a release
+     - sign-off with --release, own checks
+     - +26.9 (top), +49.9 (bank)
+     - 0.0
+     - +7.8 (top), +15.4 (bank)
+     -
+     - 0
+     - SIGNOFF PASS at both levels, CHECKS PASS, DEFs equal X22's
+     -
+     - ``w11_x22_last_round.rst``

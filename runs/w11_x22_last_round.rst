@@ -240,6 +240,18 @@ clocks, constrained and sdc, with setup +29.9 ps and hold +7.8 ps. It took
 66 minutes, most of it the timing audit of ``shift`` at SS on one thread.
 With P3 on W9 before it, both trials pass on 1.4's base.
 
+Release bars on the head (R7)
+=============================
+
+R7 ran ``make signoff THREADS=8 SIGNOFF_FLAGS=--release`` in a clean clone of
+6661120 beside the lock folder with an empty build folder, in 93 minutes:
+SIGNOFF PASS on lsq_bank (29 passed) and lsq_top (31 passed), ``lock`` and
+``record`` judged against the figures of X22 and W9, and CHECKS PASS. Its
+final DEFs equal X22's at both levels (md5), so the commits after X22, the
+comment of the last round and the bank SDC's new reading, changed no layout.
+R7 is not a release: ``make handoff`` was not run and no release notes name
+it.
+
 CI
 ==
 

@@ -26,7 +26,9 @@ on it, and two changes were tried on it: the bank's input delays from the
 clock tree on (X21) and a last ECO round that keeps the banks' chains (X22).
 The head of this repository carries X22's flow change and the bank SDC's new
 reading of its input delay table (empty, as in 1.4), and `runs/signoff.csv`
-holds X22's figures; no release has been made with them, and every figure
+holds X22's figures. Run R7 built the head from a clean clone beside the
+lock folder and gave SIGNOFF PASS at both levels with `--release` and CHECKS
+PASS, with the same DEFs as X22; no release has been made with them, and every figure
 in "Targets and results" is release 1.4's. The record is "W11, X21, X22 and P4"
 ([runs/w11_x22_last_round.rst](runs/w11_x22_last_round.rst)). Release 1.4 keeps 1.3's RTL, function, spares, ports and outline and
 its bank exactly, and rebuilds the top's clock tree: the banks' clock pins now
@@ -56,6 +58,7 @@ which gives the commands that build each). The run table is in "Runs"
 | X21 | W11 with the bank's input minimum delays from the tree on | scratch (the delays), 894ed3d (the reading) | bank SIGNOFF PASS +46.4 / +14.7 ps, 185 hold buffers on input ports; the top's second ECO round stopped on 5,031 shorts |
 | X22 | W11 with the last ECO round keeping the banks' chains | 5841703 | top SIGNOFF PASS (30 passed, run after its bank's) +26.9 / +7.8 ps, 96.46 mW; flat +27.91 / +7.83 ps, insertion 481.8 ps and skew 50.6 ps, CHECKS PASS |
 | CI8 | `.ci/run` in a clean clone with an empty HOME | 707c324 | PASS in 18 min |
+| R7 | `make signoff SIGNOFF_FLAGS=--release` from a clean clone of the head beside the lock, empty build folder; not a release, no hand-off | 6661120 | SIGNOFF PASS (bank, 29 passed), SIGNOFF PASS (top, 31 passed), `lock` and `record` judged, CHECKS PASS, in 93 min; DEFs equal X22's |
 
 ## Targets and results
 
@@ -137,7 +140,8 @@ as the integration notes explain ("Lavatera-LSQ integration", section
   keeps them in the last round (X22): flat setup +27.91 ps against W10's
   +23.03, top setup +26.9 against +27.5 ps, skew 50.6 against 53.9 ps
   (target 50). Its top signed off (SIGNOFF PASS, 30 passed) and its figures
-  are in runs/signoff.csv, but no release run has built it.
+  are in runs/signoff.csv; R7 built the head with the release bars and
+  passed, but no release or hand-off has been made from it.
 * Hold buffers sit on input ports: 596 a bank and 1,643 at the top. The
   bank alone meets its target with the derived delays (X21), the top built
   on it does not route.
