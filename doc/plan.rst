@@ -484,9 +484,14 @@ takes it synchronously, so all of them can be scan flops (see `Resets`_). The
 ready and credit outputs are ANDed with the synchronized reset, whose
 assertion is asynchronous, so they fall with ``rst_n`` at once. The core
 registers (``CTRL``, ``WRAP``, the counters) live in the core domain, and APB
-reaches them through a four-phase request and acknowledge pair, each crossing
-through ``lsq_sync``. A synchronized copy of the core reset tells the APB side
-to answer with PSLVERR.
+reaches them through a four-phase request and acknowledge pair. The request
+crosses through ``lsq_sync``. The acknowledge and the synchronized core reset
+itself cross through two flops each that take no APB reset, so the APB side
+learns that the core is held without any ``clk`` edge and still knows it right
+after an APB reset. While the core is held it answers every access but ``ID``
+with PSLVERR. The core reset rises only after ``clk`` edges have cleared the
+acknowledge, so no access completes on an acknowledge, read data or error from
+before the core's reset.
 
 The modes are ``func`` (end-of-life timing), ``func_fresh`` (OCV only) and
 ``shift`` (``scan_en`` at 1, both clocks at 10 ns). Corners are SS (0.63 V,

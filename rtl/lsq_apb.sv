@@ -47,8 +47,10 @@ module lsq_apb (
   logic        request;
   logic        request_core;
   logic        acknowledge;
+  logic        acknowledge_first_stage;
   logic        acknowledge_apb;
-  logic        core_in_reset;
+  logic        core_running_first_stage;
+  logic        core_running_apb;
   logic        core_in_reset_apb;
   logic [11:0] request_addr;
   logic [15:0] request_wdata;
@@ -63,25 +65,19 @@ module lsq_apb (
     .q     (request_core)
   );
 
-  lsq_sync u_acknowledge_sync (
-    .clk   (apb_pclk),
-    .rst_n (apb_rst_n),
-    .d     (acknowledge),
-    .q     (acknowledge_apb)
-  );
-
-  // The synchronizer clears to "running" at an APB reset, so a first access
-  // starts at once and still ends in PSLVERR if the core turns out to be held.
-  always_ff @(posedge clk) begin
-    core_in_reset <= !rst_n;
+  // The core reset and the acknowledge are sampled without an APB reset, so
+  // that after one they still show the core side as it is. The core reset
+  // falls without clk edges, and it rises only after clk edges have cleared
+  // the acknowledge, so the APB side never takes an acknowledge, read data
+  // or error from before the core's reset.
+  always_ff @(posedge apb_pclk) begin
+    core_running_first_stage <= rst_n;
+    core_running_apb <= core_running_first_stage;
+    acknowledge_first_stage <= acknowledge;
+    acknowledge_apb <= acknowledge_first_stage;
   end
 
-  lsq_sync u_core_reset_sync (
-    .clk   (apb_pclk),
-    .rst_n (apb_rst_n),
-    .d     (core_in_reset),
-    .q     (core_in_reset_apb)
-  );
+  assign core_in_reset_apb = !core_running_apb;
 
   // APB side. A transfer is taken in either phase, since its setup phase may
   // fall in the last cycles of an APB reset, and PREADY stays high until the
@@ -113,15 +109,15 @@ module lsq_apb (
           end
         end
         STATE_BUSY: begin
-          if (acknowledge_apb) begin
-            request <= 1'b0;
-            apb_pready <= 1'b1;
-            apb_pslverr <= error_core;
-            state <= STATE_RESPOND;
-          end else if (core_in_reset_apb) begin
+          if (core_in_reset_apb) begin
             request <= 1'b0;
             apb_pready <= 1'b1;
             apb_pslverr <= 1'b1;
+            state <= STATE_RESPOND;
+          end else if (acknowledge_apb) begin
+            request <= 1'b0;
+            apb_pready <= 1'b1;
+            apb_pslverr <= error_core;
             state <= STATE_RESPOND;
           end
         end
@@ -154,11 +150,11 @@ module lsq_apb (
         prdata_load = 1'b1;
       end
     end else if (state == STATE_BUSY) begin
-      if (acknowledge_apb) begin
+      if (core_in_reset_apb) begin
+        prdata_load = 1'b1;
+      end else if (acknowledge_apb) begin
         prdata_load = 1'b1;
         prdata_next = read_data_core;
-      end else if (core_in_reset_apb) begin
-        prdata_load = 1'b1;
       end
     end
   end
