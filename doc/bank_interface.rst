@@ -197,19 +197,18 @@ cycle t+2, with ``ck_rsp_rex`` 1 when any of these holds:
 
 * an entry valid in cycle t holds ``ck_addr`` with ``ck_svw < ssn <= ck_ssn``;
 * the filter entry of the index, read at the edge that ends t, is above
-  ``ck_svw``;
-* a drain writes another index of the same filter row at the edge that ends
-  t.
+  ``ck_svw``.
 
 When a drain writes the check's own index at that edge, the filter value is
-the drain's SSN. A drain in cycle t-1 therefore meets a check in cycle t on
+the drain's SSN. A drain to another index of the row leaves the check's own
+entry as it was. A drain in cycle t-1 therefore meets a check in cycle t on
 its own row. Its entry is still valid in cycle t, so the check finds the store
 either way.
 
 For example, with store 20 drained at doubleword 0x4000141 (so the filter
 entry holds 20) and no store in an entry, checks with ``ssn`` 20 give ``rex``
-1 for ``svw`` 17 and 19 and 0 for ``svw`` 20. A check with ``svw`` 0xFFFF is 1
-only when it meets a drain on another index of its row.
+1 for ``svw`` 17 and 19 and 0 for ``svw`` 20. A check with ``svw`` 0xFFFF is
+always 0.
 
 Clear
 =====

@@ -305,10 +305,7 @@ exactly when one of these holds:
   cycle u-3;
 * the filter entry of the load's bank and index, read at the edge that ends
   cycle u-3, is above ``svw``, where a drain's filter write at that same edge is
-  included;
-* a drain writes another index of the same filter row of that bank at the
-  edge that ends cycle u-3 (the row's data is unknown at that edge, so the
-  answer is 1).
+  included.
 
 The check waits until every store up to its ``ssn`` has its address in the
 bank, and the entry of a store is released at the edge at which its filter
@@ -319,8 +316,7 @@ does not model the drain pipeline can hold the answer to these bounds:
   doubleword. It must also be 1 when such a store has the load's bank and
   index and its drain transfer came in cycle u-2 or earlier.
 * ``rex`` must be 0 when no store with ``svw < SSN <= ssn`` has the load's bank
-  and index, and no store of that bank and filter row, retired by cycle u-6,
-  has its drain transfer in cycle u-2 or later.
+  and index.
 * Either value is correct otherwise.
 
 With these rules every load that took a wrong value is re-executed. If the
@@ -477,7 +473,7 @@ not listed here does not change a result.
        Otherwise FWD or WAIT as usual.
    * - A drain writes the filter row that a check reads, same edge
      - Same index: the check sees the drain's SSN. Another index of the row:
-       ``rex`` is 1.
+       the check sees its own index's filter entry.
    * - A drain and a check meet on one store's entry
      - The check finds the store in the entry or in the filter, whichever
        cycle it reads.

@@ -105,9 +105,9 @@ document. Here is why they are enough.
   ``ssn`` is then in its bank. A store in the window is either still in an
   entry, which the check searches at the load's doubleword, or has drained,
   and then the filter entry of its index holds its SSN or a larger one. The
-  entry is released at the same edge at which the filter write lands, and a
-  check reading that edge takes the written value, so no store falls between
-  the two.
+  entry is released at the same edge at which the drain's filter write is
+  made or buffered, and a check reading that edge takes the drain's value, so
+  no store falls between the two.
 * No store younger than the load can drain before the load's check, because
   a store is retired only after every older load has committed. The filter
   therefore never holds an SSN above the load's ``ssn`` when it is read.
@@ -267,8 +267,13 @@ Each cycle a bank takes two lookups (one table copy each), one store address
 (written to an entry and both copies), one drain (SSN search, filter write,
 release) and one check (filter read, entry search). The fakeregfile model
 returns X for a read and a write of one row at the same edge, and such data
-is never used: the lookup bypasses or gives RETRY, and the check takes the drain's
-SSN or answers 1.
+is never used. The lookup bypasses or gives RETRY. The filter is not read in
+such a cycle at all: a filter write to the row that a check reads waits in a
+one-row write buffer, later drains to that row merge into it, and it is
+written at the first edge at which no check reads its row. A check takes its
+lane's value from the drain of its own edge, else from the buffer, else from
+the SRAM, so its answer is the same as if every drain had written at once.
+The buffer is emptied by a clear, which zeroes the filter anyway.
 
 Memories and wrappers
 =====================
@@ -640,7 +645,7 @@ besides the synchronizers:
 unit           registers                                                          rule
 =============  =================================================================  ==============================
 ``lsq_bank``   ``entry_valid``, ``d2_valid``, ``s3_valid``, ``s4_valid``,         valid bits
-               ``c2_valid``
+               ``c2_valid``, ``pending_valid``
 ``lsq_bank``   ``st_room``, ``slot_out``, ``slot_valid_out``, ``rsp_*_out``,      outputs, 0 after a reset
                ``d2_addr``, ``d2_mask``, ``ck_rsp_valid``, ``ck_rsp_rex``
 ``u_route``    ``port_valid``, ``lookup_valid``, ``stage2_valid``,                valid bits
@@ -703,7 +708,8 @@ bank table copy l, read   ``lk<l>_valid`` and not ``flush_valid``        a looku
 bank table copies, write  ``clr_valid`` or ``store_write``               every clear and every store that survives
                                                                          the flush compare
 bank filter, read         ``ck_valid`` and not ``flush_valid``           a check that survives C1 (flush term new)
-bank filter, write        ``clr_valid`` or ``d2_valid``                  every clear and every drain
+bank filter, write        ``clr_valid``, ``d2_valid`` or                 every clear, every drain and each cycle
+                          ``pending_valid``                              that the write buffer holds a row
 forwarding copy p, read   ``stage4_valid[p]``, not ``flush_valid``, not  a load in stage 4 with a candidate that
                           the third pipe's RETRY, and the slot valid of  the flush of that cycle does not remove
                           its bank and lane                              (flush term new)
@@ -718,8 +724,11 @@ leaving them out would need a deep enable cone or a result that comes later:
 
 * a lookup that bypasses or retries because a store or clear hits its row
   still reads its table copy (the ``st_addr`` hash and the SSN compare from
-  the ports), and so does a check that is forced by a drain or clear of its
-  row or takes the drain's SSN (the index hash and the D2 compare);
+  the ports), and so does a check that takes its filter value from the drain
+  or the write buffer (the index hash and the D2 compare);
+* while the write buffer waits for its row, the filter port writes no lanes of
+  the row next to it, so that the write enable does not wait for the check's
+  index;
 * the forwarding copies are read for loads that stage 5 turns into NONE or
   RETRY, which is known only in cycle r+5;
 * a squashed store's data is still written to all four copies, since leaving

@@ -128,7 +128,6 @@ type
     load: load_id;
     hit: boolean;
     filter: ssn_t;
-    collision: boolean;
   end;
 
   replay_rec: record
@@ -802,13 +801,10 @@ ruleset req: 0..LOADS; sta: boolean; std: 0..STORES; ret: boolean; chk: boolean;
         endif;
       endfor;
       check_c2.hit := hit;
-      check_c2.collision := false;
       check_c2.filter := filter[lane(ld[l].addr)];
       if drain_done.valid then
         if lane(drain_done.addr) = lane(ld[l].addr) then
           check_c2.filter := drain_done.ssn;
-        else
-          check_c2.collision := true;
         endif;
       endif;
     endif;
@@ -819,8 +815,7 @@ ruleset req: 0..LOADS; sta: boolean; std: 0..STORES; ret: boolean; chk: boolean;
         if check_queue[k].valid then
           if check_queue[k].issued & !check_queue[k].answered & check_queue[k].load = check_out.load then
             check_queue[k].answered := true;
-            check_queue[k].rex := check_out.hit | check_out.collision
-                                  | check_out.filter > ld[check_out.load].svw;
+            check_queue[k].rex := check_out.hit | check_out.filter > ld[check_out.load].svw;
           endif;
         endif;
       endfor;

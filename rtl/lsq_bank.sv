@@ -580,23 +580,24 @@ module lsq_bank #(
 
   // Check C1: filter read and entry search
   logic [8:0]  check_index;
+  logic [6:0]  check_row;
+  logic [1:0]  check_lane;
   logic        check_live;
   logic        check_entry_hit;
-  logic        check_drain_row;
-  logic        check_drain_index;
   logic        check_forced;
+  logic        check_bypass;
+  logic [15:0] check_bypass_ssn;
   logic [63:0] filter_data;
 
   assign check_index = table_index(ck_addr[21:4]);
+  assign check_row = check_index[8:2];
+  assign check_lane = check_index[1:0];
   // A flushed check neither reads the filter nor loads C2
   assign check_live = ck_valid && !flush_valid;
-  assign check_drain_row = d2_valid && (drain_index[8:2] == check_index[8:2]);
-  assign check_drain_index = check_drain_row && (drain_index[1:0] == check_index[1:0]);
 
-  // A drain write to another lane of the row, or a clear of the row, makes the
-  // whole read unknown. The check then answers re-execute, which is always safe,
-  // and the unknown lane is masked by the OR in C2.
-  assign check_forced = (check_drain_row && !check_drain_index) || (clr_valid && (clr_row == check_index[8:2]));
+  // The top sends no check while it clears, so a clear of the check's row
+  // only covers an undefined case.
+  assign check_forced = clr_valid && (clr_row == check_row);
 
   always_comb begin
     check_entry_hit = 1'b0;
@@ -607,16 +608,105 @@ module lsq_bank #(
     end
   end
 
+  // Filter write buffer
+  // A write to the row that a check reads at the same edge makes the whole
+  // read unknown. Such a write waits in a one-row buffer instead, and drains
+  // to the same row merge into it. The buffer is written at the first edge
+  // at which no check reads its row, and a check takes its lane from the
+  // drain or the buffer when either holds it.
+  logic        pending_valid;
+  logic [6:0]  pending_row;
+  logic [3:0]  pending_lanes;
+  logic [15:0] pending_ssn [4];
+
+  logic [6:0]  drain_row;
+  logic [1:0]  drain_lane;
+  logic        drain_joins;
+  logic        drain_apart;
+  logic        buffer_valid;
+  logic [6:0]  buffer_row;
+  logic [3:0]  buffer_lanes;
+  logic [15:0] buffer_ssn [4];
+  logic        buffer_blocked;
+
+  assign drain_row = drain_index[8:2];
+  assign drain_lane = drain_index[1:0];
+  assign drain_joins = d2_valid && (!pending_valid || (drain_row == pending_row));
+  assign drain_apart = d2_valid && pending_valid && (drain_row != pending_row);
+  assign buffer_valid = pending_valid || d2_valid;
+  assign buffer_row = pending_valid ? pending_row : drain_row;
+  assign buffer_blocked = buffer_valid && check_live && (buffer_row == check_row);
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      if (drain_joins && (drain_lane == 2'(k))) begin
+        buffer_lanes[k] = 1'b1;
+        buffer_ssn[k] = d2_ssn;
+      end else begin
+        buffer_lanes[k] = pending_valid && pending_lanes[k];
+        buffer_ssn[k] = pending_ssn[k];
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clr_valid) begin
+      pending_valid <= 1'b0;
+    end else begin
+      pending_valid <= buffer_blocked || drain_apart;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (buffer_blocked) begin
+      pending_row <= buffer_row;
+      pending_lanes <= buffer_lanes;
+      pending_ssn <= buffer_ssn;
+    end else if (drain_apart) begin
+      pending_row <= drain_row;
+      for (int k = 0; k < 4; k++) begin
+        pending_lanes[k] <= drain_lane == 2'(k);
+        pending_ssn[k] <= d2_ssn;
+      end
+    end
+  end
+
+  assign check_bypass = (d2_valid && (drain_index == check_index))
+                        || (pending_valid && (pending_row == check_row) && pending_lanes[check_lane]);
+  assign check_bypass_ssn = (d2_valid && (drain_index == check_index)) ? d2_ssn : pending_ssn[check_lane];
+
   // Filter writes
+  // With the buffer held, a drain to another row is written at once, and
+  // without one the port takes a write of no lanes to a row next to the
+  // check's, so the enable never waits for the check's index.
   logic        filter_write_enable;
   logic [6:0]  filter_write_row;
   logic [63:0] filter_write_data;
   logic [63:0] filter_write_mask;
 
-  assign filter_write_enable = clr_valid || d2_valid;
-  assign filter_write_row = clr_valid ? clr_row : drain_index[8:2];
-  assign filter_write_data = clr_valid ? 64'd0 : {4{d2_ssn}};
-  assign filter_write_mask = clr_valid ? {64{1'b1}} : lane_mask(drain_index[1:0]);
+  assign filter_write_enable = clr_valid || buffer_valid;
+
+  always_comb begin
+    if (clr_valid) begin
+      filter_write_row = clr_row;
+      filter_write_data = 64'd0;
+      filter_write_mask = {64{1'b1}};
+    end else if (!buffer_blocked) begin
+      filter_write_row = buffer_row;
+      filter_write_data = {buffer_ssn[3], buffer_ssn[2], buffer_ssn[1], buffer_ssn[0]};
+      for (int k = 0; k < 4; k++) begin
+        filter_write_mask[16*k +: 16] = {16{buffer_lanes[k]}};
+      end
+    end else if (drain_apart) begin
+      filter_write_row = drain_row;
+      filter_write_data = {4{d2_ssn}};
+      filter_write_mask = lane_mask(drain_lane);
+    end else begin
+      filter_write_row = {buffer_row[6:1], !buffer_row[0]};
+      filter_write_data = {4{d2_ssn}};
+      filter_write_mask = 64'd0;
+    end
+  end
 
   lsq_sram_128x64 u_filter (
     .clk          (clk),
@@ -632,9 +722,9 @@ module lsq_bank #(
 
   logic        c2_valid;
   logic        c2_entry_hit;
-  logic        c2_drain_index;
+  logic        c2_bypass;
   logic        c2_forced;
-  logic [15:0] c2_drain_ssn;
+  logic [15:0] c2_bypass_ssn;
   logic [1:0]  c2_lane;
   logic [15:0] c2_svw;
   logic [1:0]  c2_clk;
@@ -660,13 +750,13 @@ module lsq_bank #(
 
   always_ff @(posedge c2_clk[0]) begin
     c2_entry_hit <= check_entry_hit;
-    c2_drain_index <= check_drain_index;
+    c2_bypass <= check_bypass;
     c2_forced <= check_forced;
   end
 
   always_ff @(posedge c2_clk[1]) begin
-    c2_drain_ssn <= d2_ssn;
-    c2_lane <= check_index[1:0];
+    c2_bypass_ssn <= check_bypass_ssn;
+    c2_lane <= check_lane;
     c2_svw <= ck_svw;
   end
 
@@ -674,7 +764,7 @@ module lsq_bank #(
   logic [15:0] filter_ssn;
   logic        rex;
 
-  assign filter_ssn = c2_drain_index ? c2_drain_ssn : filter_data[{c2_lane, 4'b0000} +: 16];
+  assign filter_ssn = c2_bypass ? c2_bypass_ssn : filter_data[{c2_lane, 4'b0000} +: 16];
 
   assign rex = c2_entry_hit || (filter_ssn > c2_svw) || c2_forced;
 
