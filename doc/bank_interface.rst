@@ -169,7 +169,7 @@ mask 0xF0 and ``ssn`` 12 shows ``lk1_slot_valid`` 1 and ``lk1_slot`` 12 in
 cycle 13, and FWDCAND with ``lk1_rsp_ssn`` 12 in cycle 14. With mask 0xF0 on
 the store and 0xFF on the load the kind is RETRY, and with ``ssn`` 11 it is
 NONE. Had the lookup come in cycle 10 itself, the bypass gives the same
-results.
+results, except RETRY with ``ssn`` 11.
 
 Drain
 =====

@@ -365,8 +365,8 @@ its slot) at the edge that ends c+1. With an empty queue this is the edge that
 ends s+2.
 
 A bank has room in cycle c when at least three of its entries were free after
-the edge that ended c-1. A bank holds ``ENTRIES`` stores (32). A testbench must
-not depend on the exact number, because it is a parameter of the bank.
+the edge that ended c-1. A bank holds ``ENTRIES`` stores (32). The top never
+changes it.
 
 ``sta_ready`` is high in cycle c when the queue held at most 6 addresses after
 the edge that ended c-1, and ``lsq_ready`` is high.
@@ -386,7 +386,8 @@ reached its earliest cycle and not yet appeared.
 The WAIT or RETRY choice of step 6 counts entries. A load with result cycle t
 gets RETRY instead of WAIT when 16 or more of these exist: WAIT results before
 cycle t whose replay was not shown before cycle t-1, and WAIT results of lower
-pipes in cycle t. Loads cancelled by a flush are not counted.
+pipes in cycle t. Loads cancelled by a flush, and WAIT loads that a flush
+removes from the replay queue, are not counted.
 
 Dispatch
 --------
@@ -536,6 +537,11 @@ dispatched from then on carries ``ssn`` 0 until a store is dispatched.
 ``lsq_ready`` stays high throughout. A flush that rewinds ``disp_ssn`` below
 the wrap point before cycle c lowers ``disp_hold`` again.
 
+``disp_hold`` stays high from c to c+129, whatever ``WRAP`` is written
+meanwhile. A ``WRAP`` write that makes ``disp_hold`` fall in cycle c+1
+cancels the wrap. Once SSN 65535 has been given out, ``disp_ssn`` reads 0
+and ``disp_hold`` stays high until the wrap.
+
 Resets
 ======
 
@@ -566,7 +572,8 @@ completes as usual. Any other access completes with ``apb_pslverr`` 1 and
 An APB reset (``apb_presetn`` low) resets only the APB interface.
 ``apb_pready`` is held low from the moment ``apb_presetn`` falls until the
 interface is out of reset, so no access completes during the reset, and an
-access started in the first cycle after it completes normally. The core keeps
+access started in the first cycle after it completes normally, with at most
+two wait states more than usual, ``ID`` included. The core keeps
 running with its settings and counters. An access that an APB reset cuts off
 may or may not have taken effect. ``apb_presetn`` must stay low for at least 4
 ``apb_pclk`` cycles.
@@ -686,6 +693,8 @@ event of a cycle (up to three load results).
      - 0
      - flushes taken
 
+Bits that the table does not list read 0 and ignore writes. A write to ``ID``,
+``STATUS`` or a counter is ignored and completes without ``apb_pslverr``.
 Other offsets read 0, ignore writes and answer with ``apb_pslverr`` 1. A write
 of ``CTRL`` with both bits set clears the counters and enables them. A counter
 is sampled during the handshake, so a testbench compares counters while no
