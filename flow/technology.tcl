@@ -133,8 +133,9 @@ foreach vt $flavours {
 # Cells that no tool may choose
 # The x1p and xp cells are the platform's own bar against pin crowding. DFFHQx4 and
 # DFFLQx4 have no scan twin, and latches have none either, so every register maps
-# to DFFHQN, which scan swap turns into SDFH. DFFASRHQNx1 stays free because the two
-# reset synchronizers need a clear pin, and their flops are left out of scan.
+# to DFFHQN, which scan swap turns into SDFH. DFFASRHQNx1 stays free because the three
+# reset synchronizers (core logic, ready outputs and APB) need a clear pin, and
+# their flops are left out of scan.
 set dont_use {
     *x1p*_ASAP7*
     *xp*_ASAP7*

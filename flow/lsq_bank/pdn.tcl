@@ -23,7 +23,7 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # Rails on M1 and M2, and VDD/VSS strap pairs on M6 every 5.376 um (84 M6
 # tracks). The M6 straps are the bank's supply pins, where the top's grid lands.
 # The M5 straps run at half that pitch: at 5.376 um the lane-0 table was crossed
-# by a single VDD strap and dropped 0.52% against the bank's 0.5% share.
+# by a single VDD strap and dropped 0.52%, above the bank's 0.3% share.
 set strap_pitch 5.376
 set m5_strap_pitch 2.688
 define_pdn_grid -name core -voltage_domains CORE -pins M6
