@@ -297,21 +297,23 @@ package lsq_bank_ref_pkg;
         logic [8:0] index = table_index(in.ck_addr);
         logic [15:0] filter_value = filter[index];
         bit entry_hit = 1'b0;
-        bit collision = 1'b0;
+        bit row_drain = 1'b0;
         foreach (live_ids[k]) begin
           store_record_t r = records[live_ids[k]];
           if (r.addr == in.ck_addr && in.ck_svw < r.ssn && r.ssn <= in.ck_ssn) entry_hit = 1'b1;
         end
+
+        // A drain to another index of the row leaves the check's filter entry alone and is only counted
         if (drain_valid) begin
           logic [8:0] drain_index = table_index(records[drain_record].addr);
           if (drain_index == index) filter_value = records[drain_record].ssn;
-          else if (drain_index[8:2] == index[8:2]) collision = 1'b1;
+          else if (drain_index[8:2] == index[8:2]) row_drain = 1'b1;
         end
-        check_next_rex = entry_hit || (filter_value > in.ck_svw) || collision;
+        check_next_rex = entry_hit || (filter_value > in.ck_svw);
         if (check_next_valid) begin
           count_checks++;
           if (check_next_rex) count_rex++;
-          if (collision) count_check_collision++;
+          if (row_drain) count_check_collision++;
           if (entry_hit) count_entry_hit++;
           if (filter_value > in.ck_svw) count_filter_hit++;
         end

@@ -426,7 +426,7 @@ module lsq_bank_tb;
     set_drain(16'd151);
     step();
     set_check(a, 16'd160, 16'hFFFF);
-    want_rex(1'b1, "drain writes another index of the row at the read edge");
+    want_rex(1'b0, "drain writes another index of the row at the read edge, the check's index keeps its filter value");
     step();
     set_check(far, 16'd160, 16'hFFFF);
     want_rex(1'b0, "nothing above svw 0xFFFF");

@@ -244,7 +244,6 @@ package lsq_ref_pkg;
     bit [15:0]   svw = 0;
     int          bank = 0;
     int          bucket = 0;
-    int          row = 0;
     int          taken = 0;
     int          sent = -1;
     int          answered = -1;
@@ -288,8 +287,6 @@ package lsq_ref_pkg;
     ref_store    hist [2048][$];
     ref_store    bank_write [4][RING];
     int          bank_write_cycle [4][RING];
-    ref_store    drain_rel [RING];
-    int          drain_rel_cycle [RING];
     ref_store    filter_ev [2048][$];
 
     // Drain sequencer and buffer
@@ -357,7 +354,6 @@ package lsq_ref_pkg;
       foreach (stat_kind[k]) stat_kind[k] = 0;
       for (int k = 0; k < RING; k++) begin
         launched_cycle[k] = -1;
-        drain_rel_cycle[k] = -1;
         for (int b = 0; b < 4; b++) bank_write_cycle[b][k] = -1;
       end
       new_epoch();
@@ -405,7 +401,6 @@ package lsq_ref_pkg;
       for (int b = 0; b < 4; b++)
         for (int i = 0; i < RING; i++)
           bank_write_cycle[b][i] = -1;
-      for (int i = 0; i < RING; i++) drain_rel_cycle[i] = -1;
       flush_cycle = -100;
       clearing = 0;
       clear_start = -1;
@@ -883,7 +878,6 @@ package lsq_ref_pkg;
     function bit rex_exact(ref_check ck, int u);
       int bank_read = u - 3;
       bit [15:0] filter = 0;
-      int slot = bank_read % RING;
       for (int s = int'(ck.svw) + 1; s <= int'(ck.ssn); s++) begin
         ref_store x = st[s];
         if (x == null || x.epoch != epoch || !x.has_addr) continue;
@@ -894,12 +888,7 @@ package lsq_ref_pkg;
         ref_store x = filter_ev[ck.bucket][i];
         if (x.rel <= bank_read && x.ssn > filter) filter = x.ssn;
       end
-      if (filter > ck.svw) return 1;
-      if (drain_rel_cycle[slot] == bank_read) begin
-        ref_store x = drain_rel[slot];
-        if (x.row == ck.row && x.bucket != ck.bucket) return 1;
-      end
-      return 0;
+      return filter > ck.svw;
     endfunction
 
     // Bounds that hold without the drain pipeline
@@ -914,13 +903,6 @@ package lsq_ref_pkg;
           may_one = 1;
           if (x.xfer >= 0 && x.xfer <= u - 2) must_one = 1;
         end
-      end
-      for (int s = (cmt_ssn > 3) ? int'(cmt_ssn) - 3 : 1; s <= int'(ret_ssn); s++) begin
-        ref_store x = st[s];
-        if (x == null || x.epoch != epoch || !x.has_addr || x.squashed) continue;
-        if (x.bank == ck.bank && x.row == ck.row && x.retire_cycle >= 0 && x.retire_cycle <= u - 6 &&
-            (x.xfer < 0 || x.xfer >= u - 2))
-          may_one = 1;
       end
       if (must_one) may_one = 1;
     endfunction
@@ -1131,7 +1113,6 @@ package lsq_ref_pkg;
             ck.svw = i.chk_svw[r];
             ck.bank = bank_of_dw(ck.dw);
             ck.bucket = bucket_of({ck.dw, 3'b000});
-            ck.row = row_of({ck.dw, 3'b000});
             ck.taken = c;
             ck.load = tag_load[ck.tag];
             if (ck.load == null || ck.load.addr[39:3] != ck.dw || ck.load.ssn != ck.ssn || ck.load.svw != ck.svw ||
@@ -1182,7 +1163,6 @@ package lsq_ref_pkg;
     function void advance(int c, lsq_in_t i, lsq_out_t o, bit rst_n_now);
       bit start_clear;
       bit drained = 0;
-      int slot = c % RING;
 
       if (!rst_n_now || in_reset) begin
         flush_prev = 0;
@@ -1206,8 +1186,6 @@ package lsq_ref_pkg;
           ref_store s = dbuf[k];
           occupancy[s.bank]--;
           filter_ev[s.bucket].push_back(s);
-          drain_rel[slot] = s;
-          drain_rel_cycle[slot] = c;
         end
       end
 
