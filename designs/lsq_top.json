@@ -68,7 +68,8 @@
       "+test=apb_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3"
+      "+test=random +seed=3",
+      "+test=drain_check_row"
     ]
   },
   "spec": "doc/interface.rst",

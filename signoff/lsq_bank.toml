@@ -68,4 +68,5 @@ files = ["rtl/lsq_alloc.sv", "rtl/lsq_route.sv", "rtl/lsq_sdq.sv", "rtl/lsq_forw
          "rtl/lsq_top.sv", "tb/lsq_ref_pkg.sv", "tb/lsq_core_pkg.sv", "tb/lsq_tb.sv"]
 plusargs = ["+test=workload", "+test=forward", "+test=replay", "+test=conflict", "+test=check",
             "+test=flush", "+test=wrap", "+test=core_reset", "+test=apb_reset",
-            "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3"]
+            "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3",
+            "+test=drain_check_row"]

@@ -1444,6 +1444,75 @@ module lsq_tb;
     settle();
   endtask
 
+  // Store n+1 at A drains while the check of a load at B (A with index bits flipped, so the
+  // same bank and filter row) reads that row. The store is in the load's window but not at its
+  // index, and B's filter entry stays at 0, so rex is 0. The control loads at A itself and
+  // gets rex 1. Its store address comes after the load, so that the load gets NONE there too.
+  task automatic row_drain_check(int bank, int offset, int flip, bit control = 1'b0);
+    bit [39:0] a = fresh_dw(bank);
+    bit [39:0] b = a ^ (40'(flip) << 7);
+    lsq_op s = st_op(a, 2'd3, "store drained into the row");
+    lsq_op l = ld_op(control ? a : b, 2'd3, $sformatf("row drain, index ^ %0d, answer at V+2%s%0d", control ? 0 : flip,
+                                                     (offset < 0) ? "-" : "+", (offset < 0) ? -offset : offset));
+    int t = cycle + 2;
+    int retire = t + 20;
+    bit [15:0] window_start = cmt_ssn;
+
+    if (bank_of(b) != bank || bank_of(a) != bank || row_of(b) != row_of(a) || index_of(b) != (index_of(a) ^ flip))
+      bench_fail($sformatf("row drain case: %h and %h are not neighbours in one filter row of bank %0d", a, b, bank));
+
+    s.disp_at = t;
+    s.addr_at = control ? t + 5 : t + 1;
+    s.addr_exact = 1;
+    s.data_at = t + 1;
+    s.data_exact = 1;
+    s.retire_at = retire;
+    l.disp_at = t;
+    l.req_at = t + 4;
+    l.req_pipe = 0;
+    l.req_exact = 1;
+    l.exp_kind = KIND_NONE;
+    l.exp_svw = int'(window_start);
+    l.exp_rex = control ? 1 : 0;
+
+    // Retired in cycle c, the store shows on drn_* in V = c+4 and writes its filter entry at the
+    // edge that ends V-1. A check presented in k reads its bank at the edge that ends k+2.
+    l.check_at = retire + 1 + offset;
+    core.push(s);
+    core.push(l);
+    settle();
+
+    if (ref_model.st[s.ssn].xfer != retire + 4 || l.chk_cycle != retire + 1 + offset)
+      bench_fail($sformatf("row drain case: drain in cycle %0d and check in cycle %0d, planned %0d and %0d",
+                           ref_model.st[s.ssn].xfer, l.chk_cycle, retire + 4, retire + 1 + offset));
+    note($sformatf("store %0d drained in cycle %0d, check of ssn %0d svw %0d answered rex %0d", s.ssn,
+                   ref_model.st[s.ssn].xfer, l.ssn, l.svw, l.rex));
+  endtask
+
+  task automatic test_drain_check_row();
+    for (int k = 0; k < 16; k++) begin
+      lsq_op s = st_op(fresh_dw(k % 4), 2'd3, "store ahead of the row cases");
+      s.disp_at = cycle + 2;
+      core.push(s);
+    end
+    settle();
+    if (cmt_ssn !== 16'd16) bench_fail($sformatf("cmt_ssn %0d before the row cases, expected 16", cmt_ssn));
+
+    // Store 17 and the check that reads its row at the drain's filter write edge
+    row_drain_check(1, 0, 1);
+    for (int bank = 0; bank < 4; bank++)
+      if (bank != 1) row_drain_check(bank, 0, 1);
+    row_drain_check(0, 0, 2);
+    row_drain_check(3, 0, 3);
+
+    // Check answers from V-2 to V+6
+    for (int offset = -4; offset <= 4; offset++)
+      if (offset != 0) row_drain_check((offset + 4) % 4, offset, 1);
+
+    row_drain_check(2, 0, 1, 1'b1);
+    note("checks that met a drain to another index of their filter row were answered rex 0");
+  endtask
+
   // ------------------------------------------------------------------
   // Flush
   // ------------------------------------------------------------------
@@ -2280,6 +2349,7 @@ module lsq_tb;
       "wrap":          test_wrap();
       "core_reset":    test_core_reset();
       "apb_reset":     test_apb_reset();
+      "drain_check_row": test_drain_check_row();
       "random":        test_random();
       "replay_full":   replay_full_cases();
       "flush_entries": flush_entry_cases();
