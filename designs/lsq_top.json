@@ -69,7 +69,8 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3",
-      "+test=drain_check_row"
+      "+test=drain_check_row",
+      "+test=apb_core_held"
     ]
   },
   "spec": "doc/interface.rst",

@@ -23,6 +23,7 @@ module lsq_tb;
   // Clocks and resets
   real         period_ns = 1.176;
   logic        clk = 1'b0;
+  bit          clk_held = 1'b0;
   logic        rst_n = 1'b0;
   logic        apb_pclk = 1'b0;
   logic        apb_presetn = 1'b0;
@@ -202,9 +203,13 @@ module lsq_tb;
   // Clocks
   // ------------------------------------------------------------------
 
+  // clk_held, set at time 0, keeps clk at 0 from power-up
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
-    forever #(period_ns / 2.0) clk = ~clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (!clk_held) clk = ~clk;
+    end
   end
 
   // The APB clock runs at 10 ns with a phase that never lines up with clk
@@ -502,6 +507,17 @@ module lsq_tb;
   // apb_psel staying high, so it must be called in the cycle the previous access returned.
   task automatic apb_access(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
                             output bit [31:0] rdata, output bit err, output int waits, input bit chained = 1'b0);
+    logic [31:0] data;
+    logic error;
+    apb_transfer(write, addr, wdata, data, error, waits, chained);
+    rdata = data;
+    err = error;
+  endtask
+
+  // The same access with read data and error as sampled, unknown bits included
+  task automatic apb_transfer(input bit write, input bit [11:0] addr, input bit [31:0] wdata,
+                              output logic [31:0] rdata, output logic err, output int waits,
+                              input bit chained = 1'b0);
     waits = 0;
     if (!chained) @(negedge apb_pclk);
     apb_psel = 1'b1;
@@ -1943,6 +1959,77 @@ module lsq_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // APB with the core held in reset
+  // ------------------------------------------------------------------
+
+  // One access while the core is in reset, judged in four states so that an unknown answer
+  // fails. Its setup phase is sampled at the start-th apb_pclk edge after the call.
+  task automatic held_access(input bit write, input bit [11:0] addr, input int start = 1);
+    logic [31:0] data;
+    logic err;
+    int waits;
+    repeat (start - 1) @(posedge apb_pclk);
+    apb_transfer(write, addr, 32'h0000_0101, data, err, waits);
+    if (addr == REG_ID) begin
+      if (data !== ID_VALUE || err !== 1'b0)
+        bench_fail($sformatf("ID read with the core in reset: %h, pslverr %b", data, err));
+    end else if (err !== 1'b1 || data !== 32'h0 || waits > 16) begin
+      bench_fail($sformatf("APB %s of %h with the core in reset: prdata %h, pslverr %b after %0d wait states",
+                           write ? "write" : "read", addr, data, err, waits));
+    end
+  endtask
+
+  // Power-up with rst_n low and clk stopped, so that the core side of the APB interface
+  // never sees a clock edge until the accesses are over
+  task automatic apb_core_held_power_up();
+    bit [11:0] target [3] = '{REG_CTRL, REG_STATUS, REG_WRAP};
+    int start [3] = '{1, 2, 4};
+
+    clk_held = 1'b1;
+    apb_presetn = 1'b0;
+
+    // rst_n comes up unknown and is then driven low. Its falling edge is what clears the
+    // asynchronous reset synchronizers in simulation while no clk edge comes.
+    rst_n = 1'bx;
+    #0.1;
+    rst_n = 1'b0;
+    repeat (6) @(posedge apb_pclk);
+    #1.0;
+    apb_presetn = 1'b1;
+    held_access(1'b0, REG_CTRL);
+    held_access(1'b0, REG_STATUS);
+    held_access(1'b1, REG_WRAP);
+    held_access(1'b0, REG_ID);
+    held_access(1'b1, REG_CTRL);
+    held_access(1'b0, REG_WRAP);
+
+    // APB resets, each followed by one access in its first cycles and one later
+    foreach (start[i]) begin
+      foreach (target[j]) begin
+        bit [11:0] later = target[(j + 1) % 3];
+        if (start[i] == 4) held_access(1'b0, REG_ID);
+        apb_reset(5);
+        held_access(target[j] == REG_WRAP, target[j], start[i]);
+        held_access(later == REG_WRAP, later);
+      end
+    end
+    note("APB accesses with clk stopped and the core in reset completed, ID as usual and the rest with pslverr");
+
+    clk_held = 1'b0;
+    repeat (8) @(posedge clk);
+    #(period_ns * 0.2);
+    rst_n = 1'b1;
+    wait_ready();
+    step(2);
+  endtask
+
+  // The writes made during the reset were ignored
+  task automatic test_apb_core_held();
+    apb_expect(REG_WRAP, 32'hFFFF);
+    apb_expect(REG_CTRL, 32'h0);
+  endtask
+
+  // ------------------------------------------------------------------
   // Random runs
   // ------------------------------------------------------------------
 
@@ -2336,7 +2423,9 @@ module lsq_tb;
     $timeformat(-9, 3, " ns", 12);
     $display("lsq_tb: test %s seed %0d clk %0.3f ns", test_name, seed, period_ns);
 
-    initial_reset();
+    // This run leaves power-up with clk stopped instead of the usual reset
+    if (test_name == "apb_core_held") apb_core_held_power_up();
+    else initial_reset();
     check_registers_idle();
 
     case (test_name)
@@ -2349,6 +2438,7 @@ module lsq_tb;
       "wrap":          test_wrap();
       "core_reset":    test_core_reset();
       "apb_reset":     test_apb_reset();
+      "apb_core_held": test_apb_core_held();
       "drain_check_row": test_drain_check_row();
       "random":        test_random();
       "replay_full":   replay_full_cases();
