@@ -1988,9 +1988,10 @@ module lsq_tb;
     clk_held = 1'b1;
     apb_presetn = 1'b0;
 
-    // rst_n comes up unknown and is then driven low. Its falling edge is what clears the
-    // asynchronous reset synchronizers in simulation while no clk edge comes.
-    rst_n = 1'bx;
+    // The synchronizers' asynchronous clear acts on an edge in simulation, and no clk
+    // edge comes, so rst_n falls once at power-up. An unknown start value would give no
+    // edge in a two-state simulator.
+    rst_n = 1'b1;
     #0.1;
     rst_n = 1'b0;
     repeat (6) @(posedge apb_pclk);
