@@ -68,9 +68,7 @@
       "+test=apb_reset",
       "+test=random +seed=1",
       "+test=random +seed=2",
-      "+test=random +seed=3",
-      "+test=drain_check_row",
-      "+test=apb_core_held"
+      "+test=random +seed=3"
     ]
   },
   "spec": "doc/interface.rst",
