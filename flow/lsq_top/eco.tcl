@@ -743,16 +743,52 @@ if {[dict size $data_upsized]} {
 
 # Legalization
 # Only new and resized cells may move: every other cell is LOCKED around the
-# placer and set back to PLACED after it.
+# placer and set back to PLACED after it. A clock driver stepped up for slew
+# stays where the tree put it, and the cells under its wider outline move
+# instead: left free, one such BUFx24 was seated 27 um from its loads and its
+# far leaf reached 73.5 ps in sign-off (run W12).
+proc overlaps {a b} {
+  expr {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]}
+}
+
+set kept_drivers {}
+set made_room {}
+dict for {name master} $clock_upsized {
+  set driver [$block findInst $name]
+  if {$driver eq "NULL" || [$driver getPlacementStatus] ne "PLACED"} continue
+  set box [$driver getBBox]
+  set under {}
+  set blocked 0
+  foreach inst [$block getInsts] {
+    if {$inst eq $driver || ![overlaps $box [$inst getBBox]]} continue
+    if {[$inst getPlacementStatus] ne "PLACED" || [$inst isDoNotTouch]} {
+      set blocked 1
+      break
+    }
+    lappend under [$inst getName]
+  }
+  if {$blocked} continue
+  lappend kept_drivers $driver
+  foreach other $under {
+    dict set made_room $other 1
+  }
+}
+
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $cells_before $name]} continue
+  if {[dict exists $made_room $name]} continue
   if {[lindex [dict get $cells_before $name] 0] eq [[$inst getMaster] getName]} {
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
 }
+foreach driver $kept_drivers {
+  $driver setPlacementStatus LOCKED
+  lappend locked $driver
+}
+puts "eco: [llength $kept_drivers] stepped-up clock drivers kept in place, [dict size $made_room] cells moved aside"
 if {[catch {detailed_placement} message]} {
   fail "legalization failed: $message"
 }
