@@ -2,7 +2,7 @@
 Lavatera-LSQ integration
 =========================
 
-Lavatera-LSQ is one hard macro, ``lsq_top``, of 295.92 x 147.96 um on ASAP7,
+Lavatera-LSQ is one hard macro, ``lsq_top``, of 285.552 x 143.100 um on ASAP7,
 with four bank partitions (``lsq_bank``) and the store data queue inside. It
 sits in each of the twelve vector engines of the processor, between the access
 unit (north edge), the execute unit (south), the data cache (west) and the
@@ -388,7 +388,7 @@ be read with their netlist and SPEF.
 LEF abstract
 ------------
 
-The outline is 295.92 x 147.96 um. Signal pins lie on M7 at the north and
+The outline is 285.552 x 143.100 um. Signal pins lie on M7 at the north and
 south edges and on M4 and M6 at the east and west edges. VDD and VSS are
 pins on the M9 straps. Every layer up to M7 is obstructed over the whole
 outline, and M8 and M9 carry only the supply mesh, given as drawn. Place the

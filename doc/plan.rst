@@ -838,6 +838,11 @@ cells (run H7). Both die areas are below release 1.0's (6,621.36 and
 the placement of run H1, at a nearly equal die of 136.08 x 44.55 um (see
 `Clock gating`_).
 
+Release 1.5's filter write buffer adds 478 cells to the bank's synthesized
+netlist (13,222), and the same rule gives a die of 135.756 x 45.630 um
+(6,194.55 um²) and an outline of 285.552 x 143.100 um (40,862 um², 1.995:1)
+in run W13.
+
 Top area
 --------
 
@@ -1018,8 +1023,8 @@ rail from bumps on a 40 um grid, the VSS grid offset by 20 um in both axes,
 and each bump feeds the M9 straps under its 16 um pad. The grid stage centres
 the bump grid on the block, so that both rails have a column within 40 um of
 the west and of the east edge and a row near each bank row. In the
-295.92 x 147.96 um outline that gives 28 VDD and 21 VSS pads, which sign-off
-reads as 448 and 336 feed points, four on each M9 strap under a pad (run F11).
+285.552 x 143.100 um outline that gives 28 VDD and 21 VSS pads, which sign-off
+reads as 448 and 336 feed points, four on each M9 strap under a pad (run W13).
 
 Four M9 straps, 1.6 um wide, run under each pad column. M8 straps of both
 rails, 1.6 um wide, run over the whole die, with a strap of each rail every

@@ -2,6 +2,55 @@
 Release notes
 ===============
 
+Release 1.5
+===========
+
+Release 1.5 of Lavatera-LSQ mends two faults of release 1.4's RTL and lays
+both levels out again.
+
+* An APB access to any register but ``ID`` while the core is held in reset
+  before ``clk`` has run now completes with ``apb_pslverr`` 1 and
+  ``apb_prdata`` 0 within the register timing, and a write is ignored. In 1.4
+  it could hang the bus until ``clk`` started, or complete with power-up data.
+  The APB side samples the synchronized core reset and the acknowledge through
+  flops that an APB reset leaves alone ("Lavatera-LSQ plan", section
+  "Clocks, resets and modes").
+* A check is answered from its own filter entry when a drain writes another
+  index of its filter row at the same edge. 1.4 answered ``rex`` 1 there,
+  which re-executed loads whose filter entry was not newer. Latency and rates
+  are unchanged ("Lavatera-LSQ interface", section "Checks and
+  re-execution").
+* "Lavatera-LSQ interface" and "Lavatera-LSQ bank interface" correct one
+  example and one contradiction and state seven behaviours that were left
+  open (unlisted register bits, writes to read-only registers, the APB reset
+  release, three wrap cases and the replay count after a flush).
+* The bank is larger by the write buffer, so the block's outline is now
+  285.552 x 143.100 um (1.4: 282.528 x 141.480 um), with the pins on the same
+  edges and layers. The LEF, the bump table and every view change with it.
+* The top's last ECO round keeps a clock driver that it steps up for slew in
+  place, and moves the cells under it instead.
+
+Release 1.5 is commit 6d8bcc5. Its release run R8 built the layouts from a
+clean clone beside the lock folder with an empty build folder, byte for byte
+those of run W13, and gave SIGNOFF PASS at both levels with ``--release``
+(``lock``, ``record`` and ``levels`` judged) and CHECKS PASS. Its ``make
+handoff`` wrote 37 files and their README, whose manifest names 6d8bcc5 with
+a clean work tree. The record is "W12, W13 and R8" in
+``runs/``. Five targets are missed: placed cells (145,554 against at most
+145,000), top hold +6.2 ps (at least +7.4), flat setup +33.85 ps (at least
++36.81), 375 hold buffers on each bank's input ports (at most 300) and the
+outline, which is no longer 1.3's. Setup at the top (+37.2 ps) and the skew
+through the hierarchy (45.7 ps) now meet their targets.
+
+To build it, from a clone beside the lock folder::
+
+    git worktree add ../lavatera-1.5 6d8bcc5
+    cd ../lavatera-1.5
+    mkdir -p /var/cache/lavatera/build-1.5
+    ln -s /var/cache/lavatera/build-1.5 build
+    make signoff SIGNOFF_FLAGS=--release THREADS=8
+    make handoff THREADS=8
+
 Release 1.4
 ===========
 

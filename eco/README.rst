@@ -16,6 +16,11 @@ change onto spares" below.
 flow on both levels from committed files. It is not part of ``make signoff``
 or CI.
 
+The trial's patches and maps were made for release 1.4's layouts, and the
+cell and net names in the maps are those of that netlist. They run at commit
+8d39147, which has 1.4's flow and the maps. Release 1.5 changed the RTL of
+both levels, so on its layouts the trial does not apply.
+
 Spare cells
 ===========
 

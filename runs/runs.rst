@@ -1841,3 +1841,42 @@ All of them came before the 2:1 outline of the plan was settled.
      - SIGNOFF PASS at both levels, CHECKS PASS, DEFs equal X22's
      -
      - ``w11_x22_last_round.rst``
+   * - W12
+     - 2026-12-23
+     - both
+     - the mended RTL (APB side in core reset, filter write buffer), commit 3ff1608
+     - sign-off ``--only slack,electrical,crossings,structure``
+     - +34.1 (top), +64.6 (bank)
+     - 0.0
+     - +1.6 (top), +15.3 (bank)
+     -
+     - 0
+     - top ``electrical`` FAIL, one clock pin at 72.65 ps; bank passed
+     -
+     - ``w12_r8_release_1v5.rst``
+   * - W13
+     - 2026-12-23
+     - both
+     - W12 with stepped-up clock drivers kept in place by the top's ECO, commit 7bb2e45
+     - sign-off with --record, own checks, census
+     - +37.2 (top), +64.6 (bank)
+     - 0.0
+     - +6.2 (top), +15.3 (bank)
+     -
+     - 0
+     - bank SIGNOFF PASS; top FAIL on ``rebuilt`` and ``ir`` only (bump table of the new outline), both passed with it; placed 22,109 (bank) and 57,118 (top) without spares
+     - 6,194.55 (bank die), 40,862 (top die)
+     - ``w12_r8_release_1v5.rst``
+   * - R8
+     - 2026-12-23
+     - both
+     - release 1.5, commit 6d8bcc5, clean clone beside the lock, empty build folder
+     - sign-off with --release, own checks, hand-off
+     - +37.2 (top), +64.6 (bank)
+     - 0.0
+     - +6.2 (top), +15.3 (bank)
+     -
+     - 0
+     - SIGNOFF PASS at both levels (29 and 31 passed), CHECKS PASS, hand-off of 37 files; DEFs equal W13's
+     -
+     - ``w12_r8_release_1v5.rst``

@@ -13,35 +13,29 @@ registers.
 
 ![The routed top with its four banks](runs/lsq_top_final.png)
 
-**Status of release 1.4 (commit b4da84e): both levels at SIGNOFF PASS with
-`--record` in runs W9 (bank) and W10 (top), and every own check passes
-(`CHECKS PASS`). The release run R6, from a clean clone of b4da84e beside
-the lock folder, built the same layouts and gave SIGNOFF PASS at both levels
-with `--release` (`lock` and `record` judged) and CHECKS PASS, and its
-`make handoff` wrote 37 files and their README (579 MB), whose manifest names
-b4da84e with a clean work tree. CI7 passed on the same commit.** After the
-release, on a new machine, run W11 built the same flow again (the bank's
-sign-off figures equal W9's), the top's metal-only ECO trial P4 signed off
-on it, and two changes were tried on it: the bank's input delays from the
-clock tree on (X21) and a last ECO round that keeps the banks' chains (X22).
-The head of this repository carries X22's flow change and the bank SDC's new
-reading of its input delay table (empty, as in 1.4), and `runs/signoff.csv`
-holds X22's figures. Run R7 built the head from a clean clone beside the
-lock folder and gave SIGNOFF PASS at both levels with `--release` and CHECKS
-PASS, with the same DEFs as X22; no release has been made with them, and every figure
-in "Targets and results" is release 1.4's. The record is "W11, X21, X22 and P4"
-([runs/w11_x22_last_round.rst](runs/w11_x22_last_round.rst)). Release 1.4 keeps 1.3's RTL, function, spares, ports and outline and
-its bank exactly, and rebuilds the top's clock tree: the banks' clock pins now
-join it by chains of their own, sized from the routed bank ("Lavatera-LSQ
-plan", section "Clock tree"). Four of its own targets are missed (below). The
-records are "X15 to X18: the top's tree against the banks, and bank inputs"
-([runs/x15_x18_bank_clock.rst](runs/x15_x18_bank_clock.rst)) and "W7 to W10
-and R6: the layouts of release 1.4"
-([runs/w7_r6_release_1v4.rst](runs/w7_r6_release_1v4.rst)). The repository
-holds no tags: release 1.3 is commit af11edb, 1.2 commit 5877095, 1.1 commit
-8af669e and 1.0 commit 12c6d5d ("Release notes", [doc/release.rst](doc/release.rst),
-which gives the commands that build each). The run table is in "Runs"
-([runs/](runs/runs.rst)).
+**Status of release 1.5 (commit 6d8bcc5): both levels at SIGNOFF PASS in
+the release run R8, from a clean clone beside the lock folder with an empty
+build folder, with `--release` (`lock` and `record` judged), and every own
+check passes (`CHECKS PASS`).** R8 built the layouts byte for byte as run
+W13 (same DEFs), and its `make handoff` wrote 37 files and their README (581
+MB), whose manifest names 6d8bcc5 with a clean work tree. Release 1.5 mends two faults
+of 1.4's RTL. An APB access to a core register while the core was held in
+reset before `clk` ran hung the bus or returned power-up data; the APB side
+now samples the core reset itself and answers such an access with PSLVERR
+and data 0. A check whose filter read met a drain to another index of the
+same filter row answered `rex` 1; the bank now holds such a filter write in a
+one-row buffer, so every check answers from its own filter entry, as the
+requirements ask. The testbench has a run for each (`apb_core_held`,
+`drain_check_row`), which fails on 1.4's RTL. The interface documents were
+corrected in nine places. The buffer enlarges the bank, so the block's
+outline is now 285.552 x 143.100 um (1.4: 282.528 x 141.480 um), and the top's
+last ECO round keeps a clock driver that it steps up in place. The record is
+"W12, W13 and R8" ([runs/w12_r8_release_1v5.rst](runs/w12_r8_release_1v5.rst)).
+The repository holds no tags: release 1.4 is commit b4da84e, 1.3 commit
+af11edb, 1.2 commit 5877095, 1.1 commit 8af669e and 1.0 commit 12c6d5d
+("Release notes", [doc/release.rst](doc/release.rst), which gives the commands
+that build each). The run table is in "Runs" ([runs/](runs/runs.rst)); the
+rows below are the runs of releases 1.4 and 1.5.
 
 | run | what ran | commit | verdict |
 |---|---|---|---|
@@ -59,62 +53,57 @@ which gives the commands that build each). The run table is in "Runs"
 | X22 | W11 with the last ECO round keeping the banks' chains | 5841703 | top SIGNOFF PASS (30 passed, run after its bank's) +26.9 / +7.8 ps, 96.46 mW; flat +27.91 / +7.83 ps, insertion 481.8 ps and skew 50.6 ps, CHECKS PASS |
 | CI8 | `.ci/run` in a clean clone with an empty HOME | 707c324 | PASS in 18 min |
 | R7 | `make signoff SIGNOFF_FLAGS=--release` from a clean clone of the head beside the lock, empty build folder; not a release, no hand-off | 6661120 | SIGNOFF PASS (bank, 29 passed), SIGNOFF PASS (top, 31 passed), `lock` and `record` judged, CHECKS PASS, in 93 min; DEFs equal X22's |
+| W12 | whole flow of the mended RTL | 3ff1608 | bank slack, electrical, crossings, structure pass (+64.6 / +15.3 ps); top slack passes at +34.1 / +1.6 ps, `electrical` fails on one clock pin at 72.65 ps |
+| W13 | W12 with the top's stepped-up clock drivers kept in place, sign-off with `--record` | 7bb2e45 | bank SIGNOFF PASS (28 passed); top 28 passed, FAIL on `rebuilt` and `ir` (the bump table of the new outline), both passed with the built table (6d8bcc5) |
+| R8 | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, from a clean clone beside the lock | 6d8bcc5 | SIGNOFF PASS (bank, 29 passed), SIGNOFF PASS (top, 31 passed), `lock`, `record` and `levels` judged, CHECKS PASS; flow 20 min, sign-off and own checks 33 min, `make handoff` 14 min (37 files); DEFs equal W13's |
 
 ## Targets and results
 
-Every figure below is from W9 (bank) and W10 (top) at commit b4da84e, the
-census rows from the census of the same layouts. Release 1.3's figure (R4,
-af11edb) follows in brackets where it moved.
+Every figure below is from W13 (commit 7bb2e45, the layouts that R8 built
+again byte for byte), the census rows from the census of the same layouts.
+Release 1.4's figure (W9 and W10, b4da84e) follows in brackets where it moved.
 
 | target | limit | bank | top |
 |---|---|---|---|
-| spare cells, clusters with the whole mix | as 1.3, about 2% of placed cells | 442 in 21 clusters, 1.97% | 1,144 in 54 clusters, 1.99% (1,142) |
-| farthest logic cell from a complete cluster (own check) | 20 um | 15.80 um | 16.16 um (15.78) |
-| block power on the workload, spares in | at most 100 mW | 15.24 mW | 96.46 mW for the block (96.42) |
-| placed cells without spares, four banks and the top | at most 145,000 | 22,016 | 56,328 (56,578); 144,392 in all (144,642) |
-| setup at SS, OCV and 4% aging (`func`) | no more than 5 ps below the better of 1.2 and 1.3 | +49.9 ps, at least +44.9 | **+27.5 ps (+24.2): missed**, at least +28.9 |
-| hold at SS and FF, fresh and aged (worst, FF) | the same rule | +15.4 ps, at least +10.4 | +7.8 ps (+12.4), at least +7.4 |
-| flat timing through the banks (own check) | setup at least +36.81, hold at least +5.98 | | **setup +23.03 ps (+41.81): missed**, hold +7.79 ps (+0.20) |
-| insertion and skew through the hierarchy (own check, SS) | 500 ps and 50 ps (specification 595 and 100) | | insertion 484.3 ps (545.8), **skew 53.9 ps (83.4): missed** |
-| mean clock arrival over the top's registers against all (own check) | within 5 ps at SS and FF | | +4.4 ps at SS, +1.6 ps at FF (-24.0 and -11.6 in R4's layouts) |
-| clock nets above the leaf buffers (own check) | M5 and up, pin access aside | pass, 0.38 um longest below M5 | pass, 0.32 um longest below M5 |
-| hold buffers on input ports (census) | at most 300 a bank; fewer at the top | **596: missed** | 1,643 (1,796) of 3,609 (3,348) |
-| outline | as 1.3 | 6,011.98 um² | 39,972.1 um² |
+| spare cells, clusters with the whole mix | as 1.3, about 2% of placed cells | 488 in 23 clusters, 2.16% (442 in 21) | 1,142 in 54 clusters, 1.96% (1,144) |
+| farthest logic cell from a complete cluster (own check) | 20 um | 14.53 um (15.80) | 15.68 um (16.16) |
+| block power on the workload, spares in | at most 100 mW | 15.23 mW (15.24) | 96.33 mW for the block (96.46) |
+| placed cells without spares, four banks and the top | at most 145,000 | 22,109 (22,016) | 57,118 (56,328); **145,554 in all (144,392): missed** |
+| setup at SS, OCV and 4% aging (`func`) | no more than 5 ps below the better of 1.2 and 1.3 | +64.6 ps (+49.9), at least +44.9 | +37.2 ps (+27.5), at least +28.9 |
+| hold at SS and FF, fresh and aged (worst, FF) | the same rule | +15.3 ps (+15.4), at least +10.4 | **+6.2 ps (+7.8): missed**, at least +7.4 |
+| flat timing through the banks (own check) | setup at least +36.81, hold at least +5.98 | | **setup +33.85 ps (+23.03): missed**, hold +6.20 ps (+7.79) |
+| insertion and skew through the hierarchy (own check, SS) | 500 ps and 50 ps (specification 595 and 100) | | insertion 448.0 ps (484.3), skew 45.7 ps (53.9) |
+| mean clock arrival over the top's registers against all (own check) | within 5 ps at SS and FF | | +1.4 ps at SS, +3.0 ps at FF (+4.4 and +1.6) |
+| clock nets above the leaf buffers (own check) | M5 and up, pin access aside | pass, 0.38 um longest below M5 | pass, 0.35 um longest below M5 (0.32) |
+| hold buffers on input ports (census) | at most 300 a bank; fewer at the top | **375 (596): missed** | 1,424 (1,643) of 2,709 (3,609) |
+| outline | as 1.3 | **6,194.55 um² (6,011.98): missed** | **40,862 um² (39,972.1): missed**; the locked ceiling of 44,230 um² holds |
 | load, store-address and store-data rates | 3, 2, 1 a cycle | | 3, 2, 1 |
 | load request to result | 7 cycles | | held by the testbench in every run |
 | gate-level runs, equivalence, crossings, LVS, DRC, electrical | pass | pass | pass |
 
-The four misses, each with its best figure and what limits it (the records
-give the attempts):
+The misses, each with what limits it:
 
-* Top setup +27.5 ps in W10 (+33.8 ps in W7, whose bank a clean build does
-  not reproduce). The worst paths come from inputs with the largest budgets
-  (`drn_ready`, 640 ps) and are launched at the late clock arrival of the
-  reference register and captured at the early arrival of their own, down
-  separate branches of a 460 ps tree, and they carry hold buffers for the same
-  ports. Six builds of the new tree (X15b to W10) stayed between +21 and +34 ps.
-* Flat setup +23.03 ps. The target came from 1.3's +41.81 ps, which flat
-  timing measured against a reference 24 ps earlier than the top's own (the
-  two references, now one); with one reference the port paths read alike in
-  both, and 1.2 had +31.40 ps.
-* Skew 53.9 ps through the hierarchy at SS (W7: 43.7 ps), from a check
-  register at 430.4 ps to a register of bank 2 at 484.3 ps. Bank 2 came out
-  18 ps after the top's mean at SS, with no delay cell left in its chain for
-  the ECO rounds to take out, and the top's own registers spread over 51 ps,
-  its gated replay, commit and forward branches last.
-* Hold buffers on a bank's input ports, 596. Three builds took the derived
-  minimum input delays ("Bank ports"): in the bank's ECO rounds only (W7,
-  910 hold buffers, not reproducible), in every stage (W8, 1,007; the bank's
-  own tree moved) and from the tree on (X21 after the release: 630, 185 on
-  input ports, bank SIGNOFF PASS at +46.4 / +14.7 ps). The best figure is
-  X21's, and what limits it is the top: built against the changed bank views,
-  its placement and tree came out otherwise, and its ECO rounds could not
-  route it in W8 or X21. In X21's first round the clock nets above the
-  replay unit's gates took other parasitics in the timer during a slew
-  repair that changed none of them, the replay branches came 30 to 68 ps
-  later, and the repairs that followed broke setup (the record traces it).
-  Keeping the clock nets' extracted parasitics through the repairs is the
-  next attempt, not built. Release 1.4 keeps 0 on every bank input.
+* Placed cells, 145,554 against 145,000. The filter write buffer adds 93
+  placed cells a bank, and the top, laid out anew around the larger banks,
+  came out 790 cells larger, although its synthesized netlist is 83 cells
+  smaller than 1.4's. The cause was not traced.
+* Top hold +6.2 ps at FF against at least +7.4. The worst end is a scan
+  input, from `u_forward.stage6_data[1]` to the SI pin of
+  `u_replay.g_entry[7].data[16]`, the register with the latest clock arrival
+  (448.0 ps at SS), which the ECO's hold repair takes to just above zero.
+  Release 1.4 reached +7.8 ps on another layout. No attempt was made to add
+  hold margin.
+* Flat setup +33.85 ps against at least +36.81. The target came from 1.3's
+  +41.81 ps, which flat timing measured against a reference 24 ps earlier
+  than the top's own; with one reference 1.2 had +31.40 ps.
+* Hold buffers on a bank's input ports, 375 against at most 300. The bank
+  keeps a minimum input delay of 0 on every input, as in 1.4. Three earlier
+  builds took the derived delays (W7, W8, X21); the best, X21's 185 for the
+  bank alone, gave a top that its ECO rounds could not route.
+* The outline grew with the bank: the bank's floorplan sizes its die from the
+  synthesized cell area at 52% utilization, and the buffer adds 478
+  synthesized cells. Holding 1.4's outline would need a fixed die in the
+  bank's floorplan and another layout of both levels, which was not made.
 
 ## What sign-off covered
 
@@ -134,21 +123,22 @@ as the integration notes explain ("Lavatera-LSQ integration", section
 
 ## What is open
 
-* The four targets above are missed.
-* Release 1.4's ECO rounds size the banks' chains again in the last round
-  too, with no round after it to repair what that costs. The head's flow
-  keeps them in the last round (X22): flat setup +27.91 ps against W10's
-  +23.03, top setup +26.9 against +27.5 ps, skew 50.6 against 53.9 ps
-  (target 50). Its top signed off (SIGNOFF PASS, 30 passed) and its figures
-  are in runs/signoff.csv; R7 built the head with the release bars and
-  passed, but no release or hand-off has been made from it.
-* Hold buffers sit on input ports: 596 a bank and 1,643 at the top. The
+* The five targets above are missed.
+* Hold buffers sit on input ports: 375 a bank and 1,424 at the top. The
   bank alone meets its target with the derived delays (X21), the top built
   on it does not route.
+* The metal-only ECO trial (`make eco-trial`, `eco/`) was made for release
+  1.4's layouts: its spare maps name cells and nets of that netlist, such as
+  `u_apb.core_in_reset`, which release 1.5 no longer has. It runs at commit
+  8d39147, which has release 1.4's flow and the trial maps, where run P4 ran
+  it on W11. It was not carried over to 1.5.
 * The trial ECO registers join no scan chain, and the trials' sign-off leaves
   out benches, coverage, mutants, crossings, power and IR.
-* The bank's and the top's mutant survivors have no better test yet; the
-  top's control score sits at its bar of 70% on the locked bench.
+* Mutant survivors have no better test: at the top 16, 90 and 97, at the bank
+  9, 28 and 101 (W13's draw; control scores 80% and 85% against a bar of 70%).
+  Two more, the write buffer's clear term and a state constant of the APB
+  machine, change no behaviour that the interfaces allow (the record argues
+  both).
 * The `scan_en` tree and the bank-output repeaters are left as the flow builds
   them.
 * The top's router does not use the reserved M6 tracks yet.
@@ -156,7 +146,7 @@ as the integration notes explain ("Lavatera-LSQ integration", section
   belongs to the drawn kinds (cell libraries, analog and memory blocks), and
   run on this kit it stops at "asap7 has no deck for drawn layouts". The
   top's abstract is compared with its GDS instead by `make check-abstract-lsq_top` (part of `make checks`), which
-  passed in W10. The bank's LEF is compared with its Liberty views and RTL by
+  passed in W13. The bank's LEF is compared with its Liberty views and RTL by
   sign-off's `macros` item at the top, not with its GDS.
 * The pipeline model's bounds follow the model's own timing, which differs from
   the specification in three places ("Protocol models", section "What the
@@ -181,7 +171,7 @@ changes.
 | `make signoff` | every level from the checkout to GDS and both abstracts, the sign-off command on each level, then the project's own checks (`make checks`); `SIGNOFF_FLAGS=--release` or `--record` is passed to both runs |
 | `make reports` | aged timing, transition and clock-net layer reports of the final layouts under `build/handoff/reports/` |
 | `make census` | placed cells by function and workload power by unit of each level's final layout, checked against sign-off's `placed_cells` and `power_mw`, in `build/reports/` |
-| `make eco-trial` | the metal-only ECO trial: patches a copy of the RTL with `eco/trial/LEVEL.patch`, synthesizes it, wires the spares of the routed base by `eco/trial/LEVEL_map.tcl` and signs each level off with `signoff/LEVEL_eco.toml` (outside `make signoff` and CI) |
+| `make eco-trial` | the metal-only ECO trial: patches a copy of the RTL with `eco/trial/LEVEL.patch`, synthesizes it, wires the spares of the routed base by `eco/trial/LEVEL_map.tcl` and signs each level off with `signoff/LEVEL_eco.toml` (outside `make signoff` and CI; made for release 1.4's layouts, run it at commit 8d39147) |
 | `make model` | the two Murphi protocol models and a planted stall that must be caught (needs the `rumur` package; outside CI) |
 
 ## Repository
