@@ -1880,3 +1880,16 @@ All of them came before the 2:1 outline of the plan was settled.
      - SIGNOFF PASS at both levels (29 and 31 passed), CHECKS PASS, hand-off of 37 files; DEFs equal W13's
      -
      - ``w12_r8_release_1v5.rst``
+   * - CI9
+     - 2026-12-23
+     - both
+     - ``.ci/run`` on commit c292745
+     - CI
+     -
+     -
+     -
+     -
+     -
+     - PASS in 7 min
+     -
+     - ``w12_r8_release_1v5.rst``

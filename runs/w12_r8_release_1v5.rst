@@ -47,6 +47,19 @@ The run first drove ``rst_n`` from X to 0, which gives no falling edge in a
 two-state simulator, so the reset synchronizers' asynchronous clear never
 acted there. It now drives ``rst_n`` from 1 to 0 at 0.1 ns.
 
+The interface now says that an access started in the first cycle after an
+APB reset takes at most two wait states more than usual, ``ID`` included. A
+scratch copy of ``test=apb_reset`` printed the wait states of such accesses
+and of the next ones, in three resets, on the RTL before and after the mend
+alike:
+
+.. code-block:: text
+
+   PROBE first WRAP after APB reset: 5 wait states
+   PROBE later WRAP: 3 wait states
+   PROBE first ID after APB reset: 2 wait states, data 4c535101
+   PROBE later ID: 0 wait states
+
 A check beside a drain to its filter row
 ----------------------------------------
 
@@ -224,6 +237,12 @@ in the code changed here:
 
 The other six have no new test: this work was held to the two mends, and they
 stay open.
+
+CI
+==
+
+``.ci/run`` passed in a clean clone of c292745 (the release and its records)
+with an empty HOME, in 7 minutes (run CI9).
 
 What was not run
 ================

@@ -56,6 +56,7 @@ rows below are the runs of releases 1.4 and 1.5.
 | W12 | whole flow of the mended RTL | 3ff1608 | bank slack, electrical, crossings, structure pass (+64.6 / +15.3 ps); top slack passes at +34.1 / +1.6 ps, `electrical` fails on one clock pin at 72.65 ps |
 | W13 | W12 with the top's stepped-up clock drivers kept in place, sign-off with `--record` | 7bb2e45 | bank SIGNOFF PASS (28 passed); top 28 passed, FAIL on `rebuilt` and `ir` (the bump table of the new outline), both passed with the built table (6d8bcc5) |
 | R8 | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, from a clean clone beside the lock | 6d8bcc5 | SIGNOFF PASS (bank, 29 passed), SIGNOFF PASS (top, 31 passed), `lock`, `record` and `levels` judged, CHECKS PASS; flow 20 min, sign-off and own checks 33 min, `make handoff` 14 min (37 files); DEFs equal W13's |
+| CI9 | `.ci/run` in a clean clone with an empty HOME | c292745 | PASS in 7 min |
 
 ## Targets and results
 
