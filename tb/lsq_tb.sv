@@ -2031,6 +2031,117 @@ module lsq_tb;
   endtask
 
   // ------------------------------------------------------------------
+  // rst_n edges inside an APB access
+  // ------------------------------------------------------------------
+
+  // A read with rst_n falling offset ns after apb_psel rises. The short reset lasts exactly
+  // as long as core_reset(4), so it can be over before the APB side samples rst_n. The long
+  // one lasts until the read has completed.
+  task automatic read_across_reset(input bit [11:0] addr, input real offset, input bit short_reset,
+                                   output logic [31:0] data, output logic err, output int waits);
+    fork
+      apb_transfer(1'b0, addr, 32'h0, data, err, waits);
+      begin
+        wait (apb_psel === 1'b1);
+        #(offset);
+        rst_n = 1'b0;
+        #(4 * period_ns);
+        if (short_reset) rst_n = 1'b1;
+      end
+    join
+    rst_n = 1'b1;
+  endtask
+
+  // Undisturbed read, timed from apb_psel rising to the master's return
+  task automatic timed_read(input bit [11:0] addr, output realtime span);
+    bit [31:0] data;
+    realtime start = 0;
+    fork
+      apb_read(addr, data, addr != REG_CTRL);
+      begin
+        wait (apb_psel === 1'b1);
+        start = $realtime;
+      end
+    join
+    span = $realtime - start;
+  endtask
+
+  // Reads of addr with the fall of rst_n stepped over the whole access. A read of an offset
+  // without a register must end with pslverr and prdata 0 either way. CTRL, 1 before each
+  // read, may give 1, or 0 with pslverr, and after a short reset also 0 without pslverr.
+  task automatic reset_edge_sweep(input bit [11:0] addr, input bit short_reset, input real span,
+                                  inout int points, inout int misses);
+    string reset_kind = short_reset ? "a 4-cycle reset" : "rst_n low to the end";
+    int with_error = 0;
+    int kept = 0;
+    int cleared = 0;
+    int wrong = 0;
+    int max_waits = 0;
+    real offset;
+    logic [31:0] data;
+    logic err;
+    int waits;
+
+    for (int k = 0; k <= int'(span); k++) begin
+      offset = real'(k);
+      read_across_reset(addr, offset, short_reset, data, err, waits);
+      if (waits > max_waits) max_waits = waits;
+      if (waits <= 16 && err === 1'b1 && data === 32'h0) with_error++;
+      else if (addr == REG_CTRL && waits <= 16 && err === 1'b0 && data === 32'h1) kept++;
+      else if (addr == REG_CTRL && short_reset && waits <= 16 && err === 1'b0 && data === 32'h0) cleared++;
+      else begin
+        wrong++;
+        note($sformatf("MISS: read of %h, %s falling at %0.1f ns: prdata %h, pslverr %b after %0d wait states",
+                       addr, reset_kind, offset, data, err, waits));
+      end
+
+      // Back to CTRL 1 with the model following the reset
+      ref_model.set_wrap(65535, cycle);
+      ref_model.clear_counters();
+      wait_ready();
+      apb_write(REG_CTRL, 32'h1);
+      ref_model.count_enable = 1'b1;
+    end
+
+    points += int'(span) + 1;
+    misses += wrong;
+    note($sformatf("read of %h, %s, %0d falls, 0 to %0d ns: %0d pslverr, %0d read 1, %0d read 0, %0d wrong",
+                   addr, reset_kind, int'(span) + 1, int'(span), with_error, kept, cleared, wrong));
+    note($sformatf("read of %h, %s: at most %0d wait states", addr, reset_kind, max_waits));
+  endtask
+
+  task automatic test_apb_reset_edge();
+    bit [11:0] target [2] = '{12'h100, REG_CTRL};
+    realtime longest = 0;
+    realtime span;
+    int points = 0;
+    int misses = 0;
+
+    apb_write(REG_CTRL, 32'h1);
+    ref_model.count_enable = 1'b1;
+
+    // Longest undisturbed access, over several phases of clk
+    repeat (4) begin
+      foreach (target[i]) begin
+        timed_read(target[i], span);
+        if (span > longest) longest = span;
+      end
+    end
+    note($sformatf("undisturbed reads of 100 and CTRL take up to %0.1f ns from apb_psel rising", longest));
+
+    // Every 1 ns from apb_psel rising to 5 ns past the longest access
+    foreach (target[i]) begin
+      reset_edge_sweep(target[i], 1'b0, longest + 5.0, points, misses);
+      reset_edge_sweep(target[i], 1'b1, longest + 5.0, points, misses);
+    end
+
+    apb_expect(REG_CTRL, 32'h1);
+    apb_expect(REG_WRAP, 32'hFFFF);
+    check_counters();
+    if (misses > 0) bench_fail($sformatf("%0d of %0d reads across a fall of rst_n answered wrongly", misses, points));
+  endtask
+
+  // ------------------------------------------------------------------
   // Random runs
   // ------------------------------------------------------------------
 
@@ -2440,6 +2551,7 @@ module lsq_tb;
       "core_reset":    test_core_reset();
       "apb_reset":     test_apb_reset();
       "apb_core_held": test_apb_core_held();
+      "apb_reset_edge": test_apb_reset_edge();
       "drain_check_row": test_drain_check_row();
       "random":        test_random();
       "replay_full":   replay_full_cases();
