@@ -548,7 +548,8 @@ Resets
 The two clock domains are reset separately.
 
 A core reset (``rst_n`` low) resets every register of the ``clk`` domain,
-including ``WRAP``, ``CTRL`` and the counters. ``lsq_ready``, ``sta_ready``,
+including ``WRAP``, ``CTRL`` and the counters, but not an APB access in
+progress (see below). ``lsq_ready``, ``sta_ready``,
 ``disp_ready`` and ``chk_credit`` fall as soon as ``rst_n`` falls, through the
 asynchronously asserted local reset, so no request, store data or check is
 taken in the cycle ``rst_n`` falls or later. Inputs such as ``cmt_st_count``,
@@ -579,7 +580,9 @@ may or may not have taken effect. ``apb_presetn`` must stay low for at least 4
 ``apb_pclk`` cycles.
 
 An access that overlaps an edge of ``rst_n``, or starts within 3 ``apb_pclk``
-cycles after one, may complete either way, but it always completes.
+cycles after one, may complete either way, but it always completes. Its read
+data and ``apb_pslverr`` always belong to the same way, so an access to another
+offset ends with ``apb_pslverr`` 1 and ``apb_prdata`` 0 either way.
 
 What the core must do
 =====================

@@ -494,9 +494,17 @@ crosses through ``lsq_sync``. The acknowledge and the synchronized core reset
 itself cross through two flops each that take no APB reset, so the APB side
 learns that the core is held without any ``clk`` edge and still knows it right
 after an APB reset. While the core is held it answers every access but ``ID``
-with PSLVERR. The core reset rises only after ``clk`` edges have cleared the
-acknowledge, so no access completes on an acknowledge, read data or error from
-before the core's reset.
+with PSLVERR.
+
+The core reset leaves the handshake alone: the request synchronizer, the
+acknowledge, and the read data and error that the acknowledge carries. A core
+reset as short as four ``clk`` cycles can come and go between two
+``apb_pclk`` edges, so the APB side can't be relied on to see it. With the
+handshake untouched, an access that the core answered before its reset
+completes with that answer, and one that it did not answer is taken up after
+the reset or ended with PSLVERR when the APB side sees the core held. The core
+starts no access while it is held, and the APB reset clears the request, which
+clears the acknowledge two ``clk`` edges later.
 
 The modes are ``func`` (end-of-life timing), ``func_fresh`` (OCV only) and
 ``shift`` (``scan_en`` at 1, both clocks at 10 ns). Corners are SS (0.63 V,
@@ -556,13 +564,13 @@ one bank       all                                          150  2,538  of 2,583
 ``u_check``    ``u_answer_gate``                              1     21  an answer on any lane, or ``!rst_n``
 ``u_apb``      ``u_request_gate``, ``u_prdata_gate``          2     61  state IDLE, and a response or the APB reset
                                                                         (both on ``apb_pclk``)
-``u_apb``      ``u_read_gate``, ``u_wrap_gate``               2     48  a core access, and a ``WRAP`` write or ``!rst_n``
+``u_apb``      ``u_read_gate``, ``u_wrap_gate``               2     49  a core access, and a ``WRAP`` write or ``!rst_n``
 ``u_apb``      ``g_counter[i].u_counter_gate``                7    224  ``!rst_n``, a counter clear or an increment
 ``lsq_top``    register files                                 8      0  see `Register-file enables`_
-top            all                                          206  6,570  of 7,704 flops
+top            all                                          206  6,571  of 7,704 flops
 =============  =========================================  =====  =====  =================================================
 
-The block therefore has 806 gates, with 16,722 of its 18,036 flops behind
+The block therefore has 806 gates, with 16,723 of its 18,036 flops behind
 them. The counts are taken from the RTL and agree with the netlists of
 ``make synth-lsq_bank`` and ``make synth-lsq_top``, counting a flop as gated
 when its clock pin is on an ICG output. No gated flop is an enable flop there.
@@ -672,12 +680,14 @@ unit           registers                                                        
 ``u_alloc``    every register                                                     counters and state
 ``u_apb``      ``state``, ``request``, ``apb_pready``, ``apb_pslverr``,           APB state machine, outputs
                ``apb_prdata``
-``u_apb``      ``acknowledge``, ``error_core``, ``count_enable``,                 handshake, ``CTRL``, ``WRAP``,
-               ``wrap_point`` (0xFFFF), ``increment_q``, the counters             counters
+``u_apb``      ``count_enable``, ``wrap_point`` (0xFFFF), ``increment_q``,        ``CTRL``, ``WRAP``, counters
+               the counters
 =============  =================================================================  ==============================
 
-Release 1.1 removes five resets. None of them is an output, and none is read
-before it has been written after a reset:
+The registers below have no reset. None of them is an output, and none is
+read before it has been written after a reset. The APB handshake's request
+synchronizer and acknowledge have none either (see `Clocks, resets and
+modes`_).
 
 ============================  =====  ====================================================
 register                      flops  why the reset is not needed
@@ -693,6 +703,8 @@ register                      flops  why the reset is not needed
 ``u_apb.read_data_core``         32  copied to ``apb_prdata`` only in BUSY with the
                                      acknowledge high, and the access that raises the
                                      acknowledge loads it at the same edge
+``u_apb.error_core``              1  copied to ``apb_pslverr`` like the read data, and
+                                     loaded with it
 ============================  =====  ====================================================
 
 Register-file enables

@@ -3,8 +3,8 @@
 // The ID register is answered in the APB domain. Every other access goes to
 // the core domain through a four-phase request and acknowledge handshake, with
 // the address and write data held while the request is high and the read data
-// held while the acknowledge is high. An access that finds the core in reset
-// completes with PSLVERR, and the event counters count in the core domain.
+// and error held while the acknowledge is high. An access that finds the core in
+// reset completes with PSLVERR, and the event counters count in the core domain.
 module lsq_apb (
   input  logic            apb_pclk,
   input  logic            apb_rst_n,
@@ -58,18 +58,20 @@ module lsq_apb (
   logic [31:0] read_data_core;
   logic        error_core;
 
+  // The core reset leaves the handshake alone (request synchronizer,
+  // acknowledge, read data and error), so that an access the core has already
+  // answered completes with its own answer, whether or not the APB side sees a
+  // short core reset. The APB reset clears the request, which clears the rest.
   lsq_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (1'b1),
     .d     (request),
     .q     (request_core)
   );
 
   // The core reset and the acknowledge are sampled without an APB reset, so
   // that after one they still show the core side as it is. The core reset
-  // falls without clk edges, and it rises only after clk edges have cleared
-  // the acknowledge, so the APB side never takes an acknowledge, read data
-  // or error from before the core's reset.
+  // falls without clk edges.
   always_ff @(posedge apb_pclk) begin
     core_running_first_stage <= rst_n;
     core_running_apb <= core_running_first_stage;
@@ -194,7 +196,7 @@ module lsq_apb (
   logic [31:0]       selected;
   logic              counter_clear;
 
-  assign access = request_core & !acknowledge;
+  assign access = request_core & !acknowledge & rst_n;
 
   always_comb begin
     unmapped = 1'b0;
@@ -219,23 +221,23 @@ module lsq_apb (
   assign counter_clear = access & request_write & (request_addr == 12'h004) & request_wdata[1];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      acknowledge <= 1'b0;
-      error_core <= 1'b0;
-      count_enable <= 1'b0;
-    end else if (access) begin
+    if (access) begin
       acknowledge <= 1'b1;
-      error_core <= unmapped;
-      if (request_write & (request_addr == 12'h004)) begin
-        count_enable <= request_wdata[0];
-      end
     end else if (!request_core) begin
       acknowledge <= 1'b0;
     end
   end
 
-  // The read data is taken by the APB side only while the acknowledge is
-  // high, which the same access sets, so it needs no reset.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      count_enable <= 1'b0;
+    end else if (access & request_write & (request_addr == 12'h004)) begin
+      count_enable <= request_wdata[0];
+    end
+  end
+
+  // Read data and error, taken by the APB side only while the acknowledge
+  // that the same access raised is high
   logic read_clk;
 
   lsq_clock_gate u_read_gate (
@@ -247,6 +249,7 @@ module lsq_apb (
 
   always_ff @(posedge read_clk) begin
     read_data_core <= request_write ? 32'd0 : selected;
+    error_core <= unmapped;
   end
 
   // WRAP, reset to 0xFFFF through its gate

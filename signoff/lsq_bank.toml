@@ -69,4 +69,4 @@ files = ["rtl/lsq_alloc.sv", "rtl/lsq_route.sv", "rtl/lsq_sdq.sv", "rtl/lsq_forw
 plusargs = ["+test=workload", "+test=forward", "+test=replay", "+test=conflict", "+test=check",
             "+test=flush", "+test=wrap", "+test=core_reset", "+test=apb_reset",
             "+test=random +seed=1", "+test=random +seed=2", "+test=random +seed=3",
-            "+test=drain_check_row", "+test=apb_core_held"]
+            "+test=drain_check_row", "+test=apb_core_held", "+test=apb_reset_edge"]
