@@ -2,6 +2,32 @@
 Release notes
 ===============
 
+Release 1.6
+===========
+
+Release 1.6 of Lavatera-LSQ mends one fault of release 1.5's APB block and
+lays the top out again. The bank, the ports, the outline and the flow are
+1.5's.
+
+* An APB access that a fall of ``rst_n`` cuts now completes with the error
+  and read data of the answer it takes, or as if the core were held. In 1.5
+  (and 1.4) a read of an offset without a register completed with PSLVERR 0
+  when ``rst_n`` fell between the core's answer and the APB side's taking
+  it. The core reset leaves the request and acknowledge handshake, with its
+  read data and error, alone, and the core starts no access while it is
+  held ("Lavatera-LSQ plan", section "Clocks, resets and modes").
+* "Lavatera-LSQ interface", section "Resets", now says that a core reset
+  leaves an APB access in progress alone and that the read data and
+  PSLVERR of such an access belong to the same way.
+
+Its layouts were signed off in run W14 with ``--record``: SIGNOFF PASS at
+both levels (the bank's layout is 1.5's) and CHECKS PASS. The record is "W14
+to W16 and R9" in ``runs/``. Four targets are missed: top setup +27.07 ps (at
+least +28.9), flat setup +28.98 ps (at least +36.81), hold buffers on input
+ports (375 a bank against at most 300, 1,797 at the top against 1.5's 1,424)
+and the outline, which is still 1.5's. Top hold (+9.28 ps, at least +7.4) and
+the placed cells (144,994, at most 145,000) now meet theirs.
+
 Release 1.5
 ===========
 

@@ -2,7 +2,7 @@
 Runs
 ====
 
-Every run below up to R2 was made on 2026-12-21, from H1 on on 2026-12-22, and from X18 on on 2026-12-23. The layout runs of release 1.0 used
+Every run below up to R2 was made on 2026-12-21, from H1 on on 2026-12-22, from X18 on on 2026-12-23, and from W14 on on 2026-12-24. The layout runs of release 1.0 used
 four threads, those from N1 on eight in the build and three to six in
 scratch folders.
 Timing is at SS in ``func`` (OCV, the 1.092 aging derate and the register
@@ -1893,3 +1893,42 @@ All of them came before the 2:1 outline of the plan was settled.
      - PASS in 7 min
      -
      - ``w12_r8_release_1v5.rst``
+   * - W14
+     - 2026-12-24
+     - both
+     - the mended APB handshake, commit aa1dab8; the bank's stages not redone
+     - sign-off with --record, own checks, census
+     - +27.07 (top), +64.6 (bank)
+     - 0.0
+     - +9.28 (top), +15.3 (bank)
+     -
+     - 0
+     - SIGNOFF PASS at both levels (28 and 30 passed), CHECKS PASS; placed 22,109 (bank) and 56,558 (top) without spares
+     - 6,194.55 (bank die), 40,862 (top die)
+     - ``w14_r9_release_1v6.rst``
+   * - W15
+     - 2026-12-24
+     - top
+     - W14 with the last ECO round taking off, at once, hold buffers with slack to spare on setup paths within 30 ps
+     - ECO, flow timing
+     - +26.2
+     - 0.0
+     - +2.7
+     -
+     - 0
+     - hold lost; dropped
+     -
+     - ``w14_r9_release_1v6.rst``
+   * - W16
+     - 2026-12-24
+     - top
+     - W15 taking the buffers off one at a time, in ``func``, 15 ps kept in hand
+     - ECO, flow timing
+     - +20.2
+     - 0.0
+     - +11.0
+     -
+     - 0
+     - flat setup +3.01 at a clock gate's clock pin, not traced; dropped
+     -
+     - ``w14_r9_release_1v6.rst``
