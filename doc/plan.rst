@@ -504,7 +504,7 @@ handshake untouched, an access that the core answered before its reset
 completes with that answer, and one that it did not answer is taken up after
 the reset or ended with PSLVERR when the APB side sees the core held. The core
 starts no access while it is held, and the APB reset clears the request, which
-clears the acknowledge two ``clk`` edges later.
+clears the acknowledge three ``clk`` edges later.
 
 The modes are ``func`` (end-of-life timing), ``func_fresh`` (OCV only) and
 ``shift`` (``scan_en`` at 1, both clocks at 10 ns). Corners are SS (0.63 V,

@@ -28,6 +28,22 @@ ports (375 a bank against at most 300, 1,797 at the top against 1.5's 1,424)
 and the outline, which is still 1.5's. Top hold (+9.28 ps, at least +7.4) and
 the placed cells (144,994, at most 145,000) now meet theirs.
 
+Release 1.6 is commit d551066. Its release run R9 built the layouts from a
+clean clone beside the lock folder with an empty build folder, with the DEFs
+of run W14, and gave SIGNOFF PASS at both levels with ``--release``
+(``lock``, ``record`` and ``levels`` judged) and CHECKS PASS. Its ``make
+handoff`` wrote 37 files and their README, whose manifest names d551066 with
+a clean work tree. CI on the same commit passed (run CI10).
+
+To build it, from a clone beside the lock folder::
+
+    git worktree add ../lavatera-1.6 d551066
+    cd ../lavatera-1.6
+    mkdir -p /var/cache/lavatera/build-1.6
+    ln -s /var/cache/lavatera/build-1.6 build
+    make signoff SIGNOFF_FLAGS=--release THREADS=8
+    make handoff THREADS=8
+
 Release 1.5
 ===========
 

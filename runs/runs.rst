@@ -1932,3 +1932,29 @@ All of them came before the 2:1 outline of the plan was settled.
      - flat setup +3.01 at a clock gate's clock pin, not traced; dropped
      -
      - ``w14_r9_release_1v6.rst``
+   * - R9
+     - 2026-12-24
+     - both
+     - release 1.6, commit d551066, clean clone beside the lock, empty build folder
+     - sign-off with --release, own checks, hand-off
+     - +27.07 (top), +64.6 (bank)
+     - 0.0
+     - +9.28 (top), +15.3 (bank)
+     -
+     - 0
+     - SIGNOFF PASS at both levels (29 and 31 passed), CHECKS PASS, hand-off of 37 files; DEFs equal W14's
+     -
+     - ``w14_r9_release_1v6.rst``
+   * - CI10
+     - 2026-12-24
+     - both
+     - ``.ci/run`` on commit d551066
+     - CI
+     -
+     -
+     -
+     -
+     -
+     - PASS in 465 s
+     -
+     - ``w14_r9_release_1v6.rst``

@@ -31,7 +31,7 @@ whole handshake alone: the request synchronizer (its reset input tied
 high), the acknowledge, and the read data and error, which the access that
 raises the acknowledge loads together through the read gate. The core
 starts no access while ``rst_n`` is low. The APB reset clears the request as
-before, and the acknowledge follows it two ``clk`` edges later. ``CTRL``,
+before, and the acknowledge follows it three ``clk`` edges later. ``CTRL``,
 ``WRAP`` and the counters keep their resets.
 
 The new top-level testbench run ``apb_reset_edge`` times undisturbed reads
@@ -99,8 +99,12 @@ Builds
      - the W14 layout (the flow's final timing equal), signed off with
        ``--record``
    * - R9
-     - a clean clone beside the lock
-     - see "Release run"
+     - d551066, a clean clone beside the lock
+     - SIGNOFF PASS at both levels with ``--release``, CHECKS PASS,
+       hand-off of 37 files (see "Release run")
+   * - CI10
+     - d551066, ``.ci/run`` in a clean clone with an empty HOME
+     - PASS in 465 s
 
 The top's setup (W14 to W16)
 ============================
@@ -191,7 +195,28 @@ and ``excerpts/w14_lsq_top.txt``, the own checks and census
 Release run
 ===========
 
-R9 runs on the commit that adds this record and W14's sign-off figures.
+R9 cloned the head at aa1dab8 beside the lock folder, linked an empty build
+folder and ran ``make final abstract THREADS=8`` beside W14's top sign-off.
+Its DEFs equal W14's at both levels. The clone was then fast-forwarded to
+d551066, which adds only records, the README and W14's ``runs/signoff.csv``
+and changes no input of a layout stage, and ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` redid no layout stage and ran both
+sign-offs and the own checks (36 min). ``make handoff`` followed (15 min).
+
+.. code-block:: text
+
+   SIGNOFF PASS lsq_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lsq_top: 31 passed; not applicable: frozen, antenna, faults
+   CHECKS PASS
+   handoff: build/handoff/README.rst lists 37 files
+
+``lock``, ``record`` (14 and 20 figures within 2% of W14's) and ``levels``
+were judged. The GDS files differ from W14's only in the dates of their
+library and structure headers (a scratch comparison record by record:
+3,729,120 records in the bank's file and 13,366,784 in the top's, none other
+differs). The hand-off manifest names d551066 with a clean work tree,
+582 MB. CI on the same commit passed in 465 s (run CI10). The excerpt is
+``excerpts/r9_release.txt``.
 
 Mutant survivors
 ================

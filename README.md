@@ -13,11 +13,13 @@ registers.
 
 ![The routed top with its four banks](runs/lsq_top_final.png)
 
-**Status of release 1.6: both levels at SIGNOFF PASS in run W14 with
-`--record` (bank 28 passed, top 30 passed) and every own check passes
-(`CHECKS PASS`). The release run R9 (a clean clone beside the lock folder
-with an empty build folder, `--release`) is made on the commit that adds
-W14's sign-off figures.** Release 1.6 mends one
+**Status of release 1.6 (commit d551066): both levels at SIGNOFF PASS in
+the release run R9, from a clean clone beside the lock folder with an empty
+build folder, with `--release` (`lock`, `record` and `levels` judged), and
+every own check passes (`CHECKS PASS`).** R9 built the layouts of run W14
+(same DEFs), and its `make handoff` wrote 37 files and their README (582 MB),
+whose manifest names d551066 with a clean work tree. CI passed on the same
+commit (CI10). Release 1.6 mends one
 fault of 1.5's APB block: a read of an offset without a register that a fall
 of `rst_n` cut between the core's answer and the APB side's taking it
 completed with PSLVERR 0. The core reset now leaves the APB request and
@@ -43,11 +45,13 @@ the commands that build each). The run table is in "Runs"
 | CI9 | `.ci/run` in a clean clone with an empty HOME | c292745 | PASS in 7 min |
 | W14 | the mended APB block with 1.5's flow, sign-off with `--record`, own checks, census | aa1dab8 | bank SIGNOFF PASS (28 passed, its layout W13's); top SIGNOFF PASS (30 passed) +27.07 / +9.28 ps, 96.57 mW; CHECKS PASS |
 | W15, W16 | W14 with the last ECO round taking idle hold buffers off setup paths | scratch | W15: hold at FF +2.7 ps in the flow; W16: flat setup +3.01 ps; both dropped |
+| R9 | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, from a clean clone beside the lock | d551066 | SIGNOFF PASS (bank, 29 passed), SIGNOFF PASS (top, 31 passed), `lock`, `record` and `levels` judged, CHECKS PASS; sign-off and own checks 36 min, `make handoff` 15 min (37 files); DEFs equal W14's |
+| CI10 | `.ci/run` in a clean clone with an empty HOME | d551066 | PASS in 465 s |
 
 ## Targets and results
 
-Every figure below is from W14 (commit aa1dab8), the census rows from the
-census of the same layouts. The bank's layout is W13's. Release 1.5's figure
+Every figure below is from W14 (commit aa1dab8, the layouts that R9 built
+again), the census rows from the census of the same layouts. The bank's layout is W13's. Release 1.5's figure
 (W13, 6d8bcc5) follows in brackets where it moved.
 
 | target | limit | bank | top |
