@@ -110,7 +110,8 @@ $(eval $(call pnr_stage,lsq_top,eco1,7_eco1.odb,flow/lsq_top/eco1.tcl,$(B)/lsq_t
 $(eval $(call pnr_stage,lsq_top,eco2,7_eco2.odb,flow/lsq_top/eco2.tcl,$(B)/lsq_top/7_eco1.odb flow/lsq_top/eco.tcl flow/lsq_top/bank_clock.tcl $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
 $(eval $(call pnr_stage,lsq_top,eco3,7_eco3.odb,flow/lsq_top/eco3.tcl,$(B)/lsq_top/7_eco2.odb flow/lsq_top/eco.tcl flow/lsq_top/bank_clock.tcl $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
 $(eval $(call pnr_stage,lsq_top,eco,7_eco.odb,flow/lsq_top/eco.tcl,$(B)/lsq_top/7_eco3.odb flow/lsq_top/bank_clock.tcl $(SDC_lsq_top) $(B)/lsq_bank/8_final.odb $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
-$(eval $(call pnr_stage,lsq_top,final,8_final.odb,flow/lsq_top/final.tcl,$(B)/lsq_top/7_eco.odb $(B)/lsq_bank/8_final.odb flow/common/gds_merge.py $(BANK_VIEWS) $(SDC_lsq_top)))
+$(eval $(call pnr_stage,lsq_top,slew,7_slew.odb,flow/lsq_top/slew.tcl,$(B)/lsq_top/7_eco.odb $(SDC_lsq_top) $(wildcard tools/hooks/*.tcl) $(BANK_VIEWS)))
+$(eval $(call pnr_stage,lsq_top,final,8_final.odb,flow/lsq_top/final.tcl,$(B)/lsq_top/7_slew.odb $(B)/lsq_bank/8_final.odb flow/common/gds_merge.py $(BANK_VIEWS) $(SDC_lsq_top)))
 
 # The top's abstract is taken from the routed top with its extracted parasitics.
 TOP_VIEW_NAMES := SS_func SS_func_fresh FF_func TT_func

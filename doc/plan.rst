@@ -998,15 +998,29 @@ tree builder's reading of those moved by 34 ps between releases 1.2 and 1.3
 while the views moved by 7 ps, so that 1.3's top registers came 45 ps after
 the banks' (runs X15 to X18). Once the tree stands, each bank's clock pin is
 hung on it by a chain of its own from the root: delay cells at the root, then
-BUFx24 cells at most 75 um apart down the north channel and along the spine,
-the last driving the pin. The chain puts the bank's registers at the mean
-arrival of the top's registers. It is sized from the routed bank's own delay
+BUFx24 cells at most 75 um apart down the north channel and along the spine.
+The chain puts the bank's registers at the mean arrival of the top's
+registers. It is sized from the routed bank's own delay
 from its clock pin to its registers, which the bank's abstract stage measures
 with the ``func`` derates. Even on the fastest chains the banks are the
 latest sinks, so the top's tree waits behind a few cells at the root. Each ECO round of the top times the
 routed block flat and sizes the chains again, so that the banks' mean is off
 the top's by equal and opposite amounts at SS and FF, the banks' trees and
 the top's scaling differently between the corners.
+
+The bank's clock pin takes 6 fF, nearly three times a BUFx24's input, and
+the last span of a chain runs up to 75 um along the spine on M6, where its
+wire takes 0.19 to 0.22 fF/um in the flow's extraction against 0.15 fF/um on
+the chain's vertical spans.
+Ending on the pin, that span cannot meet the 40 ps clock limit at SS on
+sign-off's parasitics; ending on a cell beside the pin, its own wire still
+sets most of its slew. After the ECO rounds, the slew stage
+(``flow/lsq_top/slew.tcl``) therefore splits each chain's last span with one
+more cell in the spine row beside the bank, 45% of the span from the pin,
+where the two parts' wire delays match. It then sizes the chain's delay
+section and the new cell again, so that the pin's arrival stays where the
+last ECO round put it, timed with placement estimates before and after, and
+holds the new cell where it was seated while the cells under it move aside.
 
 Balancing the two means matters beyond skew. The port budgets count from the
 mean clock arrival at the registers ("Timing budgets"). The top's own
@@ -1384,7 +1398,11 @@ through every chain and the four-state run.
 Both levels have an ECO stage between detailed routing and the final stage.
 It repairs slew, setup and hold on the extracted route, routes the changed
 nets again and fails when the router leaves a violation. On B18, T19 and T20
-it found nothing to repair (runs E6 to E8).
+it found nothing to repair (runs E6 to E8). The top's last ECO round is
+followed by its slew stage, which splits the bank clock chains' last spans
+(above) and then repairs, on extracted wires and without timing repair, the
+slew limit misses that its own rerouting and the last round's leave, three
+passes at most; ``reports/slew_changes.txt`` lists what it changed.
 
 The bank signs off on its own testbench, whose ten runs pass on the RTL and on
 the bank's synthesized and final netlists in F10, and the top's testbench is

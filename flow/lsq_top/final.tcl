@@ -4,7 +4,7 @@ source [file join [file dirname [info script]] .. common setup.tcl]
 set repo [file normalize [file join [file dirname [info script]] .. ..]]
 set sdc [file join $repo constraints lsq_top.sdc]
 
-read_db [file join $build_dir 7_eco.odb]
+read_db [file join $build_dir 7_slew.odb]
 set ::clock_tree_built 1
 read_sdc $sdc
 set_propagated_clock [all_clocks]
