@@ -1958,3 +1958,29 @@ All of them came before the 2:1 outline of the plan was settled.
      - PASS in 465 s
      -
      - ``w14_r9_release_1v6.rst``
+   * - W17
+     - 2026-12-24
+     - top
+     - one more cell of each bank clock chain beside the bank's clock pin, added during clock tree synthesis
+     - ECO, sign-off ``--only slack,electrical``
+     -
+     -
+     -
+     -
+     - 0
+     - bank pins 15.0 to 16.6 ps in the flow, 21 slew misses after the last ECO round, ``electrical`` failed on data slew; dropped
+     -
+     - ``w17_w18_bank_clock_slew.rst``
+   * - W18
+     - 2026-12-24
+     - both
+     - a slew stage after the top's ECO rounds that splits each bank clock chain's last span, commit 005629f; the bank's stages not redone
+     - sign-off with --record, own checks, census
+     - +24.13 (top), +64.6 (bank)
+     - 0.0
+     - +8.40 (top), +15.3 (bank)
+     -
+     - 0
+     - SIGNOFF PASS at both levels (28 and 30 passed), CHECKS PASS; bank clock pins at most 29.21 ps on sign-off's parasitics; placed 22,109 (bank) and 56,562 (top) without spares
+     - 6,194.55 (bank die), 40,862 (top die)
+     - ``w17_w18_bank_clock_slew.rst``

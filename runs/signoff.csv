@@ -16,16 +16,16 @@ lsq_top,bench_cycles,3265
 lsq_top,bench_loads_per_cycle,3
 lsq_top,bench_store_addresses_per_cycle,2
 lsq_top,bench_store_data_per_cycle,1
-lsq_top,cell_area_um2,7887.69
+lsq_top,cell_area_um2,7889.24
 lsq_top,core_area_um2,40862.5
 lsq_top,die_area_um2,40862.5
 lsq_top,excepted_endpoints,2016
 lsq_top,exceptions,8
-lsq_top,hold_slack_ns,0.009284
+lsq_top,hold_slack_ns,0.008398
 lsq_top,max_delays_ns,1.176
 lsq_top,period_ns,1.176
-lsq_top,power_mw,96.5669
-lsq_top,setup_slack_ns,0.02707
+lsq_top,power_mw,96.603
+lsq_top,setup_slack_ns,0.024132
 lsq_top,synth_cells,28880
 lsq_top,timed_endpoints,53130
-lsq_top,wire_length_um,494105
+lsq_top,wire_length_um,494323
