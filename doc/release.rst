@@ -2,6 +2,50 @@
 Release notes
 ===============
 
+Release 1.7
+===========
+
+Release 1.7 of Lavatera-LSQ lays the top out again from its ECO rounds with
+one more stage. The RTL, the bank, the ports, the outline and the rest of
+the flow are 1.6's.
+
+* The clock pins of banks 0 and 2 now meet the 40 ps limit that the top's
+  SDC sets on clock paths. In 1.6 they reached 40.77 and 40.37 ps at SS on
+  sign-off's parasitics, in ``func``, ``func_fresh`` and ``shift``, which
+  sign-off's ``electrical`` check does not judge. The top's slew stage,
+  between its last ECO round and its final stage, splits the last span of
+  each bank's clock chain with one more cell, 45% of the span from the pin,
+  and sizes the chain's delay section again so that the pin's arrival stays
+  where it was ("Lavatera-LSQ plan", section "Clock tree"). In W18 the bank
+  clock pins read 21.56 to 29.21 ps and the worst clock pin of the top
+  37.53 ps on sign-off's parasitics.
+
+Its layouts were signed off in run W18 with ``--record``: SIGNOFF PASS at
+both levels (the bank's layout is 1.5's) and CHECKS PASS. The record is "W17
+and W18: the slew at the banks' clock pins" in ``runs/``. The stage cost
+2.9 ps of top setup. Four targets are missed, as in 1.6: top setup
++24.13 ps (at least +28.9), flat setup +24.94 ps (at least +36.81), hold
+buffers on input ports (375 a bank against at most 300, 1,797 at the top
+against 1.5's 1,424) and the outline, which is still 1.5's. Top hold
+(+8.40 ps, at least +7.4) and the placed cells (144,998, at most 145,000)
+meet theirs.
+
+Release 1.7 is commit 3042d23. Its release run R10 built the layouts from a
+clean clone beside the lock folder with an empty build folder, with the DEFs
+of run W18, and gave SIGNOFF PASS at both levels with ``--release``
+(``lock``, ``record`` and ``levels`` judged) and CHECKS PASS. Its ``make
+handoff`` wrote 37 files and their README, whose manifest names 3042d23 with
+a clean work tree. CI on the same commit passed (run CI11).
+
+To build it, from a clone beside the lock folder::
+
+    git worktree add ../lavatera-1.7 3042d23
+    cd ../lavatera-1.7
+    mkdir -p /var/cache/lavatera/build-1.7
+    ln -s /var/cache/lavatera/build-1.7 build
+    make signoff SIGNOFF_FLAGS=--release THREADS=8
+    make handoff THREADS=8
+
 Release 1.6
 ===========
 

@@ -1984,3 +1984,29 @@ All of them came before the 2:1 outline of the plan was settled.
      - SIGNOFF PASS at both levels (28 and 30 passed), CHECKS PASS; bank clock pins at most 29.21 ps on sign-off's parasitics; placed 22,109 (bank) and 56,562 (top) without spares
      - 6,194.55 (bank die), 40,862 (top die)
      - ``w17_w18_bank_clock_slew.rst``
+   * - R10
+     - 2026-12-24
+     - both
+     - release 1.7, commit 3042d23, clean clone beside the lock, empty build folder
+     - sign-off with --release, own checks, hand-off
+     - +24.13 (top), +64.6 (bank)
+     - 0.0
+     - +8.40 (top), +15.3 (bank)
+     -
+     - 0
+     - SIGNOFF PASS at both levels (29 and 31 passed), CHECKS PASS, hand-off of 37 files; DEFs equal W18's
+     -
+     - ``w17_w18_bank_clock_slew.rst``
+   * - CI11
+     - 2026-12-24
+     - both
+     - ``.ci/run`` on commit 3042d23
+     - CI
+     -
+     -
+     -
+     -
+     -
+     - PASS in 366 s
+     -
+     - ``w17_w18_bank_clock_slew.rst``

@@ -5,7 +5,8 @@ W17 and W18: the slew at the banks' clock pins
 Release 1.6's top carried two clock pins over the SDC's 40 ps limit on
 clock paths at SS. The top was laid out again from its ECO rounds with a new
 stage, and the bank was not touched. All runs below were made on 2026-12-24
-at eight threads, in the build folder of the working copy.
+at eight threads, in the build folder of the working copy (W17, W18) and in
+clean clones beside the lock folder (R10, CI11).
 
 The fault
 =========
@@ -62,6 +63,13 @@ Tries
      - 005629f: the new cell 45% of the last span from the pin (below)
      - every bank pin and chain input 29.21 ps or less on sign-off's
        parasitics; both levels SIGNOFF PASS with ``--record``, CHECKS PASS
+   * - R10
+     - 3042d23, a clean clone beside the lock
+     - SIGNOFF PASS at both levels with ``--release``, CHECKS PASS,
+       hand-off of 37 files (see "Release run")
+   * - CI11
+     - 3042d23, ``.ci/run`` in a clean clone with an empty HOME
+     - PASS in 366 s
 
 The stage
 =========
@@ -189,6 +197,29 @@ which moves the input's budget 2.4 ps later against the top's registers. That wa
 traced path by path. Top setup was already under its target (at least
 +28.9 ps) in release 1.6 and stays under it; top hold (at least +7.4 ps)
 and the placed cells (at most 145,000) still meet theirs.
+
+Release run
+===========
+
+R10 cloned 3042d23, which adds W18's records to 005629f, beside the lock
+folder, linked an empty build folder and ran ``make signoff
+SIGNOFF_FLAGS=--release THREADS=8`` (48 min for the flow, both sign-offs and
+the own checks) and ``make handoff THREADS=8`` (14 min). Its DEFs equal
+W18's at both levels, and the slew stage's log lines are W18's.
+
+.. code-block:: text
+
+   SIGNOFF PASS lsq_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS lsq_top: 31 passed; not applicable: frozen, antenna, faults
+   CHECKS PASS
+   handoff: build/handoff/README.rst lists 37 files
+
+``lock``, ``record`` (14 and 20 figures) and ``levels`` were judged. The
+hand-off manifest names 3042d23 with a clean work tree, 582 MB. Its
+transition report, on the flow's parasitics, reads 37.68 ps on the top's
+worst clock pin at SS and none over 40 ps at any corner. CI on the same
+commit passed in 366 s (run CI11), in a clean clone with an empty HOME. The
+excerpt is ``excerpts/r10_release.txt``.
 
 What was not done
 =================

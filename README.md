@@ -13,10 +13,13 @@ registers.
 
 ![The routed top with its four banks](runs/lsq_top_final.png)
 
-**Status at this commit: both levels at SIGNOFF PASS in run W18 with
-`--record` (top 30 passed, bank 28), and every own check passes (`CHECKS
-PASS`). No release run has been made on it yet; the last release is 1.6
-(commit d551066).** W18 lays the top out again from its ECO rounds with a
+**Status of release 1.7 (commit 3042d23): both levels at SIGNOFF PASS in
+the release run R10, from a clean clone beside the lock folder with an empty
+build folder, with `--release` (`lock`, `record` and `levels` judged), and
+every own check passes (`CHECKS PASS`).** R10 built the layouts of run W18
+(same DEFs), and its `make handoff` wrote 37 files and their README
+(582 MB), whose manifest names 3042d23 with a clean work tree. CI passed on
+the same commit (CI11). Release 1.7 lays the top out again from its ECO rounds with a
 new slew stage, which splits the last span of each bank's clock chain with
 one more cell. In release 1.6 the bank clock pins `u_bank0/clk` and
 `u_bank2/clk` reached 40.77 and 40.37 ps at SS on sign-off's parasitics, in
@@ -32,7 +35,7 @@ W18: the slew at the banks' clock pins"
 Release 1.6 mended one fault of 1.5's APB block, an APB read that a fall of
 `rst_n` cut completing with PSLVERR 0; its record is "W14 to W16 and R9"
 ([runs/w14_r9_release_1v6.rst](runs/w14_r9_release_1v6.rst)). The
-repository holds no tags: release 1.6 is commit d551066, 1.5 commit
+repository holds no tags: release 1.7 is commit 3042d23, 1.6 commit d551066, 1.5 commit
 6d8bcc5, 1.4 commit b4da84e, 1.3 commit af11edb, 1.2 commit 5877095, 1.1
 commit 8af669e and 1.0 commit 12c6d5d ("Release notes",
 [doc/release.rst](doc/release.rst), which gives the commands that build
@@ -47,11 +50,13 @@ are the runs of release 1.6 and after.
 | CI10 | `.ci/run` in a clean clone with an empty HOME | d551066 | PASS in 465 s |
 | W17 | one more cell of each bank clock chain beside the pin, added during clock tree synthesis | scratch | bank pins 15.0 to 16.6 ps in the flow, but 21 slew misses after the last ECO round and `electrical` failed on data slew; dropped |
 | W18 | a slew stage after the top's ECO rounds that splits each bank clock chain's last span, sign-off with `--record`, own checks, census | 005629f | bank SIGNOFF PASS (28 passed, its layout W13's); top SIGNOFF PASS (30 passed) +24.13 / +8.40 ps, 96.60 mW; bank clock pins at most 29.21 ps on sign-off's parasitics; CHECKS PASS |
+| R10 | `make signoff SIGNOFF_FLAGS=--release`, then `make handoff`, from a clean clone beside the lock | 3042d23 | SIGNOFF PASS (bank, 29 passed), SIGNOFF PASS (top, 31 passed), `lock`, `record` and `levels` judged, CHECKS PASS; flow, sign-off and own checks 48 min, `make handoff` 14 min (37 files); DEFs equal W18's |
+| CI11 | `.ci/run` in a clean clone with an empty HOME | 3042d23 | PASS in 366 s |
 
 ## Targets and results
 
-Every figure below is from W18 (commit 005629f), the census rows from the
-census of the same layouts. The bank's layout is W13's. Release 1.6's figure
+Every figure below is from W18 (commit 005629f, the layouts that R10 built
+again), the census rows from the census of the same layouts. The bank's layout is W13's. Release 1.6's figure
 (W14, aa1dab8) follows in brackets where it moved.
 
 | target | limit | bank | top |
