@@ -14,11 +14,11 @@ The fault
 On the parasitics that sign-off extracts from release 1.6's layout, at SS
 in ``func``, ``func_fresh`` and ``shift`` alike, ``u_bank0/clk`` reached
 40.77 ps and ``u_bank2/clk`` 40.37 ps, against the 40 ps that the top's SDC
-sets on clock paths. These are the figures of the report on release 1.6 that
-asked for this work, which names them
+sets on clock paths. These figures were measured on release 1.6 from a
+clean checkout of 4030fc6, outside the runs of this record, under the names
 ``lsq_top:electrical:slew/func/SS``, ``lsq_top:electrical:slew/func_fresh/SS``
-and ``lsq_top:electrical:slew/shift/SS``. The flow's own extraction read
-36.6 and 36.7 ps at the same pins.
+and ``lsq_top:electrical:slew/shift/SS``. The flow's own extraction of the
+same layout read 36.6 and 36.7 ps at those pins.
 
 Sign-off's ``electrical`` check passed on that layout. Its slew report
 (``timing/MODE/CORNER/max_slew.rpt`` under the run's folder) lists the worst
